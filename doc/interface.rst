@@ -1,0 +1,333 @@
+BLANES-LCS interface
+====================
+
+This page gives what is seen at the ports and registers of ``blanes_lcs``,
+fully enough to write a testbench from. The design itself is described in
+the plan (doc/plan.rst). ``NUM_PIPES`` is 4 in the build, so the tables
+below give the widths for four pipes.
+
+Ports
+-----
+
+Every input is sampled by a flop of its clock at the block's edge and every
+output comes from a flop, so no combinational path runs from an input to an
+output. The AXI4 and AXI4-Lite fields that the design fixes (``m_axi_arsize``,
+``m_axi_arburst``, the upper ``m_axi_arlen`` bits) are driven as constants.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== =====================================================
+Port           Dir   Width  Description
+============== ===== ====== =====================================================
+pix_clk        in    1      Pixel clock, 88.8 MHz (11.261 ns), from the display PLL
+mem_clk        in    1      Fabric clock, 100 MHz
+cfg_clk        in    1      Register clock, 50 MHz, ``mem_clk`` divided by two with
+                            rising edges aligned
+cam_clk        in    1      Camera clock, 74.25 MHz (13.468 ns)
+pix_rst_n      in    1      Pixel domain reset, active low, asynchronous assertion
+mem_rst_n      in    1      Fabric domain reset and AXI4 ARESETn
+cfg_rst_n      in    1      Register domain reset and AXI4-Lite ARESETn
+cam_rst_n      in    1      Camera pass-through reset
+test_mode      in    1      0 in function; 1 in scan shift (reset pins from ports)
+scan_en        in    1      0 in function; 1 in scan shift
+scan_in        in    16     Scan chain inputs (unused in function)
+scan_out       out   16     Scan chain outputs (0 in the RTL; the flow stitches
+                            the chains)
+============== ===== ====== =====================================================
+
+AXI4 read master (mem_clk, north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ===================================================
+Port             Dir   Width  Description
+================ ===== ====== ===================================================
+m_axi_arvalid    out   1      Read address valid
+m_axi_arready    in    1      Read address ready
+m_axi_arid       out   1      0 for line reads, 1 for the layer list
+m_axi_araddr     out   40     Byte address, 16-byte aligned
+m_axi_arlen      out   8      Beats minus one, at most 15
+m_axi_arsize     out   3      Always 3'b100 (16 bytes)
+m_axi_arburst    out   2      Always 2'b01 (INCR)
+m_axi_rvalid     in    1      Read data valid
+m_axi_rready     out   1      Read data ready, from a flop
+m_axi_rid        in    1      Read ID
+m_axi_rdata      in    128    Read data, byte 0 in bits 7:0
+m_axi_rresp      in    2      Read response; anything but OKAY is an error
+m_axi_rlast      in    1      Last beat of a burst
+================ ===== ====== ===================================================
+
+A burst never crosses a 4 KB boundary. Line reads use ID 0 and therefore
+return in issue order. At most 16 line bursts and one list burst are
+outstanding. ``m_axi_rready`` is low while ``mem_rst_n`` is asserted and
+otherwise high except when the two-entry R skid buffer is full, which the
+design avoids by reserving space in the return FIFOs before it issues a burst.
+The fabric must return every beat of a burst with the ID of its request.
+
+AXI4-Lite slave (cfg_clk, north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ===================================================
+Port             Dir   Width  Description
+================ ===== ====== ===================================================
+s_axil_awvalid   in    1      Write address valid
+s_axil_awready   out   1      Write address ready
+s_axil_awaddr    in    8      Write byte address
+s_axil_wvalid    in    1      Write data valid
+s_axil_wready    out   1      Write data ready
+s_axil_wdata     in    32     Write data
+s_axil_wstrb     in    4      Byte strobes
+s_axil_bvalid    out   1      Write response valid
+s_axil_bready    in    1      Write response ready
+s_axil_bresp     out   2      OKAY, or SLVERR for an unmapped or unaligned address
+s_axil_arvalid   in    1      Read address valid
+s_axil_arready   out   1      Read address ready
+s_axil_araddr    in    8      Read byte address
+s_axil_rvalid    out   1      Read data valid
+s_axil_rready    in    1      Read data ready
+s_axil_rdata     out   32     Read data (0 with SLVERR)
+s_axil_rresp     out   2      OKAY, or SLVERR for an unmapped or unaligned address
+================ ===== ====== ===================================================
+
+The slave serves one transaction at a time. A write is accepted when both
+``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and
+``s_axil_wready`` are asserted together in that cycle. When a read and a write
+are both waiting in the same cycle, the read is served first, so it returns
+the value from before the write. A new request is accepted only after the
+previous response has been taken.
+
+Clock-stop handshake (mem_clk, north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ===== ====== ========================================================
+Port      Dir   Width  Description
+========= ===== ====== ========================================================
+stop_req  in    1      Stop request, level
+stop_ack  out   1      High while the pixel clock is stopped
+========= ===== ====== ========================================================
+
+Blender stream and raster (pix_clk, south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ===================================================
+Port             Dir   Width  Description
+================ ===== ====== ===================================================
+blend_valid      out   4      One valid per pipe
+blend_ready      in    4      One ready per pipe
+blend_pixel      out   132    Pipe p in bits 33p+32 to 33p: coverage in bit 32,
+                              ARGB8888 in bits 31 to 0
+disp_line_start  in    1      One-cycle pulse at the start of every line, active
+                              and blank
+disp_vblank      in    1      High during the lines of vertical blank
+================ ===== ====== ===================================================
+
+Camera pass-through (cam_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ===== ====== ==========================================================
+Port     Dir   Width  Description
+======== ===== ====== ==========================================================
+cam_in   in    144    Camera bus from the rear-camera block, west edge
+cam_out  out   144    Camera bus to the video encoder, east edge
+======== ===== ====== ==========================================================
+
+``cam_out`` equals ``cam_in`` delayed by exactly three ``cam_clk`` cycles: the
+value sampled at rising edge n appears after rising edge n+2. While
+``cam_rst_n`` is asserted, and for three cycles after its release, ``cam_out``
+is 0.
+
+Raster and pixel stream
+-----------------------
+
+``disp_vblank`` changes only in a cycle in which ``disp_line_start`` is high. A
+frame is the run of active lines (``disp_vblank`` low) followed by the blank
+lines. The rising edge of ``disp_vblank`` starts vertical blank, and the
+layer list is committed there. Active lines are numbered from 0 at the first
+line after the falling edge of ``disp_vblank``.
+
+Once the pixel domain knows the display width (from the first layer list that
+has been committed since the last reset of ``mem_clk``), every pipe sends
+exactly ``DISP_SIZE.WIDTH`` transfers in every active line, for x = 0 to
+width minus 1, whether or not its layer covers them. A pixel that the layer of
+the pipe does not cover is sent as 0 with coverage 0. The first transfer of a
+line is valid at most 8 ``pix_clk`` cycles after the cycle in which
+``disp_line_start`` is high at the port: if that cycle is edge 0, the first
+``blend_valid`` is seen high at or before edge 8.
+
+For a covered pixel, ``blend_pixel`` gives
+
+* ARGB8888 source: A, R, G, B as read, with A replaced by round(A * plane
+  alpha / 255), computed as ``t = A * PA + 128; A' = (t + (t >> 8)) >> 8``;
+* RGB565 source: R = {R5, R5[4:2]}, G = {G6, G6[5:4]}, B = {B5, B5[4:2]} and
+  A = plane alpha (a source alpha of 255).
+
+The blender must accept one pixel per cycle during active video. In each line
+it may hold ``blend_ready`` low while ``blend_valid`` is high in at most
+(horizontal blank minus 8) cycles, which is 72 on the full raster. If a line
+start arrives before a pipe has delivered its line, the pipe drops the rest of
+that line, starts the new line and sets its LINE_OVERRUN error bit. The rings
+stay in step, so the next frame is composed correctly.
+
+After any reset of the pixel domain (the port, a clock stop, or a reset of
+``mem_clk``), the first frame composed is the one that follows the first full
+rising edge of ``disp_vblank`` after the reset, provided a layer list is
+ready. Lines before it carry coverage 0 (after a reset of ``mem_clk`` alone
+they carry no transfers until the first commit, since the width is not yet
+known).
+
+Layer list
+----------
+
+The list has ``NUM_PIPES`` entries of 32 bytes at ``LIST_BASE``, read in one
+burst. A field's bit positions are within the 32-bit word at the given byte
+offset, and the list is little-endian.
+
+====== ========== ======== ======================================================
+Offset Field      Bits     Description
+====== ========== ======== ======================================================
+0x00   BASE_LO    31:0     Byte address of the layer's first pixel, bits 31:0
+0x04   BASE_HI    7:0      Address bits 39:32
+0x08   STRIDE     15:0     Bytes from one layer line to the next
+0x0C   ENABLE     0        1 to show the layer
+0x0C   FORMAT     1        0 ARGB8888 (4 bytes), 1 RGB565 (2 bytes)
+0x0C   ALPHA      15:8     Plane alpha
+0x0C   Z          18:16    Z-order, which selects the pipe
+0x10   X          11:0     Left column on the display
+0x10   Y          27:16    Top line on the display
+0x14   WIDTH      11:0     Width in pixels
+0x14   HEIGHT     27:16    Height in lines
+0x18   reserved            Ignored
+0x1C   reserved            Ignored
+====== ========== ======== ======================================================
+
+An ARGB8888 pixel is a 32-bit word with A in bits 31:24, R in 23:16, G in 15:8
+and B in 7:0. Two RGB565 pixels share a 32-bit word, the left one in bits
+15:0, with R in bits 15:11, G in 10:5 and B in 4:0.
+
+An entry with ENABLE at 0 is ignored. An enabled entry fails the range check,
+is disabled and sets its bit in ERROR.RANGE if any of these hold:
+
+* WIDTH or HEIGHT is 0, X + WIDTH > DISP_SIZE.WIDTH, or Y + HEIGHT >
+  DISP_SIZE.HEIGHT;
+* BASE or STRIDE is not a multiple of 16, or STRIDE < WIDTH times the pixel
+  size;
+* Z is not below ``NUM_PIPES``;
+* Z equals the Z of another enabled entry that passes the checks above (both
+  entries fail).
+
+A pipe that no entry names after the check shows nothing (coverage 0). If any
+beat of the list returns a response other than OKAY, the whole list is
+discarded, ERROR.LIST_READ is set and the list is read again in the next
+frame.
+
+The list is read when ENABLE is set, no list is waiting to be committed and
+no read of it has been made in the current frame. In practice that is once at
+enable and then once in every vertical blank, right after the commit. A list
+read in frame f is committed at the rising edge of ``disp_vblank`` that ends
+the active lines of frame f+1 and is shown from frame f+2. If no list is
+ready at that edge, the layers stay as they are and ERROR.LATE_LIST is set.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte offsets from the base of the AXI4-Lite
+window. Reserved bits read as 0 and ignore writes. Any other offset, or an
+address whose bits 1:0 are not 0, gives SLVERR. Writes honour
+``s_axil_wstrb``.
+
+=========== ====== ====== ===========================================================
+Offset      Name   Access Description
+=========== ====== ====== ===========================================================
+0x00        CTRL   RW     Bit 0 ENABLE: read the layer list every frame
+0x04        STATUS RO     See below
+0x08        LIST_LO RW    Bits 31:8 give LIST_BASE bits 31:8; bits 7:0 read as 0
+0x0C        LIST_HI RW    Bits 7:0 give LIST_BASE bits 39:32
+0x10        DISP_SIZE RW  Bits 11:0 WIDTH, bits 27:16 HEIGHT
+0x14        STOP_CUTOFF RW Bits 7:0: the last blank line, counted from 0 at the
+                          rising edge of ``disp_vblank``, in which a stop may start
+0x18        ERROR  W1C    See below
+0x1C        FRAME  RO     Bits 15:0: frames started since the reset of ``mem_clk``
+=========== ====== ====== ===========================================================
+
+Reset values: CTRL 0, LIST_BASE 0, DISP_SIZE 720 lines by 1920 pixels
+(0x02D0_0780), STOP_CUTOFF 18, ERROR 0, FRAME 0.
+
+STATUS:
+
+==== =============== ==========================================================
+Bit  Name            Description
+==== =============== ==========================================================
+0    SHADOW_READY    A checked list waits for the next commit
+1    LIST_BUSY       A list read is in progress
+2    STOPPED         Same as ``stop_ack``
+3    PIX_RUNNING     The pixel domain is out of reset and in step with mem_clk
+==== =============== ==========================================================
+
+ERROR (write 1 to clear; a hardware event in the cycle of the clear wins):
+
+====== ============= ==========================================================
+Bits   Name          Description
+====== ============= ==========================================================
+3:0    RANGE         Entry i failed the range check in the last list read
+11:8   LINE_OVERRUN  Pipe p received a line start before its line was delivered
+19:16  UNDERRUN      Pipe p had no pixel ready during a line
+24     LIST_READ     A list read returned a response other than OKAY
+25     LATE_LIST     No list was ready at a commit edge
+26     LINE_READ     A line read returned a response other than OKAY (its beats
+                     are still used, so the rings stay in step)
+====== ============= ==========================================================
+
+RANGE holds the result of the last list read that returned OKAY, so it is
+replaced (not accumulated) at the end of each such read. The ERROR and
+STATUS bits are held in the ``mem_clk`` domain, so a reset of ``cfg_clk``
+alone does not clear them.
+
+Clock stop and restart
+----------------------
+
+Software raises ``stop_req`` and waits for ``stop_ack``. The stop starts in
+the first cycle in which ``stop_req`` is high and the raster is in a blank
+line at or before STOP_CUTOFF; a request after the cutoff waits for the next
+vertical blank. The block then stops issuing reads, lets a list read that has
+started finish, waits for every outstanding burst, resets the pixel domain,
+stops ``pix_clk`` at its root gate two cycles later and raises ``stop_ack``.
+The stop completes within one frame of the request, provided the blank is
+longer than about 400 ``pix_clk`` cycles.
+
+When ``stop_req`` falls, the clock is restarted and the pixel domain reset is
+released within 16 ``pix_clk`` cycles. ``stop_ack`` falls once the pixel
+domain is out of reset and in step with the ``mem_clk`` side, so the time from
+the fall of ``stop_req`` to the fall of ``stop_ack`` bounds the release.
+Composition resumes at the first rising edge of ``disp_vblank`` after that,
+from the list that was waiting when the stop was taken. If ``stop_req`` falls
+before the stop has started, the request is dropped; once started, a stop
+completes and is then undone at once.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer of
+its own clock. While a domain is in reset, no port of that domain accepts a
+transfer: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
+in a ``cfg_clk`` reset, ``m_axi_arvalid`` and ``m_axi_rready`` are low in a
+``mem_clk`` reset, and ``blend_valid`` is low in a pixel domain reset.
+
+============== ======================== =============================================
+Reset          Minimum length           Effect of this reset alone
+============== ======================== =============================================
+pix_rst_n      4 ``pix_clk`` cycles     Pipes, raster and pixel copy of the layers
+                                        are reset; the ``mem_clk`` side flushes every
+                                        pipe and both restart together. Composition
+                                        resumes as after a restart.
+mem_rst_n      4 ``mem_clk`` cycles     Outstanding reads, the list and the line
+                                        state are dropped (the fabric is reset with
+                                        it). The pixel domain is reset too, held until
+                                        the ``mem_clk`` side runs, and the first list
+                                        is read again once ENABLE is set.
+cfg_rst_n      4 ``cfg_clk`` cycles     Registers return to their reset values, so
+                                        list reads stop (ENABLE is 0). The layers in
+                                        use stay on the display.
+cam_rst_n      4 ``cam_clk`` cycles     The three pass-through stages are cleared.
+============== ======================== =============================================
+
+An access in the first cycle after a reset ends is served normally.
