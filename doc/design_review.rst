@@ -1,0 +1,205 @@
+BLANES-LCS design review
+========================
+
+The plan was reviewed by working concrete cases through it against the
+requirements. Each row gives the failing case, its severity, the fix that the
+specification now contains and the test or run that covers it. The rows
+marked S are a second review of the plan, made by reading the requirements
+and the plan only. Status "open" means the covering run has not been made
+yet; the testbench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A pix reset clears the Gray consumed-window count (5 to 0, three bits
+       at once) while the mem side keeps 5 windows issued, so a 4-slot ring
+       looks full for ever.
+     - serious
+     - Any pix domain reset sends the mem side into FLUSH, which clears the
+       issued counts, line addresses, deadlines and write pointers and ignores
+       the synchronized counts until the restart handshake.
+     - ``stops``, ``reset_pix``: the first frame after each is compared with
+       the model
+     - open
+   * - R2
+     - ``mem_rst_n`` pulses with two line bursts outstanding; the fabric still
+       returns their beats. ``cfg_rst_n`` between a write and its response
+       leaves the CPU waiting.
+     - serious
+     - ``mem_rst_n`` and ``cfg_rst_n`` are the ARESETn of their interfaces and
+       are asserted with the fabric. An assertion flags an R beat whose ID has
+       nothing outstanding.
+     - ``reset_mem``, ``reset_cfg``, with an access in the first cycle after
+       release
+     - open
+   * - R3
+     - A stop requested one cycle after the vertical blank edge waits a whole
+       frame for the next edge, so the stop takes 16.7 ms plus the drain.
+     - serious
+     - A stop starts anywhere in the blank up to STOP_CUTOFF, else in the next
+       blank. Worst case: one frame minus the blank plus twice the drain bound.
+     - ``stops``: ``stop_frame_pct`` with requests around the cutoff and one
+       cycle after the edge
+     - open
+   * - R4
+     - A restart with 1 us of blank left commits at once on a false edge, and
+       line 0 starts before its reads return.
+     - serious
+     - The registered ``disp_vblank`` resets to 1, so the first commit after a
+       reset waits for a full rising edge. Lines before it carry coverage 0.
+     - ``stops`` with restarts late in the blank
+     - open
+   * - R5
+     - A stop while the list read has one of two bursts back leaves a shadow
+       with entries of two lists. A pix-enabled load of mem-side flops is not a
+       qualified crossing.
+     - serious
+     - The list is one burst, written to the shadow in one cycle. The pix copy
+       loads only when the synchronized ``shadow_ready`` is high, and the mem
+       copy on the returned toggle.
+     - layer-state assertions; ``registers`` (list with SLVERR); the crossing
+       check
+     - open
+   * - R6
+     - A full-width layer with ready high 90% of the time needs about 2,133
+       cycles for a 2,000-cycle line, so window 7 is never consumed and the
+       ring stalls.
+     - serious
+     - The pixel count advances only on accepted transfers, the stall
+       allowance is bounded and a line start before the line is delivered
+       discards the rest and sets LINE_OVERRUN.
+     - ``stall`` (whole allowance, then one line over it)
+     - open
+   * - R7
+     - Choosing the pipe count from the cell count would give five pipes (ten
+       SRAMs) or three (the worst line fails).
+     - serious
+     - ``NUM_PIPES`` is 4. The first synthesis count is compared with the
+       estimate and the documents are corrected, never the design.
+     - first synthesis count in the README
+     - open
+   * - R8
+     - ``dout1`` pins have a 27.6 fF limit, and a capture flop in the spine
+       needs 31 to 114 fF of met3.
+     - serious
+     - Rows alternate FS, N, FS, N so the read faces pair in a channel, and
+       the capture flops sit in that channel.
+     - floorplan check of orientation; electrical check on the routed design
+     - open
+   * - R9
+     - SRAM side pins flush with the core edge are reachable only through the
+       die margin, and address pins far from any row break the 0.04 ns slew.
+     - serious
+     - A 30 to 40 um strip between each SRAM and the core edge, drivers near
+       the pins, and the pins listed under ``[[timing.macro_pin]]``.
+     - placed slew report at ss; routing check
+     - open
+   * - R10
+     - In ``test_mode`` the registered reset copies are scan flops, so shifting
+       a 0 through one clears about 500 flops.
+     - serious
+     - In ``test_mode`` every reset pin follows its port, through a mux after
+       all generated terms (in ``lcs_reset_sync``).
+     - scan shift simulation of the final netlist
+     - open
+   * - R11
+     - With one ARID per pipe the fabric may return four bursts of one pipe
+       back to back, and RREADY then follows that pipe's drain.
+     - serious
+     - One ARID for line reads, in-order return following the scheduler's
+       interleave, a tag FIFO for the pipe, and FIFO space reserved before
+       each burst.
+     - ``workload``: ``underrun_cycles`` with latency up to 2 us
+     - open
+   * - R12
+     - RREADY steered by RID leaves 0.2 ns between the port budgets.
+     - minor
+     - Two-entry skid buffer, RREADY from a flop, every port registered.
+     - port setup in the whole signoff run
+     - open
+   * - R13
+     - A list base of 0x...FC0 makes the list cross a 4 KB page.
+     - minor
+     - LIST_BASE is aligned to 256 bytes (bits 7:0 read as 0).
+     - ``registers``; AXI assertion on every burst
+     - open
+   * - R14
+     - Z-orders {0, 1, 2, 2} leave pipe 3 on last frame's layer, and Z = 6 is
+       not checked.
+     - minor
+     - The shadow is rebuilt from each list, a pipe named by no valid entry is
+       disabled, and Z not below ``NUM_PIPES`` is a range error.
+     - ``registers`` (range rules)
+     - open
+   * - R15
+     - About 11,000 mem-domain flops need about 16 chains of 1,000, not 12.
+     - minor
+     - 16 chains, planned from the synthesized flop count.
+     - floorplan and scan check script
+     - open
+   * - R16
+     - From a root gate at the south edge the farthest SRAM clock pin is over
+       3 mm of route, so 3.5 ns of insertion delay is at risk.
+     - minor
+     - The root gate sits at the centroid of its sinks.
+     - skew and insertion-delay script on the final layout
+     - open
+   * - S1
+     - A list read that returns SLVERR leaves ``shadow_ready`` low, no commit
+       toggle is sent, and the mem side, which started list reads only after a
+       toggle, never reads a list again. The frame has no stated start either.
+     - serious
+     - A frame toggle is sent at every vertical blank edge, with a commit bit.
+       Each taken toggle restarts the line addresses and makes a list read
+       pending.
+     - ``registers`` (SLVERR, then a good list in the next frame)
+     - open
+   * - S2
+     - ``mem_rst_n`` alone returns the write pointer to 0 while the read
+       pointer stays at 5, so the pix side sees 27 stale entries.
+     - serious
+     - A mem reset starts in FLUSH, which resets the pix domain through the
+       restart handshake.
+     - ``reset_mem``
+     - open
+   * - S3
+     - 1,920 transfers, 80 stalls and 8 cycles of latency need 2,008 cycles in
+       a 2,000-cycle line.
+     - serious
+     - The stall allowance is the horizontal blank minus 8 (72 on the full
+       raster).
+     - ``stall`` uses the whole allowance in every line
+     - open
+   * - S4
+     - After an odd number of commits a pix reset drops the toggle from 1 to
+       0, which the mem side takes as a commit.
+     - serious
+     - While flushing, the comparison flop copies the synchronized toggle, so
+       no frame or commit is taken.
+     - ``stops``, ``reset_pix`` with a list change; layer-state assertion
+     - open
+   * - S5
+     - A pix reset released 30 cycles before the vblank edge: the pix side
+       commits while the mem side is still flushing, and the frame has no
+       fetches.
+     - serious
+     - The pix side takes no edge until the handshake ends (``pix_run``), and
+       the mem side holds a toggle that arrives in HOLD until RUN.
+     - ``reset_min`` (resets around the commit edge)
+     - open
+   * - S6
+     - Overrun recovery moves the Gray consumed count from 3 to 8, three bits at
+       once, so mem_clk may sample 11.
+     - serious
+     - Remaining windows are discarded one at a time, each after its last
+       beat is in the ring, so the count steps by one.
+     - ``stall`` (overstall line); FIFO assertions on Gray steps
+     - open

@@ -1,0 +1,182 @@
+BLANES-LCS verification plan
+============================
+
+The testbench drives ``blanes_lcs`` at its ports only and compares what it
+sees with the reference model, ``model/lcs_model.py``. The model is written
+from the interface page, not from the RTL. For each run it gives the blender
+stream that every pipe must send in every frame and the value that ERROR must
+hold at the end. ``model/make_cases.py`` turns it into the cases in
+tests/cases/, one per run, in the format of tests/cases/format.rst.
+
+Reference model
+---------------
+
+The model reads the layer list from the memory image, range-checks it as the
+interface page states (including the duplicate-Z rule, in which an entry
+that is disabled or fails another rule does not count) and maps each valid
+entry to the pipe its Z names. A pipe that no valid entry names shows
+coverage 0. In every active line each pipe sends exactly WIDTH transfers,
+with coverage 0 and pixel 0 where its layer does not cover. ARGB8888 keeps
+its colour and gets ``A' = (t + (t >> 8)) >> 8`` with ``t = A * PA + 128``.
+RGB565 is expanded by bit replication and gets the plane alpha as its alpha.
+
+For example, an ARGB8888 word 0x80123456 under plane alpha 128 is sent as
+0x40123456 with coverage 1, and the RGB565 pixel 0x8410 under plane alpha 9
+becomes 0x09848284.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+The list read in the blank of frame f is committed at the rising edge of
+``disp_vblank`` that ends frame f+1 and is shown from frame f+2. The first
+list is read at enable, in the blank before frame 0, and is shown from frame
+1. Frame 0 has no transfers, because the display width is only known from the
+first commit after a reset of ``mem_clk``. The memory seen by a list read is
+the image of the frame in which the read starts. The pixels of frame g are
+fetched from the blank of frame g-1 on, so a ``word`` line in frame g that
+touches them leaves frame g unchecked.
+
+========================================== =========================================================
+Event                                      Frames that follow
+========================================== =========================================================
+Stop requested in frame f, up to the       Frame f is composed; the clock is stopped in the blank of
+cutoff line of its blank                   f, and frames up to the restart have no transfers
+Stop requested after the cutoff line       The stop waits for the blank of f+1, and frame f+1 is
+                                           composed
+Restart in the active lines of frame r,    Frame r carries coverage 0; the list that was waiting is
+early enough for a list read               committed at the end of r and shown from r+1
+Restart in the blank of frame r            Frame r+1 carries coverage 0 and the list shows from r+2
+``pix_rst_n`` in the active lines of f     Frame f is cut; the waiting list commits at the end of f
+                                           and frame f+1 is as without the reset
+``pix_rst_n`` in the blank of f            Frame f+1 carries coverage 0; frame f+2 is as without the
+                                           reset
+``mem_rst_n`` in the active lines of f     Frame f is cut; the list is read again at once (with the
+                                           memory of frame f), committed at the end of f and shown
+                                           from f+1
+``mem_rst_n`` in the blank of f            Frame f+1 has no transfers; the list read again shows from
+                                           f+2
+``cfg_rst_n`` outside a list read          No change to the stream; list reads resume once CTRL is
+                                           written again
+``cam_rst_n``                              No change to the stream
+List read with SLVERR in frame f           LIST_READ is set, the edge that ends frame f+1 finds no
+                                           list (LATE_LIST) and frame f+2 keeps the old layers; the
+                                           list read in frame f+1 shows from f+3
+Blender stall beyond the allowance         LINE_OVERRUN of every pipe; the rest of that frame is
+                                           unchecked and the next frame is exact
+========================================== =========================================================
+
+A stop completes a list read that has started, so the list shown after the
+restart is the one that was waiting or being read when the stop was taken. A
+reset of the ``mem_clk`` side clears ERROR, and after it UNDERRUN is left out
+of the check, because a pipe can run out of data in the cycles before the
+pixel domain follows the reset.
+
+Timing the model leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model does not count the design's cycles. It knows each internal delay
+only within the bounds below, in ``pix_clk`` cycles, and treats every event as
+a window. Where two windows overlap and the order matters (a recovery that
+may end before or after a ``disp_vblank`` edge, a stop that may start before
+or after the list read), it follows every order and merges branches that
+reach the same state. A frame that differs between branches is expected as
+-2, and an ERROR bit that differs is left out of the mask. The bounds are
+wide on purpose, so a frame is expected exact only when it holds over the
+whole range.
+
+================================================ ===================================
+Delay                                            Bound (``pix_clk`` cycles)
+================================================ ===================================
+``disp_vblank`` edge to the pixel-side commit    1 to 3
+Edge to the ``mem_clk`` side taking the toggle   3 to 15
+Frame start to a list read                       1 to 8
+List read, start to shadow ready at the pixels   (latency + 8) to (latency + 88) mem
+                                                 cycles, plus 4
+Outstanding line bursts drained                  (latency max + 88) mem cycles, plus 8
+Restart to the pixel side running                3 to 48
+``pix_rst_n`` released to the pixel side running 4 to 48, after the drain
+``mem_rst_n`` released to the pixel side running 6 to 80
+Register writes after ``cfg_rst_n``              4 to 120
+================================================ ===================================
+
+The testbench must keep to the points listed at the end of the case format.
+
+Runs
+----
+
+Every run uses one case. The test raster is 64 pixels by 8 lines with a
+horizontal blank of 80 cycles, except where a case needs a wider line or a
+shorter frame. The stall allowance is the horizontal blank minus 8.
+
+============ ============================ ====== ======== ==================================================== ==============================
+Run          Raster (W x L, HB, VB lines) Frames Cycles   Checks                                               Figure
+============ ============================ ====== ======== ==================================================== ==============================
+workload     1920 x 4, 80, 3              3      42,000   Worst line: two full-width ARGB8888 and two RGB565   ``underrun_cycles``,
+                                                          layers, read latency 20 to 200 mem cycles, random    ``first_pixel_cycles``
+                                                          ready; exact from frame 1
+stops        64 x 8, 80, 4 (cutoff 1)     67     115,776  20 stops and restarts: 15 requested mid-line,        ``stop_frame_pct``,
+                                                          2 just before and 2 just after the cutoff, 1 a       ``pix_reset_release_cycles``,
+                                                          cycle after the edge; 5 restarts late in the blank;  ``stop_restarts``
+                                                          the first frame after every restart exact
+reset_pix    64 x 8, 80, 4                8      13,824   ``pix_rst_n`` twice mid-line with reads outstanding
+                                                          and once in the blank
+reset_mem    64 x 8, 80, 4                8      13,824   ``mem_rst_n`` the same way; the list changed in the
+                                                          reset's frame is read again and shows one frame
+                                                          early
+reset_cfg    64 x 8, 80, 4                6      10,368   ``cfg_rst_n`` twice mid-line; list reads resume (a
+                                                          change in frame 3 shows in frame 5)
+reset_cam    64 x 8, 80, 4                4      6,912    ``cam_rst_n`` twice; stream unchanged
+reset_min    32 x 2, 80, 3                48     26,880   Resets of 4 cycles alone and together at random
+                                                          points, then ``pix_rst_n`` and ``mem_rst_n`` at
+                                                          each cycle from 1 before to 8 after a rising
+                                                          ``disp_vblank`` edge, ``cfg_rst_n`` and all four
+                                                          together at every third cycle; recovery checked
+                                                          after each sweep
+registers    64 x 8, 80, 3                8      12,672   Every range rule over four lists, LIST_BASE bits 7:0
+                                                          ignored, layer lines that cross a 4 KB page, a list
+                                                          read with SLVERR followed by a good read
+random       600 x 4, 80, 2               5      20,400   Random layers, odd widths and positions, lines of
+                                                          three windows, two list changes and new pixel data
+                                                          written ahead of use
+stall        320 x 4, 80, 2               4      9,600    The whole stall allowance in every line with exact   ``first_pixel_cycles``
+                                                          content, and one stall of 100 cycles (LINE_OVERRUN
+                                                          of every pipe, next frame exact)
+============ ============================ ====== ======== ==================================================== ==============================
+
+The runs add up to about 272,000 ``pix_clk`` cycles. The stops run is most of
+it: each restart comes at least two frames after its request, and the first
+frame after it must be composed, so a stop and restart take three frames of
+the test raster at least, and four when the restart falls in the blank. In
+two of every three of its frames the pixel clock is stopped or the pipes send
+coverage 0.
+
+The figures are measured by the testbench: ``underrun_cycles`` counts cycles in
+which a covered pixel was due and not valid, ``first_pixel_cycles`` is the
+largest number of cycles from ``disp_line_start`` to the first valid transfer
+of a line (at most 8), ``stop_frame_pct`` is the longest time from a rising
+``stop_req`` to ``stop_ack`` as a percentage of the frame, and
+``pix_reset_release_cycles`` is the longest time from a falling ``stop_req`` to
+a falling ``stop_ack`` (at most 16).
+
+Running
+-------
+
+``python3 model/make_cases.py`` writes every case from fixed seeds, and
+``python3 model/make_cases.py --check`` regenerates them into a temporary
+folder and fails if a committed file differs. ``python3 model/lcs_model.py
+tests/cases/NAME.case`` prints the contents and the outcome of every frame and
+fails if the case's expectations or its hex file disagree with the model.
+``python3 -m pytest tests/test_model.py`` runs the hand-worked checks of the
+model, among them a wrong expectation and a wrong hex word that the model must
+reject.
+
+Limits
+------
+
+The model gives no cycle-level stream: the testbench checks the order and
+values of the transfers of each line, and the timing bounds stated on the
+interface page, but the model cannot say in which cycle a pixel leaves. A
+``cfg_rst_n`` during a list read can leave DISP_SIZE at its reset value when
+the read ends, so the model leaves the list of that read unchecked (this
+occurs in reset_min). Underruns are not modelled: outside the runs that reset
+``mem_rst_n`` or overstall, UNDERRUN is expected 0.

@@ -1,0 +1,978 @@
+#!/usr/bin/env python3
+"""Reference model of BLANES-LCS: layer list, range check, blender stream and frame schedule."""
+
+import heapq
+import os
+import sys
+from dataclasses import dataclass, field
+
+NUM_PIPES = 4
+PIX_NS = 11.261
+MEM_NS = 10.0
+CFG_NS = 20.0
+CAM_NS = 13.468
+CLOCK_NS = {"pix": PIX_NS, "mem": MEM_NS, "cfg": CFG_NS, "cam": CAM_NS}
+MEM_TO_PIX = MEM_NS / PIX_NS
+
+# ERROR register fields
+RANGE_BITS = tuple(range(0, NUM_PIPES))
+OVERRUN_BITS = tuple(range(8, 8 + NUM_PIPES))
+UNDERRUN_BITS = tuple(range(16, 16 + NUM_PIPES))
+LIST_READ_BIT = 24
+LATE_LIST_BIT = 25
+LINE_READ_BIT = 26
+ERROR_BITS = RANGE_BITS + OVERRUN_BITS + UNDERRUN_BITS + (LIST_READ_BIT, LATE_LIST_BIT, LINE_READ_BIT)
+
+# Content codes of the case format
+NOT_COVERED = -1
+NOT_CHECKED = -2
+
+# Bounds of the design's internal delays, in pix_clk cycles. They are wide on
+# purpose: an outcome is given as exact only when it holds over the whole range.
+EDGE_DELAY = (1, 3)
+TAKE_DELAY = (2, 12)
+READ_START_DELAY = (1, 8)
+STOP_SYNC_DELAY = (1, 4)
+STOP_WINDOW_DELAY = (2, 8)
+RESTART_UP_DELAY = (3, 48)
+RESTART_DONE_DELAY = (4, 60)
+PIX_RESET_UP_DELAY = (4, 48)
+MEM_RESET_DOWN_DELAY = (1, 8)
+MEM_RESET_UP_DELAY = (6, 80)
+MEM_RELEASE_DELAY = (2, 8)
+CFG_REWRITE_DELAY = (4, 120)
+LINE_MARGIN = (2, 2)
+
+
+# Memory image
+
+def mem_word(address):
+    """Default value of the 32-bit word at a byte address (a multiple of 4)."""
+    low = address & 0xFFFFFFFF
+    high = (address >> 32) & 0xFF
+    return (low * 2654435761 + high * 40503 + 12345) & 0xFFFFFFFF
+
+
+class Memory:
+    """The memory image: mem_word plus the word overrides of each frame."""
+
+    def __init__(self, overrides=()):
+        self.by_frame = {}
+        for frame, address, value in overrides:
+            self.by_frame.setdefault(frame, {})[address & ~3] = value & 0xFFFFFFFF
+
+    def image(self, frame):
+        """Overrides in force once line 0 of FRAME has started (frame 0 holds the values set before enable)."""
+        words = {}
+        for f in sorted(self.by_frame):
+            if f <= max(frame, 0):
+                words.update(self.by_frame[f])
+        return words
+
+    def word(self, frame, address):
+        return self.image(frame).get(address & ~3, mem_word(address & ~3))
+
+    def changed_in(self, frame):
+        return set(self.by_frame.get(frame, {}))
+
+
+# Pixel formats
+
+def scale_alpha(alpha, plane_alpha):
+    """round(alpha * plane_alpha / 255) as the pixel output computes it."""
+    t = alpha * plane_alpha + 128
+    return (t + (t >> 8)) >> 8
+
+
+def argb8888_pixel(word, plane_alpha):
+    alpha = scale_alpha(word >> 24, plane_alpha)
+    return (alpha << 24) | (word & 0xFFFFFF)
+
+
+def rgb565_pixel(halfword, plane_alpha):
+    """RGB565 expanded by bit replication, with the plane alpha as alpha."""
+    red = (halfword >> 11) & 0x1F
+    green = (halfword >> 5) & 0x3F
+    blue = halfword & 0x1F
+    red = (red << 3) | (red >> 2)
+    green = (green << 2) | (green >> 4)
+    blue = (blue << 3) | (blue >> 2)
+    return (plane_alpha << 24) | (red << 16) | (green << 8) | blue
+
+
+# Layer list
+
+@dataclass(frozen=True)
+class Entry:
+    base: int
+    stride: int
+    enable: int
+    format: int
+    alpha: int
+    z: int
+    x: int
+    y: int
+    width: int
+    height: int
+
+    @property
+    def pixel_bytes(self):
+        return 2 if self.format else 4
+
+    def describe(self):
+        name = "RGB565" if self.format else "ARGB8888"
+        return (f"{name} {self.width}x{self.height} at ({self.x},{self.y}) alpha {self.alpha} "
+                f"base {self.base:010x} stride {self.stride}")
+
+
+def parse_entry(words):
+    """An entry from its eight 32-bit words."""
+    control = words[3]
+    return Entry(base=words[0] | ((words[1] & 0xFF) << 32),
+                 stride=words[2] & 0xFFFF,
+                 enable=control & 1,
+                 format=(control >> 1) & 1,
+                 alpha=(control >> 8) & 0xFF,
+                 z=(control >> 16) & 7,
+                 x=words[4] & 0xFFF,
+                 y=(words[4] >> 16) & 0xFFF,
+                 width=words[5] & 0xFFF,
+                 height=(words[5] >> 16) & 0xFFF)
+
+
+def entry_words(entry):
+    """The eight words of an entry (reserved words 0)."""
+    control = (entry.enable & 1) | ((entry.format & 1) << 1) | ((entry.alpha & 0xFF) << 8) | ((entry.z & 7) << 16)
+    return [entry.base & 0xFFFFFFFF, (entry.base >> 32) & 0xFF, entry.stride & 0xFFFF, control,
+            (entry.x & 0xFFF) | ((entry.y & 0xFFF) << 16),
+            (entry.width & 0xFFF) | ((entry.height & 0xFFF) << 16), 0, 0]
+
+
+def list_address(list_base):
+    """LIST_BASE as the design uses it (bits 7:0 read as 0)."""
+    return list_base & 0xFFFFFFFF00
+
+
+def read_list(word_of, list_base):
+    """The NUM_PIPES entries of the list, WORD_OF giving a memory word by address."""
+    base = list_address(list_base)
+    return tuple(parse_entry([word_of(base + 32 * i + 4 * k) for k in range(8)]) for i in range(NUM_PIPES))
+
+
+def entry_fails(entry, display_width, display_height):
+    """True if an enabled entry fails a range rule other than the duplicate Z."""
+    if entry.width == 0 or entry.height == 0:
+        return True
+    if entry.x + entry.width > display_width or entry.y + entry.height > display_height:
+        return True
+    if entry.base % 16 or entry.stride % 16:
+        return True
+    if entry.stride < entry.width * entry.pixel_bytes:
+        return True
+    return entry.z >= NUM_PIPES
+
+
+def range_check(entries, display_width, display_height):
+    """The layer of each pipe (by Z) and the RANGE bits of the list."""
+    failed = set()
+    passed = []
+    for index, entry in enumerate(entries):
+        if not entry.enable:
+            continue
+        if entry_fails(entry, display_width, display_height):
+            failed.add(index)
+        else:
+            passed.append(index)
+    for index in passed:
+        if any(other != index and entries[other].z == entries[index].z for other in passed):
+            failed.add(index)
+    pipes = [None] * NUM_PIPES
+    for index in passed:
+        if index not in failed:
+            pipes[entries[index].z] = entries[index]
+    range_bits = sum(1 << index for index in failed)
+    return tuple(pipes), range_bits
+
+
+def layer_pixel(layer, line, x, word_of):
+    """The blender word of a pipe for one display position, 0 where not covered."""
+    if layer is None:
+        return 0
+    if not (layer.y <= line < layer.y + layer.height and layer.x <= x < layer.x + layer.width):
+        return 0
+    address = layer.base + (line - layer.y) * layer.stride + (x - layer.x) * layer.pixel_bytes
+    word = word_of(address & ~3)
+    if layer.format:
+        halfword = (word >> 16) & 0xFFFF if address & 2 else word & 0xFFFF
+        return (1 << 32) | rgb565_pixel(halfword, layer.alpha)
+    return (1 << 32) | argb8888_pixel(word, layer.alpha)
+
+
+def layer_words(layer, lines):
+    """Word addresses that a layer shows within LINES active lines."""
+    words = set()
+    if layer is None:
+        return words
+    for line in range(layer.y, min(layer.y + layer.height, lines)):
+        start = layer.base + (line - layer.y) * layer.stride
+        end = start + layer.width * layer.pixel_bytes
+        words.update(range(start & ~3, end, 4))
+    return words
+
+
+def compose(pipes, word_of, width, lines):
+    """Expected words of one content: pipe, then line, then x."""
+    return [layer_pixel(pipes[p], line, x, word_of)
+            for p in range(NUM_PIPES) for line in range(lines) for x in range(width)]
+
+
+# Case file
+
+@dataclass
+class Case:
+    width: int = 64
+    lines: int = 8
+    hblank: int = 80
+    vblank: int = 4
+    disp_width: int = 64
+    disp_height: int = 8
+    cutoff: int = 18
+    list_base: int = 0
+    frames: int = 1
+    latency: tuple = (1, 1)
+    ready: int = 0
+    stall_all: bool = False
+    overstalls: list = field(default_factory=list)
+    words: list = field(default_factory=list)
+    slverrs: list = field(default_factory=list)
+    stops: list = field(default_factory=list)
+    restarts: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    expects: dict = field(default_factory=dict)
+    error: tuple = None
+
+    @property
+    def line_cycles(self):
+        return self.width + self.hblank
+
+    @property
+    def frame_cycles(self):
+        return (self.lines + self.vblank) * self.line_cycles
+
+    def position(self, frame, line, cycle):
+        """Pix_clk cycle of a (frame, line, cycle) position; line 0 of frame 0 is cycle 0."""
+        return frame * self.frame_cycles + line * self.line_cycles + cycle
+
+    def edge(self, frame):
+        """Cycle of the rising edge of disp_vblank that ends the active lines of FRAME."""
+        return self.position(frame, self.lines, 0)
+
+    def frame_of(self, cycle):
+        return int(cycle // self.frame_cycles)
+
+
+def parse_case(text):
+    """A Case from the text of a .case file."""
+    case = Case()
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, *args = line.split()
+        try:
+            if name == "raster":
+                case.width, case.lines, case.hblank, case.vblank = map(int, args)
+            elif name == "disp":
+                case.disp_width, case.disp_height = map(int, args)
+            elif name == "cutoff":
+                case.cutoff = int(args[0])
+            elif name == "list_base":
+                case.list_base = int(args[0], 16)
+            elif name == "frames":
+                case.frames = int(args[0])
+            elif name == "latency":
+                case.latency = (int(args[0]), int(args[1]))
+            elif name == "ready":
+                case.ready = int(args[0])
+            elif name == "stall_all":
+                case.stall_all = True
+            elif name == "overstall":
+                case.overstalls.append(tuple(map(int, args)))
+            elif name == "word":
+                case.words.append((int(args[0]), int(args[1], 16), int(args[2], 16)))
+            elif name == "slverr":
+                case.slverrs.append(int(args[0]))
+            elif name == "stop":
+                case.stops.append(tuple(map(int, args)))
+            elif name == "restart":
+                case.restarts.append(tuple(map(int, args)))
+            elif name == "reset":
+                case.resets.append((tuple(args[0].split("+")),) + tuple(map(int, args[1:])))
+            elif name == "expect":
+                case.expects[int(args[0])] = int(args[1])
+            elif name == "error":
+                case.error = (int(args[0], 16), int(args[1], 16))
+            else:
+                raise ValueError(f"unknown directive {name}")
+        except (ValueError, IndexError) as error:
+            raise ValueError(f"line {number}: {raw!r}: {error}") from None
+    if any(frame < 1 for frame in case.slverrs):
+        raise ValueError("slverr needs a frame of 1 or more (the first read starts before frame 0)")
+    for domains, *_ in case.resets:
+        if not set(domains) <= set(CLOCK_NS):
+            raise ValueError(f"unknown reset domain in {'+'.join(domains)}")
+    return case
+
+
+# Frame schedule rules
+
+def shown_frame(read_frame):
+    """Frame from which a list read in READ_FRAME is shown.
+
+    It is committed at the rising edge of disp_vblank that ends frame
+    READ_FRAME + 1. The first read after enable is in the blank before frame 0
+    (frame -1) and shows from frame 1."""
+    return read_frame + 2
+
+
+def first_composed_frame(case, running):
+    """First frame composed once the pixel side runs again at cycle RUNNING.
+
+    It is the frame after the first full rising edge of disp_vblank, provided a
+    list is ready; frames before it carry coverage 0 or no transfers."""
+    frame = case.frame_of(running)
+    if running >= case.edge(frame):
+        frame += 1
+    return frame + 1
+
+
+def list_read_window(case, start):
+    """Time from the start of a list read to shadow_ready seen by the pixel side.
+
+    The list may return behind the line bursts already outstanding, at most 16
+    beats for each pipe because every burst has its FIFO space reserved."""
+    low, high = case.latency
+    return (start[0] + (low + 8) * MEM_TO_PIX, start[1] + (high + 8 + 16 * NUM_PIPES + 16) * MEM_TO_PIX + 4)
+
+
+def burst_drain(case):
+    """Time for every outstanding line burst to return."""
+    return (case.latency[1] + 16 * NUM_PIPES + 24) * MEM_TO_PIX + 8
+
+
+def stop_window(case, frame):
+    """Opening and closing windows of the stop window in the blank of FRAME (lines 0 to STOP_CUTOFF)."""
+    edge = case.edge(frame)
+    close = edge + (case.cutoff + 1) * case.line_cycles
+    return ((edge + STOP_WINDOW_DELAY[0], edge + STOP_WINDOW_DELAY[1]),
+            (close + STOP_WINDOW_DELAY[0], close + STOP_WINDOW_DELAY[1]))
+
+
+def stop_starts(case, request):
+    """Possible start windows of a stop requested in window REQUEST.
+
+    A stop starts at once in a blank line at or before STOP_CUTOFF, otherwise at
+    the next vertical blank; near the close of the window both can happen."""
+    starts = []
+    frame = max(case.frame_of(request[0]) - 1, 0)
+    while True:
+        opening, closing = stop_window(case, frame)
+        if request[0] > closing[1]:
+            frame += 1
+            continue
+        start = (max(request[0], opening[0]) + STOP_SYNC_DELAY[0], max(request[1], opening[1]) + STOP_SYNC_DELAY[1])
+        if request[1] + STOP_SYNC_DELAY[1] < closing[0]:
+            starts.append(start)
+            return starts
+        starts.append((start[0], closing[1] + STOP_SYNC_DELAY[1]))
+        frame += 1
+
+
+def reset_length(domains, length):
+    """Length of a reset in pix_clk cycles: LENGTH cycles of the slowest clock named."""
+    return length * max(CLOCK_NS[d] for d in domains) / PIX_NS
+
+
+def line_span(case, frame, line, overstalled):
+    """Cycles from a line start to its last transfer, with the stall allowance if the blender stalls."""
+    start = case.position(frame, line, 0)
+    if overstalled:
+        return start, start + case.line_cycles + 8
+    stall = case.hblank - 8 if (case.ready or case.stall_all) else 0
+    return start, start + min(8 + case.disp_width + stall, case.line_cycles)
+
+
+# Branching schedule simulation
+#
+# Each event has a window [lo, hi] of pix_clk cycles. When windows overlap and
+# the order matters, every order is followed, and branches that reach the same
+# state are merged, their outcomes joined. A frame whose lines differ between
+# branches is not checked (-2), and an ERROR bit that differs is left out of the
+# mask.
+
+class Lists:
+    """Registry of list read results; id 0 is a list that may be corrupt."""
+
+    CORRUPT = 0
+
+    def __init__(self, case, memory):
+        self.case = case
+        self.memory = memory
+        self.by_key = {}
+        self.results = [None]
+
+    def read(self, frame):
+        image = self.memory.image(frame)
+        entries = read_list(lambda a: image.get(a, mem_word(a)), self.case.list_base)
+        pipes, range_bits = range_check(entries, self.case.disp_width, self.case.disp_height)
+        key = (pipes, range_bits, self.case.disp_width, self.case.disp_height)
+        if key not in self.by_key:
+            self.by_key[key] = len(self.results)
+            self.results.append(key)
+        return self.by_key[key]
+
+    def range_bits(self, list_id):
+        return None if list_id == self.CORRUPT else self.results[list_id][1]
+
+    def pipes(self, list_id):
+        return self.results[list_id][0]
+
+
+class State:
+    __slots__ = ("cursor", "ahead", "pending", "enable", "regs_unstable", "mem_in_reset", "shadow", "shadow_ready",
+                 "read_busy", "read_pending", "slverr_used", "mem_known", "pix_up", "pix_known", "pix_copy",
+                 "stop_phase", "stop_req", "restart_wanted", "drain_hi", "downs", "toggles_dirty",
+                 "overrun_frame", "finished", "lines", "errors", "final")
+
+    def copy(self):
+        other = State.__new__(State)
+        for name in State.__slots__:
+            setattr(other, name, getattr(self, name))
+        other.lines = dict(self.lines)
+        other.errors = dict(self.errors)
+        return other
+
+    def core(self):
+        return tuple(getattr(self, name) for name in State.__slots__[:-3])
+
+    def merge(self, other):
+        for key, value in other.lines.items():
+            self.lines[key] = self.lines.get(key, frozenset()) | value
+        for bit, value in other.errors.items():
+            self.errors[bit] |= value
+        if other.final is not None:
+            self.final = other.final if self.final is None else {b: self.final[b] | other.final[b] for b in self.final}
+
+    def add(self, kind, lo, hi, payload=None):
+        self.pending = tuple(sorted(self.pending + ((round(lo, 3), round(hi, 3), kind, payload),)))
+
+    def cancel(self, *kinds):
+        self.pending = tuple(e for e in self.pending if e[2] not in kinds)
+
+    def has(self, kind):
+        return any(e[2] == kind for e in self.pending)
+
+    def set_error(self, bit, value):
+        self.errors[bit] = frozenset((value,))
+
+    def maybe_error(self, bit):
+        self.errors[bit] = frozenset((0, 1))
+
+
+class Schedule:
+    """Frame outcomes and final ERROR value of a case."""
+
+    def __init__(self, case, memory):
+        self.case = case
+        self.memory = memory
+        self.lists = Lists(case, memory)
+        self.overstalled = {(f, line) for f, line, cycles in case.overstalls}
+        self.static = self.static_events()
+
+    def static_events(self):
+        case = self.case
+        events = []
+        for frame in range(case.frames):
+            edge = case.edge(frame)
+            events.append((edge + EDGE_DELAY[0], edge + EDGE_DELAY[1], "edge", frame))
+            for line in range(case.lines):
+                start = case.position(frame, line, 0)
+                events.append((start, start, "line", (frame, line)))
+        for frame, line, cycle in case.stops:
+            t = case.position(frame, line, cycle)
+            events.append((t, t + 3, "stop_rise", None))
+        for frame, line, cycle in case.restarts:
+            t = case.position(frame, line, cycle)
+            events.append((t, t + 3, "stop_fall", None))
+        for domains, frame, line, cycle, length in case.resets:
+            t = case.position(frame, line, cycle)
+            events.append((t, t, "reset", (domains, reset_length(domains, length))))
+        last = case.edge(case.frames - 1)
+        events.append((last, case.frames * case.frame_cycles + case.line_cycles, "end", None))
+        return sorted(events, key=lambda e: (e[0], e[1]))
+
+    def initial(self):
+        case = self.case
+        s = State.__new__(State)
+        s.cursor, s.ahead, s.pending = 0, frozenset(), ()
+        s.enable, s.regs_unstable, s.mem_in_reset = True, False, False
+        s.shadow, s.shadow_ready, s.read_busy, s.read_pending = None, False, False, True
+        s.slverr_used = frozenset()
+        s.mem_known, s.pix_up, s.pix_known, s.pix_copy = False, True, False, None
+        s.stop_phase, s.stop_req, s.restart_wanted, s.drain_hi = "idle", False, False, 0
+        s.downs, s.toggles_dirty, s.overrun_frame, s.finished = (), False, None, False
+        s.lines, s.errors, s.final = {}, {bit: frozenset((0,)) for bit in ERROR_BITS}, None
+        # The first list is read at enable, at least one line before frame 0.
+        s.add("list_start", -case.vblank * case.line_cycles - 400, -case.line_cycles)
+        return s
+
+    def candidates(self, s):
+        """Events that can come next: every event whose window opens before all others have closed."""
+        limit = min((e[1] for e in s.pending), default=float("inf"))
+        index = s.cursor
+        while index < len(self.static) and self.static[index][0] <= limit:
+            if index not in s.ahead:
+                limit = min(limit, self.static[index][1])
+            index += 1
+        result = [("dynamic", e) for e in s.pending if e[0] <= limit]
+        index = s.cursor
+        while index < len(self.static) and self.static[index][0] <= limit:
+            if index not in s.ahead:
+                result.append(("static", index))
+            index += 1
+        return result
+
+    def run(self):
+        """Follow every branch to the end; returns the merged final state."""
+        start = self.initial()
+        frontier = {start.core(): start}
+        heap = [(0, 0, start.core())]
+        counter = 1
+        done = None
+        while heap:
+            _, _, core = heapq.heappop(heap)
+            state = frontier.pop(core, None)
+            if state is None:
+                continue
+            choices = self.candidates(state)
+            if state.finished or not choices:
+                if done is None:
+                    done = state
+                else:
+                    done.merge(state)
+                continue
+            for kind, item in choices:
+                branch = state.copy() if len(choices) > 1 else state
+                if kind == "dynamic":
+                    branch.pending = tuple(e for e in branch.pending if e != item)
+                    event = item
+                else:
+                    event = self.static[item]
+                    if item == branch.cursor:
+                        branch.cursor += 1
+                        while branch.cursor in branch.ahead:
+                            branch.ahead = branch.ahead - {branch.cursor}
+                            branch.cursor += 1
+                    else:
+                        branch.ahead = branch.ahead | {item}
+                for successor in self.process(branch, event):
+                    key = successor.core()
+                    if key in frontier:
+                        frontier[key].merge(successor)
+                    else:
+                        frontier[key] = successor
+                        heapq.heappush(heap, (self.progress(successor), counter, key))
+                        counter += 1
+            if len(frontier) > 20000:
+                raise RuntimeError("too many schedule branches; move events apart")
+        return done
+
+    def progress(self, s):
+        times = [e[0] for e in s.pending]
+        if s.cursor < len(self.static):
+            times.append(self.static[s.cursor][0])
+        return min(times, default=float("inf"))
+
+    # Event handlers; each returns the list of successor states.
+
+    def process(self, s, event):
+        lo, hi, kind, payload = event
+        return getattr(self, "on_" + kind)(s, lo, hi, payload)
+
+    def try_start_read(self, s, lo, hi):
+        """A list read starts when ENABLE is set, no list waits, no read is busy, a read is pending and no stop holds."""
+        if (s.enable and not s.regs_unstable and not s.mem_in_reset and not s.shadow_ready and not s.read_busy
+                and s.read_pending and s.stop_phase in ("idle", "armed") and not s.has("list_start")):
+            s.add("list_start", lo + READ_START_DELAY[0], hi + READ_START_DELAY[1])
+
+    def pix_down(self, s, lo, hi):
+        """Any reset of the pixel domain: the pixel copy is lost and a toggle not yet taken is absorbed."""
+        s.pix_up = False
+        s.pix_known = False
+        s.pix_copy = None
+        s.cancel("take")
+        s.downs = s.downs + ((round(lo, 3), round(hi, 3)),)
+        for (frame, line), classes in list(s.lines.items()):
+            if self.down_hits(frame, line, lo, hi):
+                s.lines[(frame, line)] = classes | {"any"}
+        if s.toggles_dirty:
+            for bit in OVERRUN_BITS + UNDERRUN_BITS:
+                s.maybe_error(bit)
+
+    def down_hits(self, frame, line, lo, hi):
+        start, end = line_span(self.case, frame, line, (frame, line) in self.overstalled)
+        return lo <= end + LINE_MARGIN[1] and hi >= start - LINE_MARGIN[0]
+
+    def on_edge(self, s, lo, hi, frame):
+        """Rising edge of disp_vblank: counted only while the pixel side runs; commits if a list is ready."""
+        if not s.pix_up:
+            return [s]
+        commit = s.shadow_ready
+        if commit:
+            s.pix_copy = s.shadow
+            s.pix_known = True
+        s.add("take", lo + TAKE_DELAY[0], hi + TAKE_DELAY[1], commit)
+        return [s]
+
+    def on_take(self, s, lo, hi, commit):
+        """The mem side takes the frame toggle: it loads its copy or flags a late list, and a read becomes pending."""
+        if commit:
+            s.mem_known = True
+            s.shadow_ready = False
+        else:
+            s.set_error(LATE_LIST_BIT, 1)
+        s.read_pending = True
+        self.try_start_read(s, lo, hi)
+        return [s]
+
+    def on_list_start(self, s, lo, hi, _):
+        """A list read reads the memory of the frame in which it starts; SLVERR applies to the first read of a frame."""
+        case = self.case
+        s.read_busy = True
+        s.read_pending = False
+        done = list_read_window(case, (lo, hi))
+        successors = []
+        for frame in sorted({case.frame_of(lo), case.frame_of(hi)}):
+            branch = s.copy()
+            if frame in case.slverrs and frame not in branch.slverr_used:
+                branch.slverr_used = branch.slverr_used | {frame}
+                branch.add("list_done", done[0], done[1], "slverr")
+                successors.append(branch)
+                continue
+            results = {self.lists.read(f) for f in range(frame, case.frame_of(done[1]) + 1)}
+            if len(results) > 1:
+                results.add(Lists.CORRUPT)
+            for result in sorted(results):
+                other = branch.copy()
+                other.add("list_done", done[0], done[1], result)
+                successors.append(other)
+        return successors
+
+    def on_list_done(self, s, lo, hi, result):
+        """End of a list read: an OKAY list fills the shadow and replaces RANGE; SLVERR discards it."""
+        s.read_busy = False
+        if result == "slverr":
+            s.set_error(LIST_READ_BIT, 1)
+        else:
+            if s.regs_unstable:
+                result = Lists.CORRUPT
+            s.shadow = result
+            s.shadow_ready = True
+            bits = self.lists.range_bits(result)
+            for index, bit in enumerate(RANGE_BITS):
+                if bits is None:
+                    s.maybe_error(bit)
+                else:
+                    s.set_error(bit, (bits >> index) & 1)
+        if s.stop_phase == "drain":
+            s.add("stop_reset", lo + 2, max(hi, s.drain_hi) + 8)
+        return [s]
+
+    def on_line(self, s, lo, hi, position):
+        """Classify an active line at its start: content of a list, coverage 0 (or absent), or unknown.
+
+        A reset of the pixel domain that is taken later and reaches into the line
+        marks it again (pix_down)."""
+        frame, line = position
+        start = self.case.position(frame, line, 0)
+        s.downs = tuple(d for d in s.downs if d[1] >= start - LINE_MARGIN[0] - self.case.line_cycles)
+        if any(self.down_hits(frame, line, d[0], d[1]) for d in s.downs):
+            value = "any"
+        elif s.overrun_frame == frame:
+            value = "any"
+        elif (frame, line) in self.overstalled:
+            value = "any"
+            if s.pix_up and s.pix_known:
+                for bit in OVERRUN_BITS:
+                    s.set_error(bit, 1)
+                for bit in UNDERRUN_BITS:
+                    s.maybe_error(bit)
+                s.toggles_dirty = True
+                s.overrun_frame = frame
+        elif not s.pix_up or s.pix_copy is None:
+            value = "zero"
+        elif s.pix_copy == Lists.CORRUPT:
+            value = "any"
+        else:
+            value = s.pix_copy
+        s.lines[position] = s.lines.get(position, frozenset()) | {value}
+        return [s]
+
+    def on_stop_rise(self, s, lo, hi, _):
+        s.stop_req = True
+        if s.stop_phase != "idle":
+            return [s]
+        successors = []
+        for start in stop_starts(self.case, (lo, hi)):
+            branch = s.copy()
+            branch.stop_phase = "armed"
+            branch.add("stop_start", start[0], start[1])
+            successors.append(branch)
+        return successors
+
+    def on_stop_fall(self, s, lo, hi, _):
+        """A request dropped before its stop starts is lost; a started stop completes and is then undone."""
+        s.stop_req = False
+        if s.stop_phase == "armed":
+            s.cancel("stop_start")
+            s.stop_phase = "idle"
+        elif s.stop_phase in ("drain", "reset"):
+            s.restart_wanted = True
+        elif s.stop_phase == "stopped":
+            self.restart(s, lo, hi)
+        return [s]
+
+    def on_stop_start(self, s, lo, hi, _):
+        """DRAIN: no new burst and no new list read; a started list read finishes."""
+        s.stop_phase = "drain"
+        s.cancel("list_start")
+        s.drain_hi = round(hi + burst_drain(self.case), 3)
+        if not s.read_busy:
+            s.add("stop_reset", lo + 2, s.drain_hi)
+        return [s]
+
+    def on_stop_reset(self, s, lo, hi, _):
+        """Everything has drained: the pixel domain is reset and its clock stopped."""
+        s.stop_phase = "stopped"
+        self.pix_down(s, lo + 1, hi + 4)
+        if s.restart_wanted:
+            self.restart(s, lo, hi)
+        return [s]
+
+    def restart(self, s, lo, hi):
+        s.stop_phase = "restart"
+        s.restart_wanted = False
+        s.cancel("pix_up")
+        s.add("pix_up", lo + RESTART_UP_DELAY[0], hi + RESTART_UP_DELAY[1])
+        s.add("stop_done", lo + RESTART_DONE_DELAY[0], hi + RESTART_DONE_DELAY[1])
+
+    def on_stop_done(self, s, lo, hi, _):
+        s.stop_phase = "idle"
+        self.try_start_read(s, lo, hi)
+        return [s]
+
+    def on_pix_up(self, s, lo, hi, _):
+        """The pixel side runs again with the display width of the mem copy and no layers."""
+        s.pix_up = True
+        s.pix_known = s.mem_known
+        return [s]
+
+    def on_reset(self, s, lo, hi, payload):
+        domains, length = payload
+        case = self.case
+        up = None
+        if "mem" in domains:
+            s.cancel("take", "list_start", "list_done", "stop_start", "stop_reset", "stop_done", "mem_release")
+            s.shadow, s.shadow_ready = None, False
+            s.read_busy, s.read_pending, s.mem_known = False, True, False
+            s.stop_phase, s.restart_wanted = "idle", False
+            s.mem_in_reset = True
+            for bit in ERROR_BITS:
+                s.set_error(bit, 0)
+            for bit in UNDERRUN_BITS:
+                s.maybe_error(bit)
+            if self.line_start_near(lo):
+                for bit in OVERRUN_BITS:
+                    s.maybe_error(bit)
+            s.toggles_dirty = False
+            if s.pix_up:
+                self.pix_down(s, lo + MEM_RESET_DOWN_DELAY[0], hi + MEM_RESET_DOWN_DELAY[1])
+            up = (lo + length + MEM_RESET_UP_DELAY[0], hi + length + MEM_RESET_UP_DELAY[1])
+            s.add("mem_release", lo + length + MEM_RELEASE_DELAY[0], hi + length + MEM_RELEASE_DELAY[1])
+        if "pix" in domains:
+            self.pix_down(s, lo, hi)
+            pix = (lo + length + PIX_RESET_UP_DELAY[0], max(hi + length, hi + burst_drain(case)) + PIX_RESET_UP_DELAY[1])
+            up = pix if up is None else (max(up[0], pix[0]), max(up[1], pix[1]))
+        if up is not None:
+            for e in s.pending:
+                if e[2] == "pix_up":
+                    up = (max(up[0], e[0]), max(up[1], e[1]))
+            s.cancel("pix_up")
+            s.add("pix_up", up[0], up[1])
+        if "cfg" in domains:
+            s.enable = False
+            s.regs_unstable = True
+            s.cancel("list_start", "cfg_ready")
+            s.add("cfg_ready", lo + length + CFG_REWRITE_DELAY[0], hi + length + CFG_REWRITE_DELAY[1])
+        return [s]
+
+    def line_start_near(self, t):
+        case = self.case
+        frame = case.frame_of(t)
+        for f in (frame, frame + 1):
+            for line in range(case.lines):
+                start = case.position(f, line, 0)
+                if t - 2 <= start <= t + MEM_RESET_DOWN_DELAY[1] + 2:
+                    return True
+        return False
+
+    def on_mem_release(self, s, lo, hi, _):
+        s.mem_in_reset = False
+        self.try_start_read(s, lo, hi)
+        return [s]
+
+    def on_cfg_ready(self, s, lo, hi, _):
+        """The registers have been written again after a cfg reset, CTRL last."""
+        s.enable = True
+        s.regs_unstable = False
+        self.try_start_read(s, lo, hi)
+        return [s]
+
+    def on_end(self, s, lo, hi, _):
+        s.final = dict(s.errors)
+        s.finished = True
+        return [s]
+
+
+# Results
+
+@dataclass
+class Result:
+    expects: dict
+    contents: list
+    content_lists: list
+    error_mask: int
+    error_value: int
+
+
+def frame_outcome(case, memory, lists, classes_by_line, frame):
+    """Content of one frame: a list id with its frame, -1 or -2."""
+    classes = [classes_by_line.get((frame, line), frozenset(("any",))) for line in range(case.lines)]
+    if all(c == frozenset(("zero",)) for c in classes):
+        return NOT_COVERED
+    first = classes[0]
+    if len(first) != 1 or not all(c == first for c in classes):
+        return NOT_CHECKED
+    (list_id,) = first
+    if list_id in ("any", "zero", Lists.CORRUPT):
+        return NOT_CHECKED
+    pipes = lists.pipes(list_id)
+    shown = set()
+    for layer in pipes:
+        shown |= layer_words(layer, case.lines)
+    if shown & memory.changed_in(frame):
+        return NOT_CHECKED
+    return list_id
+
+
+def evaluate(case):
+    """Expected outcome of every frame, the contents, and the final ERROR mask and value."""
+    memory = Memory(case.words)
+    schedule = Schedule(case, memory)
+    final = schedule.run()
+    contents, content_lists, index_of, expects = [], [], {}, {}
+    for frame in range(case.frames):
+        outcome = frame_outcome(case, memory, schedule.lists, final.lines, frame)
+        if outcome < 0:
+            expects[frame] = outcome
+            continue
+        image = memory.image(frame)
+        words = tuple(compose(schedule.lists.pipes(outcome), lambda a: image.get(a, mem_word(a)),
+                              case.width, case.lines))
+        if words not in index_of:
+            index_of[words] = len(contents)
+            contents.append(list(words))
+            content_lists.append(schedule.lists.pipes(outcome))
+        expects[frame] = index_of[words]
+    mask = value = 0
+    for bit, possible in final.final.items():
+        if len(possible) == 1:
+            mask |= 1 << bit
+            value |= next(iter(possible)) << bit
+    return Result(expects, contents, content_lists, mask, value)
+
+
+def expect_hex(result):
+    return [f"{word:09x}" for content in result.contents for word in content]
+
+
+def check_case(case, result, hex_lines=None):
+    """Differences between a case's expect and error lines (and hex words) and the model."""
+    problems = []
+    for frame in range(case.frames):
+        given = case.expects.get(frame)
+        if given is not None and given != result.expects[frame]:
+            problems.append(f"frame {frame}: case expects {given}, model gives {result.expects[frame]}")
+    for frame in case.expects:
+        if not 0 <= frame < case.frames:
+            problems.append(f"expect for frame {frame} outside the run")
+    if case.error is not None and case.error != (result.error_mask, result.error_value):
+        problems.append(f"error {case.error[0]:08x} {case.error[1]:08x}, model gives "
+                        f"{result.error_mask:08x} {result.error_value:08x}")
+    if hex_lines is not None:
+        words = [line.strip() for line in hex_lines if line.strip() and not line.startswith("//")]
+        expected = expect_hex(result)
+        if len(words) != len(expected):
+            problems.append(f"hex file has {len(words)} words, model gives {len(expected)}")
+        else:
+            for index, (given, wanted) in enumerate(zip(words, expected)):
+                if int(given, 16) != int(wanted, 16):
+                    problems.append(f"hex word {index}: {given}, model gives {wanted}")
+                    break
+    return problems
+
+
+def summary(case, result):
+    lines = [f"raster {case.width} x {case.lines}, hblank {case.hblank}, vblank {case.vblank} lines, "
+             f"{case.frames} frames of {case.frame_cycles} cycles, {len(result.contents)} contents"]
+    for index, pipes in enumerate(result.content_lists):
+        lines.append(f"content {index}:")
+        for p, layer in enumerate(pipes):
+            lines.append(f"  pipe {p}: {layer.describe() if layer else 'nothing'}")
+    lines.append("frame  outcome                      covered pixels of pipe 0 to 3")
+    per_pipe = case.lines * case.width
+    for frame in range(case.frames):
+        outcome = result.expects[frame]
+        if outcome >= 0:
+            words = result.contents[outcome]
+            covered = [sum(w >> 32 for w in words[p * per_pipe:(p + 1) * per_pipe]) for p in range(NUM_PIPES)]
+            lines.append(f"{frame:5d}  content {outcome:<20d} " + " ".join(f"{c:6d}" for c in covered))
+        else:
+            label = "coverage 0 or no transfers" if outcome == NOT_COVERED else "not checked"
+            lines.append(f"{frame:5d}  {label}")
+    lines.append(f"error mask {result.error_mask:08x} value {result.error_value:08x}")
+    return "\n".join(lines)
+
+
+def main(argv):
+    if len(argv) != 2:
+        print("usage: lcs_model.py CASE.case", file=sys.stderr)
+        return 2
+    path = argv[1]
+    with open(path) as handle:
+        case = parse_case(handle.read())
+    result = evaluate(case)
+    print(summary(case, result))
+    hex_path = path[:-len(".case")] + ".expect.hex" if path.endswith(".case") else None
+    hex_lines = None
+    if hex_path and os.path.exists(hex_path):
+        with open(hex_path) as handle:
+            hex_lines = handle.readlines()
+    problems = check_case(case, result, hex_lines)
+    for problem in problems:
+        print("MISMATCH " + problem)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,252 @@
+"""Hand-worked checks of the reference model (python3 -m pytest tests/test_model.py)."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+import lcs_model as model  # noqa: E402
+
+Entry = model.Entry
+GOOD = Entry(base=0x1000, stride=256, enable=1, format=0, alpha=255, z=0, x=0, y=0, width=64, height=8)
+
+
+def entry(**changes):
+    return Entry(**{**GOOD.__dict__, **changes})
+
+
+def list_words(entries, base):
+    return [(0, base + 32 * i + 4 * k, word)
+            for i, e in enumerate(entries) for k, word in enumerate(model.entry_words(e))]
+
+
+def directives(entries, extra="", frames=6, base=0x10000):
+    words = "\n".join(f"word {f} {a:010x} {v:08x}" for f, a, v in list_words(entries, base))
+    return (f"raster 64 8 80 4\ndisp 64 8\ncutoff 1\nlist_base {base:010x}\nframes {frames}\n"
+            f"latency 10 200\n{words}\n{extra}\n")
+
+
+def four(*entries):
+    return list(entries) + [entry(enable=0)] * (4 - len(entries))
+
+
+# Alpha and RGB565
+
+def test_alpha_examples():
+    assert model.scale_alpha(255, 255) == 255
+    assert model.scale_alpha(255, 0) == 0
+    assert model.scale_alpha(128, 128) == 64       # 64.25
+    assert model.scale_alpha(200, 100) == 78       # 78.43
+    assert model.scale_alpha(1, 128) == 1          # 0.502
+    assert model.scale_alpha(1, 127) == 0          # 0.498
+    assert model.scale_alpha(51, 5) == 1           # exactly 1
+
+
+def test_alpha_is_rounded_product():
+    for alpha in range(256):
+        for plane in range(256):
+            assert model.scale_alpha(alpha, plane) == (2 * alpha * plane + 255) // 510
+
+
+def test_argb_keeps_colour():
+    assert model.argb8888_pixel(0x80123456, 128) == 0x40123456
+
+
+def test_rgb565_expansion():
+    assert model.rgb565_pixel(0xF800, 255) == 0xFFFF0000
+    assert model.rgb565_pixel(0x07E0, 255) == 0xFF00FF00
+    assert model.rgb565_pixel(0x001F, 255) == 0xFF0000FF
+    assert model.rgb565_pixel(0x8410, 9) == 0x09848284
+    assert model.rgb565_pixel(0x0000, 200) == 0xC8000000
+
+
+def test_rgb565_halfword_order():
+    memory = {0x2000: 0x001FF800}
+    layer = entry(base=0x2000, format=1, stride=128, alpha=255)
+    assert model.layer_pixel(layer, 0, 0, memory.get) == (1 << 32) | 0xFFFF0000
+    assert model.layer_pixel(layer, 0, 1, memory.get) == (1 << 32) | 0xFF0000FF
+    assert model.layer_pixel(layer, 0, 64, memory.get) == 0
+
+
+def test_mem_word():
+    assert model.mem_word(0) == 12345
+    assert model.mem_word(4) == (4 * 2654435761 + 12345) % 2 ** 32
+    assert model.mem_word(0x01_0000_0000) == 40503 + 12345
+
+
+# Range check, one rule at a time
+
+def failing(*entries):
+    return model.range_check(four(*entries), 64, 8)[1]
+
+
+def test_good_entry_passes():
+    pipes, bits = model.range_check(four(GOOD), 64, 8)
+    assert bits == 0 and pipes[0] == GOOD
+
+
+def test_zero_size():
+    assert failing(entry(width=0)) == 1
+    assert failing(entry(height=0)) == 1
+
+
+def test_outside_display():
+    assert failing(entry(x=1)) == 1
+    assert failing(entry(y=1)) == 1
+    assert failing(entry(x=63, width=1)) == 0
+
+
+def test_alignment():
+    assert failing(entry(base=0x1008)) == 1
+    assert failing(entry(stride=264)) == 1
+
+
+def test_stride_too_small():
+    assert failing(entry(stride=240)) == 1
+    assert failing(entry(format=1, stride=128)) == 0
+    assert failing(entry(format=1, stride=112)) == 1
+
+
+def test_z_too_large():
+    assert failing(entry(z=4)) == 1
+    assert failing(entry(z=3)) == 0
+
+
+def test_duplicate_z():
+    assert failing(entry(z=1), entry(z=1), entry(z=2)) == 0b011
+    # A disabled entry, or one that fails another rule, does not make a duplicate.
+    assert failing(entry(z=1), entry(z=1, enable=0)) == 0
+    assert failing(entry(z=1), entry(z=1, width=0)) == 0b010
+
+
+def test_pipe_by_z():
+    pipes, bits = model.range_check(four(entry(z=3), entry(z=0, alpha=7)), 64, 8)
+    assert bits == 0
+    assert pipes[3].z == 3 and pipes[0].alpha == 7 and pipes[1] is None and pipes[2] is None
+
+
+def test_list_base_low_bits_ignored():
+    memory = dict((a, v) for _, a, v in list_words(four(entry(alpha=9)), 0x2300))
+    entries = model.read_list(lambda a: memory.get(a, 0), 0x23C0)
+    assert entries[0].alpha == 9
+
+
+# Commit schedule
+
+def run(text):
+    case = model.parse_case(text)
+    return case, model.evaluate(case)
+
+
+def test_schedule_rules():
+    case = model.parse_case("raster 64 8 80 4\n")
+    assert model.shown_frame(-1) == 1 and model.shown_frame(3) == 5
+    assert model.first_composed_frame(case, case.position(2, 5, 0)) == 3
+    assert model.first_composed_frame(case, case.position(2, 9, 0)) == 4
+
+
+def test_commit_schedule():
+    # A list read in frame f shows from frame f+2; the first list shows from frame 1.
+    change = "\n".join(f"word 2 {a:010x} {v:08x}" for _, a, v in list_words(four(entry(alpha=17)), 0x10000))
+    case, result = run(directives(four(GOOD), change))
+    assert result.expects == {0: -1, 1: 0, 2: 0, 3: 0, 4: 1, 5: 1}
+    assert result.content_lists[1][0].alpha == 17
+    assert (result.error_mask, result.error_value) == (0x070F0F0F, 0)
+
+
+def test_failed_list_read():
+    # The read of frame 2 fails: frame 4 keeps the old list, LATE_LIST and LIST_READ are set.
+    change = "\n".join(f"word 2 {a:010x} {v:08x}" for _, a, v in list_words(four(entry(alpha=17)), 0x10000))
+    case, result = run(directives(four(GOOD), change + "\nslverr 2"))
+    assert result.expects == {0: -1, 1: 0, 2: 0, 3: 0, 4: 0, 5: 1}
+    assert result.error_value == (1 << model.LIST_READ_BIT) | (1 << model.LATE_LIST_BIT)
+
+
+def test_range_bits_of_last_list():
+    case, result = run(directives(four(GOOD, entry(z=1, width=0), entry(z=5))))
+    assert result.error_value == 0b110
+    assert result.content_lists[0][1] is None
+
+
+def test_pix_reset_mid_line():
+    case, result = run(directives(four(GOOD), "reset pix 2 3 40 6"))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: 0, 4: 0, 5: 0}
+
+
+def test_pix_reset_in_blank():
+    case, result = run(directives(four(GOOD), "reset pix 2 8 60 6"))
+    assert result.expects == {0: -1, 1: 0, 2: 0, 3: -1, 4: 0, 5: 0}
+
+
+def test_mem_reset_rereads_list():
+    change = "\n".join(f"word 2 {a:010x} {v:08x}" for _, a, v in list_words(four(entry(alpha=17)), 0x10000))
+    case, result = run(directives(four(GOOD), change + "\nreset mem 2 2 40 4"))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: 1, 4: 1, 5: 1}
+    assert not result.error_mask & (0xF << 16)
+
+
+def test_mem_reset_near_edge_is_open():
+    # The list read after the reset may or may not be ready at the edge.
+    case, result = run(directives(four(GOOD), "reset mem 2 7 44 4"))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: -2, 4: 0, 5: 0}
+    assert not result.error_mask & (1 << model.LATE_LIST_BIT)
+
+
+def test_stop_and_restart():
+    case, result = run(directives(four(GOOD), "stop 1 3 20\nrestart 3 5 0", frames=7))
+    assert result.expects == {0: -1, 1: 0, 2: -1, 3: -1, 4: 0, 5: 0, 6: 0}
+
+
+def test_stop_after_cutoff_waits_a_frame():
+    case, result = run(directives(four(GOOD), "stop 1 10 20\nrestart 3 11 40", frames=7))
+    assert result.expects == {0: -1, 1: 0, 2: 0, 3: -1, 4: -1, 5: 0, 6: 0}
+
+
+def test_overstall():
+    case, result = run(directives(four(GOOD), "stall_all\noverstall 2 3 100"))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: 0, 4: 0, 5: 0}
+    assert result.error_value & (0xF << 8) == 0xF << 8
+    assert not result.error_mask & (0xF << 16)
+
+
+# The model's own check must reject a wrong expectation
+
+def test_wrong_expect_is_rejected():
+    text = directives(four(GOOD))
+    case, result = run(text)
+    assert model.check_case(case, result) == []
+    wrong = model.parse_case(text + "expect 2 -1\nerror 070f0f0f 00000001\n")
+    problems = model.check_case(wrong, result)
+    assert len(problems) == 2
+    assert "frame 2" in problems[0] and "error" in problems[1]
+
+
+def test_wrong_hex_is_rejected():
+    case, result = run(directives(four(GOOD)))
+    good = model.expect_hex(result)
+    assert model.check_case(case, result, good) == []
+    bad = list(good)
+    bad[5] = f"{int(bad[5], 16) ^ 1:09x}"
+    assert model.check_case(case, result, bad) == [f"hex word 5: {bad[5]}, model gives {good[5]}"]
+    assert model.check_case(case, result, good[:-1])
+
+
+def test_bad_directive_is_rejected():
+    for text in ("bogus 1\n", "slverr 0\n", "reset pix+disp 1 1 1 4\n"):
+        try:
+            model.parse_case(text)
+        except ValueError:
+            continue
+        raise AssertionError(f"accepted {text!r}")
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            try:
+                test()
+                print(f"PASS {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL {name}: {error}")
+    sys.exit(1 if failures else 0)
