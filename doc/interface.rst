@@ -133,8 +133,9 @@ cam_out  out   144    Camera bus to the video encoder, east edge
 
 ``cam_out`` equals ``cam_in`` delayed by exactly three ``cam_clk`` cycles: the
 value sampled at rising edge n appears after rising edge n+2. While
-``cam_rst_n`` is asserted, and for three cycles after its release, ``cam_out``
-is 0.
+``cam_rst_n`` is asserted ``cam_out`` is 0. The release passes a two-flop
+synchronizer, so ``cam_out`` stays 0 up to the fourth rising edge after the
+release and carries delayed data from the fifth on.
 
 Raster and pixel stream
 -----------------------
@@ -326,7 +327,9 @@ mem_rst_n      4 ``mem_clk`` cycles     Outstanding reads, the list and the line
                                         is read again once ENABLE is set.
 cfg_rst_n      4 ``cfg_clk`` cycles     Registers return to their reset values, so
                                         list reads stop (ENABLE is 0). The layers in
-                                        use stay on the display.
+                                        use stay on the display. A list read that
+                                        ends during the reset takes the reset
+                                        DISP_SIZE and STOP_CUTOFF.
 cam_rst_n      4 ``cam_clk`` cycles     The three pass-through stages are cleared.
 ============== ======================== =============================================
 
