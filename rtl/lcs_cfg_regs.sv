@@ -105,6 +105,8 @@ module lcs_cfg_regs
   logic [31:0]           error_word;
 
   // mem_clk error flops
+  logic [31:0]           clear_seen_q;
+  logic [31:0]           error_clear;
   logic [NUM_PIPES-1:0]  range_q;
   logic [NUM_PIPES-1:0]  overrun_q;
   logic [NUM_PIPES-1:0]  underrun_q;
@@ -324,6 +326,18 @@ module lcs_cfg_regs
   assign underrun_event = mem_flush ? '0 : (underrun_delay_q[1] ^ underrun_seen_q);
 
   // Error flops, set wins over clear
+  // mem_clk sees the clear pulse for two cycles and applies it in the first, so that an event in the second
+  // cycle is kept.
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      clear_seen_q <= '0;
+    end else begin
+      clear_seen_q <= error_clear_q;
+    end
+  end
+
+  assign error_clear = error_clear_q & ~clear_seen_q;
+
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       range_q <= '0;
@@ -336,13 +350,13 @@ module lcs_cfg_regs
       if (shadow_we) begin
         range_q <= range_error;
       end else begin
-        range_q <= range_q & ~error_clear_q[NUM_PIPES-1:0];
+        range_q <= range_q & ~error_clear[NUM_PIPES-1:0];
       end
-      overrun_q <= (overrun_q & ~error_clear_q[OVERRUN_BIT +: NUM_PIPES]) | overrun_event;
-      underrun_q <= (underrun_q & ~error_clear_q[UNDERRUN_BIT +: NUM_PIPES]) | underrun_event;
-      list_read_q <= (list_read_q && !error_clear_q[LIST_READ_BIT]) || list_read_error;
-      late_list_q <= (late_list_q && !error_clear_q[LATE_LIST_BIT]) || late_list;
-      line_read_q <= (line_read_q && !error_clear_q[LINE_READ_BIT]) || line_read_error;
+      overrun_q <= (overrun_q & ~error_clear[OVERRUN_BIT +: NUM_PIPES]) | overrun_event;
+      underrun_q <= (underrun_q & ~error_clear[UNDERRUN_BIT +: NUM_PIPES]) | underrun_event;
+      list_read_q <= (list_read_q && !error_clear[LIST_READ_BIT]) || list_read_error;
+      late_list_q <= (late_list_q && !error_clear[LATE_LIST_BIT]) || late_list;
+      line_read_q <= (line_read_q && !error_clear[LINE_READ_BIT]) || line_read_error;
     end
   end
 

@@ -57,26 +57,26 @@ module lcs_fetch_sched
   logic [ADDR_WIDTH-1:0] burst_addr [NUM_PIPES];
   logic [3:0]            burst_len [NUM_PIPES];
   logic [10:0]           deadline [NUM_PIPES];
-  logic [NUM_PIPES-1:0]  before_q [NUM_PIPES];
 
   // Flush tail
   // The synchronized consumed counts settle on their reset value up to a cycle after the flush is seen to end,
-  // so the clear and the freeze of the consumed counts are held two cycles longer. Nothing issues in that
-  // time, so line_idle stays high.
+  // so the freeze of the consumed counts and the clear are held two cycles longer. Nothing issues in that
+  // time, so line_idle stays high. The clear is registered because it reaches most flops of the unit.
   logic [1:0] flush_tail_q;
   logic       flushing;
-  logic       flush_clear;
+  logic       flush_clear_q;
+
+  assign flushing = mem_flush || (flush_tail_q != 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_tail_q <= 2'b00;
+      flush_clear_q <= 1'b0;
     end else begin
       flush_tail_q <= {flush_tail_q[0], mem_flush};
+      flush_clear_q <= flushing && line_idle;
     end
   end
-
-  assign flushing = mem_flush || (flush_tail_q != 2'b00);
-  assign flush_clear = flushing && line_idle;
 
   // Per-pipe walk
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_pipe
@@ -85,7 +85,8 @@ module lcs_fetch_sched
     logic [27:0]           page_next_q;
     logic [7:0]            offset_q;
     logic [ADDR_WIDTH-1:0] line_addr_q;
-    logic [16:0]           line_low_sum_q;
+    logic [8:0]            line_low_sum_q;
+    logic [8:0]            line_mid_sum_q;
     logic [ADDR_WIDTH-1:0] line_next_q;
     logic [11:0]           lines_left_q;
     logic [11:0]           line_pixels_q;
@@ -153,15 +154,21 @@ module lcs_fetch_sched
     assign space_ok = fifo_need < 6'd16;
     assign slot_ok = !window_first_q || ((issued_q - consumed_q) < 3'd4);
 
-    // Line address one stride ahead, in two halves
+    // Line address one stride ahead
+    // The sum is built over three cycles, a byte at a time for the stride and then the increment of the upper
+    // bits. line_addr_q stays unchanged for at least five cycles after each load, so line_next_q is current
+    // whenever a pipe reaches PIPE_LINE.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         line_low_sum_q <= '0;
+        line_mid_sum_q <= '0;
         line_next_q <= '0;
         page_next_q <= '0;
       end else begin
-        line_low_sum_q <= {1'b0, line_addr_q[15:0]} + {1'b0, mem_layers[p].stride};
-        line_next_q <= {line_addr_q[39:16] + {23'd0, line_low_sum_q[16]}, line_low_sum_q[15:0]};
+        line_low_sum_q <= {1'b0, line_addr_q[7:0]} + {1'b0, mem_layers[p].stride[7:0]};
+        line_mid_sum_q <= {1'b0, line_addr_q[15:8]} + {1'b0, mem_layers[p].stride[15:8]}
+                          + {8'd0, line_low_sum_q[8]};
+        line_next_q <= {line_addr_q[39:16] + {23'd0, line_mid_sum_q[8]}, line_mid_sum_q[7:0], line_low_sum_q[7:0]};
         page_next_q <= page_q + 28'd1;
       end
     end
@@ -182,7 +189,7 @@ module lcs_fetch_sched
         burst_len_q <= '0;
         burst_pixels_q <= '0;
         burst_end_q <= 1'b0;
-      end else if (flush_clear) begin
+      end else if (flush_clear_q) begin
         state_q <= PIPE_IDLE;
         line_addr_q <= '0;
       end else if (frame_start) begin
@@ -260,12 +267,13 @@ module lcs_fetch_sched
     end
 
     // Eligibility, one cycle behind the state it reads
-    // A granted pipe is masked here, because its space and slot counts change only in its update cycle.
+    // A granted pipe is masked here, because its space and slot counts change only in its update cycle, and
+    // so is a pipe that a clear or a frame start takes out of READY.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         eligible_q <= 1'b0;
       end else begin
-        eligible_q <= (state_q == PIPE_READY) && !grant[p] && space_ok && slot_ok;
+        eligible_q <= (state_q == PIPE_READY) && !grant[p] && !flush_clear_q && !frame_start && space_ok && slot_ok;
       end
     end
 
@@ -279,7 +287,7 @@ module lcs_fetch_sched
         reserved_q <= '0;
         deadline_q <= '0;
         consume_pixels_q <= '0;
-      end else if (flush_clear) begin
+      end else if (flush_clear_q) begin
         issued_q <= '0;
         consumed_q <= '0;
         reserved_q <= '0;
@@ -317,34 +325,35 @@ module lcs_fetch_sched
   end
 
   // Deadline order, registered
-  // before_q[p][q] (p < q) says that pipe p goes ahead of pipe q, which includes a tie.
+  // before_q (p < q) says that pipe p goes ahead of pipe q, which includes a tie.
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_order
-    for (genvar q = p + 1; q < NUM_PIPES; q++) begin : g_versus
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          before_q[p][q] <= 1'b1;
-        end else begin
-          before_q[p][q] <= deadline[p] <= deadline[q];
+    logic [NUM_PIPES-1:0] passes;
+
+    for (genvar q = 0; q < NUM_PIPES; q++) begin : g_versus
+      if (q > p) begin : g_later
+        logic before_q;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            before_q <= 1'b1;
+          end else begin
+            before_q <= deadline[p] <= deadline[q];
+          end
         end
+
+        assign passes[q] = !eligible[q] || before_q;
+      end else if (q < p) begin : g_earlier
+        assign passes[q] = !eligible[q] || !g_order[q].g_versus[p].g_later.before_q;
+      end else begin : g_self
+        assign passes[q] = 1'b1;
       end
     end
+
+    // Earliest deadline among eligible pipes
+    assign wins[p] = eligible[p] && (passes == '1);
   end
 
-  // Earliest deadline among eligible pipes
-  always_comb begin
-    for (int p = 0; p < NUM_PIPES; p++) begin
-      wins[p] = eligible[p];
-      for (int q = 0; q < NUM_PIPES; q++) begin
-        if (q > p) begin
-          wins[p] = wins[p] && (!eligible[q] || before_q[p][q]);
-        end else if (q < p) begin
-          wins[p] = wins[p] && (!eligible[q] || !before_q[q][p]);
-        end
-      end
-    end
-  end
-
-  assign grant = (request_valid_q || stop_hold || mem_flush) ? '0 : wins;
+  assign grant = (request_valid_q || stop_hold || flushing) ? '0 : wins;
 
   // Request register
   logic [ADDR_WIDTH-1:0] granted_addr;

@@ -131,7 +131,7 @@ module lcs_layer_state
 
   // Commit enables
   // Each copy of the load enable drives one pipe's layer, and keep stops synthesis from merging the copies
-  // back into one flop with over a thousand loads.
+  // back into a single flop that loads every layer.
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_commit_load
     (* keep *)
     always_ff @(posedge mem_clk or negedge mem_rst_n) begin
@@ -224,7 +224,8 @@ module lcs_layer_state
 
   // Pixel copy
   // The shadow is stable while the synchronized shadow_ready is high, and mem_display is stable in HOLD,
-  // when pix_start comes.
+  // when pix_start comes. The display size also loads at a commit, because after a mem_clk reset the first
+  // committed list is the only source of the width.
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_pix_copy
     always_ff @(posedge pix_clk or negedge pix_rst_n) begin
       if (!pix_rst_n) begin
