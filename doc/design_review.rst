@@ -115,8 +115,8 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        back to back, and RREADY then follows that pipe's drain.
      - serious
      - One ARID for line reads, in-order return following the scheduler's
-       interleave, a tag FIFO for the pipe, and FIFO space reserved before
-       each burst.
+       interleave and a tag FIFO for the pipe. Bursts are issued against ring
+       slots, and a full return FIFO holds the R skid buffer for a few cycles.
      - ``workload``: ``underrun_cycles`` with latency up to 2 us
      - open
    * - R12

@@ -59,10 +59,15 @@ m_axi_rlast      in    1      Last beat of a burst
 
 A burst never crosses a 4 KB boundary. Line reads use ID 0 and therefore
 return in issue order. At most 16 line bursts and one list burst are
-outstanding. ``m_axi_rready`` is low while ``mem_rst_n`` is asserted and
-otherwise high except when the two-entry R skid buffer is full, which the
-design avoids by reserving space in the return FIFOs before it issues a burst.
-The fabric must return every beat of a burst with the ID of its request.
+outstanding. ``m_axi_rready`` is low while ``mem_rst_n`` is asserted and up
+to the third rising edge of ``mem_clk`` after its release, which passes a
+reset synchronizer. Otherwise it is high except when the two-entry R
+skid buffer is full, which happens only while the return FIFO of the pipe that
+the oldest buffered line beat belongs to is full. That FIFO drains one beat
+every two ``pix_clk`` cycles, so ``m_axi_rready`` falls for a few cycles at a
+time, and only when several line bursts of one pipe return back to back. A
+list beat never waits. The fabric must return every beat of a burst with the
+ID of its request.
 
 AXI4-Lite slave (cfg_clk, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,19 +241,19 @@ window. Reserved bits read as 0 and ignore writes. Any other offset, or an
 address whose bits 1:0 are not 0, gives SLVERR. Writes honour
 ``s_axil_wstrb``.
 
-=========== ====== ====== ===========================================================
-Offset      Name   Access Description
-=========== ====== ====== ===========================================================
-0x00        CTRL   RW     Bit 0 ENABLE: read the layer list every frame
-0x04        STATUS RO     See below
-0x08        LIST_LO RW    Bits 31:8 give LIST_BASE bits 31:8; bits 7:0 read as 0
-0x0C        LIST_HI RW    Bits 7:0 give LIST_BASE bits 39:32
-0x10        DISP_SIZE RW  Bits 11:0 WIDTH, bits 27:16 HEIGHT
-0x14        STOP_CUTOFF RW Bits 7:0: the last blank line, counted from 0 at the
+====== =========== ====== ===========================================================
+Offset Name        Access Description
+====== =========== ====== ===========================================================
+0x00   CTRL        RW     Bit 0 ENABLE: read the layer list every frame
+0x04   STATUS      RO     See below
+0x08   LIST_LO     RW     Bits 31:8 give LIST_BASE bits 31:8; bits 7:0 read as 0
+0x0C   LIST_HI     RW     Bits 7:0 give LIST_BASE bits 39:32
+0x10   DISP_SIZE   RW     Bits 11:0 WIDTH, bits 27:16 HEIGHT
+0x14   STOP_CUTOFF RW     Bits 7:0: the last blank line, counted from 0 at the
                           rising edge of ``disp_vblank``, in which a stop may start
-0x18        ERROR  W1C    See below
-0x1C        FRAME  RO     Bits 15:0: frames started since the reset of ``mem_clk``
-=========== ====== ====== ===========================================================
+0x18   ERROR       W1C    See below
+0x1C   FRAME       RO     Bits 15:0: frames started since the reset of ``mem_clk``
+====== =========== ====== ===========================================================
 
 Reset values: CTRL 0, LIST_BASE 0, DISP_SIZE 720 lines by 1920 pixels
 (0x02D0_0780), STOP_CUTOFF 18, ERROR 0, FRAME 0.

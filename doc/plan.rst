@@ -30,6 +30,7 @@ One pipe's drain                     one 16-byte beat per 2 pix_clk = 710 MB/s
 Ring per pipe                        1,024 words of 32 bits = 4 windows of 256
                                      pixels
 Return FIFO per pipe                 16 entries of 128 data bits + 1 window-end bit
+Line bursts outstanding              at most 16, one tag FIFO entry each
 Read latency tolerated               2 us per burst at the worst line
 Ring lead                            3 windows = 768 pixels = 8.6 us
 ==================================== =======================================
@@ -104,12 +105,15 @@ handshake. The ``mem_clk`` side of ``lcs_clock_stop`` has three states:
 * FLUSH (the reset state): ``mem_flush`` is high. The scheduler issues
   nothing, the read master discards the beats of line bursts that are still
   outstanding, and once none is outstanding (``line_idle``) the write
-  pointers, issued counts, reserved FIFO space, line addresses and deadlines
-  are cleared and the active ``mem_clk`` layer copy is disabled. The
-  synchronized consumed counts and read pointers are ignored, and the
-  comparison flop of the frame toggle copies the synchronized toggle, so no
-  false frame or commit is taken. FLUSH ends when ``line_idle`` is high and
-  the pixel side is seen not running; the state is then HOLD.
+  pointers, issued counts, line addresses and deadlines are cleared and the
+  active ``mem_clk`` layer copy is disabled. The synchronized consumed counts
+  and read pointers are ignored, and the comparison flops of the frame toggle
+  and the error toggles copy their synchronized toggles, so no false frame,
+  commit or error is taken. FLUSH ends when ``line_idle`` has been high for
+  three cycles and the pixel side is seen not running; the state is then
+  HOLD. The three cycles cover the toggles that a pixel domain reset flips,
+  which pass two more flops than ``pix_run`` and so arrive up to two cycles
+  after the flush has started.
 * HOLD: ``mem_hold`` is high and the ``mem_clk`` copy's display width and
   stop cutoff are held stable. A frame toggle that arrives now is kept
   pending. HOLD ends when the pixel side is seen running; the state is RUN.
@@ -173,8 +177,7 @@ The clock of each unit is given in parentheses.
   ``mem_clk`` copy and the pixel copy, ``shadow_ready``, the frame toggle and
   the commit.
 * ``lcs_fetch_sched`` (mem_clk): per pipe, the line address, window and burst
-  generation, the FIFO space and ring slot accounting, and the
-  earliest-deadline choice.
+  generation, the ring slot accounting, and the earliest-deadline choice.
 * ``lcs_axi_rd`` (mem_clk): the AXI4 read master, the tag FIFO, the R skid
   buffer and the routing of beats to the return FIFOs and the list parser.
 * ``lcs_return_fifo`` (mem_clk write half and storage, gated pix_clk read
@@ -232,13 +235,35 @@ of a window carries the window-end bit into the return FIFO. Window w of the
 frame goes to ring slot w mod 4.
 
 A burst may be issued for a pipe when its ring has a free slot (issued
-windows minus consumed windows below 4, or the window is already started)
-and its return FIFO has room for the whole burst (16 minus beats reserved and
-not yet read). So the R channel never waits on a FIFO, and ``m_axi_rready``
-stays high. Of the pipes that may issue, the one with the earliest deadline
-wins, where the deadline is the number of pixels requested but not yet
-consumed (fewest first, lowest pipe on a tie). Bursts of different pipes
-therefore interleave.
+windows minus consumed windows below 4, or the window is already started) and
+fewer than 16 line bursts are outstanding, which is the depth of the tag FIFO
+in ``lcs_axi_rd``. Of the pipes that may issue, the one with the earliest
+deadline wins, where the deadline is the number of pixels requested but not
+yet consumed (fewest first, lowest pipe on a tie). Bursts of different pipes
+therefore interleave, and since every line read has ID 0 the data returns in
+that order.
+
+The ring is the buffer that covers the read latency. The return FIFO only
+takes up the difference between the R channel, which can bring one beat per
+``mem_clk``, and the line buffer, which writes one beat every second
+``pix_clk``. A 16-beat burst that arrives back to back at an empty FIFO
+leaves at most about 9 beats in it (16 - 16 x 10 / 22.5), so one burst always
+fits. When the
+scheduler has chosen several bursts of one pipe in a row and they return back
+to back, that pipe's FIFO can fill. Each return FIFO tells the read master in
+``mem_clk`` whether one more beat fits (``fifo_room``, from its write pointer
+and the synchronized read pointer, so it may report full a few cycles late
+but never overfull). A line beat waits in the two-entry R skid buffer until
+its FIFO has room, and ``m_axi_rready`` falls while both entries are taken.
+List beats are always taken by the parser, and in FLUSH the beats of
+outstanding bursts are dropped without waiting. A beat that arrives with no
+line burst outstanding is dropped too, since its tag would be stale.
+
+The wait cannot turn into a deadlock. Every outstanding beat belongs to a
+window whose ring slot the pixel side has already freed, so the pixel side
+drains the FIFO whenever its clock runs, whatever the raster is doing. A stop
+waits in DRAIN for every outstanding burst while the pixel clock still runs,
+and a pixel domain reset leads to FLUSH, which drops the beats.
 
 Ring and pixel output
 ~~~~~~~~~~~~~~~~~~~~~
@@ -283,11 +308,13 @@ desc_r_*               axi_rd       desc_fetch       valid, data[127:0], resp[1:
 shadow_we              desc_fetch   layer_state      write the shadow (mem_clk pulse)
 shadow_layers          desc_fetch   layer_state      layer_t per pipe, checked
 shadow_display         desc_fetch   layer_state      display_t
-list_busy              desc_fetch   clock_stop, regs a list read is in progress
+list_busy              desc_fetch   clock_stop,      a list read is in progress
+                                    regs
 range_error[P-1:0]     desc_fetch   cfg_regs         with shadow_we; replaces ERROR.RANGE
 list_read_error        desc_fetch   cfg_regs         pulse
 shadow_ready           layer_state  desc_fetch, regs level (mem_clk)
-frame_start            layer_state  sched, desc_fetch a frame toggle was taken (mem_clk pulse)
+frame_start            layer_state  sched,           a frame toggle was taken (mem_clk pulse)
+                                    desc_fetch
 frame_count[15:0]      layer_state  cfg_regs         FRAME
 late_list              layer_state  cfg_regs         pulse
 mem_layers             layer_state  fetch_sched      mem_clk copy, layer_t per pipe
@@ -295,7 +322,7 @@ mem_display            layer_state  layer_state(pix) held stable in HOLD
 frame_busy             fetch_sched  layer_state      windows of this frame are still to issue
 line_ar_*              fetch_sched  axi_rd           valid, ready, addr[39:0], len[3:0],
                                                      pipe[2:0], window_end
-fifo_read_count[4:0]   return_fifo  fetch_sched      per pipe, read pointer in mem_clk (binary)
+fifo_room              return_fifo  axi_rd           per pipe, one more beat fits (mem_clk)
 consumed_gray[2:0]     pipe         fetch_sched      per pipe, windows consumed (gated pix_clk)
 fifo_wr_valid          axi_rd       return_fifo      per pipe, one beat
 fifo_wr_data[127:0]    axi_rd       return_fifo      shared
@@ -304,7 +331,8 @@ line_idle              axi_rd       clock_stop       no line burst outstanding
 axi_idle               axi_rd       clock_stop       no burst of either ID outstanding
 line_read_error        axi_rd       cfg_regs         pulse
 mem_flush              clock_stop   sched, axi_rd,   FLUSH state
-                                    fifo, layer_state
+                                    fifo, regs,
+                                    layer_state
 mem_run                clock_stop   layer_state      RUN state
 stop_hold              clock_stop   sched,           DRAIN to RESTART
                                     desc_fetch
@@ -314,12 +342,12 @@ fifo_rd_*              return_fifo  pipe             valid, data[127:0], window_
 vblank_rise            raster       layer_state,     frame edge (gated pix_clk pulse)
                                     pipes
 line_start, line_y     raster       pipes            active line start pulse and its line
-stop_window            raster       clock_stop       level (gated pix_clk)
+stop_window            raster       clock_stop       level (ungated pix_clk)
 pix_run                clock_stop   layer_state,     pixel side in step (ungated pix_clk)
                                     raster
 pix_start              clock_stop   layer_state      pulse in the cycle pix_run rises
 pix_layers             layer_state  pipes            pixel copy, per pipe
-pix_display            layer_state  pipes           display width and stop cutoff
+pix_display            layer_state  pipes            display width and stop cutoff
 pix_frame_start        layer_state  pipes            per pipe, the cycle after vblank_rise
 overrun_toggle         pipe         cfg_regs         per pipe, synchronized there
 underrun_toggle        pipe         cfg_regs         per pipe, synchronized there

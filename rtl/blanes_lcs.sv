@@ -129,7 +129,7 @@ module blanes_lcs
   logic [NUM_PIPES-1:0]   fifo_wr_valid;
   logic [127:0]           fifo_wr_data;
   logic                   fifo_wr_window_end;
-  logic [NUM_PIPES-1:0][4:0] fifo_read_count;
+  logic [NUM_PIPES-1:0]   fifo_room;
   logic [NUM_PIPES-1:0][2:0] consumed_gray;
   logic                   line_idle;
   logic                   axi_idle;
@@ -312,7 +312,6 @@ module blanes_lcs
     .stop_hold          (stop_hold),
     .mem_flush          (mem_flush),
     .line_idle          (line_idle),
-    .fifo_read_count    (fifo_read_count),
     .consumed_gray      (consumed_gray),
     .line_ar_valid      (line_ar_valid),
     .line_ar_ready      (line_ar_ready),
@@ -345,6 +344,7 @@ module blanes_lcs
     .fifo_wr_valid      (fifo_wr_valid),
     .fifo_wr_data       (fifo_wr_data),
     .fifo_wr_window_end (fifo_wr_window_end),
+    .fifo_room          (fifo_room),
     .line_idle          (line_idle),
     .axi_idle           (axi_idle),
     .line_read_error    (line_read_error),
@@ -429,7 +429,7 @@ module blanes_lcs
       .fifo_wr_valid      (fifo_wr_valid[p]),
       .fifo_wr_data       (fifo_wr_data),
       .fifo_wr_window_end (fifo_wr_window_end),
-      .fifo_read_count    (fifo_read_count[p]),
+      .fifo_room          (fifo_room[p]),
       .pix_run            (pix_run),
       .fifo_rd_valid      (fifo_rd_valid),
       .fifo_rd_data       (fifo_rd_data),

@@ -1,7 +1,9 @@
 // AXI4 read master for line and list bursts
 // Line bursts use ID 0 and return in issue order, so a 16-entry tag FIFO gives the pipe and the window-end flag
-// of each returning burst. The list uses ID 1. R is registered at the port and routed from that register, and
-// because the scheduler reserves return FIFO space before it issues, nothing downstream ever refuses a beat.
+// of each returning burst. The list uses ID 1. R enters a two-entry skid buffer at the port, and its head beat
+// is routed from there. A line beat waits in the buffer while its return FIFO is full, and m_axi_rready falls
+// only when both entries are taken. List beats, beats dropped in a flush and beats of no outstanding burst
+// never wait.
 module lcs_axi_rd
   import lcs_pkg::*;
 #(
@@ -33,6 +35,7 @@ module lcs_axi_rd
   output logic [NUM_PIPES-1:0]  fifo_wr_valid,
   output logic [127:0]          fifo_wr_data,
   output logic                  fifo_wr_window_end,
+  input  logic [NUM_PIPES-1:0]  fifo_room,
 
   output logic                  line_idle,
   output logic                  axi_idle,
@@ -79,13 +82,26 @@ module lcs_axi_rd
   logic                  desc_outstanding_q;
 
   logic                  rready_q;
-  logic                  r_valid_q;
-  logic                  r_id_q;
-  logic [127:0]          r_data_q;
-  logic [1:0]            r_resp_q;
-  logic                  r_last_q;
+  logic [1:0]            skid_count_q;
+  logic                  skid_write_q;
+  logic                  skid_read_q;
+  logic                  skid_id_q [2];
+  logic [127:0]          skid_data_q [2];
+  logic [1:0]            skid_resp_q [2];
+  logic                  skid_last_q [2];
+  logic [1:0]            skid_count_next;
+  logic                  r_accept;
+  logic                  head_valid;
+  logic                  head_id;
+  logic [1:0]            head_resp;
+  logic                  head_last;
   logic                  line_beat;
+  logic                  line_owned;
+  logic                  line_write;
+  logic                  head_room;
+  logic                  line_taken;
   logic                  desc_beat;
+  logic                  head_pop;
 
   // Address register
   // A request is taken only into an empty register, so neither ready input depends on m_axi_arready.
@@ -159,56 +175,82 @@ module lcs_axi_rd
       desc_outstanding_q <= 1'b0;
     end else if (!ar_valid_q && desc_ar_valid) begin
       desc_outstanding_q <= 1'b1;
-    end else if (desc_beat && r_last_q) begin
+    end else if (desc_beat && head_last) begin
       desc_outstanding_q <= 1'b0;
     end
   end
 
-  // R register
-  // The data flops load every cycle and are qualified by r_valid_q, which keeps the 5 ns input path to a
-  // plain flop.
+  // R skid buffer
+  // The entry at the write pointer loads from the port in every cycle in which a beat may arrive, so the 5 ns
+  // input path meets a plain load enable driven by flops. skid_count_q tells which entries hold beats.
+  assign r_accept = m_axi_rvalid && rready_q;
+  assign skid_count_next = skid_count_q + {1'b0, r_accept} - {1'b0, head_pop};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rready_q <= 1'b0;
-      r_valid_q <= 1'b0;
-      r_id_q <= 1'b0;
-      r_resp_q <= RESP_OKAY;
-      r_last_q <= 1'b0;
+      skid_count_q <= '0;
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
     end else begin
-      rready_q <= 1'b1;
-      r_valid_q <= m_axi_rvalid && rready_q;
-      r_id_q <= m_axi_rid;
-      r_resp_q <= m_axi_rresp;
-      r_last_q <= m_axi_rlast;
+      rready_q <= skid_count_next != 2'd2;
+      skid_count_q <= skid_count_next;
+      if (r_accept) begin
+        skid_write_q <= !skid_write_q;
+      end
+      if (head_pop) begin
+        skid_read_q <= !skid_read_q;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    r_data_q <= m_axi_rdata;
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    always_ff @(posedge clk) begin
+      if (rready_q && (skid_write_q == 1'(i))) begin
+        skid_id_q[i] <= m_axi_rid;
+        skid_data_q[i] <= m_axi_rdata;
+        skid_resp_q[i] <= m_axi_rresp;
+        skid_last_q[i] <= m_axi_rlast;
+      end
+    end
   end
 
   assign m_axi_rready = rready_q;
 
+  assign head_valid = skid_count_q != 2'd0;
+  assign head_id = skid_id_q[skid_read_q];
+  assign head_resp = skid_resp_q[skid_read_q];
+  assign head_last = skid_last_q[skid_read_q];
+
   // Beat routing
-  assign line_beat = r_valid_q && !r_id_q;
-  assign desc_beat = r_valid_q && r_id_q;
-  assign tag_pop = line_beat && r_last_q;
+  // A line beat is written when the FIFO of its burst's pipe has room. In a flush it is dropped, and so is a
+  // beat with no burst outstanding, whose tag would be stale.
+  assign line_beat = head_valid && !head_id;
+  assign desc_beat = head_valid && head_id;
+  assign line_owned = tag_count_q != 5'd0;
+  assign line_write = line_beat && line_owned && !mem_flush;
 
   always_comb begin
+    head_room = 1'b0;
     for (int p = 0; p < NUM_PIPES; p++) begin
-      fifo_wr_valid[p] = line_beat && !mem_flush && (tag_head.pipe == 3'(p));
+      fifo_wr_valid[p] = line_write && (tag_head.pipe == 3'(p)) && fifo_room[p];
+      head_room = head_room || ((tag_head.pipe == 3'(p)) && fifo_room[p]);
     end
   end
 
-  assign fifo_wr_data = r_data_q;
-  assign fifo_wr_window_end = r_last_q && tag_head.window_end;
+  assign line_taken = line_beat && (head_room || mem_flush || !line_owned);
+  assign head_pop = desc_beat || line_taken;
+  assign tag_pop = line_taken && line_owned && head_last;
+
+  assign fifo_wr_data = skid_data_q[skid_read_q];
+  assign fifo_wr_window_end = head_last && tag_head.window_end;
 
   assign desc_r_valid = desc_beat;
-  assign desc_r_data = r_data_q;
-  assign desc_r_resp = r_resp_q;
-  assign desc_r_last = r_last_q;
+  assign desc_r_data = skid_data_q[skid_read_q];
+  assign desc_r_resp = head_resp;
+  assign desc_r_last = head_last;
 
-  assign line_read_error = line_beat && (r_resp_q != RESP_OKAY);
+  assign line_read_error = line_taken && (head_resp != RESP_OKAY);
   assign line_idle = tag_count_q == 5'd0;
   assign axi_idle = line_idle && !desc_outstanding_q;
 

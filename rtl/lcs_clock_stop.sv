@@ -53,6 +53,7 @@ module lcs_clock_stop (
   logic stop_window_mem;
   logic gate_closed_mem;
   logic drain_quiet;
+  logic [2:0] flush_done_q;
   logic flush_done;
   logic stop_reset;
   logic mem_hold;
@@ -129,24 +130,32 @@ module lcs_clock_stop (
     endcase
   end
 
-  // flush_done says the write pointers and counts were cleared at least one cycle before the hold is
+  // flush_done says the write pointers and counts were cleared at least three cycles before the hold is
   // shown, and mem_hold rises one cycle after mem_flush falls, so the pixel side sees the cleared pointers
-  // and the end of the flush before it can start.
+  // and the end of the flush before it can start. The frame and error toggles that a pixel reset flips
+  // reach their comparison flops up to two cycles after the flush starts, and only a flush still under way
+  // copies them instead of taking them, so the flush lasts at least four cycles.
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       sync_state <= SYNC_FLUSH;
       mem_flush <= 1'b1;
       mem_hold <= 1'b0;
       mem_run <= 1'b0;
-      flush_done <= 1'b0;
+      flush_done_q <= '0;
     end else begin
       sync_state <= sync_next;
       mem_flush <= sync_next == SYNC_FLUSH;
       mem_hold <= sync_state == SYNC_HOLD;
       mem_run <= sync_next == SYNC_RUN;
-      flush_done <= mem_flush && line_idle;
+      if (mem_flush && line_idle) begin
+        flush_done_q <= {flush_done_q[1:0], 1'b1};
+      end else begin
+        flush_done_q <= '0;
+      end
     end
   end
+
+  assign flush_done = flush_done_q[2];
 
   // Stop sequence
   always_comb begin

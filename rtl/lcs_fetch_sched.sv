@@ -1,9 +1,9 @@
 // Line fetch scheduler
 // Each pipe walks its layer's lines in windows of 256 pixels and cuts every window into bursts of at most 16
-// beats that never cross a 4 KB page. A pipe may issue when its ring has a free slot (or the window is already
-// under way) and its return FIFO has room for the whole burst, and of those pipes the one with the fewest
-// pixels requested but not yet consumed wins. We precompute the wide address sums a cycle or two ahead and
-// register the deadline compare, so no cycle carries a long carry chain.
+// beats that never cross a 4 KB page. A pipe may issue when its ring has a free slot or the window is already
+// under way, and of those pipes the one with the fewest pixels requested but not yet consumed wins. Every beat
+// in flight has a ring slot, so its return FIFO always drains. We precompute the wide address sums a cycle or
+// two ahead and register the deadline compare, so no cycle carries a long carry chain.
 module lcs_fetch_sched
   import lcs_pkg::*;
 #(
@@ -23,7 +23,6 @@ module lcs_fetch_sched
   input  logic                          mem_flush,
   input  logic                          line_idle,
 
-  input  logic [NUM_PIPES-1:0][4:0]     fifo_read_count,
   input  logic [NUM_PIPES-1:0][2:0]     consumed_gray,
 
   output logic                          line_ar_valid,
@@ -100,7 +99,6 @@ module lcs_fetch_sched
     logic [2:0]            issued_q;
     logic [2:0]            consumed_q;
     logic [8:0]            slot_pixels_q [4];
-    logic [4:0]            reserved_q;
     logic [10:0]           deadline_q;
     logic [8:0]            consume_pixels_q;
     logic                  eligible_q;
@@ -115,9 +113,6 @@ module lcs_fetch_sched
     logic [4:0]            page_beats;
     logic [8:0]            page_pixels;
     logic [8:0]            offset_sum;
-    logic [4:0]            fifo_used;
-    logic [5:0]            fifo_need;
-    logic                  space_ok;
     logic                  slot_ok;
     logic [8:0]            granted_pixels;
 
@@ -149,9 +144,6 @@ module lcs_fetch_sched
     assign offset_sum = {1'b0, offset_q} + {5'd0, burst_len_q} + 9'd1;
 
     // Issue conditions
-    assign fifo_used = reserved_q - fifo_read_count[p];
-    assign fifo_need = {1'b0, fifo_used} + {2'b00, burst_len_q};
-    assign space_ok = fifo_need < 6'd16;
     assign slot_ok = !window_first_q || ((issued_q - consumed_q) < 3'd4);
 
     // Line address one stride ahead
@@ -267,38 +259,33 @@ module lcs_fetch_sched
     end
 
     // Eligibility, one cycle behind the state it reads
-    // A granted pipe is masked here, because its space and slot counts change only in its update cycle, and
+    // A granted pipe is masked here, because its slot count changes only in its update cycle, and
     // so is a pipe that a clear or a frame start takes out of READY.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         eligible_q <= 1'b0;
       end else begin
-        eligible_q <= (state_q == PIPE_READY) && !grant[p] && !flush_clear_q && !frame_start && space_ok && slot_ok;
+        eligible_q <= (state_q == PIPE_READY) && !grant[p] && !flush_clear_q && !frame_start && slot_ok;
       end
     end
 
-    // Window, slot and FIFO accounting
+    // Window and slot accounting
     assign granted_pixels = (state_q == PIPE_UPDATE) ? burst_pixels_q : 9'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         issued_q <= '0;
         consumed_q <= '0;
-        reserved_q <= '0;
         deadline_q <= '0;
         consume_pixels_q <= '0;
       end else if (flush_clear_q) begin
         issued_q <= '0;
         consumed_q <= '0;
-        reserved_q <= '0;
         deadline_q <= '0;
         consume_pixels_q <= '0;
       end else begin
-        if (state_q == PIPE_UPDATE) begin
-          reserved_q <= reserved_q + {1'b0, burst_len_q} + 5'd1;
-          if (window_first_q) begin
-            issued_q <= issued_q + 3'd1;
-          end
+        if ((state_q == PIPE_UPDATE) && window_first_q) begin
+          issued_q <= issued_q + 3'd1;
         end
         if (consume_step) begin
           consumed_q <= consumed_q + 3'd1;

@@ -2,7 +2,8 @@
 // The write half and the sixteen storage entries run on mem_clk, and every entry has its own clock gate, so a
 // write needs no load-enable mux and the storage needs no reset. The read half runs on the gated pixel clock
 // and moves the oldest entry into an output register. The pointers cross as 5-bit Gray counts, and the mem
-// side clears its write pointer while it flushes the pipe with no line burst outstanding.
+// side clears its write pointer while it flushes the pipe with no line burst outstanding. The write half
+// tells the read master whether one more beat fits, from its own pointer and the late read count.
 module lcs_return_fifo (
   input  logic         mem_clk,
   input  logic         mem_rst_n,
@@ -16,7 +17,7 @@ module lcs_return_fifo (
   input  logic         fifo_wr_valid,
   input  logic [127:0] fifo_wr_data,
   input  logic         fifo_wr_window_end,
-  output logic [4:0]   fifo_read_count,
+  output logic         fifo_room,
 
   // pixel side
   input  logic         pix_run,
@@ -35,6 +36,8 @@ module lcs_return_fifo (
   logic [128:0] storage [DEPTH];
 
   logic [4:0]   read_gray_mem;
+  logic [4:0]   read_count;
+  logic [4:0]   used;
   logic [4:0]   write_gray_pix;
   logic [4:0]   read_pointer;
   logic [4:0]   read_next;
@@ -77,7 +80,7 @@ module lcs_return_fifo (
     assign storage[i] = entry_q;
   end
 
-  // Read count for the scheduler
+  // Read count and room
   lcs_sync #(
     .WIDTH (5)
   ) u_read_sync (
@@ -89,13 +92,27 @@ module lcs_return_fifo (
 
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
-      fifo_read_count <= '0;
+      read_count <= '0;
     end else begin
-      fifo_read_count[4] <= read_gray_mem[4];
-      fifo_read_count[3] <= ^read_gray_mem[4:3];
-      fifo_read_count[2] <= ^read_gray_mem[4:2];
-      fifo_read_count[1] <= ^read_gray_mem[4:1];
-      fifo_read_count[0] <= ^read_gray_mem[4:0];
+      read_count[4] <= read_gray_mem[4];
+      read_count[3] <= ^read_gray_mem[4:3];
+      read_count[2] <= ^read_gray_mem[4:2];
+      read_count[1] <= ^read_gray_mem[4:1];
+      read_count[0] <= ^read_gray_mem[4:0];
+    end
+  end
+
+  // The room flag is registered, so it is worked out for the next cycle from this cycle's write. The read
+  // count only grows outside a flush, so a flag taken from its old value never lets a write overrun.
+  assign used = write_pointer - read_count;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      fifo_room <= 1'b0;
+    end else if (fifo_wr_valid) begin
+      fifo_room <= used < 5'd15;
+    end else begin
+      fifo_room <= !used[4];
     end
   end
 

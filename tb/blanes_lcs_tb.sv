@@ -733,7 +733,8 @@ module blanes_lcs_tb;
   int     bursts_accepted = 0;
   int     bursts_completed = 0;
   int     quiet_cycles = 0;
-  int     rready_faults = 0;
+  localparam int RREADY_WAIT_LIMIT = 16;
+  int     rready_wait = 0;
 
   bit     stop_req_seen = 1'b0;
   bit     stop_ack_seen = 1'b0;
@@ -937,10 +938,14 @@ module blanes_lcs_tb;
       // Read data, held until taken
       if (!beat_active)
         choose_beat();
+      // rready may fall while one pipe's return FIFO is full, for a few
+      // cycles at a time; a longer wait means the read channel is stuck.
       if (m_axi_rvalid && !m_axi_rready && mem_since_reset > 8) begin
-        rready_faults++;
-        if (rready_faults == 1)
-          fail("m_axi_rready low with a beat waiting outside reset");
+        rready_wait++;
+        if (rready_wait == RREADY_WAIT_LIMIT + 1)
+          fail($sformatf("m_axi_rready low for over %0d cycles with a beat waiting", RREADY_WAIT_LIMIT));
+      end else begin
+        rready_wait = 0;
       end
       if (m_axi_rvalid && m_axi_rready)
         finish_beat();

@@ -107,7 +107,7 @@ bind lcs_return_fifo lcs_return_fifo_checks u_return_fifo_checks (
   .fifo_wr_valid   (fifo_wr_valid),
   .write_pointer   (write_pointer),
   .write_gray      (write_gray),
-  .fifo_read_count (fifo_read_count),
+  .fifo_read_count (read_count),
   .fifo_rd_valid   (fifo_rd_valid),
   .fifo_rd_pop     (fifo_rd_pop),
   .read_load       (read_load),

@@ -1,0 +1,263 @@
+BLANES-LCS floorplan
+====================
+
+The floorplan follows the data flow of the block. The AXI4 and AXI4-Lite
+ports and the ``mem_clk`` and ``cfg_clk`` logic sit along the north edge of a
+central spine, the eight line-buffer SRAMs stand in two columns on either side
+of it, and the pixel outputs leave from the south edge. The camera bus crosses
+the whole die from west to east through the middle channel of the SRAM field.
+Every object is placed by a script that finds it by name or by master
+(``flow/scripts/2_floorplan.tcl``), so the sizes below are recomputed from each
+new synthesis.
+
+Die size
+--------
+
+The core is sized for 45% utilization of the first synthesized cell area plus
+the SRAMs, and the die is a 4:3 rectangle with a 10 um margin around the core
+for the pins. With the die 4k by 3k, the core is (4k - 20)(3k - 20) um, and k
+follows from the quadratic. The first synthesis gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Quantity
+     - Value
+   * - Standard-cell area after synthesis
+     - 582,685 um2
+   * - SRAM area, 8 x 683.10 x 416.54 um
+     - 2,276,308 um2
+   * - Core area at 45%
+     - 6,353,319 um2
+   * - Die
+     - 2933.84 x 2200.38 um
+   * - Core (rows snapped to the unithd site)
+     - 10.12 to 2923.76 um by 10.88 to 2189.60 um
+
+The standard cells fill only about a seventh of the free core. The die is set
+by the SRAMs and the 45% rule, so global placement runs at a target density
+of 0.5 and the cells form clusters near their pins instead of spreading out.
+
+SRAM field
+----------
+
+The macro is 683.10 um wide and 416.54 um high. Its pins, read from the LEF,
+sit on all four faces:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Face (orientation N)
+     - Pins
+     - Layer
+   * - South (long)
+     - ``din0[31:0]``, ``dout0[31:0]``, ``wmask0``, ``addr0[1:0]``,
+       ``addr1[8:7]``
+     - met4
+   * - North (long)
+     - ``dout1[31:0]``, ``addr1[1:0]``, ``clk1``
+     - met4
+   * - West (short)
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+     - met3
+   * - East (short)
+     - ``csb1``, ``addr1[6:2]``
+     - met3
+
+Port 0 writes and port 1 reads, so the write data (``din0``) is on the south
+face and the read data (``dout1``) on the north face of an unflipped macro.
+The read data is captured at once in ``lcs_sram_512x32``, and each ``dout1``
+pin may drive only 27.6 fF, so the capture flops must be within about 100 um
+of their pins. No rotation fits the die height, so the rows alternate
+orientation instead. From north to south they are FS, N, FS, N: row 0 (FS)
+turns its read face down and row 1 (N) turns its read face up, so both read
+faces meet in one channel, and rows 2 and 3 do the same further south. The
+write faces of rows 1 and 2 then share the middle channel, and those of rows
+0 and 3 face strips along the north and south core edges.
+
+Pipe p uses the west SRAM of row p for its even words and the east SRAM for
+its odd words (``g_pipe[p].u_pipe.u_line_buffer.u_sram_even`` and
+``u_sram_odd``). Both short faces carry used pins, so each column stands
+35 um from its core edge, which leaves a placeable strip with its own taps for
+the port 0 and port 1 address drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Gap, north to south
+     - Height
+     - Contents
+   * - North strip
+     - 77 um
+     - write-data drivers of row 0
+   * - Read channel, rows 0 and 1
+     - 80 um
+     - ``dout1`` capture flops of pipes 0 and 1
+   * - Middle channel, rows 1 and 2
+     - 205 um
+     - write-data drivers of rows 1 and 2, camera band
+   * - Read channel, rows 2 and 3
+     - 80 um
+     - ``dout1`` capture flops of pipes 2 and 3
+   * - South strip
+     - 77 um
+     - write-data drivers of row 3
+
+Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um, an offset
+at which such columns routed on sky130hd, and the gaps above are the result
+of that snapping. Rows within 2 um of a macro are cut.
+
+Camera band
+-----------
+
+The 144-bit camera bus passes through three register stages (``stage_west``,
+``stage_middle`` and ``stage_east`` in ``lcs_cam_pass``). The SRAMs block
+met1 to met4, so the bus crosses the macro field on met3 through the middle of
+the middle channel. Between the macros a band 120 um high is kept free of
+cells by a placement blockage, and its rows are cut so that it gets no taps.
+The channel's mouths at the west and east strips stay open for the first and
+last stages and the port buffers, and the middle stage is placed in the
+spine. ``cam_in[i]`` and ``cam_out[i]`` sit on the same met3 track, one track
+(0.68 um) apart, so the 144 wires take 98 um of the band and run straight.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Edge
+     - Ports
+     - Placement
+   * - North
+     - ``m_axi_*``, ``s_axil_*``, ``stop_req``, ``stop_ack``, ``mem_clk``,
+       ``cfg_clk``, ``mem_rst_n``, ``cfg_rst_n``
+     - over the spine, met2
+   * - South
+     - ``blend_*``, ``disp_*``, ``pix_clk``, ``pix_rst_n``, ``scan_*``,
+       ``test_mode``
+     - over the spine, met2
+   * - West
+     - ``cam_in``, ``cam_clk``, ``cam_rst_n``
+     - middle channel, met3
+   * - East
+     - ``cam_out``
+     - middle channel, met3
+
+Within each region the pin placer orders the pins by the cells they connect
+to. The camera bus is placed explicitly, as described above.
+
+Power grid
+----------
+
+Signals route on met1 to met4, and the supply uses met4 and met5. The
+standard-cell rows have met1 rails. Vertical met4 straps (1.6 um wide, 27.14 um
+pitch) run over the core outside the macros, and horizontal met5 straps
+(1.6 um, 27.2 um pitch) run over the whole core, SRAMs included. Each SRAM
+carries its supply as met4 rings (``vccd1``, ``vssd1``) along its short faces,
+and the met5 straps cross those rings and are joined to them by vias, about
+fifteen straps per ring. The cells' ``VPWR`` and ``VGND`` and the SRAMs'
+``vccd1`` and ``vssd1`` join one pair of nets, ``VDD`` and ``VSS``, whose pins
+are the met5 straps.
+
+Clocks
+------
+
+The ``pix_clk`` root gate ``u_pix_gate`` feeds every gated pixel register and
+all sixteen SRAM clock pins, and insertion delay is counted from its output.
+After global placement it is moved to the centroid of the clock pins that it
+reaches (through the return FIFOs' read-side clock gates), which lands in the
+spine near the middle of the die. The tree is built from there.
+
+Scan
+----
+
+Every flop is replaced by the scan flop of the same drive (``sdfrtp``,
+``sdfxtp``, ``sdfstp``) before placement, so that placement and timing repair
+see the final cells. The flops keep their names. After global placement the
+chains are stitched by location (``flow/scripts/4_2_scan.tcl``). A chain never
+leaves its clock domain, so no lockup latches are needed. Each chain takes a
+vertical slice of its domain's flops, climbs its west half and comes down its
+east half, so that it starts and ends near the scan pins on the south edge. A
+synchronizer's second stage always follows its first stage, so the first stage
+feeds only the second one and no chain ends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Domain
+     - Flops
+     - Chains (ports)
+     - Flops per chain
+   * - ``mem_clk``
+     - 11,623
+     - 10 (0 to 9)
+     - about 1,160
+   * - ``pix_clk``
+     - 4,222
+     - 4 (10 to 13)
+     - about 1,060
+   * - ``cfg_clk``
+     - 125
+     - 1 (14)
+     - 125
+   * - ``cam_clk``
+     - 434
+     - 1 (15)
+     - 434
+
+With sixteen scan ports and four domains, the longest chains are about 16%
+over the 1,000 flops of the plan, because 16,404 flops average 1,025 a chain
+before the domains are kept apart.
+
+Flow
+----
+
+``make -C flow`` runs every stage. Synthesis is the ORFS synthesis with
+``flow/config.mk``; the stages after it are the project's own OpenROAD
+scripts, each of which reads the previous database and writes its own under
+``build/blanes_lcs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Target
+     - Database
+     - Step
+   * - ``synth``
+     - ``synth/1_2_yosys.v``
+     - ORFS synthesis, hierarchical, with run-time SRAM views
+   * - ``floorplan``
+     - ``2_floorplan.odb``
+     - die, SRAMs, camera band, pins, taps, scan flops
+   * - ``pdn``
+     - ``3_pdn.odb``
+     - power grid
+   * - ``place``
+     - ``4_1_place.odb``
+     - timing-driven global placement, root gate
+   * - ``scan``
+     - ``4_2_scan.odb``
+     - chains by location
+   * - ``resize``
+     - ``4_3_resize.odb``
+     - port buffers, electrical repair, legal placement, placed timing
+
+Each stage has a stamp that holds the hash of its inputs and of the previous
+stage's stamp. A stage runs again only when that hash changes, so a fresh
+checkout of unchanged files reuses the databases already built.
+
+The flow reads run-time copies of the SRAM views, which
+``flow/scripts/sram_views.py`` writes into ``build/blanes_lcs/views``: the LEF
+with an antenna gate area of 0.06 um2 on every input pin, so that antenna
+repair sees the SRAM inputs, and the Liberty without the 0.04 ns transition
+limit on the address and mask pins, which no driver meets at the slow corner
+and which stops repair. The SDC holds every pin to 0.5 ns instead, and the
+sign-off configuration lists those SRAM pins with that limit. The SRAM has a
+typical view only, so every SRAM timing figure is an estimate.
