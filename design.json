@@ -22,26 +22,66 @@
     "rtl/checks/lcs_clock_stop_checks.sv",
     "rtl/checks/lcs_return_fifo_checks.sv",
     "rtl/checks/lcs_layer_state_checks.sv",
-    "rtl/checks/lcs_axi_rd_checks.sv"
+    "rtl/checks/lcs_axi_rd_checks.sv",
+    "rtl/checks/lcs_fetch_sched_checks.sv",
+    "rtl/checks/lcs_desc_fetch_checks.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 11.261, "target_ns": 11.261},
-    {"port": "mem_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "cam_clk", "period_ns": 13.468, "target_ns": 13.468}
+    {
+      "port": "pix_clk",
+      "period_ns": 11.261,
+      "target_ns": 11.261
+    },
+    {
+      "port": "mem_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "cam_clk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    }
   ],
-  "reset": {"port": "mem_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "mem_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "cam_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cam_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "blanes_lcs_tb",
-    "files": ["tb/blanes_lcs_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/blanes_lcs_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload +seed=1",
@@ -58,9 +98,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/lcs_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/blanes_lcs_func.sdc"]},
-  "goal": {"figure": "bench_underrun_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/blanes_lcs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_underrun_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

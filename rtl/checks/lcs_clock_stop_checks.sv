@@ -1,4 +1,7 @@
-// Order of the clock stop and restart, bound to the top so that the read address channel is in view
+// Order of the clock stop and restart
+// The checker is bound to lcs_clock_stop and reads only that module's own signals, so it also builds
+// around a flattened copy of the design. The read channel side of the stop is checked by the
+// checkers bound to lcs_fetch_sched and lcs_desc_fetch.
 // The checker follows the bound-checker style of "Assertions: advanced techniques of digital circuit
 // verification" (section "Techniques of implementing assertions"): the RTL stays untouched and every
 // property is written against its registered state.
@@ -15,10 +18,7 @@ module lcs_clock_stop_checks (
   input logic       axi_idle,
   input logic       list_busy,
   input logic       gate_closed_mem,
-  input logic       line_ar_valid,
-  input logic       line_ar_ready,
-  input logic       m_axi_arvalid,
-  input logic       m_axi_arready,
+  input logic       stop_hold,
 
   input logic       pix_hold_n,
   input logic       pix_gate_enable
@@ -26,7 +26,6 @@ module lcs_clock_stop_checks (
 
   // State codes of lcs_clock_stop
   localparam logic [2:0] STOP_IDLE = 3'd0;
-  localparam logic [2:0] STOP_DRAIN = 3'd1;
   localparam logic [2:0] STOP_STOPPED = 3'd3;
   localparam logic [1:0] SYNC_FLUSH = 2'd0;
   localparam logic [1:0] SYNC_HOLD = 2'd1;
@@ -73,27 +72,15 @@ module lcs_clock_stop_checks (
       $rose(stop_ack) |-> $past(gate_closed_mem) && $past(axi_idle);
   endproperty
 
-  property no_line_burst_in_stop;
+  property hold_through_stop;
     @(posedge mem_clk) disable iff (!mem_rst_n)
-      (stop_state != STOP_IDLE) |-> !(line_ar_valid && line_ar_ready);
-  endproperty
-
-  property no_list_start_in_stop;
-    @(posedge mem_clk) disable iff (!mem_rst_n)
-      ((stop_state != STOP_IDLE) && ($past(stop_state) != STOP_IDLE)) |-> !$rose(list_busy);
-  endproperty
-
-  property no_address_after_drain;
-    @(posedge mem_clk) disable iff (!mem_rst_n)
-      ((stop_state != STOP_IDLE) && (stop_state != STOP_DRAIN)) |-> !(m_axi_arvalid && m_axi_arready);
+      (stop_state != STOP_IDLE) && ($past(stop_state) != STOP_IDLE) |-> stop_hold;
   endproperty
 
   assert property (reset_after_drain);
   assert property (ack_when_stopped);
   assert property (ack_rises_when_closed);
-  assert property (no_line_burst_in_stop);
-  assert property (no_list_start_in_stop);
-  assert property (no_address_after_drain);
+  assert property (hold_through_stop);
 
   // Restart handshake: FLUSH to HOLD to RUN, and back to FLUSH only from RUN
   property handshake_order;
@@ -114,22 +101,19 @@ module lcs_clock_stop_checks (
 
 endmodule
 
-bind blanes_lcs lcs_clock_stop_checks u_clock_stop_checks (
+bind lcs_clock_stop lcs_clock_stop_checks u_clock_stop_checks (
   .mem_clk         (mem_clk),
-  .mem_rst_n       (u_clock_stop.mem_rst_n),
+  .mem_rst_n       (mem_rst_n),
   .pix_clk         (pix_clk),
-  .pix_port_rst_n  (u_clock_stop.pix_port_rst_n),
-  .stop_state      (u_clock_stop.stop_state),
-  .sync_state      (u_clock_stop.sync_state),
-  .stop_ack        (u_clock_stop.stop_ack),
-  .stop_reset      (u_clock_stop.stop_reset),
-  .axi_idle        (u_clock_stop.axi_idle),
-  .list_busy       (u_clock_stop.list_busy),
-  .gate_closed_mem (u_clock_stop.gate_closed_mem),
-  .line_ar_valid   (line_ar_valid),
-  .line_ar_ready   (line_ar_ready),
-  .m_axi_arvalid   (m_axi_arvalid),
-  .m_axi_arready   (m_axi_arready),
-  .pix_hold_n      (u_clock_stop.pix_hold_n),
-  .pix_gate_enable (u_clock_stop.pix_gate_enable)
+  .pix_port_rst_n  (pix_port_rst_n),
+  .stop_state      (stop_state),
+  .sync_state      (sync_state),
+  .stop_ack        (stop_ack),
+  .stop_reset      (stop_reset),
+  .axi_idle        (axi_idle),
+  .list_busy       (list_busy),
+  .gate_closed_mem (gate_closed_mem),
+  .stop_hold       (stop_hold),
+  .pix_hold_n      (pix_hold_n),
+  .pix_gate_enable (pix_gate_enable)
 );

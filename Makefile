@@ -1,0 +1,41 @@
+# BLANES-LCS top-level targets
+#
+#   make check      what CI runs: model, function, flow through placement
+#   make place      the flow through global placement (see flow/Makefile)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export TMPDIR ?= /tmp
+JOBS ?= 8
+SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
+BUILD := build/blanes_lcs
+
+.PHONY: all check check-model check-function check-assertions check-flow check-early synth floorplan pdn place scan resize
+
+all: resize
+
+# Flow stages
+synth floorplan pdn place scan resize:
+	$(MAKE) -C flow $@ NUM_CORES=$(JOBS)
+
+# Reference model and the generated cases
+check-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/make_cases.py --check
+
+# Lock, design description and every testbench run on the RTL
+check-function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+
+# The same runs with the bound assertions enabled
+check-assertions:
+	JOBS=$(JOBS) scripts/run_assertions.sh
+
+# Constraints and taps on the placed database
+check-early: resize
+	$(SIGNOFF) --early $(BUILD)/4_3_resize.odb --out build/signoff/early
+
+check-flow: check-early
+
+check: check-model check-function check-assertions check-flow
