@@ -172,7 +172,10 @@ it may hold ``blend_ready`` low while ``blend_valid`` is high in at most
 (horizontal blank minus 8) cycles, which is 72 on the full raster. If a line
 start arrives before a pipe has delivered its line, the pipe drops the rest of
 that line, starts the new line and sets its LINE_OVERRUN error bit. The rings
-stay in step, so the next frame is composed correctly.
+stay in step, so the next frame is composed correctly. The pipe sees the line
+start one cycle after the port, so one transfer of the dropped line can still
+be sent in the first cycle of the new line, and that line and the next are not
+guaranteed.
 
 After any reset of the pixel domain (the port, a clock stop, or a reset of
 ``mem_clk``), the first frame composed is the one that follows the first full

@@ -62,7 +62,11 @@ List read with SLVERR in frame f           LIST_READ is set, the edge that ends 
                                            list (LATE_LIST) and frame f+2 keeps the old layers; the
                                            list read in frame f+1 shows from f+3
 Blender stall beyond the allowance         LINE_OVERRUN of every pipe; the rest of that frame is
-                                           unchecked and the next frame is exact
+                                           unchecked and the next frame is exact, except as below
+Line bursts of the active lines of frame   Frame f is unchecked; a pipe whose window 4 cannot
+f slow (``slow``)                          arrive before its line is over sets UNDERRUN and
+                                           LINE_OVERRUN; frame f+1 is exact when the blank holds
+                                           the recovery
 ========================================== =========================================================
 
 A stop completes a list read that has started, so the list shown after the
@@ -139,11 +143,17 @@ random       600 x 4, 80, 2               5      20,400   Random layers, odd wid
                                                           three windows, two list changes and new pixel data
                                                           written ahead of use
 stall        320 x 4, 80, 2               4      9,600    The whole stall allowance in every line with exact   ``first_pixel_cycles``
-                                                          content, and one stall of 100 cycles (LINE_OVERRUN
-                                                          of every pipe, next frame exact)
+                                                          content, in one block in even lines and spread in
+                                                          odd lines, and one stall of 100 cycles
+                                                          (LINE_OVERRUN of every pipe, next frame exact)
+tall         64 x 48, 80, 20              8      78,336   Layer rows and positions past line 32; a stall of
+                                                          100 cycles in line 40, with the lines after the
+                                                          next one exact; a slow frame (2,100 to 2,200 mem
+                                                          cycles) in which pipe 0 underruns, and exact frames
+                                                          after it; RANGE bit 2 set at the end
 ============ ============================ ====== ======== ==================================================== ==============================
 
-The runs add up to about 272,000 ``pix_clk`` cycles. The stops run is most of
+The runs add up to about 350,000 ``pix_clk`` cycles. The stops run is most of
 it: each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In
@@ -157,6 +167,44 @@ of a line (at most 8), ``stop_frame_pct`` is the longest time from a rising
 ``stop_req`` to ``stop_ack`` as a percentage of the frame, and
 ``pix_reset_release_cycles`` is the longest time from a falling ``stop_req`` to
 a falling ``stop_ack`` (at most 16).
+
+Stalls, slow frames and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stall in one block keeps ``blend_ready`` low for the whole allowance (72
+cycles) in a row, so the output queue of every pipe fills up to its limit. A
+spread stall takes one cycle between transfers near the end of the line.
+
+After a stall beyond the allowance, the line start drops the rest of the line
+one cycle after it is seen at the port, so one transfer of the dropped line
+can still come in the first cycle of the next line. The model therefore
+leaves that line and the next out (``skip``). It checks the lines after them
+only when nothing else stalls the blender and every layer line is one window,
+because the windows left behind are then already in the ring and the next
+line starts at most a few cycles late. The tall run uses this for a pipe 0
+line whose layer row is 39.
+
+In a slow frame, windows 0 to 3 of each layer are read in the blank before
+it, and window 4 is the first burst that takes the slow latency. It is issued
+once window 0 has been read, so no earlier than the start of the layer's first
+line. When it cannot arrive before its own line is over, the pipe certainly
+sets UNDERRUN and LINE_OVERRUN. When it cannot arrive before the frame edge
+either, the windows after the fourth slow one are issued only in the blank,
+and the frame toggle waits for them. The model bounds that wait from the
+latest slow burst (issued when window 3 has been read) plus one drain per
+round of four windows, and expects the next frame exact only if its first
+windows can still arrive before its line 0. A layer of four windows or fewer
+is read entirely in the blank and is not affected.
+
+At the end of every run the testbench reads ERROR, writes 0 to it and reads it
+back unchanged, then clears each set bit alone (RANGE, LINE_OVERRUN, UNDERRUN
+and the list and line bits) and reads back the rest after each write.
+
+The AXI4-Lite driver puts random addresses, data and strobes on a channel
+whenever its valid is low, and holds ``s_axil_rready`` low for 0 to 3 cycles on
+every read. The monitor checks that ``s_axil_rvalid`` with ``s_axil_rdata`` and
+``s_axil_rresp``, and ``s_axil_bvalid`` with ``s_axil_bresp``, hold until they
+are taken.
 
 Running
 -------
@@ -178,5 +226,6 @@ values of the transfers of each line, and the timing bounds stated on the
 interface page, but the model cannot say in which cycle a pixel leaves. A
 ``cfg_rst_n`` during a list read can leave DISP_SIZE at its reset value when
 the read ends, so the model leaves the list of that read unchecked (this
-occurs in reset_min). Underruns are not modelled: outside the runs that reset
-``mem_rst_n`` or overstall, UNDERRUN is expected 0.
+occurs in reset_min). Underruns are modelled only in a slow frame: outside
+the runs that reset ``mem_rst_n``, overstall or slow a frame, UNDERRUN is
+expected 0.

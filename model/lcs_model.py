@@ -242,18 +242,26 @@ class Case:
     latency: tuple = (1, 1)
     ready: int = 0
     stall_all: bool = False
+    stall_block: bool = False
     overstalls: list = field(default_factory=list)
+    slows: dict = field(default_factory=dict)
     words: list = field(default_factory=list)
     slverrs: list = field(default_factory=list)
     stops: list = field(default_factory=list)
     restarts: list = field(default_factory=list)
     resets: list = field(default_factory=list)
     expects: dict = field(default_factory=dict)
+    skips: set = field(default_factory=set)
     error: tuple = None
 
     @property
     def line_cycles(self):
         return self.width + self.hblank
+
+    @property
+    def stalls(self):
+        """True if the blender may use its stall allowance in any line."""
+        return bool(self.ready or self.stall_all or self.stall_block)
 
     @property
     def frame_cycles(self):
@@ -296,6 +304,10 @@ def parse_case(text):
                 case.ready = int(args[0])
             elif name == "stall_all":
                 case.stall_all = True
+            elif name == "stall_block":
+                case.stall_block = True
+            elif name == "slow":
+                case.slows[int(args[0])] = (int(args[1]), int(args[2]))
             elif name == "overstall":
                 case.overstalls.append(tuple(map(int, args)))
             elif name == "word":
@@ -310,6 +322,8 @@ def parse_case(text):
                 case.resets.append((tuple(args[0].split("+")),) + tuple(map(int, args[1:])))
             elif name == "expect":
                 case.expects[int(args[0])] = int(args[1])
+            elif name == "skip":
+                case.skips.add((int(args[0]), int(args[1])))
             elif name == "error":
                 case.error = (int(args[0], 16), int(args[1], 16))
             else:
@@ -398,7 +412,7 @@ def line_span(case, frame, line, overstalled):
     start = case.position(frame, line, 0)
     if overstalled:
         return start, start + case.line_cycles + 8
-    stall = case.hblank - 8 if (case.ready or case.stall_all) else 0
+    stall = case.hblank - 8 if case.stalls else 0
     return start, start + min(8 + case.disp_width + stall, case.line_cycles)
 
 
@@ -487,6 +501,18 @@ class Schedule:
         self.memory = memory
         self.lists = Lists(case, memory)
         self.overstalled = {(f, line) for f, line, cycles in case.overstalls}
+        # After an overstalled line the pipes start the next line once its
+        # window is in the ring. Nothing else may stall the blender, because
+        # that start may come a few cycles late, and every layer line must be
+        # one window, so that the windows left behind are already filled.
+        self.overrun_recovers = not case.stalls and case.disp_width <= 256
+        # The overstalled line and the next are left out: the line start drops
+        # the rest of the line one cycle after the port, so its last transfer
+        # can fall in the next line.
+        self.skipped = set()
+        if self.overrun_recovers:
+            for frame, line, _ in case.overstalls:
+                self.skipped |= {(frame, line), (frame, line + 1)} if line + 1 < case.lines else {(frame, line)}
         self.static = self.static_events()
 
     def static_events(self):
@@ -627,12 +653,34 @@ class Schedule:
         """Rising edge of disp_vblank: counted only while the pixel side runs; commits if a list is ready."""
         if not s.pix_up:
             return [s]
+        take_hi = hi + TAKE_DELAY[1]
+        if frame in self.case.slows:
+            take_hi = self.slow_edge(s, frame, take_hi)
         commit = s.shadow_ready
         if commit:
             s.pix_copy = s.shadow
             s.pix_known = True
-        s.add("take", lo + TAKE_DELAY[0], hi + TAKE_DELAY[1], commit)
+        s.add("take", lo + TAKE_DELAY[0], take_hi, commit)
         return [s]
+
+    def slow_edge(self, s, frame, take_hi):
+        """Errors of a slow frame, and the next frame left unchecked if its first windows can come late."""
+        case = self.case
+        recovery, certain, maybe = self.slow_frame(frame, s.pix_copy if s.pix_known else None)
+        for p in certain:
+            s.set_error(OVERRUN_BITS[p], 1)
+            s.set_error(UNDERRUN_BITS[p], 1)
+        for p in maybe:
+            s.maybe_error(OVERRUN_BITS[p])
+            s.maybe_error(UNDERRUN_BITS[p])
+        if recovery is None:
+            return take_hi
+        if recovery + burst_drain(case) + 128 > case.position(frame + 1, 0, 0):
+            for line in range(case.lines):
+                s.lines[(frame + 1, line)] = s.lines.get((frame + 1, line), frozenset()) | {"any"}
+            for bit in UNDERRUN_BITS + OVERRUN_BITS:
+                s.maybe_error(bit)
+        return max(take_hi, recovery)
 
     def on_take(self, s, lo, hi, commit):
         """The mem side takes the frame toggle: it loads its copy or flags a late list, and a read becomes pending."""
@@ -696,27 +744,76 @@ class Schedule:
         frame, line = position
         start = self.case.position(frame, line, 0)
         s.downs = tuple(d for d in s.downs if d[1] >= start - LINE_MARGIN[0] - self.case.line_cycles)
+        overstalled = (frame, line) in self.overstalled
         if any(self.down_hits(frame, line, d[0], d[1]) for d in s.downs):
             value = "any"
-        elif s.overrun_frame == frame:
+        elif frame in self.case.slows:
             value = "any"
-        elif (frame, line) in self.overstalled:
+        elif (overstalled or s.overrun_frame == frame) and not self.overrun_recovers:
             value = "any"
-            if s.pix_up and s.pix_known:
-                for bit in OVERRUN_BITS:
-                    s.set_error(bit, 1)
-                for bit in UNDERRUN_BITS:
-                    s.maybe_error(bit)
-                s.toggles_dirty = True
-                s.overrun_frame = frame
+            if overstalled and s.overrun_frame != frame:
+                self.overstall_errors(s, frame)
         elif not s.pix_up or s.pix_copy is None:
             value = "zero"
         elif s.pix_copy == Lists.CORRUPT:
             value = "any"
         else:
             value = s.pix_copy
+        if overstalled and self.overrun_recovers and value != "any":
+            self.overstall_errors(s, frame)
         s.lines[position] = s.lines.get(position, frozenset()) | {value}
         return [s]
+
+    def overstall_errors(self, s, frame):
+        """A stall beyond the allowance: every pipe that runs with a known width overruns."""
+        if s.pix_up and s.pix_known:
+            for bit in OVERRUN_BITS:
+                s.set_error(bit, 1)
+            for bit in UNDERRUN_BITS:
+                s.maybe_error(bit)
+            s.toggles_dirty = True
+            s.overrun_frame = frame
+
+    def slow_frame(self, frame, list_id):
+        """Outcome of a frame whose line bursts, issued in its active lines, take the slow latency.
+
+        Window w of a layer can be issued once window w - 4 has been read, so
+        windows 0 to 3 come in the blank before the frame and window 4 is the
+        first slow one, issued no earlier than the start of the layer's first
+        line. When it is due before it can arrive, the pipe certainly underruns
+        and overruns. The windows after the slow ones are issued once those
+        have returned, after the edge when window 4 cannot return before it, and
+        the frame toggle is taken only when the last window has been issued.
+        Returns the latest time of that take and the pipes that certainly and
+        that possibly fail."""
+        case = self.case
+        low, high = case.slows[frame]
+        edge = case.edge(frame)
+        if list_id is None or list_id == Lists.CORRUPT:
+            return edge + (high + 16 * NUM_PIPES + 24) * MEM_TO_PIX + 8 + 64 * (burst_drain(case) + 128), \
+                set(), set(range(NUM_PIPES))
+        certain, maybe = set(), set()
+        latest, blocked, rounds = None, True, 0
+        for p, layer in enumerate(self.lists.pipes(list_id)):
+            if layer is None:
+                continue
+            per_line = (layer.width + 255) // 256
+            windows = layer.height * per_line
+            if windows <= 4:
+                continue
+            arrival = case.position(frame, layer.y, 0) + low * MEM_TO_PIX
+            due = case.position(frame, layer.y + 4 // per_line + 1, 0)
+            (certain if arrival > due else maybe).add(p)
+            blocked = blocked and arrival > edge
+            accept = case.position(frame, layer.y + 3 // per_line + 1, 0) + 64
+            latest = accept if latest is None else max(latest, accept)
+            rounds = max(rounds, -(-max(windows - 8, 0) // 4))
+        if latest is None:
+            return None, certain, maybe
+        if not blocked:
+            latest = edge
+        returned = latest + (high + 16 * NUM_PIPES + 24) * MEM_TO_PIX + 8
+        return returned + (rounds + 1) * (burst_drain(case) + 128), certain, maybe
 
     def on_stop_rise(self, s, lo, hi, _):
         s.stop_req = True
@@ -853,11 +950,15 @@ class Result:
     content_lists: list
     error_mask: int
     error_value: int
+    skips: set
 
 
-def frame_outcome(case, memory, lists, classes_by_line, frame):
-    """Content of one frame: a list id with its frame, -1 or -2."""
-    classes = [classes_by_line.get((frame, line), frozenset(("any",))) for line in range(case.lines)]
+def frame_outcome(case, memory, lists, classes_by_line, frame, skipped=frozenset()):
+    """Content of one frame: a list id with its frame, -1 or -2. Skipped lines do not count."""
+    classes = [classes_by_line.get((frame, line), frozenset(("any",))) for line in range(case.lines)
+               if (frame, line) not in skipped]
+    if not classes:
+        return NOT_CHECKED
     if all(c == frozenset(("zero",)) for c in classes):
         return NOT_COVERED
     first = classes[0]
@@ -882,7 +983,7 @@ def evaluate(case):
     final = schedule.run()
     contents, content_lists, index_of, expects = [], [], {}, {}
     for frame in range(case.frames):
-        outcome = frame_outcome(case, memory, schedule.lists, final.lines, frame)
+        outcome = frame_outcome(case, memory, schedule.lists, final.lines, frame, schedule.skipped)
         if outcome < 0:
             expects[frame] = outcome
             continue
@@ -899,7 +1000,8 @@ def evaluate(case):
         if len(possible) == 1:
             mask |= 1 << bit
             value |= next(iter(possible)) << bit
-    return Result(expects, contents, content_lists, mask, value)
+    skips = {(f, line) for f, line in schedule.skipped if expects.get(f, NOT_CHECKED) >= 0}
+    return Result(expects, contents, content_lists, mask, value, skips)
 
 
 def expect_hex(result):
@@ -916,6 +1018,8 @@ def check_case(case, result, hex_lines=None):
     for frame in case.expects:
         if not 0 <= frame < case.frames:
             problems.append(f"expect for frame {frame} outside the run")
+    if case.skips != result.skips:
+        problems.append(f"skip lines {sorted(case.skips)}, model gives {sorted(result.skips)}")
     if case.error is not None and case.error != (result.error_mask, result.error_value):
         problems.append(f"error {case.error[0]:08x} {case.error[1]:08x}, model gives "
                         f"{result.error_mask:08x} {result.error_value:08x}")

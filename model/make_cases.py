@@ -338,7 +338,7 @@ def case_stall():
     b.raster(320, 4, 80, 2, 0)
     b.set_list_base(0x00_0004_0000)
     common(b, 4, (10, 200))
-    b.add("stall_all")
+    b.add("stall_block")
     b.add("overstall", 2, 1, 100)
     b.write_list(0, [layer(0x08_0000_0000, 1280, 0, 255, 1, 0, 0, 320, 4),
                      layer(0x08_0100_0000, 640, 1, 255, 0, 0, 0, 320, 4),
@@ -349,8 +349,38 @@ def case_stall():
     return b
 
 
+def case_tall():
+    b = Builder("tall", 1011)
+    b.raster(64, 48, 80, 20, 0)
+    b.set_list_base(0x00_0005_0000)
+    common(b, 8, (10, 200))
+    # List A: layer rows past 32 on every pipe, and an overstall in a line whose
+    # layer row on pipe 0 is 38, so the next line's goal has bit 5 set.
+    list_a = [layer(0x09_0000_0000, 256, 0, 255, 0, 1, 2, 49, 44),
+              layer(0x09_0100_0000, 128, 1, 170, 1, 5, 33, 59, 15),
+              layer(0x09_0200_0000, 192, 0, 90, 2, 20, 40, 44, 8),
+              layer(0x09_0300_0000, 128, 1, 255, 3, 0, 0, 64, 48)]
+    # List B, shown from frame 4: pipe 0 starts at line 36 with twelve lines, so
+    # its window 4 is the first one issued in the active lines. Entry 2 fails
+    # the range check, so RANGE bit 2 is set at the end.
+    list_b = [layer(0x09_0400_0000, 256, 0, 200, 0, 3, 36, 61, 12),
+              layer(0x09_0500_0000, 128, 1, 255, 1, 0, 44, 63, 4),
+              layer(0x09_0600_0000, 256, 0, 255, 3, 30, 0, 35, 4),
+              layer(0x09_0700_0000, 256, 0, 128, 3, 7, 44, 57, 4)]
+    b.write_list(0, list_a)
+    b.write_list(2, list_b, list_a)
+    b.add("overstall", 2, 40, 100)
+    # Frame 5: every line burst issued in its active lines takes about 21 us,
+    # longer than the rest of the frame, so pipe 0 underruns and the frame
+    # edge finds its windows 8 to 11 not yet issued.
+    b.add("slow", 5, 2100, 2200)
+    b.uncovered = {0}
+    b.exact = {1, 2, 3, 4, 6, 7}
+    return b
+
+
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
-                 case_reset_min, case_registers, case_random, case_stall]
+                 case_reset_min, case_registers, case_random, case_stall, case_tall]
 
 
 def build(builder):
@@ -365,6 +395,7 @@ def build(builder):
             raise AssertionError(f"{builder.name}: frame {frame} should be -1, model gives {result.expects[frame]}")
     lines = [f"# {HEADER}", f"# Case {builder.name}, seed {builder.seed}.", builder.text().rstrip()]
     lines += [f"expect {frame} {result.expects[frame]}" for frame in range(case.frames)]
+    lines += [f"skip {frame} {line}" for frame, line in sorted(result.skips)]
     lines.append(f"error {result.error_mask:08x} {result.error_value:08x}")
     hex_lines = [f"// {HEADER}"] + model.expect_hex(result)
     return "\n".join(lines) + "\n", "\n".join(hex_lines) + "\n", case, result

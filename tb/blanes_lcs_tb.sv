@@ -234,7 +234,10 @@ module blanes_lcs_tb;
   int latency_max = 1;
   int ready_low_pct = 0;
   bit stall_all = 1'b0;
+  bit stall_block = 1'b0;
   int beat_gap_pct = 0;
+  int slow_min[int];
+  int slow_max[int];
 
   int line_length;
   int frame_lines;
@@ -272,6 +275,7 @@ module blanes_lcs_tb;
   overstall_t   overstalls[$];
   error_check_t error_checks[$];
   int           expect_content[int];
+  bit           skip_lines[longint];
   bit           slverr_frames[int];
   bit           slverr_used[int];
   int           max_content = -1;
@@ -370,6 +374,12 @@ module blanes_lcs_tb;
         count = $sscanf(text, "%s %d", keyword, ready_low_pct);
       end else if (keyword == "stall_all") begin
         stall_all = 1'b1;
+      end else if (keyword == "stall_block") begin
+        stall_block = 1'b1;
+      end else if (keyword == "slow") begin
+        count = $sscanf(text, "%s %d %d %d", keyword, frame, line, cycle);
+        slow_min[frame] = line;
+        slow_max[frame] = cycle;
       end else if (keyword == "overstall") begin
         count = $sscanf(text, "%s %d %d %d", keyword, stall.frame, stall.line, stall.cycles);
         overstalls.push_back(stall);
@@ -398,6 +408,9 @@ module blanes_lcs_tb;
         expect_content[frame] = content;
         if (content > max_content)
           max_content = content;
+      end else if (keyword == "skip") begin
+        count = $sscanf(text, "%s %d %d", keyword, frame, line);
+        skip_lines[longint'(frame) * 4096 + line] = 1'b1;
       end else if (keyword == "error") begin
         count = $sscanf(text, "%s %h %h", keyword, mask, value);
         check.mask = mask;
@@ -486,6 +499,7 @@ module blanes_lcs_tb;
   int transfers[PIPES];
   int first_valid[PIPES];
   int stalls[PIPES];
+  int block_start[PIPES];
   int overstall_left[PIPES];
   int line_mismatches[PIPES];
 
@@ -502,6 +516,8 @@ module blanes_lcs_tb;
 
   task automatic close_lines();
     for (int p = 0; p < PIPES; p++) begin
+      if (context_open && context_overstall != 0 && transfers[p] < disp_width)
+        exempt_frame = context_frame;
       if (!context_open || context_content == NO_EXPECT || context_content == -2)
         continue;
       if (context_line >= raster_lines) begin
@@ -542,6 +558,8 @@ module blanes_lcs_tb;
     context_line = line;
     context_cycle = 0;
     context_content = content_of(frame);
+    if (skip_lines.exists(longint'(frame) * 4096 + line))
+      context_content = -2;
     context_overstall = 0;
     foreach (overstalls[i])
       if (overstalls[i].frame == frame && overstalls[i].line == line)
@@ -550,6 +568,7 @@ module blanes_lcs_tb;
       transfers[p] = 0;
       first_valid[p] = -1;
       stalls[p] = 0;
+      block_start[p] = int'(random_below(disp_width));
       overstall_left[p] = 0;
       line_mismatches[p] = 0;
     end
@@ -557,6 +576,8 @@ module blanes_lcs_tb;
 
   function automatic bit decide_ready(input int p, input bit valid);
     int left;
+    bit active;
+    bit spread;
     if (overstall_left[p] > 0) begin
       overstall_left[p]--;
       return 1'b0;
@@ -566,8 +587,13 @@ module blanes_lcs_tb;
     left = hblank - 8 - stalls[p];
     if (left <= 0)
       return 1'b1;
-    if (stall_all && valid && context_open && context_line < raster_lines
-        && disp_width - transfers[p] <= left)
+    active = context_open && context_line < raster_lines;
+
+    // Even lines of stall_block take the allowance in one block from a random transfer
+    if (stall_block && active && context_line % 2 == 0)
+      return transfers[p] < block_start[p];
+    spread = stall_all || stall_block;
+    if (spread && valid && active && disp_width - transfers[p] <= left)
       return 1'b0;
     if (random_below(100) < ready_low_pct)
       return 1'b0;
@@ -770,7 +796,11 @@ module blanes_lcs_tb;
     burst.address = m_axi_araddr;
     burst.beats = beats;
     burst.sent = 0;
-    burst.ready_cycle = mem_cycle + latency_min + random_below(latency_max - latency_min + 1);
+    if (slow_min.exists(current_frame) && raster_on && current_line < raster_lines)
+      burst.ready_cycle = mem_cycle + slow_min[current_frame]
+                          + random_below(slow_max[current_frame] - slow_min[current_frame] + 1);
+    else
+      burst.ready_cycle = mem_cycle + latency_min + random_below(latency_max - latency_min + 1);
     burst.slverr = 1'b0;
     if (trace)
       $display("trace %0.3f AR id %0d addr %010h beats %0d ready %0d frame %0d line %0d (%0d outstanding)",
@@ -1120,12 +1150,16 @@ module blanes_lcs_tb;
         return;
       end
       s_axil_arvalid = read_address_pending;
-      s_axil_araddr = op.read_address;
       s_axil_awvalid = write_address_pending && address_delay == 0;
-      s_axil_awaddr = op.address;
       s_axil_wvalid = write_data_pending && data_delay == 0;
-      s_axil_wdata = op.data;
-      s_axil_wstrb = op.strobe;
+      if (s_axil_arvalid)
+        s_axil_araddr = op.read_address;
+      if (s_axil_awvalid)
+        s_axil_awaddr = op.address;
+      if (s_axil_wvalid) begin
+        s_axil_wdata = op.data;
+        s_axil_wstrb = op.strobe;
+      end
       s_axil_rready = read_wait >= op.ready_delay;
       s_axil_bready = write_wait >= op.ready_delay;
 
@@ -1182,9 +1216,27 @@ module blanes_lcs_tb;
     end
   end
 
+  // Channel fields are random whenever their valid is low, changed 5 ns after each rising edge
+  always @(posedge cfg_clk) begin : cfg_noise
+    #(MEM_PERIOD / 2.0);
+    if (!s_axil_arvalid)
+      s_axil_araddr = 8'(random_below(256));
+    if (!s_axil_awvalid)
+      s_axil_awaddr = 8'(random_below(256));
+    if (!s_axil_wvalid) begin
+      s_axil_wdata = random_word();
+      s_axil_wstrb = 4'(random_below(16));
+    end
+  end
+
   // AXI4-Lite rules seen at the port
   bit cfg_reset_seen = 1'b0;
   int cfg_open_requests = 0;
+  bit read_waiting = 1'b0;
+  bit write_waiting = 1'b0;
+  logic [31:0] waiting_rdata;
+  logic [1:0] waiting_rresp;
+  logic [1:0] waiting_bresp;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     bit read_request;
@@ -1197,7 +1249,26 @@ module blanes_lcs_tb;
         fail("AXI4-Lite ready high in cfg_clk reset");
       cfg_reset_seen = 1'b1;
       cfg_open_requests = 0;
+      read_waiting = 1'b0;
+      write_waiting = 1'b0;
     end else begin
+      // A response that was not taken holds its valid, data and code
+      if (read_waiting && !s_axil_rvalid)
+        fail("s_axil_rvalid fell before s_axil_rready");
+      else if (read_waiting && (s_axil_rdata !== waiting_rdata || s_axil_rresp !== waiting_rresp))
+        fail($sformatf("read response changed from %08h/%0d to %08h/%0d while waiting for s_axil_rready",
+                       waiting_rdata, waiting_rresp, s_axil_rdata, s_axil_rresp));
+      if (write_waiting && !s_axil_bvalid)
+        fail("s_axil_bvalid fell before s_axil_bready");
+      else if (write_waiting && s_axil_bresp !== waiting_bresp)
+        fail($sformatf("write response changed from %0d to %0d while waiting for s_axil_bready",
+                       waiting_bresp, s_axil_bresp));
+      read_waiting = s_axil_rvalid && !s_axil_rready;
+      write_waiting = s_axil_bvalid && !s_axil_bready;
+      waiting_rdata = s_axil_rdata;
+      waiting_rresp = s_axil_rresp;
+      waiting_bresp = s_axil_bresp;
+
       cfg_reset_seen = 1'b0;
       if (trace && (s_axil_arvalid || s_axil_awvalid))
         $display("trace %0.3f AXI4-Lite request at %02h%s", $realtime,
@@ -1237,7 +1308,7 @@ module blanes_lcs_tb;
     op.read_response = RESP_OKAY;
     op.write_response = RESP_OKAY;
     op.hold = 0;
-    op.ready_delay = 0;
+    op.ready_delay = (kind == OP_READ) ? int'(random_below(4)) : 0;
     op.tag = TAG_NONE;
     return op;
   endfunction
@@ -1567,12 +1638,20 @@ module blanes_lcs_tb;
         fail($sformatf("ERROR %08h under mask %08h, expected %08h", error_bits, error_checks[i].mask,
                        error_checks[i].value));
 
-    // Write one to clear
+    // Write one to clear, one set bit at a time, with a slow write response for half of them
     write_register(REG_ERROR, 32'h0, 4'hF, RESP_OKAY);
     read_check(REG_ERROR, error_bits, 32'hFFFF_FFFF);
-    cleared = error_bits & 32'h0100_0F0F;
-    write_register(REG_ERROR, cleared, 4'hF, RESP_OKAY);
-    read_check(REG_ERROR, error_bits & ~cleared, 32'hFFFF_FFFF);
+    cleared = error_bits;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (!cleared[bit_index])
+        continue;
+      cleared[bit_index] = 1'b0;
+      op = make_op(OP_WRITE, REG_ERROR);
+      op.data = 32'h1 << bit_index;
+      op.ready_delay = bit_index % 2 == 0 ? 3 : 0;
+      cfg_queue.push_back(op);
+      read_check(REG_ERROR, cleared, 32'hFFFF_FFFF);
+    end
     write_register(REG_ERROR, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
     read_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF);
 

@@ -208,6 +208,33 @@ def test_overstall():
     assert not result.error_mask & (0xF << 16)
 
 
+def test_overstall_with_no_other_stall_checks_the_later_lines():
+    text = directives(four(GOOD), "overstall 2 3 100")
+    case, result = run(text)
+    assert result.expects == {0: -1, 1: 0, 2: 0, 3: 0, 4: 0, 5: 0}
+    assert result.skips == {(2, 3), (2, 4)}
+    assert result.error_value & (0xF << 8) == 0xF << 8
+    assert "skip lines" in model.check_case(case, result)[0]
+    assert model.check_case(model.parse_case(text + "skip 2 3\nskip 2 4\n"), result) == []
+
+
+def test_slow_frame():
+    # Window 4 of the 64 x 8 layer is issued in line 0 at the earliest and
+    # arrives 1,776 cycles later, after its line and after the frame edge. The
+    # blank of 576 cycles cannot hold the recovery, so frame 3 is open too.
+    case, result = run(directives(four(GOOD), "slow 2 2000 2100", frames=6))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: -2, 4: 0, 5: 0}
+    assert not result.error_mask & (0xF0F << 8)
+
+
+def test_slow_frame_with_a_long_blank():
+    text = directives(four(GOOD), "slow 2 2000 2100", frames=6).replace("raster 64 8 80 4", "raster 64 8 80 20")
+    case, result = run(text)
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: 0, 4: 0, 5: 0}
+    assert result.error_mask & result.error_value & (1 << 16)
+    assert result.error_mask & (0xE << 16) and not result.error_value & (0xE << 16)
+
+
 # The model's own check must reject a wrong expectation
 
 def test_wrong_expect_is_rejected():
