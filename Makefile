@@ -24,9 +24,9 @@ check-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/make_cases.py --check
 
-# Lock, design description and every testbench run on the RTL
+# Lock, design description, every testbench run on the RTL, coverage and mutants
 check-function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The same runs with the bound assertions enabled
 check-assertions:
