@@ -25,15 +25,15 @@ follows from the quadratic. The first synthesis gives these figures:
    * - Quantity
      - Value
    * - Standard-cell area after synthesis
-     - 582,685 um2
+     - 580,589 um2
    * - SRAM area, 8 x 683.10 x 416.54 um
      - 2,276,308 um2
    * - Core area at 45%
-     - 6,353,319 um2
+     - 6,348,660 um2
    * - Die
-     - 2933.84 x 2200.38 um
+     - 2932.80 x 2199.60 um
    * - Core (rows snapped to the unithd site)
-     - 10.12 to 2923.76 um by 10.88 to 2189.60 um
+     - 10.12 to 2922.38 um by 10.88 to 2189.60 um (2912.26 x 2178.72 um)
 
 The standard cells fill only about a seventh of the free core. The die is set
 by the SRAMs and the 45% rule, so global placement runs at a target density
@@ -97,7 +97,7 @@ the port 0 and port 1 address drivers.
      - 80 um
      - ``dout1`` capture flops of pipes 0 and 1
    * - Middle channel, rows 1 and 2
-     - 205 um
+     - 198 um
      - write-data drivers of rows 1 and 2, camera band
    * - Read channel, rows 2 and 3
      - 80 um

@@ -1,0 +1,32 @@
+# Timing repair against the built trees, setup and hold at both corners
+
+source flow/scripts/setup.tcl
+source flow/scripts/clock_report.tcl
+
+# Port budgets count from the mean clock arrival at the registers once the
+# tree is built, so the SDC is read with the flag set and the clocks propagated.
+set ::clock_tree_built 1
+load_stage $build/5_1_cts.odb
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -placement
+
+# Repair
+# The scan enable and test mode are lifted as in the placed repair, so that
+# the shift paths through the scan inputs get their hold buffers too. The
+# hold margin covers the step from placement parasitics to extraction.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $build/5_2_cts_repair.odb
+
+report_stage 5_2_cts_repair

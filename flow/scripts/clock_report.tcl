@@ -1,0 +1,165 @@
+# Clock tree and slack reports for the stages after placement
+
+# Sinks of a clock net, through the tree's buffers, inverters and clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|dlygate|sdlclkp|dlclkp)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Rising-edge arrival at a pin: {corner {early late}} in ns
+proc rise_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e9}]
+      if {[dict exists $found $corner $side]} {
+        set time [expr {$side eq "min" ? min($time, [dict get $found $corner $side]) : max($time, [dict get $found $corner $side])}]
+      }
+      dict set found $corner $side $time
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Spread and insertion delay of a set of clock pins at one corner, measured
+# from the rising arrival at origin (a pin) or from the clock port
+proc tree_figures {label iterms corner {origin ""}} {
+  set early_base 0.0
+  set late_base 0.0
+  if {$origin ne ""} {
+    set base [rise_arrivals [get_pins $origin]]
+    set early_base [dict get $base $corner min]
+    set late_base [dict get $base $corner max]
+  }
+  set early {}
+  set late {}
+  foreach iterm $iterms {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set times [rise_arrivals $pin]
+    if {![dict exists $times $corner max]} {
+      continue
+    }
+    lappend early [expr {[dict get $times $corner min] - $early_base}]
+    lappend late [expr {[dict get $times $corner max] - $late_base}]
+  }
+  if {![llength $late]} {
+    puts [format "%-22s %-5s no timed sinks" $label $corner]
+    return
+  }
+  set late_min [tcl::mathfunc::min {*}$late]
+  set late_max [tcl::mathfunc::max {*}$late]
+  puts [format "%-22s %-5s %6d sinks  insertion %.3f to %.3f ns  spread %.3f ns  early min %.3f ns" \
+    $label $corner [llength $late] $late_min $late_max [expr {$late_max - $late_min}] [tcl::mathfunc::min {*}$early]]
+}
+
+proc report_trees {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set gate u_pix_gate/u_cell
+  set gated [tree_sinks [[[$block findInst $gate] findITerm GCLK] getNet]]
+  foreach corner {slow fast} {
+    foreach port {pix_clk mem_clk cfg_clk cam_clk} {
+      set sinks [tree_sinks [[$block findBTerm $port] getNet]]
+      if {$port eq "pix_clk"} {
+        set behind {}
+        foreach iterm $gated {
+          dict set behind [[$iterm getInst] getName] 1
+        }
+        set free {}
+        foreach iterm $sinks {
+          if {![dict exists $behind [[$iterm getInst] getName]]} {
+            lappend free $iterm
+          }
+        }
+        tree_figures "pix_clk from $gate" $gated $corner $gate/GCLK
+        tree_figures "pix_clk ungated" $free $corner
+              } else {
+        tree_figures $port $sinks $corner
+      }
+    }
+  }
+  foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner -digits 3
+    report_clock_skew -hold -scenes $corner -digits 3
+  }
+}
+
+# Worst and total slack of each clock's endpoints at one corner
+proc report_clock_slack {corner delay} {
+  set worst {}
+  set total {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set end [lindex [find_timing_paths -path_group $name -path_delay $delay -corner $corner] 0]
+    dict set worst $name [expr {$end eq "" ? "none" : [format %.3f [expr {[$end slack] * 1e9}]]}]
+    dict set total $name 0.0
+    dict set count $name 0
+  }
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -corner $corner] {
+    set clock [$end target_clk]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set name [get_name $clock]
+    dict set total $name [expr {[dict get $total $name] + [$end slack] * 1e9}]
+    dict incr count $name
+  }
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts "$check at $corner (ns)"
+  puts [format "%-10s %10s %12s %8s" clock WNS TNS failing]
+  dict for {name value} $worst {
+    puts [format "%-10s %10s %12.3f %8d" $name $value [dict get $total $name] [dict get $count $name]]
+  }
+}
+
+proc report_slack {} {
+  foreach corner {slow fast} {
+    report_clock_slack $corner max
+    report_clock_slack $corner min
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+proc report_stage {name} {
+  global build
+  set reports $build/reports
+  file mkdir $reports
+  report_trees
+  report_slack
+  sta::redirect_file_begin $reports/${name}_timing.rpt
+  report_trees
+  report_slack
+  report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  report_design_area
+}
