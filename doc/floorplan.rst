@@ -16,7 +16,7 @@ Die size
 The core is sized for 45% utilization of the first synthesized cell area plus
 the SRAMs, and the die is a 4:3 rectangle with a 10 um margin around the core
 for the pins. With the die 4k by 3k, the core is (4k - 20)(3k - 20) um, and k
-follows from the quadratic. The first synthesis gives these figures:
+follows from the quadratic. The current synthesis gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +25,15 @@ follows from the quadratic. The first synthesis gives these figures:
    * - Quantity
      - Value
    * - Standard-cell area after synthesis
-     - 580,589 um2
+     - 586,304 um2
    * - SRAM area, 8 x 683.10 x 416.54 um
      - 2,276,308 um2
    * - Core area at 45%
-     - 6,348,660 um2
+     - 6,361,360 um2
    * - Die
-     - 2932.80 x 2199.60 um
+     - 2935.68 x 2201.76 um
    * - Core (rows snapped to the unithd site)
-     - 10.12 to 2922.38 um by 10.88 to 2189.60 um (2912.26 x 2178.72 um)
+     - 10.12 to 2925.60 um by 10.88 to 2189.60 um (2915.48 x 2178.72 um)
 
 The standard cells fill only about a seventh of the free core. The die is set
 by the SRAMs and the 45% rule, so global placement runs at a target density
@@ -173,6 +173,19 @@ After global placement it is moved to the centroid of the clock pins that it
 reaches (through the return FIFOs' read-side clock gates), which lands in the
 spine near the middle of the die. The tree is built from there.
 
+Placement
+---------
+
+Global placement is timing-driven at the slow corner. Three groups of cells
+are then set by the script before legalization:
+
+* each ``dout1`` capture flop is moved into the read channel right in front of
+  its pin, one row off the macro, and its net is kept free of buffers, so the
+  pin sees one flop input and a few microns of wire;
+* each synchronizer's second stage is moved next to its first stage, and the
+  net between them is kept free of buffers;
+* the ``pix_clk`` root gate goes to the centroid of its clock pins.
+
 Scan
 ----
 
@@ -195,13 +208,13 @@ feeds only the second one and no chain ends on it.
      - Chains (ports)
      - Flops per chain
    * - ``mem_clk``
-     - 11,623
+     - 11,764
      - 10 (0 to 9)
-     - about 1,160
+     - about 1,180
    * - ``pix_clk``
      - 4,222
      - 4 (10 to 13)
-     - about 1,060
+     - about 1,055
    * - ``cfg_clk``
      - 125
      - 1 (14)
@@ -211,9 +224,9 @@ feeds only the second one and no chain ends on it.
      - 1 (15)
      - 434
 
-With sixteen scan ports and four domains, the longest chains are about 16%
-over the 1,000 flops of the plan, because 16,404 flops average 1,025 a chain
-before the domains are kept apart.
+With sixteen scan ports and four domains, the longest chains are about 18%
+over the 1,000 flops of the plan, because 16,545 flops already average 1,034
+a chain before the domains are kept apart.
 
 Flow
 ----
