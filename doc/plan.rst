@@ -33,6 +33,8 @@ Return FIFO per pipe                 16 entries of 128 data bits + 1 window-end 
 Line bursts outstanding              at most 16, one tag FIFO entry each
 Read latency tolerated               2 us per burst at the worst line
 Ring lead                            3 windows = 768 pixels = 8.6 us
+Cells at synthesis                   43,271 and 8 SRAMs (the estimate was 35,000)
+Flops                                16,545, of which 8,256 in the return FIFOs
 ==================================== =======================================
 
 The read latency the design tolerates follows from the ring. A window slot is

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold are the worst slack
+over all clocks at ss_100C_1v60 and ff_n40C_1v95; before the clock tree they
+are with ideal clocks and placement-estimated wires. Overflow is global-route
+overflow, DRC the router's violation count.
+
+=== ================ ====================== ========= === ========= ========== ======= ==================
+Run Commit           Stage reached          Setup WNS TNS Hold WNS  Overflow   DRC     Core area
+=== ================ ====================== ========= === ========= ========== ======= ==================
+R01 530b892, ef813ec bench on RTL           n/a       n/a n/a       n/a        n/a     n/a
+R02 e1f6446, ecfc916 mutants on RTL         n/a       n/a n/a       n/a        n/a     n/a
+R03 dc21a98          placement (4_3_resize) +0.564 ns 0   +0.025 ns 23 (trial) not run 6.35 mm2, 50% used
+=== ================ ====================== ========= === ========= ========== ======= ==================
+
+The overflow of R03 is from a trial global route of the placed database, not
+from a flow stage.
