@@ -118,24 +118,39 @@ Run          Raster (W x L, HB, VB lines) Frames Cycles   Checks                
 workload     1920 x 4, 80, 3              3      42,000   Worst line: two full-width ARGB8888 and two RGB565   ``underrun_cycles``,
                                                           layers, read latency 20 to 200 mem cycles, random    ``first_pixel_cycles``
                                                           ready; exact from frame 1
-stops        64 x 8, 80, 4 (cutoff 1)     67     115,776  20 stops and restarts: 15 requested mid-line,        ``stop_frame_pct``,
-                                                          2 just before and 2 just after the cutoff, 1 a       ``pix_reset_release_cycles``,
-                                                          cycle after the edge; 5 restarts late in the blank;  ``stop_restarts``
-                                                          the first frame after every restart exact
-reset_pix    64 x 8, 80, 4                8      13,824   ``pix_rst_n`` twice mid-line with reads outstanding
-                                                          and once in the blank
+stops        64 x 8, 80, 4 (cutoff 1)     73     126,144  20 stops and restarts: 15 requested mid-line, 2 just ``stop_frame_pct``,
+                                                          before and 2 just after the cutoff, 1 a cycle after  ``pix_reset_release_cycles``,
+                                                          the edge; 5 restarts late in the blank; the first    ``stop_restarts``
+                                                          frame after every restart exact. Seven stops come
+                                                          after an odd number of frame edges. After each stop
+                                                          just before the cutoff the list changes while the
+                                                          clock is stopped, and the first frame after the
+                                                          restart shows the shadow read before the stop, the
+                                                          next one the new list
+reset_pix    64 x 8, 80, 4                18     31,104   ``pix_rst_n`` three times mid-line with reads
+                                                          outstanding (after 2, 3 and 3 frame edges) and twice
+                                                          in the blank (after 3 and 4). A mid-line reset
+                                                          follows a list change in its frame, so the frame
+                                                          after it shows the shadow read before the change and
+                                                          the next frame the new list; after a blank reset the
+                                                          change comes in the next frame
 reset_mem    64 x 8, 80, 4                8      13,824   ``mem_rst_n`` the same way; the list changed in the
                                                           reset's frame is read again and shows one frame
                                                           early
 reset_cfg    64 x 8, 80, 4                6      10,368   ``cfg_rst_n`` twice mid-line; list reads resume (a
                                                           change in frame 3 shows in frame 5)
 reset_cam    64 x 8, 80, 4                4      6,912    ``cam_rst_n`` twice; stream unchanged
-reset_min    32 x 2, 80, 3                48     26,880   Resets of 4 cycles alone and together at random
-                                                          points, then ``pix_rst_n`` and ``mem_rst_n`` at
-                                                          each cycle from 1 before to 8 after a rising
+reset_min    32 x 2, 80, 3                66     36,960   Resets of 4 cycles alone and together at random
+                                                          points, then ``pix_rst_n`` and ``mem_rst_n`` at each
+                                                          cycle from 1 before to 8 after a rising
                                                           ``disp_vblank`` edge, ``cfg_rst_n`` and all four
                                                           together at every third cycle; recovery checked
-                                                          after each sweep
+                                                          after each sweep. Then ``pix_rst_n`` from 40 cycles
+                                                          after a frame edge, with line reads outstanding,
+                                                          released 60, 48, 30, 12, 8, 5, 3 and 1 cycles before
+                                                          the next edge; the frame after that edge is exact
+                                                          for 60 and 48 and unchecked for the rest, which fall
+                                                          within the release bound
 registers    64 x 8, 80, 3                8      12,672   Every range rule over four lists, LIST_BASE bits 7:0
                                                           ignored, layer lines that cross a 4 KB page, a list
                                                           read with SLVERR followed by a good read
@@ -153,7 +168,15 @@ tall         64 x 48, 80, 20              8      78,336   Layer rows and positio
                                                           after it; RANGE bit 2 set at the end
 ============ ============================ ====== ======== ==================================================== ==============================
 
-The runs add up to about 350,000 ``pix_clk`` cycles. The stops run is most of
+The frame toggle of the pixel side flips at every edge that it takes and is
+cleared by any reset of the pixel domain, so only a reset or stop after an odd
+number of edges flips it. A ``mem_clk`` side that took that flip as a frame
+would set LATE_LIST, which the ERROR check at the end catches, and one that
+took it as a commit would show the changed list a frame early. The stops,
+reset_pix and reset_min runs therefore place resets and stops after both odd
+and even numbers of edges.
+
+The runs add up to about 390,000 ``pix_clk`` cycles. The stops run is most of
 it: each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In

@@ -27,6 +27,7 @@ class Builder:
         self.list_base = 0
         self.exact = set()
         self.uncovered = set()
+        self.changed = []
 
     def add(self, *fields):
         self.directives.append(" ".join(str(f) for f in fields))
@@ -127,11 +128,20 @@ def case_stops():
     b.write_list(0, small_layers())
     lines, vblank = b.lines, b.vblank
     rng = b.rng
-    kinds = ["active"] * 15 + ["before"] * 2 + ["after"] * 2 + ["edge"]
+    # A late second request makes the pixel side's frame toggle odd at the stop. Each stop just before the
+    # cutoff is followed by a list change while the clock is stopped, so the first frame after the restart
+    # must show the shadow that was read before the stop, and the next one the new list.
+    kinds = ([("active", 0)] * 12 + [("active", 1)] * 3 + [("before", 0), ("before", 1)] + [("after", 0)] * 2
+             + [("edge", 1)])
     rng.shuffle(kinds)
+    layers = small_layers()
+    alphas = iter([99, 50])
     events = []
     frame = 1
-    for kind in kinds:
+    hold = 0
+    for kind, late in kinds:
+        # After a list change the next stop waits one frame, so that the changed list is shown.
+        frame += max(late, hold)
         if kind == "active":
             request = (frame, rng.randint(1, 4), rng.randint(10, 130))
         elif kind == "before":
@@ -155,8 +165,15 @@ def case_stops():
         shown = model.first_composed_frame(b, b.position(*restart) + model.RESTART_UP_DELAY[1])
         events.append((request, restart))
         b.exact.add(shown)
+        if kind == "before":
+            index = late + 1
+            new = Entry(**{**layers[index].__dict__, "alpha": next(alphas)})
+            b.write_entry(request[0] + 1, index, new, layers[index])
+            layers[index] = new
+            b.changed.append((shown, shown + 1))
+        hold = int(kind == "before")
         frame = shown
-    common(b, frame + 1, (10, 200), ready=10)
+    common(b, frame + 1 + hold, (10, 200), ready=10)
     for request, restart in events:
         b.add("stop", *request)
         b.add("restart", *restart)
@@ -183,9 +200,15 @@ def reset_case(name, seed, domain, resets, frames, changes=()):
 
 
 def case_reset_pix():
-    b = reset_case("reset_pix", 1003, "pix", [(2, 3, 31, 6), (4, 5, 47, 17), (5, 8, 60, 9)], 8)
-    b.exact = {1, 3, 5, 7}
-    b.uncovered |= {6}
+    # The mid-line resets come after 2, 3 and 3 frame edges of the pixel side, the blank ones after 3 and 4.
+    # A mid-line reset follows a list change in its frame, so the frame after it must still show the shadow
+    # read before the change. After a blank reset the change comes in the next frame.
+    b = reset_case("reset_pix", 1003, "pix",
+                   [(2, 3, 31, 6), (5, 5, 47, 17), (7, 8, 60, 9), (11, 8, 60, 9), (15, 4, 20, 6)], 18,
+                   changes=[(2, 1, 99), (5, 2, 50), (8, 0, 140), (12, 3, 33), (15, 1, 180)])
+    b.exact = {1, 3, 4, 6, 7, 9, 10, 13, 14, 16, 17}
+    b.uncovered |= {8, 12}
+    b.changed = [(3, 4), (6, 7), (9, 10), (13, 14), (16, 17)]
     return b
 
 
@@ -241,10 +264,22 @@ def case_reset_min():
             frame += 1
         frame += 2
         b.exact.add(frame)
+    resets = [reset + (4,) for reset in resets]
+    # Pix resets asserted just after the frame start, with line reads outstanding, and released shortly
+    # before the next rising edge, so that the edge meets the handshake in HOLD or just after it.
+    # Releases closer to the edge than the release bound leave the frame after it unchecked.
+    for before in (60, 48, 30, 12, 8, 5, 3, 1):
+        length = b.edge(frame + 1) - before - b.position(frame, b.lines, 40)
+        resets.append(("pix", frame, b.lines, 40, length))
+        if before >= 48:
+            b.exact.add(frame + 2)
+        frame += 2
+    frame += 2
+    b.exact.add(frame)
     b.exact.add(1)
     common(b, frame + 1, (100, 200))
-    for domains, f, line, cycle in resets:
-        b.add("reset", domains, f, line, cycle, 4)
+    for domains, f, line, cycle, length in resets:
+        b.add("reset", domains, f, line, cycle, length)
     b.uncovered = {0}
     return b
 
@@ -390,6 +425,14 @@ def build(builder):
     for frame in builder.exact:
         if result.expects[frame] < 0:
             raise AssertionError(f"{builder.name}: frame {frame} should be exact, model gives {result.expects[frame]}")
+    # The shadow frame repeats a content shown before, and the next frame brings a new one.
+    for shadow, fresh in builder.changed:
+        shown_before = [result.expects[frame] for frame in range(fresh)]
+        if not (0 <= result.expects[shadow] in shown_before[:shadow]
+                and 0 <= result.expects.get(fresh, -1) not in shown_before):
+            raise AssertionError(f"{builder.name}: frame {shadow} should show the shadow and frame {fresh} "
+                                 f"the changed list, model gives {result.expects[shadow]} and "
+                                 f"{result.expects.get(fresh)}")
     for frame in builder.uncovered:
         if result.expects[frame] != model.NOT_COVERED:
             raise AssertionError(f"{builder.name}: frame {frame} should be -1, model gives {result.expects[frame]}")
