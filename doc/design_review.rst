@@ -6,7 +6,10 @@ requirements. Each row gives the failing case, its severity, the fix that the
 specification now contains and the test or run that covers it. The rows
 marked S are a second review of the plan, made by reading the requirements
 and the plan only. Status "open" means the covering run has not been made
-yet; the testbench runs are named by their ``+test`` plusarg.
+yet; the testbench runs are named by their ``+test`` plusarg. The rows marked
+closed pass at commit ecfc916 and later (``signoff run --only
+lock,design,bench,coverage`` and ``scripts/run_assertions.sh``); the layout
+rows wait for the first routed pass.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +31,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        the synchronized counts until the restart handshake.
      - ``stops``, ``reset_pix``: the first frame after each is compared with
        the model
-     - open
+     - closed
    * - R2
      - ``mem_rst_n`` pulses with two line bursts outstanding; the fabric still
        returns their beats. ``cfg_rst_n`` between a write and its response
@@ -39,7 +42,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        nothing outstanding.
      - ``reset_mem``, ``reset_cfg``, with an access in the first cycle after
        release
-     - open
+     - closed
    * - R3
      - A stop requested one cycle after the vertical blank edge waits a whole
        frame for the next edge, so the stop takes 16.7 ms plus the drain.
@@ -48,7 +51,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        blank. Worst case: one frame minus the blank plus twice the drain bound.
      - ``stops``: ``stop_frame_pct`` with requests around the cutoff and one
        cycle after the edge
-     - open
+     - closed
    * - R4
      - A restart with 1 us of blank left commits at once on a false edge, and
        line 0 starts before its reads return.
@@ -56,7 +59,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - The registered ``disp_vblank`` resets to 1, so the first commit after a
        reset waits for a full rising edge. Lines before it carry coverage 0.
      - ``stops`` with restarts late in the blank
-     - open
+     - closed
    * - R5
      - A stop while the list read has one of two bursts back leaves a shadow
        with entries of two lists. A pix-enabled load of mem-side flops is not a
@@ -67,7 +70,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        copy on the returned toggle.
      - layer-state assertions; ``registers`` (list with SLVERR); the crossing
        check
-     - open
+     - closed
    * - R6
      - A full-width layer with ready high 90% of the time needs about 2,133
        cycles for a 2,000-cycle line, so window 7 is never consumed and the
@@ -77,7 +80,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        allowance is bounded and a line start before the line is delivered
        discards the rest and sets LINE_OVERRUN.
      - ``stall`` (whole allowance, then one line over it)
-     - open
+     - closed
    * - R7
      - Choosing the pipe count from the cell count would give five pipes (ten
        SRAMs) or three (the worst line fails).
@@ -85,7 +88,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - ``NUM_PIPES`` is 4. The first synthesis count is compared with the
        estimate and the documents are corrected, never the design.
      - first synthesis count in the README
-     - open
+     - closed
    * - R8
      - ``dout1`` pins have a 27.6 fF limit, and a capture flop in the spine
        needs 31 to 114 fF of met3.
@@ -118,7 +121,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        interleave and a tag FIFO for the pipe. Bursts are issued against ring
        slots, and a full return FIFO holds the R skid buffer for a few cycles.
      - ``workload``: ``underrun_cycles`` with latency up to 2 us
-     - open
+     - closed
    * - R12
      - RREADY steered by RID leaves 0.2 ns between the port budgets.
      - minor
@@ -130,7 +133,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - minor
      - LIST_BASE is aligned to 256 bytes (bits 7:0 read as 0).
      - ``registers``; AXI assertion on every burst
-     - open
+     - closed
    * - R14
      - Z-orders {0, 1, 2, 2} leave pipe 3 on last frame's layer, and Z = 6 is
        not checked.
@@ -138,11 +141,13 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - The shadow is rebuilt from each list, a pipe named by no valid entry is
        disabled, and Z not below ``NUM_PIPES`` is a range error.
      - ``registers`` (range rules)
-     - open
+     - closed
    * - R15
      - About 11,000 mem-domain flops need about 16 chains of 1,000, not 12.
      - minor
-     - 16 chains, planned from the synthesized flop count.
+     - 16 chains, planned from the synthesized flop count. With 16,545
+       flops the chains reach about 1,180, above the 1,000 of the plan,
+       because the scan ports are fixed at 16.
      - floorplan and scan check script
      - open
    * - R16
@@ -161,7 +166,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
        Each taken toggle restarts the line addresses and makes a list read
        pending.
      - ``registers`` (SLVERR, then a good list in the next frame)
-     - open
+     - closed
    * - S2
      - ``mem_rst_n`` alone returns the write pointer to 0 while the read
        pointer stays at 5, so the pix side sees 27 stale entries.
@@ -169,7 +174,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - A mem reset starts in FLUSH, which resets the pix domain through the
        restart handshake.
      - ``reset_mem``
-     - open
+     - closed
    * - S3
      - 1,920 transfers, 80 stalls and 8 cycles of latency need 2,008 cycles in
        a 2,000-cycle line.
@@ -177,7 +182,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - The stall allowance is the horizontal blank minus 8 (72 on the full
        raster).
      - ``stall`` uses the whole allowance in every line
-     - open
+     - closed
    * - S4
      - After an odd number of commits a pix reset drops the toggle from 1 to
        0, which the mem side takes as a commit.
@@ -185,7 +190,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - While flushing, the comparison flop copies the synchronized toggle, so
        no frame or commit is taken.
      - ``stops``, ``reset_pix`` with a list change; layer-state assertion
-     - open
+     - closed
    * - S5
      - A pix reset released 30 cycles before the vblank edge: the pix side
        commits while the mem side is still flushing, and the frame has no
@@ -194,7 +199,7 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - The pix side takes no edge until the handshake ends (``pix_run``), and
        the mem side holds a toggle that arrives in HOLD until RUN.
      - ``reset_min`` (resets around the commit edge)
-     - open
+     - closed
    * - S6
      - Overrun recovery moves the Gray consumed count from 3 to 8, three bits at
        once, so mem_clk may sample 11.
@@ -202,4 +207,4 @@ yet; the testbench runs are named by their ``+test`` plusarg.
      - Remaining windows are discarded one at a time, each after its last
        beat is in the ring, so the count steps by one.
      - ``stall`` (overstall line); FIFO assertions on Gray steps
-     - open
+     - closed
