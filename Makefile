@@ -11,7 +11,7 @@ JOBS ?= 8
 SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
 BUILD := build/blanes_lcs
 
-.PHONY: all check check-model check-function check-assertions check-flow check-early synth floorplan pdn place scan resize
+.PHONY: all check check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize
 
 all: resize
 
@@ -36,6 +36,10 @@ check-assertions:
 check-early: resize
 	$(SIGNOFF) --early $(BUILD)/4_3_resize.odb --out build/signoff/early
 
-check-flow: check-early
+# Floorplan, scan and routing-layer targets on the placed database
+check-floorplan: resize
+	BUILD_DIR=$(CURDIR)/$(BUILD) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-flow: check-early check-floorplan
 
 check: check-model check-function check-assertions check-flow

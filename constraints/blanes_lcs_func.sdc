@@ -116,20 +116,15 @@ set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks pix_clk]
 
 # Scan ports
 # Chains 0 to 9 hold mem_clk flops, 10 to 13 pix_clk, 14 cfg_clk and 15 cam_clk.
-set scan_mem [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set scan_pix [get_ports {scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set scan_out_mem [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set scan_out_pix [get_ports {scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$mem_edge 0.0 $scan_mem
-set_input_delay {*}$pix_edge 0.0 $scan_pix
-set_input_delay {*}$cfg_edge 0.0 [get_ports {scan_in[14]}]
-set_input_delay {*}$cam_edge 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$mem_edge 0.0 $scan_out_mem
 set_output_delay {*}$pix_edge 0.0 $scan_out_pix
 set_output_delay {*}$cfg_edge 0.0 [get_ports {scan_out[14]}]
 set_output_delay {*}$cam_edge 0.0 [get_ports {scan_out[15]}]
-# scan_in reaches only the scan data pins, which this mode never selects, and
+# Functional mode: scan_in reaches only the scan data pins, which this mode
+# never selects, so it is held like scan_en. A false path from it would leave
+# the scan input of every chain's first flop unconstrained.
+set_case_analysis 0 [get_ports scan_in*]
 # scan_out carries the last flop of a chain, which only the shift mode reads.
-set_false_path -from [get_ports scan_in*]
-# Scan outputs, as above
 set_false_path -to [get_ports scan_out*]

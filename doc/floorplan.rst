@@ -262,6 +262,16 @@ scripts, each of which reads the previous database and writes its own under
      - ``4_3_resize.odb``
      - port buffers, electrical repair, legal placement, placed timing
 
+The stages stop on faults that the tools only warn about. Every reading of
+the SDC fails when one of its names matches nothing, and the resize stage
+fails on any unconstrained endpoint in the functional mode once the chains are
+stitched. The floorplan and placement stages check that every SRAM is fixed,
+inside the core, on the manufacturing grid and clear of the other SRAMs. The
+power grid and resize stages check that every supply pin is on ``VDD`` or
+``VSS`` and run ``check_power_grid`` on both nets. ``make check-floorplan``
+then holds the placed database to the figures of this document
+(``scripts/check_floorplan.tcl``, one line per check).
+
 Each stage has a stamp that holds the hash of its inputs and of the previous
 stage's stamp. A stage runs again only when that hash changes, so a fresh
 checkout of unchanged files reuses the databases already built.

@@ -4,7 +4,7 @@ source flow/scripts/setup.tcl
 read_views
 read_verilog $build/synth/1_2_yosys.v
 link_design blanes_lcs
-read_sdc constraints/blanes_lcs_func.sdc
+read_constraints constraints/blanes_lcs_func.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -92,6 +92,7 @@ foreach inst $srams {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.2f %.2f %s" $name $x $y [lindex $orients $pipe]]
 }
+check_macros
 
 # Camera band
 # The 144 wires cross the macro field on met3 in the middle of the middle

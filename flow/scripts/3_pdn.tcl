@@ -29,7 +29,6 @@ define_pdn_grid -name sram -macro -cells $sram_master -halo {2 2 2 2} -grid_over
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_db $build/3_pdn.odb

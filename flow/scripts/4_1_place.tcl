@@ -2,6 +2,7 @@
 
 source flow/scripts/setup.tcl
 load_stage $build/3_pdn.odb
+check_macros
 set block [ord::get_db_block]
 
 # Signals route on met1 to met4; the clock trunks take met3 and met4

@@ -21,7 +21,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_supplies
 estimate_parasitics -placement
+
+# Every endpoint is constrained in func; check_setup only warns.
+utl::teeStringBegin
+check_setup -unconstrained_endpoints
+if {[utl::teeStringEnd] ne ""} {
+  error "resize: unconstrained endpoints in func"
+}
 
 write_db $build/4_3_resize.odb
 

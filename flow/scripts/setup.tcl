@@ -34,10 +34,21 @@ proc read_views {} {
   read_lef $views/$sram_master.lef
 }
 
+# The timer only warns about an SDC name that matches nothing and applies the
+# constraint to what is left, so such a name stops the flow here.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} [utl::teeStringEnd]]
+  if {$unmatched > 0} {
+    error "$sdc: $unmatched names match nothing"
+  }
+}
+
 proc load_stage {odb} {
   global dont_use platform
   read_db $odb
-  read_sdc constraints/blanes_lcs_func.sdc
+  read_constraints constraints/blanes_lcs_func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use
 }
@@ -63,4 +74,60 @@ proc synchronizer_pairs {} {
     lappend pairs [list $inst [lindex $loads 0] $net]
   }
   return $pairs
+}
+
+# SRAMs: fixed, inside the core, on the manufacturing grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      error "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$edge % $grid != 0} {
+        error "macro $name is off the manufacturing grid ($edge dbu)"
+      }
+    }
+    foreach other $placed {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        error "macro $name overlaps another macro"
+      }
+    }
+    lappend placed $box
+  }
+  puts "macros: [llength $placed] fixed, inside the core, on the grid, apart"
+}
+
+# Supplies: every power pin on VDD and every ground pin on VSS
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {($net eq "NULL" || [$net getName] ne $supply) && [incr loose] <= 20} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on $supply"
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "supply: $loose supply pins are not on their net"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
 }
