@@ -11,12 +11,14 @@ JOBS ?= 8
 SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
 BUILD := build/blanes_lcs
 
-.PHONY: all check check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize
+PHASES := cts cts_repair global_route detailed_route finish gds route
+
+.PHONY: all check check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
 
 all: resize
 
 # Flow stages
-synth floorplan pdn place scan resize:
+synth floorplan pdn place scan resize $(PHASES):
 	$(MAKE) -C flow $@ NUM_CORES=$(JOBS)
 
 # Reference model and the generated cases

@@ -95,7 +95,9 @@ rows wait for the first routed pass.
      - serious
      - Rows alternate FS, N, FS, N so the read faces pair in a channel, and
        the capture flops sit in that channel.
-     - floorplan check of orientation; electrical check on the routed design
+     - floorplan check of orientation; electrical check on the routed design.
+       The floorplan check passes (farthest capture flop 14.4 um from its
+       pin); the electrical check waits for a finished sign-off run.
      - open
    * - R9
      - SRAM side pins flush with the core edge are reachable only through the
@@ -103,7 +105,9 @@ rows wait for the first routed pass.
      - serious
      - A 30 to 40 um strip between each SRAM and the core edge, drivers near
        the pins, and the pins listed under ``[[timing.macro_pin]]``.
-     - placed slew report at ss; routing check
+     - placed slew report at ss; routing check. The trial route (R04) had
+       global-route overflow at two SRAM faces, where pins straddle a
+       GCell line.
      - open
    * - R10
      - In ``test_mode`` the registered reset copies are scan flops, so shifting
@@ -155,7 +159,9 @@ rows wait for the first routed pass.
        3 mm of route, so 3.5 ns of insertion delay is at risk.
      - minor
      - The root gate sits at the centroid of its sinks.
-     - skew and insertion-delay script on the final layout
+     - skew and insertion-delay script on the final layout. In the trial
+       route (R04) the gated tree reached 2.96 to 3.45 ns from the gate; the
+       script is not written yet.
      - open
    * - S1
      - A list read that returns SLVERR leaves ``shadow_ready`` low, no commit

@@ -70,3 +70,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Stages after placement
+include route.mk

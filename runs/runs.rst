@@ -6,13 +6,16 @@ over all clocks at ss_100C_1v60 and ff_n40C_1v95; before the clock tree they
 are with ideal clocks and placement-estimated wires. Overflow is global-route
 overflow, DRC the router's violation count.
 
-=== ================ ====================== ========= === ========= ========== ======= ==================
-Run Commit           Stage reached          Setup WNS TNS Hold WNS  Overflow   DRC     Core area
-=== ================ ====================== ========= === ========= ========== ======= ==================
-R01 530b892, ef813ec bench on RTL           n/a       n/a n/a       n/a        n/a     n/a
-R02 e1f6446, ecfc916 mutants on RTL         n/a       n/a n/a       n/a        n/a     n/a
-R03 dc21a98          placement (4_3_resize) +0.564 ns 0   +0.025 ns 23 (trial) not run 6.35 mm2, 50% used
-=== ================ ====================== ========= === ========= ========== ======= ==================
+=== ================ ====================== ========= ========= ========= ========== ======= ==================
+Run Commit           Stage reached          Setup WNS TNS       Hold WNS  Overflow   DRC     Core area
+=== ================ ====================== ========= ========= ========= ========== ======= ==================
+R01 530b892, ef813ec bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
+R02 e1f6446, ecfc916 mutants on RTL         n/a       n/a       n/a       n/a        n/a     n/a
+R03 dc21a98          placement (4_3_resize) +0.564 ns 0         +0.025 ns 23 (trial) not run 6.35 mm2, 50% used
+R04 dc21a98, trial   GDS (6_final)          -0.345 ns -1.335 ns +0.087 ns 117        0       6.35 mm2
+=== ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
-from a flow stage.
+from a flow stage. R04 used scratch variants of the clock-tree and
+global-route stages (see its record), with extracted parasitics for its
+slack figures.

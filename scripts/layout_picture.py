@@ -22,8 +22,8 @@ view.set_config("text-visible", "false")
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# Only the cell outlines, macros and the upper metals, so the picture stays readable
-shown = {"OUTLINE", "prBoundary", "met3.OBS", "met4.OBS", "OBS"}
+# Only the layers named (default: cell outlines and macro obstructions), so the picture stays readable
+shown = set(globals().get("layers", "OUTLINE prBoundary OBS").split())
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()

@@ -93,7 +93,9 @@ proc enable_buffer {name input insts} {
     incr sum_x $x
     incr sum_y $y
   }
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  # The buffer and its output net need different names, or the written
+  # Verilog declares one name twice.
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output

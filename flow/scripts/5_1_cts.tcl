@@ -11,8 +11,8 @@ estimate_parasitics -placement
 # Trees
 # The tree builder finds every clock of the SDC and builds the gated pix_clk
 # net from u_pix_gate, which already sits at the centroid of its sinks. The
-# trees take no non-default rule, because repair and global routing after the
-# tree have stopped on it (ODB-0445, GRT-0183).
+# trees take no non-default rule, which can stop repair after the tree
+# (ODB-0445) and global routing (GRT-0183) in this OpenROAD.
 clock_tree_synthesis \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -37,8 +37,9 @@ foreach port {pix_clk mem_clk cfg_clk cam_clk} {
   insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
+estimate_parasitics -placement
 
-# The one load of a net, as the inserted buffers get a number appended to their names
+# The one load of a net; inserted buffers get a number appended to their names
 proc only_load {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -47,7 +48,6 @@ proc only_load {net} {
   }
   error "cts: [$net getName] has no load"
 }
-estimate_parasitics -placement
 
 # Clock sinks of one port with their rising arrival (late, slow corner)
 proc port_arrivals {port} {
@@ -77,63 +77,208 @@ proc mean_arrival {port} {
 
 # cfg_clk delay
 # cfg_clk and mem_clk are timed against each other, and the cfg_clk tree is
-# about 2.6 ns shorter, which showed as 3,000 hold buffers on cfg to mem paths.
-# A chain of clock buffers at its root brings its mean arrival to mem_clk's.
+# about 2 ns shorter at the slow corner, which hold repair on the paths between
+# them would make up in buffers. A chain of clock buffers at its root brings
+# its mean arrival to within 0.15 ns of mem_clk's.
 set mem_mean [mean_arrival mem_clk]
-set last [only_load [[$block findBTerm cfg_clk] getNet]]
-lassign [$last getLocation] x y
+set root [only_load [[$block findBTerm cfg_clk] getNet]]
+set net [[[$root findITerm X] getNet] getName]
+lassign [$root getLocation] x y
 set stage 0
 while {[set cfg_mean [mean_arrival cfg_clk]] < $mem_mean - 0.15 && $stage < 20} {
-  set net [[$last findITerm X] getNet]
-  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+  # Each buffer goes between the driver of the net and its loads.
+  insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
     -location [list [expr {$x / 1000.0 + 8.0 * ($stage % 10)}] [expr {$y / 1000.0 - 5.44 * (1 + $stage / 10)}]] \
     -buffer_name clkbuf_delay_cfg_clk_$stage -net_name clknet_delay_cfg_clk_$stage
-  set last [only_load $net]
   estimate_parasitics -placement
   incr stage
 }
 puts [format "cts: cfg_clk mean arrival %.3f ns after %d delay buffers, mem_clk %.3f ns" $cfg_mean $stage $mem_mean]
 
+# SRAM clock pins
+# The tree builder gives four SRAM clock pins one leaf buffer, and clk0 and
+# clk1 lie on different faces of a 683 um macro, so the slew at the pins was
+# 0.44 ns at the typical corner. Each pin gets a copy of its leaf buffer on the
+# same input, halfway between the leaf and the macro edge next to the pin, and
+# the emptied leaves are removed, so the SRAMs keep their level in the tree.
+set copies 0
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach pin_name {clk0 clk1} {
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    dict set leaves [$leaf getName] $leaf
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - 8000}] }
+      1 { set x [expr {[$box xMax] + 2000}] }
+      2 { set y [expr {[$box yMin] - 8000}] }
+      3 { set y [expr {[$box yMax] + 2000}] }
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$copies"]
+    set copy_net [odb::dbNet_create $block "clknet_sram_$copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $copy setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+dict for {name leaf} $leaves {
+  set net [[$leaf findITerm X] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
+
 # Early sinks
 # The tree builder hangs some registers on a branch buffer instead of a leaf
 # buffer, one level early. Sinks more than the window ahead of the latest sink
-# of their domain get a clock buffer of their own per net, in two passes.
+# of their domain get a clock buffer per net and per 100 um cluster, in two
+# passes.
 set window 0.45
 set skew_buffers 0
 foreach pass {1 2} {
   foreach port {pix_clk mem_clk cam_clk} {
-    set sinks [port_arrivals $port]
+    set sinks {}
+    foreach sink [port_arrivals $port] {
+      if {[[[[lindex $sink 0] getInst] getMaster] getType] ne "BLOCK"} {
+        lappend sinks $sink
+      }
+    }
     set latest 0.0
     foreach sink $sinks {
       set latest [expr {max($latest, [lindex $sink 2])}]
     }
-    set groups {}
+    set clusters {}
     foreach sink $sinks {
       lassign $sink iterm pin time
-      if {$time < $latest - $window && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
-        dict lappend groups [[$iterm getNet] getName] $pin
+      if {$time >= $latest - $window} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set net [[$iterm getNet] getName]
+      set home ""
+      if {[dict exists $clusters $net]} {
+        dict for {key cluster} [dict get $clusters $net] {
+          lassign [lindex $cluster 0] first_x first_y
+          if {abs($x - $first_x) + abs($y - $first_y) < 100000} {
+            set home $key
+            break
+          }
+        }
+      }
+      if {$home eq ""} {
+        set home [expr {[dict exists $clusters $net] ? [dict size [dict get $clusters $net]] : 0}]
+      }
+      dict update clusters $net groups {
+        dict lappend groups $home [list $x $y $pin]
       }
     }
-    dict for {net pins} $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x / 1000.0}]
-        set sum_y [expr {$sum_y + $y / 1000.0}]
+    set buffered 0
+    dict for {net groups} $clusters {
+      dict for {key cluster} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach member $cluster {
+          lassign $member x y pin
+          set sum_x [expr {$sum_x + $x / 1000.0}]
+          set sum_y [expr {$sum_y + $y / 1000.0}]
+          lappend pins $pin
+        }
+        set count [llength $pins]
+        set cell [expr {$count > 4 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+        insert_buffer -load_pins $pins -buffer_cell $cell \
+          -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+          -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers
+        incr skew_buffers
+        incr buffered
       }
-      set count [llength $pins]
-      set cell [expr {$count > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
-      insert_buffer -load_pins $pins -buffer_cell $cell \
-        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-        -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers
-      incr skew_buffers
     }
-    puts [format "cts: pass %d %s latest %.3f ns, %d nets of early sinks buffered" $pass $port $latest [dict size $groups]]
+    puts [format "cts: pass %d %s latest %.3f ns, %d early clusters buffered" $pass $port $latest $buffered]
   }
   estimate_parasitics -placement
 }
+
+# Leaf slew
+# A leaf whose sinks see more than 0.2 ns at the slow corner (about 0.13 ns at
+# the typical one) is split in two: a copy of its buffer on the same input
+# takes the half of the sinks on one side, so no sink gets another level.
+proc clock_slews {} {
+  set slews {}
+  foreach port {pix_clk mem_clk cfg_clk cam_clk} {
+    foreach iterm [tree_sinks [[[ord::get_db_block] findBTerm $port] getNet]] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      set slew [get_property $pin slew_max]
+      if {![dict exists $slews $net] || $slew > [dict get $slews $net]} {
+        dict set slews $net $slew
+      }
+    }
+  }
+  return $slews
+}
+
+set splits 0
+dict for {net slew} [clock_slews] {
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {$slew <= 0.2 || [llength $loads] < 4 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$splits"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split$splits"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $half {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+  incr splits
+}
+estimate_parasitics -placement
+set worst 0.0
+dict for {net slew} [clock_slews] {
+  set worst [expr {max($worst, $slew)}]
+}
+puts [format "cts: %d leaves split, worst clock pin slew %.3f ns" $splits $worst]
 
 # Legalization
 detailed_placement

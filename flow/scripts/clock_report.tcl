@@ -1,6 +1,7 @@
 # Clock tree and slack reports for the stages after placement
 
-# Sinks of a clock net, through the tree's buffers, inverters and clock gates
+# Sinks of a clock net, through the tree's buffers, inverters and clock gates;
+# antenna diodes are no sinks
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -9,6 +10,9 @@ proc tree_sinks {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {[string match *__diode_* $master]} {
+      continue
+    }
     if {[regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|dlygate|sdlclkp|dlclkp)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -1,0 +1,66 @@
+# Global route on met1 to met4, repair on its parasitics, antenna repair
+
+source flow/scripts/setup.tcl
+source flow/scripts/clock_report.tcl
+set ::clock_tree_built 1
+load_stage $build/5_2_cts_repair.odb
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set reports $build/reports
+file mkdir $reports
+
+# Layer adjustments
+# More is held back on met1 and met2 than the stock 0.2, for pin access, and
+# less on met3 and met4, which carry the long runs between the spine and the
+# SRAM faces.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Route
+# Congestion is allowed so that the map is written, and the stage then stops
+# on any overflow.
+set congestion $reports/6_1_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  write_db $build/6_1_global_route_overflow.odb
+  error "global route: overflow, see $congestion and 6_1_global_route_overflow.odb"
+}
+
+# Repair on global-route parasitics
+# Slew and capacitance were repaired at placement. Every move reroutes its
+# nets at once, so those routes get two congestion iterations instead of 30;
+# repair_design with the full count had not finished its first pass after
+# 12 minutes. As after the tree, the scan enable and test mode are lifted.
+grt::set_congestion_iterations 2
+estimate_parasitics -global_routing
+report_slack
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt
+
+# Antennas
+# The SRAM inputs carry an antenna gate area in the run-time LEF, so their
+# nets are repaired here too. The 30% margin covers the step from guides to
+# the detailed routes. The SRAM read-data and synchronizer nets were kept from
+# buffering, and a diode on them is harmless, so that flag is lifted first
+# (ODB-0373 otherwise).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/6_1_antennas.rpt
+
+global_connect
+estimate_parasitics -global_routing
+write_db $build/6_1_global_route.odb
+
+report_stage 6_1_global_route
