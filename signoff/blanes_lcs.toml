@@ -39,3 +39,37 @@ output_ns = [0.0, 4.5]
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns limit on address and mask pins is met by no sky130hd driver at ss_100C_1v60; these pins are held to the SDC's 0.5 ns design limit"
+
+# Crossings between pix_clk and mem_clk; cam_clk and cfg_clk cross nothing
+# asynchronous. Written from the RTL; names are to be confirmed against the
+# crossing drafts of the first readable final netlist.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*read_gray*", "*write_gray*", "*consumed_gray*"]
+reason = "Gray-coded FIFO pointers and consumed-window counts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*frame_toggle_q*", "*shadow_ready_q*", "*overrun_toggle*", "*underrun_toggle*"]
+reason = "frame toggle, shadow_ready level and the per-pipe error toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*stop_window*", "*gate_closed*", "*pix_run*", "*stop_reset*", "*mem_flush*", "*mem_hold*"]
+reason = "levels of the clock-stop sequence and the restart handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_return_fifo*entry_q*"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*shadow_q*", "*shadow_display_q*", "*mem_display_q*", "*frame_commit_q*"]
+reason = "layer list and display fields held stable while the synchronized shadow_ready, frame toggle or mem_hold qualifies the load"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["pix_rst_n", "mem_rst_n", "cfg_rst_n", "cam_rst_n"]
+reason = "asynchronous reset ports, each released by its own reset synchronizer"
