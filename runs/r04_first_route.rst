@@ -56,5 +56,6 @@ design, size, bench, coverage and placement, FAIL for antenna (18 nets), and
 ERROR for rtl, structure, equiv, crossings, power and ir: Yosys could not read
 the final netlist, because the scan stage gave each scan-enable buffer the
 name of its output net. The scan stage now names the buffer
-``<net>_buffer``; the route has not been repeated with it. The remaining
+``<net>_buffer``, and Yosys reads the netlist of the placed database written
+with that stage; the route has not been repeated with it. The remaining
 checks had not finished and are not reported.
