@@ -7,11 +7,17 @@ module lcs_reset_sync (
   output logic rst_n_out
 );
 
+  logic stage_rst_n;
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The stages follow the port in scan shift too, because rst_n can come
+  // from a scan flop (the clock-stop hold term), and shifting a zero through
+  // it would clear both stages mid-shift.
+  assign stage_rst_n = test_mode ? test_rst_n : rst_n;
+
+  always_ff @(posedge clk or negedge stage_rst_n) begin
+    if (!stage_rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
