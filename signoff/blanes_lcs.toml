@@ -22,6 +22,25 @@ sdc = ["constraints/blanes_lcs_func.sdc"]
 name = "shift"
 sdc = ["constraints/blanes_lcs_shift.sdc"]
 
+# The RTL has the scan ports, with scan_out tied low; the chains are stitched
+# after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# Fixed AXI read fields
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arsize"]
+reason = "every line and list read is an INCR burst of 16-byte beats"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers only OKAY (00) or SLVERR (10)"
+
 # Port drivers and loads, which the integrator does not give
 [[timing.port]]
 name = "*"
@@ -41,16 +60,15 @@ name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns limit on address and mask pins is met by no sky130hd driver at ss_100C_1v60; these pins are held to the SDC's 0.5 ns design limit"
 
 # Crossings between pix_clk and mem_clk; cam_clk and cfg_clk cross nothing
-# asynchronous. Written from the RTL; names are to be confirmed against the
-# crossing drafts of the first readable final netlist.
+# asynchronous
 [[crossing]]
 scheme = "synchroniser"
-from = ["*read_gray*", "*write_gray*", "*consumed_gray*"]
-reason = "Gray-coded FIFO pointers and consumed-window counts"
+from = ["*read_gray*", "*write_gray*", "*consumed_gray*", "g_pipe[*].u_return_fifo.read_pointer", "g_pipe[*].u_return_fifo.write_pointer"]
+reason = "Gray-coded FIFO pointers and consumed-window counts; synthesis merges the top bit of each Gray pointer with the equal top bit of its binary pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*frame_toggle_q*", "*shadow_ready_q*", "*overrun_toggle*", "*underrun_toggle*"]
+from = ["*frame_toggle_q*", "u_layer_state.shadow_ready", "*overrun_toggle*", "*underrun_toggle*"]
 reason = "frame toggle, shadow_ready level and the per-pipe error toggles"
 
 [[crossing]]
@@ -65,11 +83,19 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 
 [[crossing]]
 scheme = "qualified"
-from = ["*shadow_q*", "*shadow_display_q*", "*mem_display_q*", "*frame_commit_q*"]
-reason = "layer list and display fields held stable while the synchronized shadow_ready, frame toggle or mem_hold qualifies the load"
+from = ["*shadow_q*", "*shadow_display_q*", "u_layer_state.mem_display", "*frame_commit_q*"]
+reason = "layer list and display fields held stable while the synchronized shadow_ready, frame toggle or mem_hold (pix_start) qualifies the load"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["pix_rst_n", "mem_rst_n", "cfg_rst_n", "cam_rst_n"]
 reason = "asynchronous reset ports, each released by its own reset synchronizer"
+
+# In test_mode every asynchronous reset pin follows its port through the test
+# mux, and the ports are held inactive while shifting
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["pix_rst_n", "mem_rst_n", "cfg_rst_n", "cam_rst_n"]
+reason = "shift mode bypasses the reset synchronizers by design; the reset ports are held inactive during shift"
