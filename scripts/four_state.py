@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# Four-state simulation of a blanes_lcs netlist in function mode
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+import netlist_sim
+from netlist_sim import SimError
+
+BENCH = netlist_sim.ROOT / "tb" / "netlist_four_state_tb.sv"
+
+# Control outputs, by the clock that samples them
+# These are the outputs that a neighbour acts on in every cycle: every valid,
+# ready and acknowledge, and the AXI4-Lite response codes, which the interface
+# page defines in every cycle. Addresses, data words, IDs, burst fields, pixels
+# and cam_out are payload, which may stay unknown while its valid is low.
+CONTROL = {
+    "mem_clk": ["m_axi_arvalid", "m_axi_rready", "stop_ack"],
+    "cfg_clk": ["s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_bresp",
+                "s_axil_arready", "s_axil_rvalid", "s_axil_rresp"],
+    "pix_clk": ["blend_valid"],
+}
+
+# Payload that must be known whenever its valid is high
+PAYLOAD = {
+    "m_axi_arvalid": ["m_axi_arid", "m_axi_araddr", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"],
+    "s_axil_rvalid": ["s_axil_rdata"],
+}
+PIPES = 4
+PIXEL_BITS = 33
+
+# The resets are asserted at time 0 and reach every flop through a few unit
+# delays, so the first rising edge of each clock is not checked. Every later
+# edge is, in reset and after the release, because the interface page also
+# defines the readies and valids while a domain is in reset.
+SKIPPED_EDGES = 1
+
+
+def known(value):
+    return not any(bit in "xXzZ" for bit in value)
+
+
+def check(trace):
+    release = None
+    edges = {clock: 0 for clock in CONTROL}
+    checked = {clock: 0 for clock in CONTROL}
+    unknown = {}
+    for line in trace.read_text().splitlines():
+        words = line.split()
+        if words[0] == "release":
+            release = float(words[1])
+            continue
+        clock, when = words[0], float(words[1])
+        if clock not in CONTROL:
+            continue
+        edges[clock] += 1
+        if edges[clock] <= SKIPPED_EDGES:
+            continue
+        checked[clock] += 1
+        values = dict(word.split("=", 1) for word in words[2:])
+        phase = "in reset" if release is None or when < release else "after release"
+        bad = [port for port in CONTROL[clock] if not known(values[port])]
+        for valid, fields in PAYLOAD.items():
+            if valid in values and values[valid] == "1":
+                bad += [field for field in fields if not known(values[field])]
+        if clock == "pix_clk":
+            for pipe in range(PIPES):
+                valid = values["blend_valid"][PIPES - 1 - pipe]
+                high = len(values["blend_pixel"]) - PIXEL_BITS * pipe
+                pixel = values["blend_pixel"][high - PIXEL_BITS:high]
+                if valid == "1" and not known(pixel):
+                    bad.append(f"blend_pixel of pipe {pipe}")
+        for port in bad:
+            entry = unknown.setdefault(port, {"count": 0, "first": when, "phase": phase, "value": None})
+            entry["count"] += 1
+            if entry["value"] is None:
+                entry["value"] = values.get(port, "")
+    if release is None:
+        raise SimError(f"{trace} has no release time")
+    return edges, checked, unknown
+
+
+def corrupt(source, port, folder):
+    # The flop behind the port loses its reset, so it starts unknown.
+    netlist = netlist_sim.Netlist(source)
+    netlist.connect(netlist_sim.default_cells())
+    net = port
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] in ("port", "assign"):
+            raise SimError(f"no flop drives {port}")
+        inst, pin = driver
+        cell = netlist.cells[inst.cell]
+        if cell.repeater:
+            net = netlist.net(inst, cell.repeater[0])
+            continue
+        break
+    reset = next((pin for pin in ("RESET_B", "SET_B") if pin in inst.pins), None)
+    if reset is None:
+        raise SimError(f"{port} is driven by {inst.name} ({inst.cell}), which has no reset pin")
+    target = Path(folder) / "corrupt.v"
+    netlist_sim.rewrite_pin(source, target, inst, reset, "1'b1")
+    print(f"four-state: corrupted copy {target}: {inst.name} pin {reset} tied to 1'b1")
+    return target
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state simulation of a blanes_lcs netlist")
+    parser.add_argument("netlist", help="gate-level netlist of blanes_lcs")
+    parser.add_argument("--out", default=str(netlist_sim.BUILD / "four_state"), help="build folder")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds per tool run")
+    parser.add_argument("--corrupt", nargs="?", const="s_axil_rresp[1]", metavar="PORT",
+                        help="run on a copy in which the flop driving PORT has no reset, which must fail")
+    args = parser.parse_args()
+
+    started = time.monotonic()
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    source = Path(args.netlist)
+    if not source.is_file():
+        raise SimError(f"netlist {source} not found")
+    if args.corrupt:
+        source = corrupt(source, args.corrupt, folder)
+
+    image, compile_seconds = netlist_sim.compile_netlist(folder, source, BENCH, "netlist_four_state_tb", args.timeout)
+    trace = folder / "outputs.txt"
+    trace.unlink(missing_ok=True)
+    log, run_seconds = netlist_sim.simulate(folder, image, [f"+trace={trace}"], args.timeout)
+    if "FOUR-STATE DONE" not in log.read_text():
+        raise SimError(f"the run did not finish, see {log}")
+
+    edges, checked, unknown = check(trace)
+    for clock in CONTROL:
+        print(f"four-state: {clock} {edges[clock]} edges, {checked[clock]} checked: {', '.join(CONTROL[clock])}")
+    print(f"four-state: compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, "
+          f"total {time.monotonic() - started:.0f} s")
+    if unknown:
+        for port, entry in sorted(unknown.items(), key=lambda item: item[1]["first"]):
+            print(f"four-state: {port} unknown at {entry['count']} edges, first at {entry['first']:.3f} ns "
+                  f"({entry['phase']}), value {entry['value']}")
+        print("FOUR-STATE FAIL")
+        return 1
+    print("FOUR-STATE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SimError as error:
+        print(f"four-state: {error}")
+        print("FOUR-STATE FAIL")
+        sys.exit(1)
