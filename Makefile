@@ -11,7 +11,7 @@ JOBS ?= 8
 SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
 BUILD := build/blanes_lcs
 
-PHASES := cts cts_repair global_route detailed_route finish gds route
+PHASES := cts cts_repair global_route detailed_route eco finish gds route views
 
 .PHONY: all check check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
 

@@ -73,3 +73,6 @@ FORCE:
 
 # Stages after placement
 include route.mk
+
+# Hand-off views
+include views.mk

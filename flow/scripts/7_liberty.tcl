@@ -1,0 +1,34 @@
+# Timing model of the block at one corner (VIEW_CORNER, VIEW_PVT)
+
+set_thread_count $::env(NUM_CORES)
+set build $::env(BUILD_DIR)
+set handoff $build/handoff
+set corner $::env(VIEW_CORNER)
+set pvt $::env(VIEW_PVT)
+
+# Each corner gets a session of its own. With several corners loaded, the
+# propagated clock latency mixes them and the fast model takes the slow
+# clock-to-output, which hides hold misses at the top.
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$pvt.lib
+read_liberty $build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_db $build/final/6_final.odb
+
+# Constraints
+# write_timing_model counts an input's driving cell into every arc from that
+# input (25 ps on each clock), and the top then adds its own driver again. The
+# model is written from a copy of the functional SDC without set_driving_cell.
+set ::clock_tree_built 1
+set source [open constraints/blanes_lcs_func.sdc]
+set sdc [regsub -all -line {^\s*set_driving_cell\M.*$} [read $source] {}]
+close $source
+if {[string first set_driving_cell $sdc] >= 0} {
+  error "liberty: a set_driving_cell is left in the SDC copy"
+}
+set copy [file tempfile copy_path blanes_lcs_func.sdc]
+puts $copy $sdc
+close $copy
+read_sdc $copy_path
+file delete $copy_path
+
+read_spef $handoff/blanes_lcs_$corner.spef
+write_timing_model -library_name blanes_lcs_$pvt -cell_name blanes_lcs $handoff/blanes_lcs_$pvt.lib
