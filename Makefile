@@ -45,3 +45,29 @@ check-floorplan: resize
 check-flow: check-early check-floorplan
 
 check: check-model check-function check-assertions check-flow
+
+# Sign-off
+# The whole signoff run and the project's own checks of the final layout.
+# Every one runs (make -k) and each failure fails the target.
+FINAL := $(BUILD)/final
+OWN_CHECKS := signoff-scan signoff-four-state signoff-clock-tree signoff-utilization
+
+.PHONY: signoff signoff-run $(OWN_CHECKS)
+signoff:
+	$(MAKE) -k signoff-run $(OWN_CHECKS) views
+
+signoff-run: route
+	$(SIGNOFF) --out build/signoff/full
+
+signoff-scan: route
+	python3 scripts/scan_shift.py $(FINAL)/6_final.v --out build/signoff/own/scan
+
+signoff-four-state: route
+	python3 scripts/four_state.py $(FINAL)/6_final.v --out build/signoff/own/four_state
+
+signoff-clock-tree: route
+	ODB=$(FINAL)/6_final.odb SPEF_SLOW=$(FINAL)/6_final_slow.spef SPEF_FAST=$(FINAL)/6_final_fast.spef \
+	  OUT_DIR=build/signoff/own/clock_tree THREADS=$(JOBS) scripts/clock_tree_check.sh
+
+signoff-utilization: route
+	ODB=$(FINAL)/6_final.odb openroad -exit -no_init -threads 1 scripts/utilization.tcl
