@@ -7,7 +7,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 export TMPDIR ?= /tmp
-JOBS ?= 8
+# The flow repeats exactly only at a fixed thread count; the runs of record used 6.
+JOBS ?= 6
 SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
 BUILD := build/blanes_lcs
 

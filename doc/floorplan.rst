@@ -16,7 +16,11 @@ Die size
 The core is sized for 45% utilization of the first synthesized cell area plus
 the SRAMs, and the die is a 4:3 rectangle with a 10 um margin around the core
 for the pins. With the die 4k by 3k, the core is (4k - 20)(3k - 20) um, and k
-follows from the quadratic. The current synthesis gives these figures:
+follows from the quadratic. Scan, the clock trees, timing repair, taps and
+antenna diodes add to the cells after synthesis, and the final layout must
+stay at or below 68% of the core (``scripts/utilization.tcl``), above which
+a block routed on met1 to met4 alone is at risk. The current synthesis gives
+these figures:
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +110,10 @@ the port 0 and port 1 address drivers.
      - 77 um
      - write-data drivers of row 3
 
-Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um, an offset
-at which such columns routed on sky130hd, and the gaps above are the result
-of that snapping. Rows within 2 um of a macro are cut.
+Each SRAM's top edge is placed on a multiple of 6.9 um, the global router's
+GCell pitch, and the gaps above are the result of that snapping. With the
+edge 0.8 um above a GCell line, the GCells over the top face had no vertical
+capacity and the dout1 and din0 pins overflowed (runs R04 and R05). Rows within 2 um of a macro are cut.
 
 Camera band
 -----------
@@ -172,6 +177,32 @@ all sixteen SRAM clock pins, and insertion delay is counted from its output.
 After global placement it is moved to the centroid of the clock pins that it
 reaches (through the return FIFOs' read-side clock gates), which lands in the
 spine near the middle of the die. The tree is built from there.
+
+The trees are built by OpenROAD's tree builder with clkbuf_4, 8 and 16, sink
+clusters of 20 within 80 um, and no non-default rule. The stage
+``flow/scripts/5_1_cts.tcl`` then corrects what the builder leaves:
+
+* each clock port gets a clkbuf_16 right inside its pin, which takes the
+  millimetre of wire to the tree's root off the port's driver;
+* ``cfg_clk`` gets a chain of clkbuf_8 at its root until its mean arrival is
+  within 0.15 ns of ``mem_clk``'s, since the two are timed together;
+* each SRAM clock pin gets its own copy of its leaf buffer, because ``clk0``
+  and ``clk1`` sit on opposite faces of the macro, and the builder's delay
+  chain ahead of the SRAM branch is then shortened while the SRAM pins still
+  arrive after the latest register;
+* registers that the builder hung on a branch buffer, more than 0.45 ns ahead
+  of the latest sink of their domain, get a buffer of their own;
+* a leaf whose sinks see more than 0.2 ns of slew at ss is split in two.
+
+Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
+the final layout, at ss, tt and ff and in both modes, from extracted
+parasitics and without derates. The sinks are the clock pins of flops and
+SRAMs. A clock gate's CLK pin is not a sink, since it is meant to arrive
+ahead of the registers behind it and is covered by the gating check. The
+``pix_clk`` figures count from the rising arrival at the output of
+``u_pix_gate``, and the 26 ungated flops of the clock stop and the reset
+synchronizer are measured from the same point, because the builder balances
+them against the gated tree.
 
 Placement
 ---------

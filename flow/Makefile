@@ -11,7 +11,7 @@ export BUILD_DIR ?= $(PROJECT_DIR)/build/blanes_lcs
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 OPENROAD ?= openroad
-export NUM_CORES ?= 8
+export NUM_CORES ?= 6
 export TMPDIR ?= /tmp
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)

@@ -8,22 +8,24 @@
 FINAL := $(BUILD_DIR)/final
 REPORT_TCL := flow/scripts/clock_report.tcl
 
-.PHONY: route cts cts_repair global_route detailed_route finish gds
+.PHONY: route cts cts_repair global_route detailed_route eco finish gds
 route: gds
 
 cts: $(BUILD_DIR)/5_1_cts.odb
 cts_repair: $(BUILD_DIR)/5_2_cts_repair.odb
 global_route: $(BUILD_DIR)/6_1_global_route.odb
 detailed_route: $(BUILD_DIR)/6_2_detailed_route.odb
+eco: $(BUILD_DIR)/6_3_eco.odb
 finish: $(FINAL)/6_final.odb
 gds: $(FINAL)/6_final.gds
 
 # Content stamps, chained to the placed stage
 $(eval $(call stamp,cts,$(SETUP) $(REPORT_TCL) flow/scripts/5_1_cts.tcl $(STAMPS)/resize.sha))
 $(eval $(call stamp,cts_repair,$(SETUP) $(REPORT_TCL) flow/scripts/5_2_cts_repair.tcl $(STAMPS)/cts.sha))
-$(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
-$(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
-$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/6_3_finish.tcl $(STAMPS)/detailed_route.sha))
+$(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
+$(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/antenna.tcl flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
+$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
+$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco.sha))
 $(eval $(call stamp,gds,flow/route.mk $(STAMPS)/finish.sha))
 
 # OpenROAD stages
@@ -32,10 +34,17 @@ $(eval $(call stage,5_2_cts_repair,cts_repair,$(BUILD_DIR)/5_1_cts.odb))
 $(eval $(call stage,6_1_global_route,global_route,$(BUILD_DIR)/5_2_cts_repair.odb))
 $(eval $(call stage,6_2_detailed_route,detailed_route,$(BUILD_DIR)/6_1_global_route.odb))
 
-$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_2_detailed_route.odb
+# The repair reads parasitics extracted in a session of their own
+$(BUILD_DIR)/6_3_eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/6_2_detailed_route.odb
 	@mkdir -p $(LOGS)
 	rm -f $@
-	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_finish.tcl 2>&1 | tee $(LOGS)/6_3_finish.log
+	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_extract.tcl 2>&1 | tee $(LOGS)/6_3_extract.log
+	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log
+
+$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco.odb
+	@mkdir -p $(LOGS)
+	rm -f $@
+	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_4_finish.tcl 2>&1 | tee $(LOGS)/6_4_finish.log
 
 # Stream-out
 # KLayout reads the DEF with the LEFs named in its technology file, relative to
@@ -59,5 +68,5 @@ $(FINAL)/6_final.gds: $(STAMPS)/gds.sha $(FINAL)/6_final.odb
 	  -rd out_file=$@ \
 	  -rd tech_file=$(FINAL)/klayout.lyt \
 	  -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_4_gds.log
-	@if grep -q "ERROR" $(LOGS)/6_4_gds.log; then echo "gds: stream-out reported errors" >&2; rm -f $@; exit 1; fi
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_5_gds.log
+	@if grep -q "ERROR" $(LOGS)/6_5_gds.log; then echo "gds: stream-out reported errors" >&2; rm -f $@; exit 1; fi

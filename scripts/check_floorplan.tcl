@@ -181,10 +181,10 @@ check "macro tops" {
   set worst 0.0
   foreach sram $srams {
     set top [um [[$sram getBBox] yMax]]
-    set offset [expr {$top - 0.8 - round(($top - 0.8) / 6.9) * 6.9}]
+    set offset [expr {$top - round($top / 6.9) * 6.9}]
     set worst [expr {max($worst, abs($offset))}]
   }
-  list [expr {$worst < 0.005}] [format "every top edge within %.3f um of 0.8 um above a multiple of 6.9 um" $worst]
+  list [expr {$worst < 0.005}] [format "every top edge within %.3f um of a multiple of 6.9 um" $worst]
 }
 
 # Placement

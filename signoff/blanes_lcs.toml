@@ -1,6 +1,10 @@
 include = "signoff/blanes_lcs.limits.toml"
 design = "design.json"
 
+# About 60,000 cells flat with eight SRAMs: every tool gets three times its
+# usual time-out
+patience = 3
+
 # cfg_clk is mem_clk divided by two upstream, rising edges aligned
 related_clocks = [["mem_clk", "cfg_clk"]]
 

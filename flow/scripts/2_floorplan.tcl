@@ -64,9 +64,11 @@ if {$north_strip < 30.0} {
   error "floorplan: the SRAM stack of [format %.1f $stack] um leaves [format %.1f $north_strip] um strips"
 }
 
-# An SRAM top edge 0.8 um above a multiple of 6.9 um routes; other offsets
-# overflowed at the pins.
-proc snap_top {y} { return [expr {round(($y - 0.8) / 6.9) * 6.9 + 0.8}] }
+# Each SRAM top edge lies on a 6.9 um GCell line. With the edge 0.8 um above
+# one, the global router gave the GCells over the top face no vertical
+# capacity and overflowed at the dout1 and din0 pins; 1.8 and 5.9 um above
+# still overflowed after 25 extra iterations, and on the line none was left.
+proc snap_top {y} { return [expr {round($y / 6.9) * 6.9}] }
 proc snap_site {x} { return [expr {round($x / 0.46) * 0.46}] }
 
 set west_x [snap_site [expr {$core_x0 + $edge_strip}]]

@@ -145,6 +145,79 @@ dict for {name leaf} $leaves {
 }
 estimate_parasitics -placement
 
+# SRAM delay chain
+# The tree builder balances the SRAM branch behind the pix_clk gate with a
+# chain of delay buffers, before the pin copies above add a stage to it. The
+# SRAM pins then came about 0.12 ns after the latest register, which set both
+# the spread and the insertion delay. Buffers at the end of the chain are
+# taken out while the SRAMs stay later than the registers' latest arrival
+# minus one buffer's delay.
+proc sram_sink_arrivals {} {
+  set registers {}
+  set srams {}
+  foreach sink [port_arrivals pix_clk] {
+    if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+      lappend srams [lindex $sink 2]
+    } else {
+      lappend registers [lindex $sink 2]
+    }
+  }
+  return [list [tcl::mathfunc::max {*}$srams] [tcl::mathfunc::max {*}$registers]]
+}
+
+proc last_delay_buffer {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_*_pix_clk [$inst getName]]} {
+      continue
+    }
+    set feeds_chain 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+        set feeds_chain 1
+      }
+    }
+    set behind_gate 0
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[$driver getName] eq "u_pix_gate/u_cell"} {
+        set behind_gate 1
+        break
+      }
+      if {![string match delaybuf_* [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$behind_gate && !$feeds_chain} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+set removed 0
+while {1} {
+  lassign [sram_sink_arrivals] sram_latest register_latest
+  set buffer [last_delay_buffer]
+  if {$buffer eq "" || $sram_latest < $register_latest} {
+    break
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  incr removed
+}
+puts [format "cts: %d SRAM delay buffers removed, SRAM latest %.3f ns, register latest %.3f ns" $removed $sram_latest $register_latest]
+
 # Early sinks
 # The tree builder hangs some registers on a branch buffer instead of a leaf
 # buffer, one level early. Sinks more than the window ahead of the latest sink
@@ -219,6 +292,8 @@ foreach pass {1 2} {
 # A leaf whose sinks see more than 0.2 ns at the slow corner (about 0.13 ns at
 # the typical one) is split in two: a copy of its buffer on the same input
 # takes the half of the sinks on one side, so no sink gets another level.
+# Branch nets are left alone, since a copy there breaks the tree's balance
+# (tried: the spread rose from 0.47 to 1.4 ns).
 proc clock_slews {} {
   set slews {}
   foreach port {pix_clk mem_clk cfg_clk cam_clk} {
@@ -239,6 +314,9 @@ proc clock_slews {} {
 
 set splits 0
 dict for {net slew} [clock_slews] {
+  if {[$net getFirstOutput] eq "NULL"} {
+    continue
+  }
   set driver [[$net getFirstOutput] getInst]
   set loads {}
   foreach iterm [$net getITerms] {

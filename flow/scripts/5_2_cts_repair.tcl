@@ -14,9 +14,10 @@ estimate_parasitics -placement
 # Repair
 # The scan enable and test mode are lifted as in the placed repair, so that
 # the shift paths through the scan inputs get their hold buffers too. The
-# hold margin covers the step from placement parasitics to extraction.
+# margins cover the step from placement parasitics to extraction, which cost
+# the return-FIFO gate enables 0.4 ns of setup in the trial route.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.15 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

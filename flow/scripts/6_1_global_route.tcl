@@ -1,6 +1,7 @@
 # Global route on met1 to met4, repair on its parasitics, antenna repair
 
 source flow/scripts/setup.tcl
+source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
 set ::clock_tree_built 1
 load_stage $build/5_2_cts_repair.odb
@@ -29,15 +30,16 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 # Repair on global-route parasitics
-# Slew and capacitance were repaired at placement. Every move reroutes its
-# nets at once, so those routes get two congestion iterations instead of 30;
-# repair_design with the full count had not finished its first pass after
-# 12 minutes. As after the tree, the scan enable and test mode are lifted.
+# Every move reroutes its nets at once, so those routes get two congestion
+# iterations instead of 30; repair_design with the full count had not
+# finished its first pass after 12 minutes. As after the tree, the scan
+# enable and test mode are lifted.
 grt::set_congestion_iterations 2
 estimate_parasitics -global_routing
 report_slack
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
@@ -47,17 +49,21 @@ global_route -end_incremental -congestion_report_file $reports/6_1_congestion_re
 # Antennas
 # The SRAM inputs carry an antenna gate area in the run-time LEF, so their
 # nets are repaired here too. The 30% margin covers the step from guides to
-# the detailed routes. The SRAM read-data and synchronizer nets were kept from
-# buffering, and a diode on them is harmless, so that flag is lifted first
-# (ODB-0373 otherwise).
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# the detailed routes.
+antenna_repair 5
 check_placement -verbose
 check_antennas -report_file $reports/6_1_antennas.rpt
+
+# Diodes load their nets
+# In the trial route five or six diodes sat on each return-FIFO gate enable,
+# and a nor2_1 then drove them at 1.9 ns of slew. Slew and capacitance are
+# repaired once more with the diodes in place.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_diodes.rpt
+check_antennas -report_file $reports/6_1_antennas_after_repair.rpt
 
 global_connect
 estimate_parasitics -global_routing

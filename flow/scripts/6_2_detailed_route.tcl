@@ -1,6 +1,7 @@
 # Detailed route, with one more round where antenna faults remain
 
 source flow/scripts/setup.tcl
+source flow/scripts/antenna.tcl
 set ::clock_tree_built 1
 load_stage $build/6_1_global_route.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -18,7 +19,7 @@ write_db $build/6_2_detailed_route.odb
 # Antennas
 # The database is written first, so that a failed round leaves the routed one.
 if {[check_antennas -report_file $reports/6_2_antennas.rpt]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+  antenna_repair 3
   detailed_route {*}$route_args
   check_antennas -report_file $reports/6_2_antennas.rpt
   if {![design_is_routed]} {

@@ -3,8 +3,9 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/extract.tcl
 set ::clock_tree_built 1
-load_stage $build/6_2_detailed_route.odb
+load_stage $build/6_3_eco.odb
 set final $build/final
 set reports $build/reports
 file mkdir $final $reports
@@ -15,7 +16,7 @@ check_placement -verbose
 global_connect
 
 # Checks
-check_antennas -report_file $reports/6_3_antennas.rpt
+check_antennas -report_file $reports/6_4_antennas.rpt
 if {![design_is_routed]} {
   error "finish: unrouted nets remain"
 }
@@ -27,15 +28,5 @@ write_def $final/6_final.def
 write_verilog $final/6_final.v
 
 # Extracted timing
-# The slow corner takes the kit's maximum RC rules and the fast corner its
-# minimum ones, each extracted on its own and read back for its corner.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner extremum} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extremum.calibre
-  write_spef $final/6_final_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $final/6_final_$corner.spef
-}
-report_stage 6_3_finish
+extract_corners $final 6_final_
+report_stage 6_4_finish
