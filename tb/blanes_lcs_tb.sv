@@ -878,12 +878,14 @@ module blanes_lcs_tb;
     real now;
     now = $realtime;
     if (stop_req && !stop_req_seen) begin
+      $display("STOP %0.1f ns: request, %0d bursts outstanding", now, outstanding());
       stop_request_time = now;
       stop_timing_open = 1'b1;
       stop_disturbed = 1'b0;
       stop_late_reported = 1'b0;
     end
     if (!stop_req && stop_req_seen && stop_ack) begin
+      $display("STOP %0.1f ns: restart request", now);
       release_timing_open = 1'b1;
       release_start_edge = pix_edges;
     end
@@ -893,6 +895,7 @@ module blanes_lcs_tb;
       stop_late_reported = 1'b1;
     end
     if (stop_ack && !stop_ack_seen) begin
+      $display("STOP %0.1f ns: stopped, %0.1f%% of a frame after the request", now, 100.0 * (now - stop_request_time) / frame_ns);
       stop_ack_edges++;
       stopped_cycles = 0;
       if (stop_timing_open && !stop_disturbed) begin
@@ -904,6 +907,7 @@ module blanes_lcs_tb;
         fail($sformatf("stop_ack rose with %0d bursts outstanding", outstanding()));
     end
     if (!stop_ack && stop_ack_seen) begin
+      $display("STOP %0.1f ns: running, pix reset released %0d cycles after the restart request", now, int'(pix_edges - release_start_edge));
       stop_ack_edges++;
       if (release_timing_open && mem_rst_n) begin
         if (int'(pix_edges - release_start_edge) > release_cycles_max)
