@@ -97,17 +97,20 @@ rows wait for the first routed pass.
        the capture flops sit in that channel.
      - floorplan check of orientation; electrical check on the routed design.
        The floorplan check passes (farthest capture flop 14.4 um from its
-       pin); the electrical check waits for a finished sign-off run.
-     - open
+       pin), and in the whole sign-off run of R06 the most loaded ``dout1``
+       pin carries 4.5 fF against its 27.6 fF limit at every corner.
+     - closed
    * - R9
      - SRAM side pins flush with the core edge are reachable only through the
        die margin, and address pins far from any row break the 0.04 ns slew.
      - serious
      - A 30 to 40 um strip between each SRAM and the core edge, drivers near
        the pins, and the pins listed under ``[[timing.macro_pin]]``.
-     - placed slew report at ss; routing check. The trial route (R04) had
-       global-route overflow at two SRAM faces, where pins straddle a
-       GCell line.
+     - placed slew report at ss; routing check. With the SRAM tops on the
+       GCell grid the global route has no overflow and the routing check of
+       R06 passes. The address and mask pins still miss the SDC's 0.5 ns at
+       ss in R06 (148 pins, up to 0.65 ns), because each pipe's two SRAMs
+       share one address register 900 to 1,000 um away.
      - open
    * - R10
      - In ``test_mode`` the registered reset copies are scan flops, so shifting
@@ -115,8 +118,10 @@ rows wait for the first routed pass.
      - serious
      - In ``test_mode`` every reset pin follows its port, through a mux after
        all generated terms (in ``lcs_reset_sync``).
-     - scan shift simulation of the final netlist
-     - open
+     - scan shift simulation of the final netlist. It found the case in the
+       reset synchronizers' own flops (chain 12), which now take the port in
+       ``test_mode`` too; on the final netlist of R06 all 16 chains pass.
+     - closed
    * - R11
      - With one ARID per pipe the fabric may return four bursts of one pipe
        back to back, and RREADY then follows that pipe's drain.
@@ -130,8 +135,9 @@ rows wait for the first routed pass.
      - RREADY steered by RID leaves 0.2 ns between the port budgets.
      - minor
      - Two-entry skid buffer, RREADY from a flop, every port registered.
-     - port setup in the whole signoff run
-     - open
+     - port setup in the whole signoff run: setup and hold pass in both
+       modes at every corner in R06
+     - closed
    * - R13
      - A list base of 0x...FC0 makes the list cross a 4 KB page.
      - minor
@@ -152,17 +158,20 @@ rows wait for the first routed pass.
      - 16 chains, planned from the synthesized flop count. With 16,545
        flops the chains reach about 1,180, above the 1,000 of the plan,
        because the scan ports are fixed at 16.
-     - floorplan and scan check script
+     - floorplan and scan check script, and the scan shift of the final
+       netlist, which traces chains of 1,049 to 1,186 flops in R06. The
+       chains work, but are up to 19% longer than planned, so the row stays
+       open.
      - open
    * - R16
      - From a root gate at the south edge the farthest SRAM clock pin is over
        3 mm of route, so 3.5 ns of insertion delay is at risk.
      - minor
      - The root gate sits at the centroid of its sinks.
-     - skew and insertion-delay script on the final layout. In the trial
-       route (R04) the gated tree reached 2.96 to 3.45 ns from the gate; the
-       script is not written yet.
-     - open
+     - skew and insertion-delay script on the final layout. In R06 the
+       gated tree reaches 3.256 ns from the gate at ss (0.447 ns of skew), and
+       every clock passes at every corner and mode.
+     - closed
    * - S1
      - A list read that returns SLVERR leaves ``shadow_ready`` low, no commit
        toggle is sent, and the mem side, which started list reads only after a

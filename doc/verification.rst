@@ -241,6 +241,145 @@ fails if the case's expectations or its hex file disagree with the model.
 model, among them a wrong expectation and a wrong hex word that the model must
 reject.
 
+Netlist simulations
+-------------------
+
+Two short simulations run on the gate-level netlist in Icarus, and ``make
+signoff`` runs both on the final netlist. They use the kit's cell models
+with ``FUNCTIONAL`` set and a clock-to-Q delay of 1 ns (``UNIT_DELAY``), so
+data launched on an edge never races the zero-delay buffers of the clock
+tree. The kit's SRAM model reads its array before declaring it, which Icarus
+rejects, so the SRAM is modelled in tb/models/ with the same ports and
+timing. Either script fails with a message when a tool, the PDK or the
+netlist is missing, when the netlist does not compile or when a run exceeds
+its time-out (``--timeout``, one hour by default).
+
+Scan shift
+~~~~~~~~~~
+
+``python3 scripts/scan_shift.py NETLIST`` first traces the chains. From each
+``scan_in`` port it follows the net through buffers and inverters, as their
+Liberty functions give them, to the one scan flop whose SCD pin it reaches,
+then from that flop's Q to the next, until it reaches the ``scan_out`` port
+of the same index. A fork, a dead end, a flop reached twice, a chain that
+mixes clock domains, a scan flop on no chain or a flop without a scan input
+stops the script. The domain of a chain is the clock port behind its flops,
+found through the clock buffers and clock gates.
+
+The testbench (tb/netlist_scan_tb.sv) then shifts in the ``shift`` mode:
+``test_mode`` and ``scan_en`` high, the four reset ports high and all four
+clock ports at 50 ns in phase. Each ``scan_in`` gets a pattern of its own,
+a walking one, a walking zero and random bits, 256 cycles longer than the
+longest chain. In every cycle after a chain has filled, its ``scan_out``
+must repeat its pattern delayed by exactly the traced length (inverted if
+the chain passes an odd number of inverters). An unknown bit counts as wrong.
+Every flop starts unknown, so a clock gate that stays closed, a broken scan
+enable or a flop reset during the shift (case R10) leaves wrong or unknown
+bits at the port.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``python3 scripts/four_state.py NETLIST`` runs tb/netlist_four_state_tb.sv
+in the ``func`` mode with every clock at its own period (``cfg_clk`` rising
+with every second ``mem_clk`` edge). All four resets are asserted from time
+0 and released together at 203.3 ns, and the run lasts 5 us (500 ``mem_clk``
+cycles). The inputs stay quiet: no AXI valid, ``m_axi_arready``,
+``s_axil_bready``, ``s_axil_rready`` and ``blend_ready`` high, ``stop_req``,
+``disp_line_start`` and ``disp_vblank`` low. Flops without a reset start
+unknown, and the run checks that none of them reaches a control output.
+
+At every rising edge of its clock, except the first, each control output
+must be 0 or 1. The first edge is skipped because the asserted resets take a
+few unit delays to reach every flop. The edges in reset are checked as well,
+because the interface page defines the readies and valids while a domain is
+in reset.
+
+=========== =============================================================== ==============================
+Clock       Control outputs (always known)                                  Payload (known while valid)
+=========== =============================================================== ==============================
+mem_clk     ``m_axi_arvalid``, ``m_axi_rready``, ``stop_ack``               AR address, ID, length, size
+                                                                            and burst with ``m_axi_arvalid``
+cfg_clk     ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,       ``s_axil_rdata`` with
+            ``s_axil_bresp``, ``s_axil_arready``, ``s_axil_rvalid``,        ``s_axil_rvalid``
+            ``s_axil_rresp``
+pix_clk     ``blend_valid``                                                 each pipe's slice of
+                                                                            ``blend_pixel`` with its valid
+=========== =============================================================== ==============================
+
+The control outputs are the valids, readies and the stop acknowledge, which
+the neighbours act on in every cycle, and the AXI4-Lite response codes. The
+other outputs are payload and may stay unknown while their valid is low.
+``cam_out`` and ``scan_out`` are not checked.
+
+Bad inputs
+~~~~~~~~~~
+
+Each script takes ``--corrupt`` and then runs on a copy of the netlist in
+which one pin is reconnected. The scan changes act on the middle flop of the
+longest chain.
+
+================================= ======================================= =====================================
+Command                           Change in the copy                      Result
+================================= ======================================= =====================================
+``scan_shift.py --corrupt scd``   SCD tied low                            chain 4 ends after 593 flops
+``scan_shift.py --corrupt sce``   SCE tied low                            chain 4: 118 of 256 bits wrong
+``scan_shift.py --corrupt reset`` RESET_B of a later flop driven from     chain 4: 99 of 256 bits wrong
+                                  the Q of the middle flop's predecessor
+``four_state.py --corrupt``       reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 249
+                                  tied inactive                           edges from 25 ns
+================================= ======================================= =====================================
+
+Each of these runs ends with FAIL and a non-zero exit.
+
+Results
+~~~~~~~
+
+The 16 chains hold all 16,545 flops and pass no inverter. On the placed
+netlist of the first trial, chain 12 returned unknown bits only: the two
+flops of each ``lcs_reset_sync`` on the gated pixel clock were reset by
+``pix_hold_n``, which comes from the ``hold_state`` flop of ``lcs_clock_stop``
+on that chain, and ``test_mode`` selected only the synchronizer's output. That
+is case R10 for twelve flops. The synchronizer's own flops now take
+``test_rst_n`` in ``test_mode`` as well, and on the placed netlist of run R06
+every chain passes:
+
+====== ======== ============ =====
+Chains Domain   Flops        Shift
+====== ======== ============ =====
+0-9    mem_clk  1171 to 1186 pass
+10-13  pix_clk  1049 to 1069 pass
+14     cfg_clk  125          pass
+15     cam_clk  434          pass
+====== ======== ============ =====
+
+The scan shift takes 1,442 cycles, about 80 s on the placed netlist, and the
+four-state run about 10 s. The figures on the final netlist are in the run
+records.
+
+Clock trees
+-----------
+
+``scripts/clock_tree_check.sh`` checks the clock trees of the final layout. It
+opens one OpenROAD session for each corner (ss_100C_1v60, tt_025C_1v80,
+ff_n40C_1v95) and mode (func, shift), with propagated clocks, the corner's
+extracted parasitics and no derates. The sinks of a domain are the clock pins
+of flops and SRAMs that its port reaches through buffers and clock gates.
+Skew is the spread of their rising arrivals, and insertion delay is the
+latest arrival minus the reference, which is the port for every clock but
+``pix_clk``. For ``pix_clk`` the reference is the arrival at GCLK of
+``u_pix_gate``, and its 26 ungated sinks are measured from it too, since the
+tree builder balances them against the gated tree. The check fails on a skew
+over 0.6 ns, an insertion delay over 3.5 ns, a tree pin over any
+``-clock_path`` slew limit of the SDC (the SDCs set none), or a missing input,
+an unannotated clock net or a domain without sinks. With a clkbuf_1 in place
+of one leaf buffer, or with a 0.1 ns skew limit, it fails.
+
+``scripts/utilization.tcl`` reports the area of the cells and SRAMs against
+the core and fails above 68%, the utilization above which a block on met1 to
+met4 is not expected to route cleanly. With the limit set to 50% it fails on
+the trial route (52.0%).
+
 Limits
 ------
 

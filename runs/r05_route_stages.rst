@@ -31,7 +31,9 @@ Top edge above a GCell line  Result
 ============================ ============================================
 
 The floorplan now puts every top edge on a multiple of 6.9 um, and the
-floorplan check tests that. R05's global route had no overflow (GRT total
+floorplan check tests that: on the placed database of R04 it fails
+("FAIL macro tops: every top edge within 0.800 um of a multiple of 6.9 um"),
+and on R06's it passes. R05's global route had no overflow (GRT total
 0 / 0 / 0, 5.91 m of wire).
 
 Slew after antenna diodes
