@@ -32,11 +32,13 @@ resize: $(BUILD_DIR)/4_3_resize.odb
 # Content stamps
 # The checkout is laid anew in every session while build/ survives, so file
 # dates say nothing. A stage's stamp holds the hash of its inputs and of the
-# previous stage's stamp, and is rewritten only when that hash changes.
+# previous stage's stamp, and is rewritten only when that hash changes. The
+# previous stamp enters by its content alone, so that a build folder keeps its
+# stamps when it is moved.
 define stamp
 $(STAMPS)/$(1).sha: $(filter %.sha,$(2)) FORCE
 	@mkdir -p $(STAMPS)
-	@cd $(PROJECT_DIR) && sha256sum $(2) | sha256sum > $$@.new
+	@cd $(PROJECT_DIR) && { sha256sum $(filter-out %.sha,$(2)); cat $(filter %.sha,$(2)) /dev/null; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -34,9 +34,9 @@ and the full detailed route that followed, on the guides of the global-route
 stage, stayed at 983 violations from its 15th iteration on (847 shorts and
 134 spacing faults on met1 and met2, many at the mouths of the camera band).
 Those guides predate the diodes of the detailed route's antenna round and the
-repaired cells. The stage now routes the repaired design from a new global
-route instead (tried as R07), and where that does not route clean it keeps
-the unrepaired database, as R06 does.
+repaired cells. The stage keeps the unrepaired database where its route does
+not come out clean, and R06 goes on with it. A variant that routes the
+repaired design from a new global route was tried as R07 and not adopted.
 
 Sign-off
 --------

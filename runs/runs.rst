@@ -15,6 +15,7 @@ R03 dc21a98          placement (4_3_resize) +0.564 ns 0         +0.025 ns 23 (tr
 R04 dc21a98, trial   GDS (6_final)          -0.345 ns -1.335 ns +0.087 ns 117        0       6.35 mm2
 R05 9eb5b66 (flow)   repair stage (6_3)     +0.104 ns 0         +0.113 ns 0          0       6.35 mm2
 R06 9eb5b66          whole signoff run      +0.131 ns 0         +0.012 ns 0          0       6.35 mm2, 52% used
+R07 R06, trial       repair stage variant   +0.124 ns 0         +0.102 ns 0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not

@@ -124,7 +124,7 @@ puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to rero
 # the design is routed again from its guides.
 proc drc_count {report} {
   if {![file exists $report]} {
-    return 0
+    return -1
   }
   set file [open $report]
   set count [regexp -all -line {^violation type:} [read $file]]
@@ -141,7 +141,7 @@ proc route_changed {report args} {
     error $message
   }
   if {!$failed && [drc_count $report] == 0} {
-    return
+    return 0
   }
   puts "eco: the short route [expr {$failed ? "stopped (DRT-1231)" : "left [drc_count $report] violations"}], every signal net is routed again"
   foreach net [[ord::get_db_block] getNets] {
@@ -151,17 +151,27 @@ proc route_changed {report args} {
   }
   file delete $report
   detailed_route -output_drc $report {*}$args
-  if {[drc_count $report] > 0} {
-    error "eco: [drc_count $report] routing violations remain, see $report"
-  }
+  return [drc_count $report]
 }
 
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-route_changed $reports/6_3_route_drc.rpt -verbose 1
-if {[check_antennas -report_file $reports/6_3_antennas.rpt]} {
+set violations [route_changed $reports/6_3_route_drc.rpt -verbose 1]
+if {$violations == 0 && [check_antennas -report_file $reports/6_3_antennas.rpt]} {
   antenna_repair 3
-  route_changed $reports/6_3_route_drc.rpt -verbose 1
+  set violations [route_changed $reports/6_3_route_drc.rpt -verbose 1]
   check_antennas -report_file $reports/6_3_antennas.rpt
+}
+
+# Result
+# A repaired database that does not route clean is not used: the detailed
+# route's database goes on unrepaired, and its slew misses show at sign-off.
+# A missing report counts as a failed route (-1).
+# In R06 the full route after repair stayed at 983 violations (shorts on met1
+# and met2, most at the mouths of the camera band).
+if {$violations != 0} {
+  puts "eco: FAIL $violations routing violations remain after repair (see $reports/6_3_route_drc.rpt); 6_2_detailed_route.odb is kept unrepaired"
+  file copy -force $build/6_2_detailed_route.odb $build/6_3_eco.odb
+  exit 0
 }
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
