@@ -354,8 +354,9 @@ Chains Domain   Flops        Shift
 ====== ======== ============ =====
 
 The scan shift takes 1,442 cycles, about 80 s on the placed netlist, and the
-four-state run about 10 s. The figures on the final netlist are in the run
-records.
+four-state run about 10 s. On the final netlist of R06 (734,000 lines with
+the clock trees, repair buffers, diodes and fill) both pass, in 101 s and
+34 s.
 
 Clock trees
 -----------

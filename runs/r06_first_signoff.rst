@@ -138,3 +138,32 @@ mem_clk  11,764 0.499 ns  3.422 ns
 cfg_clk  125    0.013 ns  3.058 ns
 cam_clk  434    0.149 ns  1.878 ns
 ======== ====== ========= =========
+
+Worst setup path
+----------------
+
+From sign-off's ``timing/func/ss_100C_1v60/setup.rpt``, shortened (the
+clock trees and 18 of the 21 wire buffers are left out)::
+
+    Startpoint: u_desc_fetch/state_q[2]$_DFFE_PN0P_ (clocked by mem_clk)
+    Endpoint: u_cfg_regs/s_axil_rdata[1]$_DFFE_PN0P_ (clocked by cfg_clk)
+        Delay     Time   Description
+                 13.1111 ^ u_desc_fetch/state_q[2]$_DFFE_PN0P_/CLK (sdfrtp_1)
+       0.8467   13.9578 v u_desc_fetch/state_q[2]$_DFFE_PN0P_/Q (sdfrtp_1)
+       0.3501   15.0469 ^ u_desc_fetch/_5316_/Y (nor3_4)
+       1.1934   17.3667 v u_cfg_regs/_554_/X (mux4_2)
+       0.4220   17.7887 ^ u_cfg_regs/_555_/Y (a222oi_1)
+       0.2761   18.0647 ^ u_cfg_regs/wire30774/X (clkbuf_1)
+       ...      (wire30773 to wire30756, clkbuf_1, about 0.17 ns each)
+       0.1820   21.2752 ^ u_cfg_regs/wire30755/X (clkbuf_1)
+       0.1279   21.5824 v u_cfg_regs/_557_/Y (o21ai_0)
+                 21.5825   data arrival time
+                 22.8990 ^ u_cfg_regs/s_axil_rdata[1]$_DFFE_PN0P_/CLK
+      -0.5000   22.3990   clock uncertainty
+      -0.6730   21.7259   library setup time
+                  0.1434   slack (MET)
+
+The half-cycle path from the descriptor fetch's state to the AXI4-Lite read
+data crosses the die through 21 clkbuf_1 wire buffers from the placement
+repair, about 3.6 ns of the 8.5 ns. It meets timing, but a wire this long
+belongs on stronger repeaters.
