@@ -16,6 +16,7 @@ R04 dc21a98, trial   GDS (6_final)          -0.345 ns -1.335 ns +0.087 ns 117   
 R05 9eb5b66 (flow)   repair stage (6_3)     +0.104 ns 0         +0.113 ns 0          0       6.35 mm2
 R06 9eb5b66          whole signoff run      +0.131 ns 0         +0.012 ns 0          0       6.35 mm2, 52% used
 R07 R06, trial       repair stage variant   +0.124 ns 0         +0.102 ns 0          0       6.35 mm2
+R08 R06, trial       global route (6_1)     -0.041 ns -0.041 ns +0.078 ns 0          not run 6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
