@@ -94,7 +94,11 @@ trees), and the static drop 0.064% on VDD and 0.058% on VSS, fed over the
 met5 pins. The figures are in runs/signoff.csv (written with ``--record``).
 
 The items that passed under a pending row (structure, equiv, crossings, rtl,
-slack, clocks, routing, power, ir) were removed from signoff/pending.
+slack, clocks, routing, power, ir) were removed from signoff/pending, and a
+second whole run on the same GDS with the new list ended::
+
+    SIGNOFF OPEN blanes_lcs (not signed off): 27 passed; open: antenna, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
 
 Misses
 ------
