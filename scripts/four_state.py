@@ -2,7 +2,6 @@
 # Four-state simulation of a blanes_lcs netlist in function mode
 
 import argparse
-import sys
 import time
 from pathlib import Path
 
@@ -147,9 +146,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except SimError as error:
-        print(f"four-state: {error}")
-        print("FOUR-STATE FAIL")
-        sys.exit(1)
+    netlist_sim.verdict(main, "four-state", "FOUR-STATE")

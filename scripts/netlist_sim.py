@@ -4,6 +4,7 @@ import os
 import re
 import signal
 import subprocess
+import sys
 import time
 from pathlib import Path
 
@@ -393,3 +394,13 @@ def simulate(folder, image, arguments, timeout):
     log = Path(folder) / "simulate.log"
     seconds = run(["vvp", "-n", str(image)] + arguments, log, timeout, "vvp")
     return log, seconds
+
+
+def verdict(main, label, banner):
+    # A run that cannot be made is a failed check, never a skip
+    try:
+        sys.exit(main())
+    except SimError as error:
+        print(f"{label}: {error}")
+        print(f"{banner} FAIL")
+        sys.exit(1)

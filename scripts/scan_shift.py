@@ -3,7 +3,6 @@
 
 import argparse
 import random
-import sys
 import time
 from pathlib import Path
 
@@ -227,9 +226,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except SimError as error:
-        print(f"scan: {error}")
-        print("SCAN FAIL")
-        sys.exit(1)
+    netlist_sim.verdict(main, "scan", "SCAN")
