@@ -7,8 +7,8 @@ stage inserted 8,166 of them in five rounds and the detailed route about
 R06's scan database and in a scratch folder, the placement repair with a
 wire-length limit, ``repair_design -slew_margin 20 -cap_margin 20
 -max_wire_length 500``, and ran the committed tree, repair and global-route
-stages after it at six threads. It was judged at global route and not taken
-further in this pass.
+stages after it at six threads. It was judged at global route and carried on
+through the detailed route, and was not taken into the flow in this pass.
 
 Placement repair
 ----------------
@@ -41,6 +41,32 @@ fewer long segments for the diodes to mend, and the rounds converge: less
 than half the diodes and one net left, against 28. The cfg_clk path that
 misses at global route is the AXI4-Lite read data through its wire buffers
 (see R06), which repair after the detailed route met in R06.
+
+Detailed route
+--------------
+
+The committed detailed-route stage on R08's global route, timed with
+OpenROAD on its own extraction (R06 from the same stage, its slew count from
+sign-off's report of the same database):
+
+======================================== ============ ============
+Figure                                   R06          R08
+======================================== ============ ============
+Router violations                        0            0
+Antenna nets after the route             132          94
+Diodes in the stage's round              1,018        443
+Antenna nets left                        9            12
+Pins over 0.5 ns slew at ss              about 1,270  398
+of them on diodes                        about 840    162
+SRAM address and mask pins among them    148          1 (0.51 ns)
+Clock-tree pins among them               about 160    about 160
+Worst setup at ss                        +0.146 ns    +0.165 ns
+Worst hold at ff                         +0.101 ns    +0.102 ns
+======================================== ============ ============
+
+The limit takes all SRAM address pins but one, and most diode-loaded nets,
+under the slew limit. What is left is the clock trees, the scan inputs, 162
+diode pins and three more antenna nets.
 
 The next pass takes the limit into ``4_3_resize.tcl``, the scan-input
 buffers into the scan stage, and smaller branch loads into the tree stage,
