@@ -115,13 +115,13 @@ set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks mem_clk]
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks pix_clk]
 
 # Scan ports
-# Chains 0 to 9 hold mem_clk flops, 10 to 13 pix_clk, 14 cfg_clk and 15 cam_clk.
-set scan_out_mem [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set scan_out_pix [get_ports {scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+# Chains 0 to 12 hold mem_clk flops, 13 to 17 pix_clk, 18 cfg_clk and 19 cam_clk.
+set scan_out_mem [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set scan_out_pix [get_ports {scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
 set_output_delay {*}$mem_edge 0.0 $scan_out_mem
 set_output_delay {*}$pix_edge 0.0 $scan_out_pix
-set_output_delay {*}$cfg_edge 0.0 [get_ports {scan_out[14]}]
-set_output_delay {*}$cam_edge 0.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_edge 0.0 [get_ports {scan_out[18]}]
+set_output_delay {*}$cam_edge 0.0 [get_ports {scan_out[19]}]
 # Functional mode: scan_in reaches only the scan data pins, which this mode
 # never selects, so it is held like scan_en. A false path from it would leave
 # the scan input of every chain's first flop unconstrained.

@@ -114,17 +114,17 @@ set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks mem_clk]
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks pix_clk]
 
 # Scan ports, south edge
-# Chains 0 to 9 hold mem_clk flops, 10 to 13 pix_clk, 14 cfg_clk and 15 cam_clk.
+# Chains 0 to 12 hold mem_clk flops, 13 to 17 pix_clk, 18 cfg_clk and 19 cam_clk.
 # The tester gives 10 ns (a fifth of the shift period) on each side.
-set scan_mem [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set scan_pix [get_ports {scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set scan_out_mem [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set scan_out_pix [get_ports {scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-foreach {ports edge} [list $scan_mem $mem_edge $scan_pix $pix_edge [get_ports {scan_in[14]}] $cfg_edge [get_ports {scan_in[15]}] $cam_edge] {
+set scan_mem [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
+set scan_pix [get_ports {scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+set scan_out_mem [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set scan_out_pix [get_ports {scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+foreach {ports edge} [list $scan_mem $mem_edge $scan_pix $pix_edge [get_ports {scan_in[18]}] $cfg_edge [get_ports {scan_in[19]}] $cam_edge] {
   set_input_delay {*}$edge -max 10.0 $ports
   set_input_delay {*}$edge -min 0.0 $ports
 }
-foreach {ports edge} [list $scan_out_mem $mem_edge $scan_out_pix $pix_edge [get_ports {scan_out[14]}] $cfg_edge [get_ports {scan_out[15]}] $cam_edge] {
+foreach {ports edge} [list $scan_out_mem $mem_edge $scan_out_pix $pix_edge [get_ports {scan_out[18]}] $cfg_edge [get_ports {scan_out[19]}] $cam_edge] {
   set_output_delay {*}$edge -max 10.0 $ports
   set_output_delay {*}$edge -min 0.0 $ports
 }

@@ -7,20 +7,22 @@ central spine, the eight line-buffer SRAMs stand in two columns on either side
 of it, and the pixel outputs leave from the south edge. The camera bus crosses
 the whole die from west to east through the middle channel of the SRAM field.
 Every object is placed by a script that finds it by name or by master
-(``flow/scripts/2_floorplan.tcl``), so the sizes below are recomputed from each
-new synthesis.
+(``flow/scripts/2_floorplan.tcl``).
 
 Die size
 --------
 
-The core is sized for 45% utilization of the first synthesized cell area plus
-the SRAMs, and the die is a 4:3 rectangle with a 10 um margin around the core
-for the pins. With the die 4k by 3k, the core is (4k - 20)(3k - 20) um, and k
-follows from the quadratic. Scan, the clock trees, timing repair, taps and
-antenna diodes add to the cells after synthesis, and the final layout must
-stay at or below 68% of the core (``scripts/utilization.tcl``), above which
-a block routed on met1 to met4 alone is at risk. The current synthesis gives
-these figures:
+The outline was derived once, from the first synthesis at RTL freeze, and is
+now fixed as numbers in ``flow/scripts/2_floorplan.tcl``, so a change of
+synthesis settings or of the RTL no longer moves it. The core was sized for
+45% utilization of that synthesized cell area plus the SRAMs, and the die is a
+4:3 rectangle with a 10 um margin around the core for the pins. With the die
+4k by 3k, the core is (4k - 20)(3k - 20) um, and k follows from the quadratic
+(k = 733.92 um). Scan, the clock trees, timing repair, taps and antenna diodes
+add to the cells after synthesis, and the final layout must stay at or below
+68% of the core (``scripts/utilization.tcl``), above which a block routed on
+met1 to met4 alone is at risk. The die area, 6,463,663 um2, is held to at most
+6,470,000 um2 by the limits file. The derivation used these figures:
 
 .. list-table::
    :header-rows: 1

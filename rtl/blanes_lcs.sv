@@ -17,9 +17,9 @@ module blanes_lcs
   input  logic                       scan_en,
   // The chains are stitched in the flow, which connects these inputs.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]                scan_in,
+  input  logic [19:0]                scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0]                scan_out,
+  output logic [19:0]                scan_out,
 
   // AXI4 read master
   output logic                       m_axi_arvalid,

@@ -45,8 +45,6 @@ module lcs_pipe
   logic [5:0]  write_beat;
   logic [1:0]  write_slot;
   logic        write_go;
-  logic        write_enable;
-  logic [8:0]  write_address;
   logic [63:0] write_data;
 
   logic [1:0]             read_slot;
@@ -68,8 +66,8 @@ module lcs_pipe
   logic                   window_done;
   logic                   goal_load;
   logic [COORD_WIDTH-1:0] goal_line;
-  logic                   read_enable;
-  logic [9:0]             read_address;
+  logic                   read_request;
+  logic [9:0]             read_request_address;
   logic [31:0]            read_data;
 
   // Ring fill, one word pair per cycle
@@ -81,12 +79,8 @@ module lcs_pipe
       write_half <= 1'b0;
       write_beat <= '0;
       write_slot <= '0;
-      write_enable <= 1'b0;
-      write_address <= '0;
     end else begin
-      write_enable <= write_go;
       if (write_go) begin
-        write_address <= {write_slot, write_beat, write_half};
         write_half <= !write_half;
       end
       if (fifo_rd_pop) begin
@@ -184,45 +178,45 @@ module lcs_pipe
   end
 
   lcs_line_buffer u_line_buffer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_data),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .write_request         (write_go),
+    .write_request_address ({write_slot, write_beat, write_half}),
+    .write_data            (write_data),
+    .read_request          (read_request),
+    .read_request_address  (read_request_address),
+    .read_data             (read_data)
   );
 
   lcs_pixel_out u_pixel_out (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .line_start      (line_start),
-    .line_y          (line_y),
-    .vblank_rise     (vblank_rise),
-    .layer_enable    (layer_enable),
-    .layer_format    (layer_format),
-    .layer_alpha     (layer_alpha),
-    .layer_xpos      (layer_xpos),
-    .layer_ypos      (layer_ypos),
-    .layer_width     (layer_width),
-    .layer_height    (layer_height),
-    .display_width   (display_width),
-    .read_slot       (read_slot),
-    .slot_filled     (slot_filled[read_slot]),
-    .sequence_line   (sequence_line),
-    .frame_pending   (frame_pending),
-    .window_done     (window_done),
-    .goal_load       (goal_load),
-    .goal_line       (goal_line),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
-    .read_data       (read_data),
-    .blend_ready     (blend_ready),
-    .blend_valid     (blend_valid),
-    .blend_pixel     (blend_pixel),
-    .overrun_toggle  (overrun_toggle),
-    .underrun_toggle (underrun_toggle)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .line_start           (line_start),
+    .line_y               (line_y),
+    .vblank_rise          (vblank_rise),
+    .layer_enable         (layer_enable),
+    .layer_format         (layer_format),
+    .layer_alpha          (layer_alpha),
+    .layer_xpos           (layer_xpos),
+    .layer_ypos           (layer_ypos),
+    .layer_width          (layer_width),
+    .layer_height         (layer_height),
+    .display_width        (display_width),
+    .read_slot            (read_slot),
+    .slot_filled          (slot_filled[read_slot]),
+    .sequence_line        (sequence_line),
+    .frame_pending        (frame_pending),
+    .window_done          (window_done),
+    .goal_load            (goal_load),
+    .goal_line            (goal_line),
+    .read_request         (read_request),
+    .read_request_address (read_request_address),
+    .read_data            (read_data),
+    .blend_ready          (blend_ready),
+    .blend_valid          (blend_valid),
+    .blend_pixel          (blend_pixel),
+    .overrun_toggle       (overrun_toggle),
+    .underrun_toggle      (underrun_toggle)
   );
 
 endmodule

@@ -30,8 +30,8 @@ module lcs_pixel_out
   output logic                   window_done,
   output logic                   goal_load,
   output logic [COORD_WIDTH-1:0] goal_line,
-  output logic                   read_enable,
-  output logic [9:0]             read_address,
+  output logic                   read_request,
+  output logic [9:0]             read_request_address,
   input  logic [31:0]            read_data,
 
   // blender stream
@@ -292,21 +292,19 @@ module lcs_pixel_out
   end
 
   // Stage 1: ring read
+  // The read address is registered in each SRAM wrapper, next to its macro.
+  assign read_request = layer_issue;
+  assign read_request_address = rgb565 ? {read_slot, 1'b0, window_pixel_now[7:1]} : {read_slot, window_pixel_now};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_covered <= 1'b0;
       s1_half <= 1'b0;
-      read_enable <= 1'b0;
-      read_address <= '0;
     end else begin
       s1_valid <= issue;
       s1_covered <= pixel_covered;
       s1_half <= window_pixel_now[0];
-      read_enable <= layer_issue;
-      if (layer_issue) begin
-        read_address <= rgb565 ? {read_slot, 1'b0, window_pixel_now[7:1]} : {read_slot, window_pixel_now};
-      end
     end
   end
 

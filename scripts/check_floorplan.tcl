@@ -36,13 +36,17 @@ foreach inst [$block getInsts] {
 }
 
 # Die
+check "die outline" {
+  list [expr {[$die dx] == 2935680 && [$die dy] == 2201760}] [format "%.2f x %.2f um (2935.68 x 2201.76 fixed at RTL freeze)" [um [$die dx]] [um [$die dy]]]
+}
+
 check utilization {
   set stat [open $build/synth/reports/synth_stat.txt]
   regexp {Chip area for top module '[^']+': ([0-9.]+)} [read $stat] -> area
   close $stat
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set percent [expr {100.0 * $area / $core_area}]
-  list [expr {abs($percent - 45.0) <= 1.0}] [format "%.2f%% of the core (45 +- 1) for %.0f um2 of synthesized cells and SRAMs" $percent $area]
+  list [expr {$percent <= 50.0}] [format "%.2f%% of the core (at most 50) for %.0f um2 of synthesized cells and SRAMs" $percent $area]
 }
 
 check "die aspect" {
@@ -291,7 +295,8 @@ proc scan_loads {net} {
 set chains {}
 check "scan chains" {
   set faults {}
-  for {set chain 0} {$chain < 16} {incr chain} {
+  set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
+  for {set chain 0} {$chain < $ports} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
     set next [scan_loads $net]
@@ -306,6 +311,16 @@ check "scan chains" {
   }
   set lengths [lmap {chain flops} $chains { llength $flops }]
   list [expr {[llength $faults] == 0}] "[dict size $chains] chains from scan_in to scan_out, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops [lrange $faults 0 1]"
+}
+
+check "scan chain length" {
+  set long {}
+  dict for {chain flops} $chains {
+    if {[llength $flops] > 1000} {
+      lappend long "$chain:[llength $flops]"
+    }
+  }
+  list [expr {[dict size $chains] > 0 && [llength $long] == 0}] "chains over 1,000 flops: [expr {[llength $long] ? $long : {none}}]"
 }
 
 check "scan domains" {

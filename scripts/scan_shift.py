@@ -9,7 +9,7 @@ from pathlib import Path
 import netlist_sim
 from netlist_sim import SimError
 
-CHAINS = 16
+CHAINS = 20
 MARGIN = 256
 BENCH = netlist_sim.ROOT / "tb" / "netlist_scan_tb.sv"
 

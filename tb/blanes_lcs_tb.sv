@@ -113,8 +113,8 @@ module blanes_lcs_tb;
   logic cam_rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  wire  [15:0] scan_out;
+  logic [19:0] scan_in = '0;
+  wire  [19:0] scan_out;
 
   wire          m_axi_arvalid;
   logic         m_axi_arready = 1'b0;

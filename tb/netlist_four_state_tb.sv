@@ -34,7 +34,7 @@ module netlist_four_state_tb;
   wire [3:0]   blend_valid;
   wire [131:0] blend_pixel;
   wire [143:0] cam_out;
-  wire [15:0]  scan_out;
+  wire [19:0]  scan_out;
 
   int trace;
   string trace_file;
@@ -57,7 +57,7 @@ module netlist_four_state_tb;
     .cam_rst_n       (resets_n),
     .test_mode       (1'b0),
     .scan_en         (1'b0),
-    .scan_in         (16'b0),
+    .scan_in         ('0),
     .scan_out        (scan_out),
     .m_axi_arvalid   (m_axi_arvalid),
     .m_axi_arready   (1'b1),

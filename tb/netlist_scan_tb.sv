@@ -3,7 +3,7 @@
 
 module netlist_scan_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = 20;
   localparam int MAX_CYCLES = 1 << 16;
   localparam real PERIOD = 50.0;
 

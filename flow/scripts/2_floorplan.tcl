@@ -27,15 +27,13 @@ set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
-# Die: 4:3, with the core at 45% utilization of cells and SRAMs. With the die
-# 4k by 3k and a margin m on each side, (4k - 2m)(3k - 2m) is the core area.
-set utilization 0.45
+# Die
+# The outline was fixed at RTL freeze: a 4:3 die whose core held the first
+# synthesized cells and the SRAMs at 45% (doc/floorplan.rst). It no longer
+# follows the synthesized area.
 set margin 10.0
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set k [expr {(14.0 * $margin + sqrt(196.0 * $margin ** 2 - 48.0 * (4.0 * $margin ** 2 - $core_target))) / 24.0}]
-set k [expr {round($k * 100.0) / 100.0}]
-set die_width [expr {4.0 * $k}]
-set die_height [expr {3.0 * $k}]
+set die_width 2935.68
+set die_height 2201.76
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 
 # Chain plan: scan ports per clock domain, as the shift SDC constrains them
 set chain_ports {
-  mem_clk {0 1 2 3 4 5 6 7 8 9}
-  pix_clk {10 11 12 13}
-  cfg_clk {14}
-  cam_clk {15}
+  mem_clk {0 1 2 3 4 5 6 7 8 9 10 11 12}
+  pix_clk {13 14 15 16 17}
+  cfg_clk {18}
+  cam_clk {19}
 }
 
 # Clock domain of a flop: the clock port behind its clock pin, through the

@@ -7,12 +7,16 @@ estimate_parasitics -placement
 
 # Repair
 # Every switching port gets a buffer of its own. scan_en and test_mode are
-# constants in each mode, so both buffering and repair would pass over their
-# nets; they change between modes, so the case analysis is lifted for repair.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# constants in each mode, and scan_in is held in func, so buffering and repair
+# would pass over their nets; they switch in the other mode, so the case
+# analysis is lifted for repair.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Nets over 500 um get repeaters. Without the limit the global route needed
+# about 8,000 antenna diodes, whose load broke the slew limit on long nets.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 
 # Legalization
 # conb_1 next to some cells breaks npc.2, so it is padded by a site.
