@@ -1,6 +1,7 @@
 # BLANES-LCS hand-off views of the final layout
 #
-#   make -C flow views      every view in $(BUILD_DIR)/handoff
+#   make -C flow views            every view in $(BUILD_DIR)/handoff
+#   make -C flow handoff-timing   the views timed in OpenSTA against sign-off's whole run
 #
 # Included by flow/Makefile after route.mk, whose stamp and final database it uses.
 
@@ -9,6 +10,7 @@ BENCH_DIR := $(BUILD_DIR)/bench
 
 # Timing corners and their Liberty conditions
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 PVT_slow := ss_100C_1v60
 PVT_typical := tt_025C_1v80
 PVT_fast := ff_n40C_1v95
@@ -19,8 +21,14 @@ HANDOFF_FILES := \
   $(HANDOFF_LAYOUT) \
   $(HANDOFF)/blanes_lcs_slow.spef $(HANDOFF)/blanes_lcs_fast.spef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/blanes_lcs_$(PVT_$(corner)).lib) \
-  $(addprefix $(HANDOFF)/,$(notdir $(SDC))) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/blanes_lcs_$(mode).sdc) \
   $(HANDOFF)/stops.log
+
+# The constraints the final layout was built with; a layout of an earlier
+# commit takes that commit's copy
+SDC_DIR ?= constraints
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(SDC_DIR)/blanes_lcs_$(mode).sdc)
+HANDOFF_TIMING := $(BUILD_DIR)/handoff_timing
 
 # A missing or empty view stops the build, and the rule's files are removed so
 # that the next run redoes them
@@ -30,7 +38,7 @@ done
 
 .PHONY: views
 views: $(HANDOFF_FILES)
-	@echo "views: $(HANDOFF)"
+	@echo "views: $(HANDOFF); time them against sign-off with make -C flow handoff-timing"
 	@for file in $(HANDOFF_FILES); do \
 	  if [ ! -s $$file ]; then echo "views: $$file is missing or empty" >&2; exit 1; fi; \
 	  printf '%14d  %s\n' $$(stat -c %s $$file) $$(basename $$file); \
@@ -40,13 +48,14 @@ views: $(HANDOFF_FILES)
 # The stop/restart log follows the RTL, the testbench and its case, not the layout.
 BENCH_SOURCES := $(shell cd $(PROJECT_DIR) && python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
 BENCH_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+NETLIST_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 
 $(eval $(call stamp,views_gds,flow/views.mk $(STAMPS)/gds.sha))
 $(eval $(call stamp,views_layout,flow/views.mk flow/scripts/7_views.tcl $(STAMPS)/finish.sha))
 $(eval $(call stamp,views_spef,flow/views.mk $(STAMPS)/finish.sha))
-$(eval $(call stamp,views_liberty,flow/views.mk flow/scripts/7_liberty.tcl $(STAMPS)/finish.sha))
-$(eval $(call stamp,views_sdc,flow/views.mk $(SDC) $(STAMPS)/finish.sha))
-$(eval $(call stamp,views_stops,flow/views.mk design.json $(BENCH_SOURCES) $(BENCH_MODELS) tests/cases/stops.case tests/cases/stops.expect.hex $(STAMPS)/synth.sha))
+$(eval $(call stamp,views_liberty,flow/views.mk flow/scripts/7_liberty.tcl $(VIEW_SDC) $(STAMPS)/finish.sha))
+$(eval $(call stamp,views_sdc,flow/views.mk flow/scripts/7_clock_arrival.tcl scripts/handoff_sdc.py $(VIEW_SDC) $(STAMPS)/finish.sha))
+$(eval $(call stamp,views_stops,flow/views.mk scripts/handoff_stops.py design.json $(BENCH_SOURCES) $(BENCH_MODELS) $(NETLIST_MODELS) tests/cases/stops.case tests/cases/stops.expect.hex $(STAMPS)/finish.sha))
 
 # GDS
 $(HANDOFF)/blanes_lcs.gds: $(STAMPS)/views_gds.sha $(FINAL)/6_final.gds
@@ -72,16 +81,47 @@ define liberty
 $(HANDOFF)/blanes_lcs_$(PVT_$(1)).lib: $(STAMPS)/views_liberty.sha $(FINAL)/6_final.odb $(HANDOFF)/blanes_lcs_$(1).spef
 	@mkdir -p $(LOGS)
 	rm -f $$@
-	cd $(PROJECT_DIR) && VIEW_CORNER=$(1) VIEW_PVT=$(PVT_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/7_liberty.tcl 2>&1 | tee $(LOGS)/7_liberty_$(1).log
+	cd $(PROJECT_DIR) && VIEW_SDC=$(SDC_DIR)/blanes_lcs_func.sdc VIEW_CORNER=$(1) VIEW_PVT=$(PVT_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/7_liberty.tcl 2>&1 | tee $(LOGS)/7_liberty_$(1).log
 	@$$(call check_views,$$@)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty,$(corner))))
 
 # Constraints of both modes
-$(addprefix $(HANDOFF)/,$(notdir $(SDC))): $(HANDOFF)/%: $(STAMPS)/views_sdc.sha
+# The committed SDC counts the port budgets from the clock trees through the
+# sign-off tool's procedure, which the integrator does not have. The hand-off
+# copy carries those arrivals as numbers, read from the final trees in one
+# session per mode and corner.
+define arrival
+$(HANDOFF_TIMING)/arrival_$(1)_$(PVT_$(2)).tsv: $(STAMPS)/views_sdc.sha $(FINAL)/6_final.odb $(HANDOFF)/blanes_lcs_$(2).spef
+	@mkdir -p $(LOGS) $(HANDOFF_TIMING)
+	rm -f $$@
+	cd $(PROJECT_DIR) && VIEW_MODE=$(1) VIEW_SDC=$(SDC_DIR)/blanes_lcs_$(1).sdc VIEW_CORNER=$(2) VIEW_PVT=$(PVT_$(2)) VIEW_ARRIVAL=$$@ \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/7_clock_arrival.tcl 2>&1 | tee $(LOGS)/7_clock_arrival_$(1)_$(2).log
+	@$$(call check_views,$$@)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call arrival,$(mode),$(corner)))))
+
+define handoff_sdc
+$(HANDOFF)/blanes_lcs_$(1).sdc: $(STAMPS)/views_sdc.sha $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TIMING)/arrival_$(1)_$(PVT_$(corner)).tsv)
 	@mkdir -p $(HANDOFF)
-	cp $(PROJECT_DIR)/constraints/$* $@
-	@$(call check_views,$@)
+	rm -f $$@
+	cd $(PROJECT_DIR) && python3 scripts/handoff_sdc.py --mode $(1) --sdc $(SDC_DIR)/blanes_lcs_$(1).sdc --out $$@ \
+	  --arrival $(foreach corner,$(VIEW_CORNERS),$(PVT_$(corner))=$(HANDOFF_TIMING)/arrival_$(1)_$(PVT_$(corner)).tsv)
+	@$$(call check_views,$$@)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# Timing of the views against sign-off
+# Sign-off's whole run must have been made on the same final database, which
+# the script checks by its hash. It is a target of its own because that run
+# takes longer than the views.
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/full
+
+.PHONY: handoff-timing
+handoff-timing: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_TIMING)
+	cd $(PROJECT_DIR) && python3 scripts/handoff_timing.py --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
+	  --odb $(FINAL)/6_final.odb --out $(HANDOFF_TIMING)/sta --jobs $(NUM_CORES) 2>&1 | tee $(LOGS)/7_handoff_timing.log
 
 # Stop/restart log
 # The stop run of the testbench, on the RTL with the bound assertions enabled,
@@ -89,20 +129,53 @@ $(addprefix $(HANDOFF)/,$(notdir $(SDC))): $(HANDOFF)/%: $(STAMPS)/views_sdc.sha
 STOP_RUN := $(shell cd $(PROJECT_DIR) && python3 -c 'import json; print(" ".join(run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.split()[0] == "+test=stops"))')
 PIX_PERIOD := $(shell cd $(PROJECT_DIR) && python3 -c 'import json; print(" ".join(str(clock["period_ns"]) for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "pix_clk"))')
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-$(HANDOFF)/stops.log: $(STAMPS)/views_stops.sha
+$(BENCH_DIR)/stops_rtl.log: $(STAMPS)/views_stops.sha
 	@test -n "$(STOP_RUN)" || { echo "views: design.json has no stop run" >&2; exit 1; }
-	@mkdir -p $(LOGS) $(BENCH_DIR) $(HANDOFF)
-	rm -f $@ $(BENCH_DIR)/stops.log
+	@mkdir -p $(LOGS) $(BENCH_DIR)
+	rm -f $@ $@.run
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODEL) > $(BENCH_DIR)/sram_model.v
 	cd $(PROJECT_DIR) && verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SYNCASYNCNET -DFUNCTIONAL -DUNIT_DELAY= -j $(NUM_CORES) \
 	  --top-module blanes_lcs_tb -Mdir $(BENCH_DIR)/obj -Irtl -Itb \
 	  $(BENCH_DIR)/sram_model.v $(BENCH_MODELS) $(BENCH_SOURCES) -o bench > $(LOGS)/7_bench_build.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_bench_build.log; exit 1; }
-	cd $(PROJECT_DIR) && $(BENCH_DIR)/obj/bench $(STOP_RUN) +period_ns=$(PIX_PERIOD) > $(BENCH_DIR)/stops.log 2>&1 \
-	  || { tail -20 $(BENCH_DIR)/stops.log; exit 1; }
-	@if ! grep -q "^BENCH PASS" $(BENCH_DIR)/stops.log || grep -q "BENCH FAIL\|Assertion failed\|%Error" $(BENCH_DIR)/stops.log; then \
-	  echo "views: the stop run failed, see $(BENCH_DIR)/stops.log" >&2; exit 1; fi
-	cp $(BENCH_DIR)/stops.log $@
+	cd $(PROJECT_DIR) && $(BENCH_DIR)/obj/bench $(STOP_RUN) +period_ns=$(PIX_PERIOD) > $@.run 2>&1 \
+	  || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+# The same run on the hand-off netlist. Yosys turns every kit cell into its
+# Liberty function and flattens the block; the clock gate, which Liberty gives
+# no function, and the SRAM take the models in tb/models.
+$(BENCH_DIR)/stops_netlist.log: $(STAMPS)/views_stops.sha $(HANDOFF)/blanes_lcs.v
+	@test -n "$(STOP_RUN)" || { echo "views: design.json has no stop run" >&2; exit 1; }
+	@mkdir -p $(LOGS) $(BENCH_DIR)/netlist
+	rm -f $@ $@.run
+	yosys -q -l $(LOGS)/7_netlist_flatten.log -p 'read_liberty -ignore_miss_func $(CELL_LIBERTY); \
+	  read_liberty -lib $(BUILD_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib; \
+	  read_verilog $(HANDOFF)/blanes_lcs.v; hierarchy -top blanes_lcs; flatten; opt_clean -purge; \
+	  write_verilog -noattr $(BENCH_DIR)/netlist/blanes_lcs_flat.v'
+	@grep -q "sky130_fd_sc_hd__sdlclkp_4 with missing function" $(LOGS)/7_netlist_flatten.log \
+	  || { echo "views: expected the clock gate to be left to its model" >&2; exit 1; }
+	@if grep -v sdlclkp $(LOGS)/7_netlist_flatten.log | grep -q "with missing function"; then \
+	  echo "views: a cell other than the clock gate has no function, see $(LOGS)/7_netlist_flatten.log" >&2; exit 1; fi
+	cd $(PROJECT_DIR) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SYNCASYNCNET -DFUNCTIONAL -DUNIT_DELAY= -j $(NUM_CORES) \
+	  --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 \
+	  --top-module blanes_lcs_tb -Mdir $(BENCH_DIR)/netlist/obj -Itb \
+	  $(BENCH_DIR)/netlist/blanes_lcs_flat.v $(NETLIST_MODELS) $(filter tb/%,$(BENCH_SOURCES)) -o bench > $(LOGS)/7_netlist_bench_build.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_netlist_bench_build.log; exit 1; }
+	cd $(PROJECT_DIR) && $(BENCH_DIR)/netlist/obj/bench $(STOP_RUN) +period_ns=$(PIX_PERIOD) > $@.run 2>&1 \
+	  || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+# One line per stop and run; the script fails on a failed run, an unmatched
+# first frame or a late release
+$(HANDOFF)/stops.log: $(STAMPS)/views_stops.sha $(BENCH_DIR)/stops_rtl.log $(BENCH_DIR)/stops_netlist.log
+	@mkdir -p $(HANDOFF)
+	rm -f $@
+	cd $(PROJECT_DIR) && python3 scripts/handoff_stops.py --case tests/cases/stops.case \
+	  --title "$(STOP_RUN), pix_clk $(PIX_PERIOD) ns; rtl with the bound assertions, netlist $(notdir $(HANDOFF))/blanes_lcs.v" \
+	  --run rtl=$(BENCH_DIR)/stops_rtl.log netlist=$(BENCH_DIR)/stops_netlist.log --out $@
 	@$(call check_views,$@)

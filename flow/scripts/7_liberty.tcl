@@ -18,7 +18,7 @@ read_db $build/final/6_final.odb
 # input (25 ps on each clock), and the top then adds its own driver again. The
 # model is written from a copy of the functional SDC without set_driving_cell.
 set ::clock_tree_built 1
-set source [open constraints/blanes_lcs_func.sdc]
+set source [open $::env(VIEW_SDC)]
 set sdc [regsub -all -line {^\s*set_driving_cell\M.*$} [read $source] {}]
 close $source
 if {[string first set_driving_cell $sdc] >= 0} {
@@ -29,6 +29,20 @@ puts $copy $sdc
 close $copy
 read_sdc $copy_path
 file delete $copy_path
+
+# Derates
+# The integrator times the model with its own OCV derate, so the sign-off 5%
+# on cells and nets is taken out here and would otherwise count twice. The
+# SRAM keeps the part of its 10% that stands for its typical-only view, 5% on
+# top of OCV, because the integrator cannot see it inside the model.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+if {[llength $sram] == 0} {
+  error "liberty: no SRAM cell to derate"
+}
+set_timing_derate -cell_delay -early 0.95 $sram
+set_timing_derate -cell_delay -late 1.05 $sram
 
 read_spef $handoff/blanes_lcs_$corner.spef
 write_timing_model -library_name blanes_lcs_$pvt -cell_name blanes_lcs $handoff/blanes_lcs_$pvt.lib
