@@ -13,6 +13,7 @@ RESTART = re.compile(r"^STOP ([0-9.]+) ns: restart request$")
 RUNNING = re.compile(r"^STOP ([0-9.]+) ns: running, pix reset released (\d+) cycles after the restart request$")
 FRAMES = re.compile(r"^bursts \d+ accepted, \d+ completed; (\d+) frames; (\d+) errors$")
 FAILED_FRAME = re.compile(r"frame (\d+)")
+SUMMARY = re.compile(r"^BENCH FAIL \S+: \d+ errors$")
 RELEASE_LIMIT = 16
 
 
@@ -41,7 +42,8 @@ def read_run(label, path, stops, restarts, expect):
     text = Path(path).read_text()
     lines = text.splitlines()
     passed = "BENCH PASS" in lines
-    failures = [line for line in lines if "BENCH FAIL" in line or "Assertion failed" in line or "%Error" in line]
+    failures = [line for line in lines
+                if ("BENCH FAIL" in line or "Assertion failed" in line or "%Error" in line) and not SUMMARY.match(line)]
     frames_run = None
     for line in lines:
         match = FRAMES.match(line)
