@@ -31,18 +31,20 @@ read_sdc $copy_path
 file delete $copy_path
 
 # Derates
-# The integrator times the model with its own OCV derate, so the sign-off 5%
-# on cells and nets is taken out here and would otherwise count twice. The
-# SRAM keeps the part of its 10% that stands for its typical-only view, 5% on
-# top of OCV, because the integrator cannot see it inside the model.
+# The integrator times the model with its own OCV derate, so the model must
+# carry none, or it would count twice. write_timing_model in this OpenROAD
+# ignores derates (a late derate of 2.0 gave the same file), but they are set
+# to 1 here so that the model stays free of them if that changes. The SRAM's 10%
+# for its typical-only view touches no arc of the model, because every port
+# is registered and no clock passes an SRAM.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 if {[llength $sram] == 0} {
-  error "liberty: no SRAM cell to derate"
+  error "liberty: no SRAM cell in the loaded views"
 }
-set_timing_derate -cell_delay -early 0.95 $sram
-set_timing_derate -cell_delay -late 1.05 $sram
+set_timing_derate -cell_delay -early 1.0 $sram
+set_timing_derate -cell_delay -late 1.0 $sram
 
 read_spef $handoff/blanes_lcs_$corner.spef
 write_timing_model -library_name blanes_lcs_$pvt -cell_name blanes_lcs $handoff/blanes_lcs_$pvt.lib
