@@ -148,18 +148,19 @@ $(BENCH_DIR)/stops_rtl.log: $(STAMPS)/views_stops.sha
 # The same run on the hand-off netlist. Yosys turns every kit cell into its
 # Liberty function and flattens the block; the clock gate, which Liberty gives
 # no function, and the SRAM take the models in tb/models.
+NETLIST_FLATTEN = read_liberty -ignore_miss_func $(CELL_LIBERTY); \
+  read_liberty -lib $(BUILD_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib; \
+  read_verilog $(HANDOFF)/blanes_lcs.v; hierarchy -top blanes_lcs; flatten; opt_clean -purge; \
+  write_verilog -noattr $(BENCH_DIR)/netlist/blanes_lcs_flat.v
+
 $(BENCH_DIR)/stops_netlist.log: $(STAMPS)/views_stops.sha $(HANDOFF)/blanes_lcs.v
 	@test -n "$(STOP_RUN)" || { echo "views: design.json has no stop run" >&2; exit 1; }
 	@mkdir -p $(LOGS) $(BENCH_DIR)/netlist
 	rm -f $@ $@.run
-	yosys -q -l $(LOGS)/7_netlist_flatten.log -p 'read_liberty -ignore_miss_func $(CELL_LIBERTY); \
-	  read_liberty -lib $(BUILD_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib; \
-	  read_verilog $(HANDOFF)/blanes_lcs.v; hierarchy -top blanes_lcs; flatten; opt_clean -purge; \
-	  write_verilog -noattr $(BENCH_DIR)/netlist/blanes_lcs_flat.v'
-	@grep -q "sky130_fd_sc_hd__sdlclkp_4 with missing function" $(LOGS)/7_netlist_flatten.log \
-	  || { echo "views: expected the clock gate to be left to its model" >&2; exit 1; }
-	@if grep -v sdlclkp $(LOGS)/7_netlist_flatten.log | grep -q "with missing function"; then \
-	  echo "views: a cell other than the clock gate has no function, see $(LOGS)/7_netlist_flatten.log" >&2; exit 1; fi
+	yosys -q -l $(LOGS)/7_netlist_flatten.log -p '$(NETLIST_FLATTEN)'
+	@left=$$(grep -oE '^\s+sky130_\w+ ' $(BENCH_DIR)/netlist/blanes_lcs_flat.v | sort -u | tr -d ' ' | tr '\n' ' '); \
+	  if [ "$$left" != "sky130_fd_sc_hd__sdlclkp_4 sky130_sram_2kbyte_1rw1r_32x512_8 " ]; then \
+	  echo "views: cells left without a function after flattening: $$left" >&2; exit 1; fi
 	cd $(PROJECT_DIR) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SYNCASYNCNET -DFUNCTIONAL -DUNIT_DELAY= -j $(NUM_CORES) \
 	  --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 \
