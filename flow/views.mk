@@ -45,7 +45,7 @@ views: $(HANDOFF_FILES)
 	done
 
 # Content stamps, chained to the finished layout
-# The stop/restart log follows the RTL, the testbench and its case, not the layout.
+# The stop/restart log follows the RTL, the testbench, its case and the final netlist.
 BENCH_SOURCES := $(shell cd $(PROJECT_DIR) && python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
 BENCH_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 NETLIST_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_fd_sc_hd__sdlclkp_4.v
@@ -95,7 +95,7 @@ define arrival
 $(HANDOFF_TIMING)/arrival_$(1)_$(PVT_$(2)).tsv: $(STAMPS)/views_sdc.sha $(FINAL)/6_final.odb $(HANDOFF)/blanes_lcs_$(2).spef
 	@mkdir -p $(LOGS) $(HANDOFF_TIMING)
 	rm -f $$@
-	cd $(PROJECT_DIR) && VIEW_MODE=$(1) VIEW_SDC=$(SDC_DIR)/blanes_lcs_$(1).sdc VIEW_CORNER=$(2) VIEW_PVT=$(PVT_$(2)) VIEW_ARRIVAL=$$@ \
+	cd $(PROJECT_DIR) && VIEW_SDC=$(SDC_DIR)/blanes_lcs_$(1).sdc VIEW_CORNER=$(2) VIEW_PVT=$(PVT_$(2)) VIEW_ARRIVAL=$$@ \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/7_clock_arrival.tcl 2>&1 | tee $(LOGS)/7_clock_arrival_$(1)_$(2).log
 	@$$(call check_views,$$@)
 endef

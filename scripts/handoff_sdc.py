@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Hand-off SDC of one mode: the committed constraints with the port budgets on
-# ideal port clocks whose latencies are numbers from the final clock trees
+# Hand-off SDC of one mode: the committed constraints with the clock arrivals
+# of the final trees written into the port delays as numbers
 
 import argparse
 import re
@@ -12,7 +12,7 @@ AT_MEAN_ARRIVAL = re.compile(r"\[at_mean_arrival\s+(\w+)\]")
 PORT_DELAY = re.compile(r"^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)(?:\s+(-max|-min))?\s+([0-9.]+)\s+(\S.*?)\s*$")
 TREE_BUILT = re.compile(r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n"
                         r"(\s+set_propagated_clock \[all_clocks\])\n\}$", re.M)
-COLUMNS = ["clock", "period", "rise", "fall", "setup_uncertainty", "hold_uncertainty", "mean", "early", "late", "reference"]
+COLUMNS = ["clock", "mean", "early", "late", "reference"]
 
 
 class HandoffError(Exception):

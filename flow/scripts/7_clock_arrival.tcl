@@ -1,10 +1,9 @@
 # Clock arrival at the port registers of the final trees, one mode and corner
-# (VIEW_MODE, VIEW_SDC, VIEW_CORNER, VIEW_PVT)
+# (VIEW_SDC, VIEW_CORNER, VIEW_PVT, VIEW_ARRIVAL)
 
 set_thread_count $::env(NUM_CORES)
 set build $::env(BUILD_DIR)
 set handoff $build/handoff
-set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set pvt $::env(VIEW_PVT)
 
@@ -17,32 +16,9 @@ read_spef $handoff/blanes_lcs_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# Clocks as the SDC left them
-close [file tempfile written blanes_lcs_$mode.sdc]
-write_sdc -no_timestamp $written
-set source [open $written]
-set lines [split [read $source] \n]
-close $source
-file delete $written
-
-set uncertainty {}
-set waveforms {}
-foreach line $lines {
-  if {[regexp {^set_clock_uncertainty\s+-(setup|hold)\s+(\S+)\s+(\S+)$} $line -> side value clock]} {
-    dict set uncertainty $clock $side $value
-  }
-  if {[regexp {^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)(?:\s+-waveform\s+\{(\S+)\s+(\S+)\})?} $line -> clock period rise fall]} {
-    if {$rise eq ""} {
-      set rise 0.0
-      set fall [expr {$period / 2.0}]
-    }
-    dict set waveforms $clock [list $period $rise $fall]
-  }
-}
-
 # The port delays count from the register that at_mean_arrival picks for
 # each clock, at that register's early and late arrival of the rising edge.
-set rows [list [join {clock period rise fall setup_uncertainty hold_uncertainty mean early late reference} \t]]
+set rows [list [join {clock mean early late reference} \t]]
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   set words [at_mean_arrival $clock]
   if {[llength $words] != 4} {
@@ -54,14 +30,7 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   if {![string is double -strict $early] || ![string is double -strict $late]} {
     error "clock arrival: no arrival at [get_full_name $reference]"
   }
-  foreach side {setup hold} {
-    if {![dict exists $uncertainty $clock $side]} {
-      error "clock arrival: $clock has no $side uncertainty"
-    }
-  }
-  lappend rows [join [list $clock {*}[dict get $waveforms $clock] \
-    [dict get $uncertainty $clock setup] [dict get $uncertainty $clock hold] \
-    [format %.4f [mean_clock_arrival $clock]] $early $late [get_full_name $reference]] \t]
+  lappend rows [join [list $clock [format %.4f [mean_clock_arrival $clock]] $early $late [get_full_name $reference]] \t]
 }
 set table [open $::env(VIEW_ARRIVAL) w]
 puts $table [join $rows \n]
