@@ -117,7 +117,6 @@ def main():
     parser.add_argument("--odb", required=True, help="the final database the views were made from")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--reuse", action="store_true", help="compare the tables of an earlier run")
     args = parser.parse_args()
 
     handoff = Path(args.handoff).resolve()
@@ -136,11 +135,8 @@ def main():
         raise CompareError(f"{args.odb} is not the database of {signoff}/report.json")
 
     tasks = [(mode, corner, pvt) for mode in MODES for corner, pvt in CORNERS]
-    if args.reuse:
-        tables = [out / f"{mode}_{pvt}.tsv" for mode, _, pvt in tasks]
-    else:
-        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            tables = list(pool.map(lambda task: time_views(handoff, out, *task), tasks))
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        tables = list(pool.map(lambda task: time_views(handoff, out, *task), tasks))
 
     failures = 0
     lines = [f"{'mode':6} {'corner':13} {'group':13} {'sign-off':>9} {'hand-off':>9} {'diff':>7}"]
