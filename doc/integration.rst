@@ -255,8 +255,8 @@ Power, workload run at tt           196.7 mW                      R06
 of which clock trees                40.7 mW                       R06
 of which SRAMs (estimate)           103.4 mW                      R06
 Leakage at tt                       0.14 mW                       R06
-Static IR drop, VDD                 0.064% (1.16 mV)              R06
-Static IR drop, VSS                 0.058%                        R06
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R06
+Static IR drop, VSS (estimate)      0.058%                        R06
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
