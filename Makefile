@@ -12,7 +12,7 @@ JOBS ?= 6
 SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
 BUILD := build/blanes_lcs
 
-PHASES := cts cts_repair global_route detailed_route eco finish gds route views
+PHASES := cts cts_repair global_route detailed_route eco finish gds route views handoff-timing
 
 .PHONY: all check check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
 
@@ -55,10 +55,10 @@ OWN_CHECKS := signoff-scan signoff-four-state signoff-clock-tree signoff-utiliza
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 signoff:
-	$(MAKE) -k signoff-run $(OWN_CHECKS) views
+	$(MAKE) -k signoff-run $(OWN_CHECKS) views handoff-timing
 
 signoff-run: route
-	$(SIGNOFF) --out build/signoff/full
+	$(SIGNOFF) --record --out build/signoff/full
 
 signoff-scan: route
 	python3 scripts/scan_shift.py $(FINAL)/6_final.v --out build/signoff/own/scan

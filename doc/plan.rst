@@ -274,8 +274,11 @@ The read half of the return FIFO gives one beat every second ``pix_clk``; the
 line buffer writes its four words in two cycles, two words per cycle into the
 two SRAMs. A slot is filled when its window-end beat has been written. The
 pixel output reads a window only when its slot is filled, so no cycle reads
-and writes one address. The SRAM's read data comes half a cycle after the
-rising edge and is registered at the next rising edge in ``lcs_sram_512x32``.
+and writes one address. Each SRAM wrapper (``lcs_sram_512x32``) holds its own
+copy of the write and read address and enable registers, placed at the
+macro's pins, so no register drives both macros of a pipe across the die.
+The SRAM's read data comes half a cycle after the rising edge and is
+registered at the next rising edge in the same wrapper.
 
 At each active line start the pixel output counts x from 0. Pixels from X to
 X + WIDTH - 1 on a covered line come from the ring in order, one word per
@@ -379,5 +382,7 @@ Scan
 ----
 
 Flops become scan flops in the flow and are stitched by placement after
-global placement, in 16 chains that never leave their clock domain and never
-end on a synchronizer's first stage.
+global placement, in 20 chains that never leave their clock domain and never
+end on a synchronizer's first stage. With about 16,700 flops, the chains are
+planned per domain so that none exceeds 1,000 flops: 13 on ``mem_clk``, 5 on
+``pix_clk``, and one each on ``cfg_clk`` and ``cam_clk``.

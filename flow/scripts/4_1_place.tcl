@@ -62,6 +62,127 @@ foreach iterm $read_pins {
 }
 puts "place: $captured SRAM read-data flops moved to their dout1 pins"
 
+# SRAM address and enable registers
+# Each wrapper's port registers drive only their macro's pins, and half of
+# those pins face the core edge, 683 um from the spine. The registers and the
+# inverters behind them go in front of their pins, as the read-data flops do,
+# so the long wire lies ahead of the register, where the cycle has room, and
+# the pins see a short net.
+proc pin_face_location {iterm inst} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { return [list [expr {[$box xMin] - $width - 3000}] $y] }
+    1 { return [list [expr {[$box xMax] + 3000}] $y] }
+    2 { return [list [expr {$x - $width / 2}] [expr {[$box yMin] - 2 * $height}]] }
+    3 { return [list [expr {$x - $width / 2}] [expr {[$box yMax] + $height}]] }
+  }
+}
+
+proc port_path {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    lappend cells $cell
+    if {[$cell findITerm CLK] ne "NULL" || [$cell findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $cells
+}
+
+set port_pins {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    if {[regexp {^(addr|csb)[01]} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend port_pins $iterm
+    }
+  }
+}
+
+# Timing-driven placement has put repeaters on these nets; they go first.
+# Each is taken out in the database, since remove_buffers strips every buffer
+# of the design when a name does not match.
+set repeaters 0
+foreach iterm $port_pins {
+  foreach cell [port_path $iterm] {
+    if {![string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]]} {
+      continue
+    }
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr repeaters
+  }
+}
+puts "place: $repeaters repeaters removed from SRAM address and enable nets"
+
+# The register's enable logic (its D input's driver) goes with it.
+set port_cells 0
+set moved {}
+foreach iterm $port_pins {
+  set cells [port_path $iterm]
+  set flop [lindex $cells end]
+  if {[$flop findITerm D] ne "NULL" && [[$flop findITerm D] getNet] ne "NULL"} {
+    set driver [[[$flop findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend cells [$driver getInst]
+    }
+  }
+  foreach cell $cells {
+    lassign [pin_face_location $iterm $cell] x y
+    $cell setLocation $x $y
+    dict set moved [$cell getName] [[$iterm getInst] getName]
+    incr port_cells
+  }
+}
+puts "place: $port_cells SRAM address and enable cells moved to their pins"
+
+# Each net from the spine into the moved cells gets a buffer next to its
+# driver for each SRAM, so that the long wire to the pins and its repeaters
+# stay off the paths to the driver's local loads.
+set groups {}
+dict for {name sram} $moved {
+  set cell [$block findInst $name]
+  foreach iterm [$cell getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin in {CLK RESET_B SET_B SCD SCE} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $moved [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend groups [list [$net getName] $sram] [get_pins "$name/$pin"]
+  }
+}
+set isolated 0
+dict for {key pins} $groups {
+  set net [$block findNet [lindex $key 0]]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name sram_port_buffer_$isolated -net_name sram_port_net_$isolated
+  incr isolated
+}
+puts "place: $isolated buffers split the SRAM port nets from their local loads"
+
 # Root gate
 # Insertion delay is counted from u_pix_gate, so it goes to the centroid of
 # the clock pins it reaches, through the clock gates behind it.
