@@ -94,7 +94,8 @@
       "+test=registers +case=registers +seed=8",
       "+test=random +case=random +seed=9",
       "+test=stall +case=stall +seed=10",
-      "+test=tall +case=tall +seed=11"
+      "+test=tall +case=tall +seed=11",
+      "+test=saturation +case=saturation +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

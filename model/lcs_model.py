@@ -251,6 +251,7 @@ class Case:
     restarts: list = field(default_factory=list)
     resets: list = field(default_factory=list)
     expects: dict = field(default_factory=dict)
+    deferred: set = field(default_factory=set)
     skips: set = field(default_factory=set)
     error: tuple = None
 
@@ -322,6 +323,10 @@ def parse_case(text):
                 case.resets.append((tuple(args[0].split("+")),) + tuple(map(int, args[1:])))
             elif name == "expect":
                 case.expects[int(args[0])] = int(args[1])
+                if args[2:] == [str(NOT_COVERED)] and int(args[1]) >= 0:
+                    case.deferred.add(int(args[0]))
+                elif args[2:]:
+                    raise ValueError("only a content index may be followed by -1")
             elif name == "skip":
                 case.skips.add((int(args[0]), int(args[1])))
             elif name == "error":
@@ -369,9 +374,23 @@ def list_read_window(case, start):
     return (start[0] + (low + 8) * MEM_TO_PIX, start[1] + (high + 8 + 16 * NUM_PIPES + 16) * MEM_TO_PIX + 4)
 
 
-def burst_drain(case):
-    """Time for every outstanding line burst to return."""
-    return (case.latency[1] + 16 * NUM_PIPES + 24) * MEM_TO_PIX + 8
+def burst_drain(case, at=None):
+    """Time for every outstanding line burst to return.
+
+    With AT, bursts accepted in the active lines of a slow frame that may still
+    be outstanding at cycle AT count with their slow latency."""
+    latency = case.latency[1]
+    if at is not None:
+        for frame, (_, high) in case.slows.items():
+            if case.position(frame, 0, 0) <= at <= case.edge(frame) + high * MEM_TO_PIX:
+                latency = max(latency, high)
+    return (latency + 16 * NUM_PIPES + 24) * MEM_TO_PIX + 8
+
+
+def slow_reach(case, at):
+    """True if cycle AT falls in the active lines of a slow frame or while its bursts may be outstanding."""
+    return any(case.position(frame, 0, 0) <= at <= case.edge(frame) + high * MEM_TO_PIX
+               for frame, (_, high) in case.slows.items())
 
 
 def stop_window(case, frame):
@@ -456,7 +475,7 @@ class State:
     __slots__ = ("cursor", "ahead", "pending", "enable", "regs_unstable", "mem_in_reset", "shadow", "shadow_ready",
                  "read_busy", "read_pending", "slverr_used", "mem_known", "pix_up", "pix_known", "pix_copy",
                  "stop_phase", "stop_req", "restart_wanted", "drain_hi", "downs", "toggles_dirty",
-                 "overrun_frame", "finished", "lines", "errors", "final")
+                 "overrun_frame", "slow_cut", "finished", "lines", "errors", "final")
 
     def copy(self):
         other = State.__new__(State)
@@ -491,6 +510,9 @@ class State:
 
     def maybe_error(self, bit):
         self.errors[bit] = frozenset((0, 1))
+
+    def maybe_set(self, bit):
+        self.errors[bit] = self.errors[bit] | {1}
 
 
 class Schedule:
@@ -547,6 +569,7 @@ class Schedule:
         s.mem_known, s.pix_up, s.pix_known, s.pix_copy = False, True, False, None
         s.stop_phase, s.stop_req, s.restart_wanted, s.drain_hi = "idle", False, False, 0
         s.downs, s.toggles_dirty, s.overrun_frame, s.finished = (), False, None, False
+        s.slow_cut = None
         s.lines, s.errors, s.final = {}, {bit: frozenset((0,)) for bit in ERROR_BITS}, None
         # The first list is read at enable, at least one line before frame 0.
         s.add("list_start", -case.vblank * case.line_cycles - 400, -case.line_cycles)
@@ -643,7 +666,7 @@ class Schedule:
                 s.lines[(frame, line)] = classes | {"any"}
         if s.toggles_dirty:
             for bit in OVERRUN_BITS + UNDERRUN_BITS:
-                s.maybe_error(bit)
+                s.maybe_set(bit)
 
     def down_hits(self, frame, line, lo, hi):
         start, end = line_span(self.case, frame, line, (frame, line) in self.overstalled)
@@ -654,7 +677,7 @@ class Schedule:
         if not s.pix_up:
             return [s]
         take_hi = hi + TAKE_DELAY[1]
-        if frame in self.case.slows:
+        if frame in self.case.slows and s.slow_cut != frame:
             take_hi = self.slow_edge(s, frame, take_hi)
         commit = s.shadow_ready
         if commit:
@@ -898,7 +921,14 @@ class Schedule:
             s.add("mem_release", lo + length + MEM_RELEASE_DELAY[0], hi + length + MEM_RELEASE_DELAY[1])
         if "pix" in domains:
             self.pix_down(s, lo, hi)
-            pix = (lo + length + PIX_RESET_UP_DELAY[0], max(hi + length, hi + burst_drain(case)) + PIX_RESET_UP_DELAY[1])
+            # A reset in a slow frame may cut lines that have already underrun, and the pixel side waits for
+            # the slow bursts to drain.
+            if slow_reach(case, lo):
+                for bit in OVERRUN_BITS + UNDERRUN_BITS:
+                    s.maybe_set(bit)
+                s.slow_cut = case.frame_of(lo)
+            pix = (lo + length + PIX_RESET_UP_DELAY[0],
+                   max(hi + length, hi + burst_drain(case, lo)) + PIX_RESET_UP_DELAY[1])
             up = pix if up is None else (max(up[0], pix[0]), max(up[1], pix[1]))
         if up is not None:
             for e in s.pending:
@@ -951,29 +981,38 @@ class Result:
     error_mask: int
     error_value: int
     skips: set
+    deferred: set = field(default_factory=set)
 
 
 def frame_outcome(case, memory, lists, classes_by_line, frame, skipped=frozenset()):
-    """Content of one frame: a list id with its frame, -1 or -2. Skipped lines do not count."""
+    """Content of one frame and whether it may be uncovered instead.
+
+    The content is a list id, -1 or -2. Skipped lines do not count. A frame
+    whose every line is either one list or coverage 0 comes from a pixel side
+    that ran again close to the edge before it: the branches that took that
+    edge compose the whole frame, the others none of it."""
     classes = [classes_by_line.get((frame, line), frozenset(("any",))) for line in range(case.lines)
                if (frame, line) not in skipped]
     if not classes:
-        return NOT_CHECKED
+        return NOT_CHECKED, False
     if all(c == frozenset(("zero",)) for c in classes):
-        return NOT_COVERED
+        return NOT_COVERED, False
     first = classes[0]
-    if len(first) != 1 or not all(c == first for c in classes):
-        return NOT_CHECKED
-    (list_id,) = first
-    if list_id in ("any", "zero", Lists.CORRUPT):
-        return NOT_CHECKED
+    if not all(c == first for c in classes):
+        return NOT_CHECKED, False
+    deferred = len(first) == 2 and "zero" in first
+    if len(first) != 1 and not deferred:
+        return NOT_CHECKED, False
+    (list_id,) = first - {"zero"}
+    if list_id in ("any", Lists.CORRUPT):
+        return NOT_CHECKED, False
     pipes = lists.pipes(list_id)
     shown = set()
     for layer in pipes:
         shown |= layer_words(layer, case.lines)
     if shown & memory.changed_in(frame):
-        return NOT_CHECKED
-    return list_id
+        return NOT_CHECKED, False
+    return list_id, deferred
 
 
 def evaluate(case):
@@ -981,12 +1020,14 @@ def evaluate(case):
     memory = Memory(case.words)
     schedule = Schedule(case, memory)
     final = schedule.run()
-    contents, content_lists, index_of, expects = [], [], {}, {}
+    contents, content_lists, index_of, expects, deferred = [], [], {}, {}, set()
     for frame in range(case.frames):
-        outcome = frame_outcome(case, memory, schedule.lists, final.lines, frame, schedule.skipped)
+        outcome, may_defer = frame_outcome(case, memory, schedule.lists, final.lines, frame, schedule.skipped)
         if outcome < 0:
             expects[frame] = outcome
             continue
+        if may_defer:
+            deferred.add(frame)
         image = memory.image(frame)
         words = tuple(compose(schedule.lists.pipes(outcome), lambda a: image.get(a, mem_word(a)),
                               case.width, case.lines))
@@ -1001,7 +1042,7 @@ def evaluate(case):
             mask |= 1 << bit
             value |= next(iter(possible)) << bit
     skips = {(f, line) for f, line in schedule.skipped if expects.get(f, NOT_CHECKED) >= 0}
-    return Result(expects, contents, content_lists, mask, value, skips)
+    return Result(expects, contents, content_lists, mask, value, skips, deferred)
 
 
 def expect_hex(result):
@@ -1018,6 +1059,9 @@ def check_case(case, result, hex_lines=None):
     for frame in case.expects:
         if not 0 <= frame < case.frames:
             problems.append(f"expect for frame {frame} outside the run")
+    deferred = {frame for frame in result.deferred if frame in case.expects}
+    if case.deferred != deferred:
+        problems.append(f"frames that may be uncovered {sorted(case.deferred)}, model gives {sorted(deferred)}")
     if case.skips != result.skips:
         problems.append(f"skip lines {sorted(case.skips)}, model gives {sorted(result.skips)}")
     if case.error is not None and case.error != (result.error_mask, result.error_value):
@@ -1050,7 +1094,8 @@ def summary(case, result):
         if outcome >= 0:
             words = result.contents[outcome]
             covered = [sum(w >> 32 for w in words[p * per_pipe:(p + 1) * per_pipe]) for p in range(NUM_PIPES)]
-            lines.append(f"{frame:5d}  content {outcome:<20d} " + " ".join(f"{c:6d}" for c in covered))
+            label = f"content {outcome}" + (" or coverage 0" if frame in result.deferred else "")
+            lines.append(f"{frame:5d}  {label:<28s} " + " ".join(f"{c:6d}" for c in covered))
         else:
             label = "coverage 0 or no transfers" if outcome == NOT_COVERED else "not checked"
             lines.append(f"{frame:5d}  {label}")

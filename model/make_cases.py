@@ -27,6 +27,7 @@ class Builder:
         self.list_base = 0
         self.exact = set()
         self.uncovered = set()
+        self.deferred = set()
         self.changed = []
 
     def add(self, *fields):
@@ -249,6 +250,9 @@ def case_reset_min():
         line = rng.randrange(b.lines + b.vblank)
         resets.append((domains, frame, line, rng.randrange(b.line_cycles)))
         frame += 2
+    # The reset of all four comes in the last blank line of frame 9, so the list read again may or may not
+    # be ready at the next edge.
+    b.deferred.add(11)
     frame += 1
     b.exact.add(frame)
     sweeps = [("pix", range(-1, 9)), ("mem", range(-1, 9)),
@@ -267,12 +271,15 @@ def case_reset_min():
     resets = [reset + (4,) for reset in resets]
     # Pix resets asserted just after the frame start, with line reads outstanding, and released shortly
     # before the next rising edge, so that the edge meets the handshake in HOLD or just after it.
-    # Releases closer to the edge than the release bound leave the frame after it unchecked.
+    # For releases closer to the edge than the release bound, the frame after it is either composed or
+    # uncovered as a whole.
     for before in (60, 48, 30, 12, 8, 5, 3, 1):
         length = b.edge(frame + 1) - before - b.position(frame, b.lines, 40)
         resets.append(("pix", frame, b.lines, 40, length))
         if before >= 48:
             b.exact.add(frame + 2)
+        else:
+            b.deferred.add(frame + 2)
         frame += 2
     frame += 2
     b.exact.add(frame)
@@ -388,7 +395,7 @@ def case_tall():
     b = Builder("tall", 1011)
     b.raster(64, 48, 80, 20, 0)
     b.set_list_base(0x00_0005_0000)
-    common(b, 8, (10, 200))
+    common(b, 11, (10, 200))
     # List A: layer rows past 32 on every pipe, and an overstall in a line whose
     # layer row on pipe 0 is 38, so the next line's goal has bit 5 set.
     list_a = [layer(0x09_0000_0000, 256, 0, 255, 0, 1, 2, 49, 44),
@@ -409,13 +416,35 @@ def case_tall():
     # longer than the rest of the frame, so pipe 0 underruns and the frame
     # edge finds its windows 8 to 11 not yet issued.
     b.add("slow", 5, 2100, 2200)
+    # Frame 8: the line bursts of the last lines are still outstanding at the edge, and a short pix reset
+    # released 20 cycles before it leaves the mem side flushing them when the edge comes. The first commit
+    # after the reset is at that edge or, as here, at the next one.
+    b.add("slow", 8, 1000, 1100)
+    b.add("reset", "pix", 8, 47, 118, 6)
     b.uncovered = {0}
-    b.exact = {1, 2, 3, 4, 6, 7}
+    b.exact = {1, 2, 3, 4, 6, 7, 9, 10}
+    b.deferred = {9}
+    return b
+
+
+def case_saturation():
+    # Four full-width ARGB8888 layers on lines of 240 pixels with a blank of 16 cycles ask for 83% of the
+    # read port, so the bursts of all pipes queue behind each other at every line and the deadline order
+    # decides which pipe is served first. Each line is one window of 240 pixels.
+    b = Builder("saturation", 1012)
+    b.raster(240, 32, 16, 4, 0)
+    b.set_list_base(0x00_0006_0000)
+    common(b, 5, (100, 200))
+    b.write_list(0, [layer(0x0a_0000_0000 + 0x0100_0000 * p, 960, 0, 255 - 20 * p, p, 0, 0, 240, 32)
+                     for p in range(4)])
+    b.uncovered = {0}
+    b.exact = {1, 2, 3, 4}
     return b
 
 
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
-                 case_reset_min, case_registers, case_random, case_stall, case_tall]
+                 case_reset_min, case_registers, case_random, case_stall, case_tall,
+                 case_saturation]
 
 
 def build(builder):
@@ -433,11 +462,15 @@ def build(builder):
             raise AssertionError(f"{builder.name}: frame {shadow} should show the shadow and frame {fresh} "
                                  f"the changed list, model gives {result.expects[shadow]} and "
                                  f"{result.expects.get(fresh)}")
+    if builder.deferred != result.deferred:
+        raise AssertionError(f"{builder.name}: frames {sorted(builder.deferred)} should be composed or uncovered, "
+                             f"model gives {sorted(result.deferred)}")
     for frame in builder.uncovered:
         if result.expects[frame] != model.NOT_COVERED:
             raise AssertionError(f"{builder.name}: frame {frame} should be -1, model gives {result.expects[frame]}")
     lines = [f"# {HEADER}", f"# Case {builder.name}, seed {builder.seed}.", builder.text().rstrip()]
-    lines += [f"expect {frame} {result.expects[frame]}" for frame in range(case.frames)]
+    lines += [f"expect {frame} {result.expects[frame]}" + (f" {model.NOT_COVERED}" if frame in result.deferred else "")
+              for frame in range(case.frames)]
     lines += [f"skip {frame} {line}" for frame, line in sorted(result.skips)]
     lines.append(f"error {result.error_mask:08x} {result.error_value:08x}")
     hex_lines = [f"// {HEADER}"] + model.expect_hex(result)

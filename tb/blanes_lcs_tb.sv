@@ -40,6 +40,14 @@ module blanes_lcs_tb;
   int release_cycles_max = -1;
   int stop_restarts = 0;
 
+  // Line reads returned in the active cycles of checked lines
+  bit     read_window = 1'b0;
+  longint read_window_cycles = 0;
+  longint read_window_bytes = 0;
+  longint read_line_bytes = 0;
+  int     read_line_cycles = 0;
+  real    read_line_peak = 0.0;
+
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= PRINT_LIMIT)
@@ -275,6 +283,7 @@ module blanes_lcs_tb;
   overstall_t   overstalls[$];
   error_check_t error_checks[$];
   int           expect_content[int];
+  bit           deferrable[int];
   bit           skip_lines[longint];
   bit           slverr_frames[int];
   bit           slverr_used[int];
@@ -404,8 +413,13 @@ module blanes_lcs_tb;
         pending.push_back(item);
         reset_directives++;
       end else if (keyword == "expect") begin
-        count = $sscanf(text, "%s %d %d", keyword, frame, content);
+        length = 0;
+        count = $sscanf(text, "%s %d %d %d", keyword, frame, content, length);
         expect_content[frame] = content;
+        if (count == 4 && length == -1 && content >= 0)
+          deferrable[frame] = 1'b1;
+        else if (count == 4)
+          fail($sformatf("expect line '%s' not understood", text));
         if (content > max_content)
           max_content = content;
       end else if (keyword == "skip") begin
@@ -503,6 +517,11 @@ module blanes_lcs_tb;
   int overstall_left[PIPES];
   int line_mismatches[PIPES];
 
+  // A frame that may be composed or, with the first commit one edge later, uncovered
+  int deferred_frame = -1;
+  bit deferred_composed = 1'b0;
+  bit deferred_uncovered = 1'b0;
+
   function automatic int content_of(input int frame);
     if (expect_content.exists(frame))
       return expect_content[frame];
@@ -511,8 +530,25 @@ module blanes_lcs_tb;
 
   function automatic bit timing_checked();
     return context_open && context_content >= 0 && context_line < raster_lines
-           && context_overstall == 0 && exempt_frame != context_frame;
+           && context_overstall == 0 && exempt_frame != context_frame && !deferrable.exists(context_frame);
   endfunction
+
+  function automatic bit deferred_line();
+    return context_open && context_content >= 0 && context_line < raster_lines
+           && deferrable.exists(context_frame);
+  endfunction
+
+  task automatic settle_deferred();
+    if (deferred_frame < 0)
+      return;
+    if (deferred_composed)
+      $display("frame %0d composed (content %0d)", deferred_frame, content_of(deferred_frame));
+    else if (deferred_uncovered)
+      $display("frame %0d uncovered, the first commit came at the next edge", deferred_frame);
+    else
+      fail($sformatf("frame %0d is neither content %0d nor uncovered", deferred_frame, content_of(deferred_frame)));
+    deferred_frame = -1;
+  endtask
 
   task automatic close_lines();
     for (int p = 0; p < PIPES; p++) begin
@@ -520,6 +556,13 @@ module blanes_lcs_tb;
         exempt_frame = context_frame;
       if (!context_open || context_content == NO_EXPECT || context_content == -2)
         continue;
+      if (deferred_line()) begin
+        if (transfers[p] != disp_width || first_valid[p] > FIRST_PIXEL_LIMIT)
+          deferred_composed = 1'b0;
+        if (transfers[p] != 0 && transfers[p] != disp_width)
+          deferred_uncovered = 1'b0;
+        continue;
+      end
       if (context_line >= raster_lines) begin
         if (transfers[p] != 0)
           fail($sformatf("pipe %0d sent %0d transfers in blank line %0d of frame %0d",
@@ -553,6 +596,13 @@ module blanes_lcs_tb;
   endtask
 
   task automatic open_lines(input int frame, input int line);
+    if (frame != deferred_frame)
+      settle_deferred();
+    if (deferrable.exists(frame) && deferred_frame != frame) begin
+      deferred_frame = frame;
+      deferred_composed = 1'b1;
+      deferred_uncovered = 1'b1;
+    end
     context_open = 1'b1;
     context_frame = frame;
     context_line = line;
@@ -614,6 +664,14 @@ module blanes_lcs_tb;
       overstall_left[p] = context_overstall;
     if (context_content == NO_EXPECT || context_content == -2 || context_line >= raster_lines)
       return;
+    if (deferred_line()) begin
+      if (pixel != 33'h0)
+        deferred_uncovered = 1'b0;
+      slot = ((longint'(context_content) * PIPES + p) * raster_lines + context_line) * raster_width + x;
+      if (x >= disp_width || pixel !== expect_memory[slot][32:0])
+        deferred_composed = 1'b0;
+      return;
+    end
     if (context_content == -1) begin
       if (pixel != 33'h0) begin
         line_mismatches[p]++;
@@ -691,14 +749,18 @@ module blanes_lcs_tb;
         raster_on = 1'b0;
         raster_done = 1'b1;
         close_lines();
+        settle_deferred();
         context_open = 1'b0;
       end
     end
     if (raster_on) begin
       line_start = (cycle == 0);
       if (line_start) begin
-        if (line >= raster_lines && !disp_vblank)
+        if (line >= raster_lines && !disp_vblank) begin
           vblank_rises++;
+          if (outstanding() != 0)
+            $display("edge after frame %0d with %0d bursts outstanding", frame, outstanding());
+        end
         disp_vblank = (line >= raster_lines);
       end
       disp_line_start = line_start;
@@ -726,10 +788,23 @@ module blanes_lcs_tb;
       if (valid && ready)
         take_transfer(p, blend_pixel[33*p +: 33]);
     end
+    read_window = timing_checked() && context_cycle <= raster_width;
+    if (read_window) begin
+      read_window_cycles++;
+      read_line_cycles++;
+    end
 
     if (line_start && trace)
       $display("trace %0.3f line start frame %0d line %0d", $realtime, frame, line);
     if (line_start) begin
+      if (read_line_cycles == raster_width
+          && real'(read_line_bytes) / real'(read_line_cycles) > read_line_peak)
+        read_line_peak = real'(read_line_bytes) / real'(read_line_cycles);
+      if (trace && read_line_cycles > 0)
+        $display("trace line reads frame %0d line %0d: %0d bytes in %0d cycles", context_frame, context_line,
+                 read_line_bytes, read_line_cycles);
+      read_line_bytes = 0;
+      read_line_cycles = 0;
       close_lines();
       open_lines(frame, line);
     end
@@ -981,8 +1056,13 @@ module blanes_lcs_tb;
       end else begin
         rready_wait = 0;
       end
-      if (m_axi_rvalid && m_axi_rready)
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (!beat_id && read_window) begin
+          read_window_bytes += 16;
+          read_line_bytes += 16;
+        end
         finish_beat();
+      end
 
       if (outstanding() == 0 && !m_axi_arvalid)
         quiet_cycles++;
@@ -1597,11 +1677,23 @@ module blanes_lcs_tb;
   // Figures and verdict
 
   task automatic finish_bench();
+    int read_mbps;
+    int read_mean_mbps;
+    read_mbps = int'(1000.0 * read_line_peak / pix_period);
+    read_mean_mbps = 0;
+    if (read_window_cycles > 0)
+      read_mean_mbps = int'(1000.0 * real'(read_window_bytes) / (real'(read_window_cycles) * pix_period));
+
     // The goal figure belongs to the workload run alone
-    if (case_name == "workload")
+    if (case_name == "workload") begin
       $display("FIGURE underrun_cycles %0d", underrun_cycles);
-    else
+      $display("FIGURE read_mbps %0d", read_mbps);
+    end else begin
       $display("underrun cycles %0d", underrun_cycles);
+      $display("read bandwidth %0d MB/s", read_mbps);
+    end
+    $display("line reads in the active cycles of checked lines: %0d bytes in %0d cycles, %0d MB/s; busiest line %0d MB/s",
+             read_window_bytes, read_window_cycles, read_mean_mbps, read_mbps);
     if (first_pixel_max >= 0)
       $display("FIGURE first_pixel_cycles %0d", first_pixel_max);
     if (stop_pct_max >= 0.0)

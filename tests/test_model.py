@@ -184,11 +184,52 @@ def test_mem_reset_rereads_list():
     assert not result.error_mask & (0xF << 16)
 
 
-def test_mem_reset_near_edge_is_open():
-    # The list read after the reset may or may not be ready at the edge.
+def test_mem_reset_near_edge_may_defer():
+    # The list read after the reset may or may not be ready at the edge, so
+    # frame 3 is composed or has no transfers.
     case, result = run(directives(four(GOOD), "reset mem 2 7 44 4"))
-    assert result.expects == {0: -1, 1: 0, 2: -2, 3: -2, 4: 0, 5: 0}
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: 0, 4: 0, 5: 0}
+    assert result.deferred == {3}
     assert not result.error_mask & (1 << model.LATE_LIST_BIT)
+
+
+def test_pix_release_near_edge():
+    # Released 60 or 48 cycles before the edge of frame 3 the pixel side
+    # certainly takes it; released 30 or 10 cycles before, frame 4 is composed
+    # or uncovered as a whole. Frame 5 is exact either way.
+    case = model.parse_case("raster 64 8 80 4\n")
+    start = case.position(2, 8, 40)
+    for before, deferred in ((60, set()), (48, set()), (30, {4}), (10, {4})):
+        length = case.edge(3) - before - start
+        _, result = run(directives(four(GOOD), f"reset pix 2 8 40 {length}", frames=7))
+        assert result.expects == {0: -1, 1: 0, 2: 0, 3: -1, 4: 0, 5: 0, 6: 0}
+        assert result.deferred == deferred
+
+
+def test_pix_reset_in_a_slow_frame():
+    # The slow bursts may still drain when the edge after frame 2 comes, so
+    # frame 3 may be uncovered, and UNDERRUN and LINE_OVERRUN may be set.
+    _, result = run(directives(four(GOOD), "slow 2 1000 1100\nreset pix 2 7 118 6", frames=6))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: 0, 4: 0, 5: 0}
+    assert result.deferred == {3}
+    assert not result.error_mask & (0xF0F << 8)
+
+
+def test_sticky_errors_stay_set_through_a_pix_reset():
+    # LINE_OVERRUN set by the stall cannot be cleared by the later reset.
+    _, result = run(directives(four(GOOD), "overstall 2 3 100\nreset pix 3 8 60 6"))
+    assert result.error_mask & result.error_value & (0xF << 8) == 0xF << 8
+
+
+def test_deferred_expect_is_parsed_and_checked():
+    text = directives(four(GOOD), "reset mem 2 7 44 4")
+    case, result = run(text)
+    assert model.check_case(case, result) == []
+    given = model.parse_case(text + "expect 3 0 -1\n")
+    assert given.expects[3] == 0 and given.deferred == {3}
+    assert model.check_case(given, result) == []
+    plain = model.parse_case(text + "expect 3 0\n")
+    assert "may be uncovered" in model.check_case(plain, result)[0]
 
 
 def test_stop_and_restart():
@@ -258,7 +299,7 @@ def test_wrong_hex_is_rejected():
 
 
 def test_bad_directive_is_rejected():
-    for text in ("bogus 1\n", "slverr 0\n", "reset pix+disp 1 1 1 4\n"):
+    for text in ("bogus 1\n", "slverr 0\n", "reset pix+disp 1 1 1 4\n", "expect 3 0 -2\n", "expect 3 -1 -1\n"):
         try:
             model.parse_case(text)
         except ValueError:
