@@ -31,8 +31,8 @@ cfg_rst_n      in    1      Register domain reset and AXI4-Lite ARESETn
 cam_rst_n      in    1      Camera pass-through reset
 test_mode      in    1      0 in function; 1 in scan shift (reset pins from ports)
 scan_en        in    1      0 in function; 1 in scan shift
-scan_in        in    16     Scan chain inputs (unused in function)
-scan_out       out   16     Scan chain outputs (0 in the RTL; the flow stitches
+scan_in        in    20     Scan chain inputs (unused in function)
+scan_out       out   20     Scan chain outputs (0 in the RTL; the flow stitches
                             the chains)
 ============== ===== ====== =====================================================
 
@@ -183,6 +183,23 @@ rising edge of ``disp_vblank`` after the reset, provided a layer list is
 ready. Lines before it carry coverage 0 (after a reset of ``mem_clk`` alone
 they carry no transfers until the first commit, since the width is not yet
 known).
+
+The pixel domain takes an edge only once it runs again. After ``pix_rst_n``
+that is 4 to 48 ``pix_clk`` cycles after the release, and never before the
+``mem_clk`` side has drained the line reads that were outstanding when the
+reset was asserted. A release less than that before a rising edge of
+``disp_vblank`` therefore allows two outcomes, and the same holds when the
+list read after a reset of ``mem_clk`` may end just before or just after the
+edge:
+
+* the edge commits the list, and the frame after it is composed;
+* the edge passes, and the frame after it is uncovered (every active line
+  absent or complete with coverage 0); the next edge commits the list.
+
+A frame is one or the other as a whole, and the frame after the next edge is
+composed in both cases. For example, a ``pix_rst_n`` released 10 cycles before
+the edge that ends frame f may leave frame f+1 composed or uncovered, and
+frame f+2 is composed.
 
 Layer list
 ----------
