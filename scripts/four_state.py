@@ -2,6 +2,7 @@
 # Four-state simulation of a blanes_lcs netlist in function mode
 
 import argparse
+import re
 import time
 from pathlib import Path
 
@@ -32,24 +33,56 @@ PIXEL_BITS = 33
 
 # The resets are asserted at time 0 and reach every flop through a few unit
 # delays, so the first rising edge of each clock is not checked. Every later
-# edge is, in reset and after the release, because the interface page also
+# edge is, in reset and after each release, because the interface page also
 # defines the readies and valids while a domain is in reset.
 SKIPPED_EDGES = 1
+
+# Every release must be followed by this many checked edges of each clock
+EDGES_AFTER_RELEASE = 16
+
+# Releases the bench makes, in order: all four together, each domain after a
+# reset of its own while the others run, then each domain in turn while the
+# domains after it are still held
+RELEASES = (["release all"] + [f"release {domain}" for domain in ("mem", "cfg", "pix", "cam")] * 2)
+
+SCAN_OUT = re.compile(r"\boutput\s*\[\s*(\d+)\s*:\s*0\s*\]\s*scan_out\b")
 
 
 def known(value):
     return not any(bit in "xXzZ" for bit in value)
 
 
+def scan_ports(netlist):
+    # The bench's scan ports follow the netlist, whose chain count may be
+    # older or newer than the RTL's.
+    with open(netlist) as handle:
+        for line in handle:
+            match = SCAN_OUT.search(line)
+            if match:
+                return int(match.group(1)) + 1
+    raise SimError(f"{netlist} has no scan_out vector")
+
+
 def check(trace):
-    release = None
+    phase = "in reset from time 0"
+    releases = []
     edges = {clock: 0 for clock in CONTROL}
     checked = {clock: 0 for clock in CONTROL}
     unknown = {}
     for line in trace.read_text().splitlines():
         words = line.split()
-        if words[0] == "release":
-            release = float(words[1])
+        if words[0] in ("reset", "release"):
+            when = float(words[2])
+            if words[0] == "reset":
+                phase = f"in reset of {words[1]} from {when:.3f} ns"
+                continue
+            phase = f"after release of {words[1]} at {when:.3f} ns"
+            if 1 <= len(releases) <= 4:
+                phase += ", reset alone, the others running"
+            elif len(releases) >= 5 and words[1] != "cam":
+                phase += ", the domains after it still held"
+            releases.append({"name": f"release {words[1]}", "phase": phase,
+                             "checked": {clock: 0 for clock in CONTROL}, "unknown": 0})
             continue
         clock, when = words[0], float(words[1])
         if clock not in CONTROL:
@@ -59,7 +92,9 @@ def check(trace):
             continue
         checked[clock] += 1
         values = dict(word.split("=", 1) for word in words[2:])
-        phase = "in reset" if release is None or when < release else "after release"
+        current = releases[-1] if releases and releases[-1]["phase"] == phase else None
+        if current:
+            current["checked"][clock] += 1
         bad = [port for port in CONTROL[clock] if not known(values[port])]
         for valid, fields in PAYLOAD.items():
             if valid in values and values[valid] == "1":
@@ -71,14 +106,22 @@ def check(trace):
                 pixel = values["blend_pixel"][high - PIXEL_BITS:high]
                 if valid == "1" and not known(pixel):
                     bad.append(f"blend_pixel of pipe {pipe}")
+        if current and bad:
+            current["unknown"] += 1
         for port in bad:
             entry = unknown.setdefault(port, {"count": 0, "first": when, "phase": phase, "value": None})
             entry["count"] += 1
             if entry["value"] is None:
                 entry["value"] = values.get(port, "")
-    if release is None:
-        raise SimError(f"{trace} has no release time")
-    return edges, checked, unknown
+    names = [release["name"] for release in releases]
+    if names != RELEASES:
+        raise SimError(f"{trace} gives the releases {names}, expected {RELEASES}")
+    for release in releases:
+        short = [clock for clock, count in release["checked"].items() if count < EDGES_AFTER_RELEASE]
+        if short:
+            raise SimError(f"{trace}: {release['phase']} has fewer than {EDGES_AFTER_RELEASE} checked edges "
+                           f"of {', '.join(short)}")
+    return edges, checked, unknown, releases
 
 
 def corrupt(source, port, folder):
@@ -112,6 +155,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per tool run")
     parser.add_argument("--corrupt", nargs="?", const="s_axil_rresp[1]", metavar="PORT",
                         help="run on a copy in which the flop driving PORT has no reset, which must fail")
+    parser.add_argument("--corrupt-release", choices=("mem", "cfg", "pix", "cam"), metavar="DOMAIN",
+                        help="drive X instead of 1 on DOMAIN's reset port at its release alone, which must fail")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -123,16 +168,27 @@ def main():
     if args.corrupt:
         source = corrupt(source, args.corrupt, folder)
 
-    image, compile_seconds = netlist_sim.compile_netlist(folder, source, BENCH, "netlist_four_state_tb", args.timeout)
+    ports = scan_ports(source)
+    image, compile_seconds = netlist_sim.compile_netlist(folder, source, BENCH, "netlist_four_state_tb", args.timeout,
+                                                         {"SCAN_PORTS": ports})
     trace = folder / "outputs.txt"
     trace.unlink(missing_ok=True)
-    log, run_seconds = netlist_sim.simulate(folder, image, [f"+trace={trace}"], args.timeout)
+    arguments = [f"+trace={trace}"]
+    if args.corrupt_release:
+        arguments.append(f"+bad_release={args.corrupt_release}")
+        print(f"four-state: {args.corrupt_release} reset port driven to X at its release alone")
+    log, run_seconds = netlist_sim.simulate(folder, image, arguments, args.timeout)
     if "FOUR-STATE DONE" not in log.read_text():
         raise SimError(f"the run did not finish, see {log}")
 
-    edges, checked, unknown = check(trace)
+    edges, checked, unknown, releases = check(trace)
+    print(f"four-state: {ports} scan ports in the netlist")
     for clock in CONTROL:
         print(f"four-state: {clock} {edges[clock]} edges, {checked[clock]} checked: {', '.join(CONTROL[clock])}")
+    for release in releases:
+        counts = ", ".join(f"{count} {clock}" for clock, count in release["checked"].items())
+        verdict = f"{release['unknown']} with an unknown output" if release["unknown"] else "all known"
+        print(f"four-state: {release['phase']}: {counts} edges, {verdict}")
     print(f"four-state: compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
     if unknown:

@@ -379,13 +379,15 @@ def run(command, log, timeout, what):
     return seconds
 
 
-def compile_netlist(folder, netlist, bench, top, timeout):
+def compile_netlist(folder, netlist, bench, top, timeout, parameters=None):
     # Flops get a unit clock-to-Q delay and gates none, so data launched on an
     # edge never races the clock tree's zero-delay buffers.
     sources = [str(pdk_file(path)) for path in CELL_MODELS]
     sources += [str(SRAM_MODEL), str(netlist), str(bench)]
     image = Path(folder) / f"{top}.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", top, "-o", str(image)] + sources
+    overrides = [f"-P{top}.{name}={value}" for name, value in (parameters or {}).items()]
+    command = (["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", top, "-o", str(image)]
+               + overrides + sources)
     seconds = run(command, Path(folder) / "compile.log", timeout, "iverilog")
     return image, seconds
 

@@ -1,19 +1,25 @@
 // Function-mode bench for the four-state run of the blanes_lcs netlist
 `timescale 1ns/1ps
 
-module netlist_four_state_tb;
+module netlist_four_state_tb #(
+  parameter int SCAN_PORTS = 20
+);
 
   localparam real PIX_PERIOD = 11.261;
   localparam real MEM_PERIOD = 10.0;
+  localparam real CFG_PERIOD = 20.0;
   localparam real CAM_PERIOD = 13.468;
   localparam real RELEASE_NS = 203.3;
-  localparam real END_NS = 5000.0;
+  localparam real RUN_NS = 800.0;
 
   logic pix_clk = 1'b0;
   logic mem_clk = 1'b0;
   logic cfg_clk = 1'b0;
   logic cam_clk = 1'b0;
-  logic resets_n = 1'b0;
+  logic pix_rst_n = 1'b0;
+  logic mem_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cam_rst_n = 1'b0;
 
   wire         m_axi_arvalid;
   wire         m_axi_arid;
@@ -34,10 +40,11 @@ module netlist_four_state_tb;
   wire [3:0]   blend_valid;
   wire [131:0] blend_pixel;
   wire [143:0] cam_out;
-  wire [19:0]  scan_out;
+  wire [SCAN_PORTS-1:0] scan_out;
 
   int trace;
   string trace_file;
+  string bad_release = "";
 
   // Clocks
   // cfg_clk is mem_clk divided by two with rising edges aligned.
@@ -51,13 +58,13 @@ module netlist_four_state_tb;
     .mem_clk         (mem_clk),
     .cfg_clk         (cfg_clk),
     .cam_clk         (cam_clk),
-    .pix_rst_n       (resets_n),
-    .mem_rst_n       (resets_n),
-    .cfg_rst_n       (resets_n),
-    .cam_rst_n       (resets_n),
+    .pix_rst_n       (pix_rst_n),
+    .mem_rst_n       (mem_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .cam_rst_n       (cam_rst_n),
     .test_mode       (1'b0),
     .scan_en         (1'b0),
-    .scan_in         ('0),
+    .scan_in         ({SCAN_PORTS{1'b0}}),
     .scan_out        (scan_out),
     .m_axi_arvalid   (m_axi_arvalid),
     .m_axi_arready   (1'b1),
@@ -115,19 +122,68 @@ module netlist_four_state_tb;
   always @(posedge cam_clk)
     $fdisplay(trace, "cam_clk %0.3f cam_out=%b", $realtime, cam_out);
 
+  // Reset ports
+  // With +bad_release=DOMAIN that domain's port goes to X instead of 1 at its release alone, the bad input
+  // that the check must catch.
+  task automatic drive_reset(input string domain, input logic level);
+    case (domain)
+      "pix": pix_rst_n = level;
+      "mem": mem_rst_n = level;
+      "cfg": cfg_rst_n = level;
+      "cam": cam_rst_n = level;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reset_alone(input string domain, input real period);
+    $fdisplay(trace, "reset %s %0.3f", domain, $realtime);
+    drive_reset(domain, 1'b0);
+    #(10 * period);
+    $fdisplay(trace, "release %s %0.3f", domain, $realtime);
+    drive_reset(domain, bad_release == domain ? 1'bx : 1'b1);
+    #(RUN_NS);
+  endtask
+
+  task automatic release_alone(input string domain);
+    $fdisplay(trace, "release %s %0.3f", domain, $realtime);
+    drive_reset(domain, 1'b1);
+    #(RUN_NS / 2);
+  endtask
+
   initial begin
     if (!$value$plusargs("trace=%s", trace_file)) begin
       $display("FOUR-STATE ERROR: +trace is required");
       $finish(1);
     end
+    void'($value$plusargs("bad_release=%s", bad_release));
     trace = $fopen(trace_file, "w");
     if (trace == 0) begin
       $display("FOUR-STATE ERROR: cannot write %s", trace_file);
       $finish(1);
     end
-    $fdisplay(trace, "release %0.3f", RELEASE_NS);
-    #(RELEASE_NS) resets_n = 1'b1;
-    #(END_NS - RELEASE_NS);
+
+    // All four together from time 0
+    #(RELEASE_NS);
+    $fdisplay(trace, "release all %0.3f", $realtime);
+    {pix_rst_n, mem_rst_n, cfg_rst_n, cam_rst_n} = 4'b1111;
+    #(2 * RUN_NS);
+
+    // Each alone while the others run; every time is off the clock edges
+    reset_alone("mem", MEM_PERIOD);
+    reset_alone("cfg", CFG_PERIOD);
+    reset_alone("pix", PIX_PERIOD);
+    reset_alone("cam", CAM_PERIOD);
+
+    // All four asserted, then released one at a time while the rest are held
+    $fdisplay(trace, "reset all %0.3f", $realtime);
+    {pix_rst_n, mem_rst_n, cfg_rst_n, cam_rst_n} = 4'b0000;
+    #(20 * CFG_PERIOD);
+    release_alone("mem");
+    release_alone("cfg");
+    release_alone("pix");
+    release_alone("cam");
+    #(RUN_NS / 2);
+
     $fclose(trace);
     $display("FOUR-STATE DONE");
     $finish;
