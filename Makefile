@@ -1,6 +1,6 @@
 # BLANES-LCS top-level targets
 #
-#   make check      what CI runs: model, function, flow through placement
+#   make check      what CI runs: model and function checks beside the flow through placement
 #   make place      the flow through global placement (see flow/Makefile)
 
 SHELL := /bin/bash
@@ -9,12 +9,14 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 # The flow repeats exactly only at a fixed thread count; the runs of record used 6.
 JOBS ?= 6
+# The function checks run beside the flow in CI, on 8 of the machine's other cores
+TEST_JOBS ?= 8
 SIGNOFF := signoff run signoff/blanes_lcs.toml -j $(JOBS)
 BUILD := build/blanes_lcs
 
 PHASES := cts cts_repair global_route detailed_route eco finish gds route views
 
-.PHONY: all check check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
+.PHONY: all check check-tests check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
 
 all: resize
 
@@ -29,11 +31,11 @@ check-model:
 
 # Lock, design description, every testbench run on the RTL, coverage and mutants
 check-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/blanes_lcs.toml -j $(TEST_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The same runs with the bound assertions enabled
 check-assertions:
-	JOBS=$(JOBS) scripts/run_assertions.sh
+	JOBS=$(TEST_JOBS) scripts/run_assertions.sh
 
 # Constraints and taps on the placed database
 check-early: resize
@@ -43,9 +45,24 @@ check-early: resize
 check-floorplan: resize
 	BUILD_DIR=$(CURDIR)/$(BUILD) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-check-flow: check-early check-floorplan
+# The two checks of the placed database run side by side
+check-flow: resize
+	$(MAKE) -j 2 --output-sync=target check-early check-floorplan
 
-check: check-model check-function check-assertions check-flow
+check-tests: check-model check-function check-assertions
+
+# What CI runs. The flow and the function checks share no files, so they run
+# side by side; the flow's log is printed when both have ended, and either
+# failure fails the target.
+FLOW_LOG := build/check-flow.log
+check:
+	@mkdir -p build
+	$(MAKE) check-flow > $(FLOW_LOG) 2>&1 & flow=$$!; \
+	status=0; \
+	$(MAKE) check-tests || status=1; \
+	wait $$flow || { status=1; echo "check: check-flow failed, see $(FLOW_LOG)"; }; \
+	cat $(FLOW_LOG); \
+	exit $$status
 
 # Sign-off
 # The whole signoff run and the project's own checks of the final layout.

@@ -88,6 +88,23 @@ reach the same state. A frame that differs between branches is expected as
 wide on purpose, so a frame is expected exact only when it holds over the
 whole range.
 
+One such difference is checked all the same. When the pixel side may run
+again just before or just after a ``disp_vblank`` edge, the branches that take
+the edge compose the next frame and the others leave it uncovered, and the
+interface page allows both. A frame whose every line is one list in some
+branches and coverage 0 in the others is written ``expect F K -1``. The
+testbench follows both outcomes through the frame, line by line and pixel by
+pixel, prints the one that held, and fails if neither held for the whole
+frame. Its first-pixel bound belongs to the composed outcome. With one pixel
+of content 0 changed in the expected file, reset_min fails with ``frame 11 is
+neither content 0 nor uncovered``, and with ``expect 57 0`` in place of
+``expect 57 0 -1`` it fails on the uncovered frame 57.
+
+ERROR bits are sticky, so an event that may set a bit adds a possible 1 to
+it and never takes away a 1 that is certain. A pixel reset in a slow frame may
+cut lines that have already run out of data, so it adds a possible 1 to every
+UNDERRUN and LINE_OVERRUN bit, and its drain bound takes the slow latency.
+
 ================================================ ===================================
 Delay                                            Bound (``pix_clk`` cycles)
 ================================================ ===================================
@@ -99,6 +116,8 @@ List read, start to shadow ready at the pixels   (latency + 8) to (latency + 88)
 Outstanding line bursts drained                  (latency max + 88) mem cycles, plus 8
 Restart to the pixel side running                3 to 48
 ``pix_rst_n`` released to the pixel side running 4 to 48, after the drain
+                                                 (with the slow latency in a slow
+                                                 frame)
 ``mem_rst_n`` released to the pixel side running 6 to 80
 Register writes after ``cfg_rst_n``              4 to 120
 ================================================ ===================================
@@ -116,8 +135,8 @@ shorter frame. The stall allowance is the horizontal blank minus 8.
 Run          Raster (W x L, HB, VB lines) Frames Cycles   Checks                                               Figure
 ============ ============================ ====== ======== ==================================================== ==============================
 workload     1920 x 4, 80, 3              3      42,000   Worst line: two full-width ARGB8888 and two RGB565   ``underrun_cycles``,
-                                                          layers, read latency 20 to 200 mem cycles, random    ``first_pixel_cycles``
-                                                          ready; exact from frame 1
+                                                          layers, read latency 20 to 200 mem cycles, random    ``read_mbps``,
+                                                          ready; exact from frame 1                            ``first_pixel_cycles``
 stops        64 x 8, 80, 4 (cutoff 1)     73     126,144  20 stops and restarts: 15 requested mid-line, 2 just ``stop_frame_pct``,
                                                           before and 2 just after the cutoff, 1 a cycle after  ``pix_reset_release_cycles``,
                                                           the edge; 5 restarts late in the blank; the first    ``stop_restarts``
@@ -149,8 +168,11 @@ reset_min    32 x 2, 80, 3                66     36,960   Resets of 4 cycles alo
                                                           after a frame edge, with line reads outstanding,
                                                           released 60, 48, 30, 12, 8, 5, 3 and 1 cycles before
                                                           the next edge; the frame after that edge is exact
-                                                          for 60 and 48 and unchecked for the rest, which fall
-                                                          within the release bound
+                                                          for 60 and 48 and composed or uncovered for the
+                                                          rest, which fall within the release bound (composed
+                                                          for 30 and 12, uncovered for 8 to 1). Frame 11,
+                                                          after a reset of all four in the last blank line,
+                                                          is composed or without transfers
 registers    64 x 8, 80, 3                8      12,672   Every range rule over four lists, LIST_BASE bits 7:0
                                                           ignored, layer lines that cross a 4 KB page, a list
                                                           read with SLVERR followed by a good read
@@ -161,11 +183,21 @@ stall        320 x 4, 80, 2               4      9,600    The whole stall allowa
                                                           content, in one block in even lines and spread in
                                                           odd lines, and one stall of 100 cycles
                                                           (LINE_OVERRUN of every pipe, next frame exact)
-tall         64 x 48, 80, 20              8      78,336   Layer rows and positions past line 32; a stall of
+tall         64 x 48, 80, 20              11     107,712  Layer rows and positions past line 32; a stall of
                                                           100 cycles in line 40, with the lines after the
                                                           next one exact; a slow frame (2,100 to 2,200 mem
                                                           cycles) in which pipe 0 underruns, and exact frames
-                                                          after it; RANGE bit 2 set at the end
+                                                          after it; RANGE bit 2 set at the end. Frame 8 is
+                                                          slow too (1,000 to 1,100), and a ``pix_rst_n`` of 6
+                                                          cycles is released 20 cycles before its edge, which
+                                                          comes with 4 slow bursts still outstanding, so the
+                                                          mem side is still flushing: frame 9 is composed or
+                                                          uncovered (uncovered in the run), frame 10 exact
+saturation   240 x 32, 16, 4              5      46,080   Four full-width ARGB8888 layers, one window per
+                                                          line, read latency 100 to 200: 83% of the read
+                                                          port's peak, so the bursts of all pipes queue at
+                                                          every line and the deadline order decides which
+                                                          pipe is served first; exact from frame 1
 ============ ============================ ====== ======== ==================================================== ==============================
 
 The frame toggle of the pixel side flips at every edge that it takes and is
@@ -176,7 +208,7 @@ took it as a commit would show the changed list a frame early. The stops,
 reset_pix and reset_min runs therefore place resets and stops after both odd
 and even numbers of edges.
 
-The runs add up to about 390,000 ``pix_clk`` cycles. The stops run is most of
+The runs add up to about 464,000 ``pix_clk`` cycles. The stops run is most of
 it: each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In
@@ -189,7 +221,11 @@ largest number of cycles from ``disp_line_start`` to the first valid transfer
 of a line (at most 8), ``stop_frame_pct`` is the longest time from a rising
 ``stop_req`` to ``stop_ack`` as a percentage of the frame, and
 ``pix_reset_release_cycles`` is the longest time from a falling ``stop_req`` to
-a falling ``stop_ack`` (at most 16).
+a falling ``stop_ack`` (at most 16). ``read_mbps`` is the line-read data
+returned in the first WIDTH cycles of the busiest checked line, over that
+time. The worst line needs 23,040 bytes in its 1,920 active cycles, 1.07 GB/s,
+but the ring has up to four windows of each layer in hand when a line starts,
+so the port need not deliver that much within one line.
 
 Stalls, slow frames and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,6 +277,43 @@ fails if the case's expectations or its hex file disagree with the model.
 model, among them a wrong expectation and a wrong hex word that the model must
 reject.
 
+Mutants
+~~~~~~~
+
+``signoff run signoff/blanes_lcs.toml --only lock,design,bench,coverage,mutants``
+on the frozen RTL (commit 2d56448, two jobs) caught 28 of 30 mutants of the
+whole draw and 18 of 20 in control logic, with 2 of each proved equivalent.
+Mutant 23 inverts bit 4 of pipe 0's ``window_pixels_q`` in every cycle in
+which the pipe is not starting a window, so the pixel count that a window
+later hands back to the deadline is 16 off whenever the pipe waited an odd
+number of cycles for its grant. For a window of 240 pixels (bit 4 set) the
+deadline grows by 16 each time, and after about 90 lines pipe 0 is served
+after the other three. Only a port near saturation turns that order into
+missing pixels, which is what the saturation run does: with the mutant, pipe
+0 underruns at line 24 or 28 of frame 2 or 3 on each of 12 seeds, and the run
+fails. The RTL passes the run on the same 12 seeds.
+
+Mutants 30 and 32 are new in the frozen RTL's draw and survive. 30 holds the
+frame edge away from pipe 3's line end, which matters only when a line has
+not been delivered by the edge, and 32 makes pipe 1's return FIFO count two
+more entries than it holds, which only slows its drain.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The CI run of the R06 state took 24 min 10 s with every check in a row. From
+its file times, the function checks (``signoff`` at six jobs) took 3 min 20 s,
+the assertion runs 23 s, synthesis 80 s, floorplan and grid 18 s, global
+placement 13 min, scan 19 s, placement repair 3 min 31 s, ``signoff run
+--early`` 91 s and the floorplan check 22 s. The flow is pinned to six threads
+so that it repeats exactly, and the placement dominates. ``make check`` now
+runs the model, function and assertion checks on eight other cores while the
+flow runs, and the early sign-off beside the floorplan check, so the run is
+the flow's 20 min plus the installation of pytest. No check was dropped. The
+function checks took 8 min 10 s at two jobs with the twelve runs of this
+branch, so at eight jobs they end well inside the flow. This is an estimate
+from those parts; no whole CI run was made.
+
 Netlist simulations
 -------------------
 
@@ -283,8 +356,14 @@ Four-state run
 ``python3 scripts/four_state.py NETLIST`` runs tb/netlist_four_state_tb.sv
 in the ``func`` mode with every clock at its own period (``cfg_clk`` rising
 with every second ``mem_clk`` edge). All four resets are asserted from time
-0 and released together at 203.3 ns, and the run lasts 5 us (500 ``mem_clk``
-cycles). The inputs stay quiet: no AXI valid, ``m_axi_arready``,
+0 and released together at 203.3 ns. After 1.6 us each domain is reset alone
+for 10 of its cycles while the others run, in the order mem, cfg, pix, cam,
+with 800 ns after each release. Then all four are asserted for 400 ns and
+released one at a time in the same order, 400 ns apart, so that each release
+finds the domains after it still held, as the interface page allows. The run
+lasts 7.95 us, and every release is followed by at least 16 checked edges of
+each clock. The bench's scan ports take the width of the netlist's
+``scan_out``. The inputs stay quiet: no AXI valid, ``m_axi_arready``,
 ``s_axil_bready``, ``s_axil_rready`` and ``blend_ready`` high, ``stop_req``,
 ``disp_line_start`` and ``disp_vblank`` low. Flops without a reset start
 unknown, and the run checks that none of them reaches a control output.
@@ -293,7 +372,8 @@ At every rising edge of its clock, except the first, each control output
 must be 0 or 1. The first edge is skipped because the asserted resets take a
 few unit delays to reach every flop. The edges in reset are checked as well,
 because the interface page defines the readies and valids while a domain is
-in reset.
+in reset. The script reports, for each of the nine releases, the edges
+checked up to the next reset or release and how many had an unknown output.
 
 =========== =============================================================== ==============================
 Clock       Control outputs (always known)                                  Payload (known while valid)
@@ -310,14 +390,16 @@ pix_clk     ``blend_valid``                                                 each
 The control outputs are the valids, readies and the stop acknowledge, which
 the neighbours act on in every cycle, and the AXI4-Lite response codes. The
 other outputs are payload and may stay unknown while their valid is low.
-``cam_out`` and ``scan_out`` are not checked.
+``cam_out`` and ``scan_out`` are not checked, so the releases of ``cam_rst_n``
+check only that the other domains stay known.
 
 Bad inputs
 ~~~~~~~~~~
 
 Each script takes ``--corrupt`` and then runs on a copy of the netlist in
 which one pin is reconnected. The scan changes act on the middle flop of the
-longest chain.
+longest chain. ``four_state.py --corrupt-release DOMAIN`` instead drives that
+reset port to X at its release alone.
 
 ================================= ======================================= =====================================
 Command                           Change in the copy                      Result
@@ -326,8 +408,12 @@ Command                           Change in the copy                      Result
 ``scan_shift.py --corrupt sce``   SCE tied low                            chain 4: 118 of 256 bits wrong
 ``scan_shift.py --corrupt reset`` RESET_B of a later flop driven from     chain 4: 99 of 256 bits wrong
                                   the Q of the middle flop's predecessor
-``four_state.py --corrupt``       reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 249
-                                  tied inactive                           edges from 25 ns
+``four_state.py --corrupt``       reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 397
+                                  tied inactive                           edges from 25 ns (R06 final)
+``--corrupt-release mem``         ``mem_rst_n`` released to X instead of  ``blend_valid`` and ``m_axi_arvalid``
+                                  1 after its reset alone                 unknown from the first edges after
+                                                                          that release (R06 final and
+                                                                          synthesis)
 ================================= ======================================= =====================================
 
 Each of these runs ends with FAIL and a non-zero exit.
@@ -353,10 +439,27 @@ Chains Domain   Flops        Shift
 15     cam_clk  434          pass
 ====== ======== ============ =====
 
-The scan shift takes 1,442 cycles, about 80 s on the placed netlist, and the
-four-state run about 10 s. On the final netlist of R06 (734,000 lines with
-the clock trees, repair buffers, diodes and fill) both pass, in 101 s and
-34 s.
+The scan shift takes 1,442 cycles, about 80 s on the placed netlist. On the
+final netlist of R06 (734,000 lines with the clock trees, repair buffers,
+diodes and fill) it passes in 101 s.
+
+The four-state run with the nine releases passes on the final netlist of R06
+(16 scan ports) in 31 s and on the synthesized netlist of the frozen RTL
+(``1_2_yosys.v``, 20 scan ports, before scan insertion) in 7 s. In both, each
+release is followed by 20 to 160 checked edges of each clock, all with known
+control outputs:
+
+============================= ======= ======= ======= ===========
+Release                       mem_clk cfg_clk pix_clk Unknown
+============================= ======= ======= ======= ===========
+all four together             160     80      142     0
+each alone, the others run    80      40      71      0
+mem, cfg, pix with later held 40      20      35-36   0
+cam, the last of them         80      40      71      0
+============================= ======= ======= ======= ===========
+
+The final netlist of the frozen RTL has not been run, because no layout of it
+was finished.
 
 Clock trees
 -----------
