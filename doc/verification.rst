@@ -181,8 +181,10 @@ random       600 x 4, 80, 2               5      20,400   Random layers, odd wid
                                                           written ahead of use
 stall        320 x 4, 80, 2               4      9,600    The whole stall allowance in every line with exact   ``first_pixel_cycles``
                                                           content, in one block in even lines and spread in
-                                                          odd lines, and one stall of 100 cycles
-                                                          (LINE_OVERRUN of every pipe, next frame exact)
+                                                          odd lines, and one stall of 100 cycles in the last
+                                                          active line, which the frame edge ends
+                                                          (LINE_OVERRUN of every pipe, no transfer in the
+                                                          blank lines, next frame exact)
 tall         64 x 48, 80, 20              11     107,712  Layer rows and positions past line 32; a stall of
                                                           100 cycles in line 40, with the lines after the
                                                           next one exact; a slow frame (2,100 to 2,200 mem
@@ -236,7 +238,9 @@ spread stall takes one cycle between transfers near the end of the line.
 
 After a stall beyond the allowance, the line start drops the rest of the line
 one cycle after it is seen at the port, so one transfer of the dropped line
-can still come in the first cycle of the next line. The model therefore
+can still come in the first cycle of the next line. The frame edge ends the
+last active line the same way, so the testbench allows no other transfer in
+a blank line, even in a frame that it does not check. The model therefore
 leaves that line and the next out (``skip``). It checks the lines after them
 only when nothing else stalls the blender and every layer line is one window,
 because the windows left behind are then already in the ring and the next
@@ -293,10 +297,15 @@ missing pixels, which is what the saturation run does: with the mutant, pipe
 0 underruns at line 24 or 28 of frame 2 or 3 on each of 12 seeds, and the run
 fails. The RTL passes the run on the same 12 seeds.
 
-Mutants 30 and 32 are new in the frozen RTL's draw and survive. 30 holds the
-frame edge away from pipe 3's line end, which matters only when a line has
-not been delivered by the edge, and 32 makes pipe 1's return FIFO count two
-more entries than it holds, which only slows its drain.
+Mutants 30 and 32 are new in the frozen RTL's draw and survived that run. 30
+keeps the frame edge from ending pipe 3's line, which matters only when the
+last active line has not been delivered by the edge: pipe 3 then sends the 8
+transfers of its output queue in the first blank line. The stall run now puts
+its long stall in the last active line, and the testbench allows no such
+transfer, so the mutant fails that run. 32 makes pipe 1's return FIFO count
+two more entries than it holds, so ``m_axi_rready`` falls at 13 entries
+instead of 15; the FIFO drains at its own rate whatever its size, so no port
+shows it within the bench's limit of 16 cycles of ``m_axi_rready`` low.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -381,7 +381,8 @@ def case_stall():
     b.set_list_base(0x00_0004_0000)
     common(b, 4, (10, 200))
     b.add("stall_block")
-    b.add("overstall", 2, 1, 100)
+    # The stall comes in the last active line, so the frame edge, not a line start, ends that line
+    b.add("overstall", 2, 3, 100)
     b.write_list(0, [layer(0x08_0000_0000, 1280, 0, 255, 1, 0, 0, 320, 4),
                      layer(0x08_0100_0000, 640, 1, 255, 0, 0, 0, 320, 4),
                      layer(0x08_0200_0000, 1296, 0, 200, 3, 7, 1, 301, 3),

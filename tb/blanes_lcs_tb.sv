@@ -516,6 +516,7 @@ module blanes_lcs_tb;
   int block_start[PIPES];
   int overstall_left[PIPES];
   int line_mismatches[PIPES];
+  bit late_transfer[PIPES];
 
   // A frame that may be composed or, with the first commit one edge later, uncovered
   int deferred_frame = -1;
@@ -554,6 +555,12 @@ module blanes_lcs_tb;
     for (int p = 0; p < PIPES; p++) begin
       if (context_open && context_overstall != 0 && transfers[p] < disp_width)
         exempt_frame = context_frame;
+      // A frame edge ends the last line as a line start does, so even in an unchecked frame a blank line
+      // carries no transfer, but for one in the first cycle of the first blank line.
+      if (context_open && context_content == -2 && context_line >= raster_lines
+          && transfers[p] > int'(context_line == raster_lines && late_transfer[p]))
+        fail($sformatf("pipe %0d sent %0d transfers in blank line %0d of frame %0d, which the edge should have ended",
+                       p, transfers[p], context_line, context_frame));
       if (!context_open || context_content == NO_EXPECT || context_content == -2)
         continue;
       if (deferred_line()) begin
@@ -621,6 +628,7 @@ module blanes_lcs_tb;
       block_start[p] = int'(random_below(disp_width));
       overstall_left[p] = 0;
       line_mismatches[p] = 0;
+      late_transfer[p] = 1'b0;
     end
   endtask
 
@@ -660,6 +668,8 @@ module blanes_lcs_tb;
     end
     x = transfers[p];
     transfers[p]++;
+    if (x == 0 && context_cycle <= 2)
+      late_transfer[p] = 1'b1;
     if (x == 0 && context_overstall != 0)
       overstall_left[p] = context_overstall;
     if (context_content == NO_EXPECT || context_content == -2 || context_line >= raster_lines)
