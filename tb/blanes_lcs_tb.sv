@@ -342,6 +342,7 @@ module blanes_lcs_tb;
     int cycle;
     int length;
     int content;
+    int alternative;
     longint address;
     logic [31:0] value;
     logic [31:0] mask;
@@ -413,10 +414,10 @@ module blanes_lcs_tb;
         pending.push_back(item);
         reset_directives++;
       end else if (keyword == "expect") begin
-        length = 0;
-        count = $sscanf(text, "%s %d %d %d", keyword, frame, content, length);
+        alternative = 0;
+        count = $sscanf(text, "%s %d %d %d", keyword, frame, content, alternative);
         expect_content[frame] = content;
-        if (count == 4 && length == -1 && content >= 0)
+        if (count == 4 && alternative == -1 && content >= 0)
           deferrable[frame] = 1'b1;
         else if (count == 4)
           fail($sformatf("expect line '%s' not understood", text));
@@ -516,7 +517,7 @@ module blanes_lcs_tb;
   int block_start[PIPES];
   int overstall_left[PIPES];
   int line_mismatches[PIPES];
-  bit late_transfer[PIPES];
+  bit first_cycle_transfer[PIPES];
 
   // A frame that may be composed or, with the first commit one edge later, uncovered
   int deferred_frame = -1;
@@ -558,7 +559,7 @@ module blanes_lcs_tb;
       // A frame edge ends the last line as a line start does, so even in an unchecked frame a blank line
       // carries no transfer, but for one in the first cycle of the first blank line.
       if (context_open && context_content == -2 && context_line >= raster_lines
-          && transfers[p] > int'(context_line == raster_lines && late_transfer[p]))
+          && transfers[p] > int'(context_line == raster_lines && first_cycle_transfer[p]))
         fail($sformatf("pipe %0d sent %0d transfers in blank line %0d of frame %0d, which the edge should have ended",
                        p, transfers[p], context_line, context_frame));
       if (!context_open || context_content == NO_EXPECT || context_content == -2)
@@ -628,7 +629,7 @@ module blanes_lcs_tb;
       block_start[p] = int'(random_below(disp_width));
       overstall_left[p] = 0;
       line_mismatches[p] = 0;
-      late_transfer[p] = 1'b0;
+      first_cycle_transfer[p] = 1'b0;
     end
   endtask
 
@@ -669,7 +670,7 @@ module blanes_lcs_tb;
     x = transfers[p];
     transfers[p]++;
     if (x == 0 && context_cycle <= 2)
-      late_transfer[p] = 1'b1;
+      first_cycle_transfer[p] = 1'b1;
     if (x == 0 && context_overstall != 0)
       overstall_left[p] = context_overstall;
     if (context_content == NO_EXPECT || context_content == -2 || context_line >= raster_lines)
