@@ -285,8 +285,10 @@ Mutants
 ~~~~~~~
 
 ``signoff run signoff/blanes_lcs.toml --only lock,design,bench,coverage,mutants``
-on the frozen RTL (commit 2d56448, two jobs) caught 28 of 30 mutants of the
-whole draw and 18 of 20 in control logic, with 2 of each proved equivalent.
+on the frozen RTL (two jobs) caught 28 of 30 mutants of the whole draw and 18
+of 20 in control logic at commit 2d56448, and 29 of 30 and 18 of 20 at commit
+80a978b, with 2 of each proved equivalent. Coverage is 99.3% of lines and
+97.3% of branches in both.
 Mutant 23 inverts bit 4 of pipe 0's ``window_pixels_q`` in every cycle in
 which the pipe is not starting a window, so the pixel count that a window
 later hands back to the deadline is 16 off whenever the pipe waited an odd
@@ -297,12 +299,14 @@ missing pixels, which is what the saturation run does: with the mutant, pipe
 0 underruns at line 24 or 28 of frame 2 or 3 on each of 12 seeds, and the run
 fails. The RTL passes the run on the same 12 seeds.
 
-Mutants 30 and 32 are new in the frozen RTL's draw and survived that run. 30
+Mutants 30 and 32 are new in the frozen RTL's draw and survived the first
+run. 30
 keeps the frame edge from ending pipe 3's line, which matters only when the
 last active line has not been delivered by the edge: pipe 3 then sends the 8
 transfers of its output queue in the first blank line. The stall run now puts
 its long stall in the last active line, and the testbench allows no such
-transfer, so the mutant fails that run. 32 makes pipe 1's return FIFO count
+transfer, so the mutant fails that run (caught at 80a978b). 32, which still
+survives, makes pipe 1's return FIFO count
 two more entries than it holds, so ``m_axi_rready`` falls at 13 entries
 instead of 15; the FIFO drains at its own rate whatever its size, so no port
 shows it within the bench's limit of 16 cycles of ``m_axi_rready`` low.
