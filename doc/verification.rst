@@ -295,21 +295,21 @@ later hands back to the deadline is 16 off whenever the pipe waited an odd
 number of cycles for its grant. For a window of 240 pixels (bit 4 set) the
 deadline grows by 16 each time, and after about 90 lines pipe 0 is served
 after the other three. Only a port near saturation turns that order into
-missing pixels, which is what the saturation run does: with the mutant, pipe
-0 underruns at line 24 or 28 of frame 2 or 3 on each of 12 seeds, and the run
-fails. The RTL passes the run on the same 12 seeds.
+missing pixels, and the saturation run is built for that. Signoff's mutant
+run catches 23 there. In a build with the change written into a copy of the
+RTL, pipe 0 underruns at line 24 or 28 of frame 2 or 3 on each of 12 bench
+seeds, while the RTL passes on the same 12 seeds.
 
 Mutants 30 and 32 are new in the frozen RTL's draw and survived the first
-run. 30
-keeps the frame edge from ending pipe 3's line, which matters only when the
-last active line has not been delivered by the edge: pipe 3 then sends the 8
-transfers of its output queue in the first blank line. The stall run now puts
-its long stall in the last active line, and the testbench allows no such
-transfer, so the mutant fails that run (caught at 80a978b). 32, which still
-survives, makes pipe 1's return FIFO count
-two more entries than it holds, so ``m_axi_rready`` falls at 13 entries
-instead of 15; the FIFO drains at its own rate whatever its size, so no port
-shows it within the bench's limit of 16 cycles of ``m_axi_rready`` low.
+run. Mutant 30 keeps the frame edge from ending pipe 3's line, which matters
+only when the last active line has not been delivered by the edge. Pipe 3
+then sends the 8 transfers of its output queue in the first blank line. The
+stall run now puts its long stall in the last active line, and the testbench
+allows no such transfer, so the mutant fails that run (caught at 80a978b).
+Mutant 32 still survives. It makes pipe 1's return FIFO count two more
+entries than it holds, so ``m_axi_rready`` falls at 13 entries instead of 15.
+The FIFO drains at its own rate whatever its size, so no port shows the
+difference within the bench's limit of 16 cycles of ``m_axi_rready`` low.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +324,8 @@ runs the model, function and assertion checks on eight other cores while the
 flow runs, and the early sign-off beside the floorplan check, so the run is
 the flow's 20 min plus the installation of pytest. No check was dropped. The
 function checks took 8 min 10 s at two jobs with the twelve runs of this
-branch, so at eight jobs they end well inside the flow. This is an estimate
-from those parts; no whole CI run was made.
+branch, so at eight jobs they end well inside the flow. The 20 minutes are an
+estimate from those parts, since no whole CI run was made.
 
 Netlist simulations
 -------------------
