@@ -1,9 +1,9 @@
-# Repair on the routed database with extracted parasitics, then reroute the
-# nets that changed
+# Repair on the routed database with extracted parasitics, as one ECO round
 
 source flow/scripts/setup.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/extract.tcl
 set ::clock_tree_built 1
 load_stage $build/6_2_detailed_route.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -12,14 +12,21 @@ set block [ord::get_db_block]
 set reports $build/reports
 set eco $build/eco
 file mkdir $reports $eco
+file delete $eco/6_3_routed.odb
+
+proc lap {part start} {
+  puts [format "eco: %s took %.1f min" $part [expr {([clock milliseconds] - $start) / 60000.0}]]
+}
 
 # Parasitics, extracted in a session of their own
+set start [clock milliseconds]
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/$corner.spef
 }
-puts "eco: before repair"
+remove_fillers
 report_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_violations "before repair, func"
+lap "reading parasitics" $start
 
 # Snapshot
 proc placement_state {} {
@@ -50,19 +57,121 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The scan enable and test mode are lifted as in the earlier repairs, so that
-# shift paths keep their hold margin.
+# The scan ports, scan enable and test mode are lifted, so that one pass
+# covers both modes: shift paths get their hold repair and the scan input
+# nets their slew repair. The 20% margins leave room for the step from
+# estimated to extracted wires and for the diodes of a later antenna round.
+set start [clock milliseconds]
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+report_violations "before repair, no case"
+
+# Clock nets over the slew limit
+# repair_design leaves clock nets alone. The driver of such a net gets one or
+# two twins on its own input, the loads are shared out in bands along the
+# net's longer side, and each driver is placed at the centre of its band. The
+# tree keeps its depth, so the sinks' latency changes little, and hold is
+# repaired afterwards.
+proc split_clock_net {net worst} {
+  set block [ord::get_db_block]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    puts "eco: clock net [$net getName] has no cell driver, left as it is"
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {__(clkbuf|clkinv|buf|inv)_} [$master getName]]} {
+    puts "eco: clock net [$net getName] is driven by [$master getName], left as it is"
+    return 0
+  }
+  set pieces [expr {min(3, max(2, int(ceil($worst / 0.4))))}]
+  if {[llength $loads] < $pieces} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  set placed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend placed [list $iterm $x $y]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set size [expr {int(ceil([llength $placed] / double($pieces)))}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set band [lrange $placed [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    set x [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $band {lindex $item 1}]]] / [llength $band])}]
+    set y [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $band {lindex $item 2}]]] / [llength $band])}]
+    if {$piece == 0} {
+      $inst setLocation $x $y
+      continue
+    }
+    set name "[$inst getName]_split$piece"
+    set twin [odb::dbInst_create $block $master $name]
+    set twin_net [odb::dbNet_create $block "[$net getName]_split$piece"]
+    $twin_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
+      }
+    }
+    foreach item $band {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+  }
+  puts "eco: clock net [$net getName] ([llength $loads] loads, [format %.2f $worst] ns) split in $pieces"
+  return 1
+}
+
+set worst {}
+foreach violation $::violations {
+  lassign $violation corner check category net value
+  if {$category eq "clock" && $check eq "slew" && (![dict exists $worst $net] || $value > [dict get $worst $net])} {
+    dict set worst $net $value
+  }
+}
+set split 0
+dict for {net value} $worst {
+  incr split [split_clock_net $net $value]
+}
+puts "eco: $split clock nets split"
+global_connect
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+report_violations "after repair, no case"
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
+report_slack
+lap repair $start
 
 # Legalization
-# Cells that repair left alone are locked, so that only new and resized cells
-# move. Tie cells stay free, since their padding can only be kept by moving
-# them.
+# Cells that repair left alone are locked, so that only new, resized and
+# moved cells are legalized. Tie cells stay free, since their padding can
+# only be kept by moving them.
+set start [clock milliseconds]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,7 +179,7 @@ foreach inst [$block getInsts] {
   if {$master eq "sky130_fd_sc_hd__conb_1"} {
     continue
   }
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list $master [$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -115,66 +224,92 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+lap "legalization and global route" $start
 
-# Reroute
-# The changed nets are routed first with the rest in place. On R05 that
-# stopped on reset pins of untouched flops without an access point (DRT-1231),
-# and once those nets were cleared it stayed at 3,375 violations. Where the
-# short route fails or leaves violations, every signal wire is removed and
-# the design is routed again from its guides.
-proc drc_count {report} {
+# Detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not changed, because a new neighbour took its access. That net
+# loses its wires too and the route is run again. A missing DRC report counts
+# as a failed route.
+proc eco_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set cleared 0
+    foreach {line text} [regexp -all -inline -line {DRT-1231\]?\s*(.*)$} "$log\n$message"] {
+      foreach word [regexp -all -inline {[^\s,.:;()]+(?:\.[^\s,.:;()]+)*} $text] {
+        set net NULL
+        set split [string last / $word]
+        if {$split > 0} {
+          set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
+          }
+        }
+        if {$net eq "NULL"} {
+          set net [$block findNet $word]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          puts "eco: DRT-1231 on [$net getName], its wires are removed"
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    if {$cleared == 0} {
+      error "eco: detailed route failed: $message"
+    }
+  }
+  if {$failed} {
+    error "eco: detailed route still stops on DRT-1231 after [expr {$attempt - 1}] attempts"
+  }
   if {![file exists $report]} {
-    return -1
+    error "eco: detailed route wrote no DRC report ($report)"
   }
   set file [open $report]
   set count [regexp -all -line {^violation type:} [read $file]]
   close $file
-  return $count
+  if {$count != 0} {
+    error "eco: $count routing violations remain (see $report)"
+  }
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+  }
 }
 
-proc route_changed {report args} {
-  file delete $report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter 20 {*}$args} message]
-  set log [utl::teeStringEnd]
-  if {$failed && ![regexp {DRT-1231} $log]} {
-    error $message
-  }
-  if {!$failed && [drc_count $report] == 0} {
-    return 0
-  }
-  puts "eco: the short route [expr {$failed ? "stopped (DRT-1231)" : "left [drc_count $report] violations"}], every signal net is routed again"
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  file delete $report
-  detailed_route -output_drc $report {*}$args
-  return [drc_count $report]
-}
+set start [clock milliseconds]
+eco_route $reports/6_3_route_drc.rpt
+lap "detailed route" $start
 
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-set violations [route_changed $reports/6_3_route_drc.rpt -verbose 1]
-if {$violations == 0 && [check_antennas -report_file $reports/6_3_antennas.rpt]} {
+# Antennas
+# Rerouted long nets can break the rule again. Each diode round is followed
+# by a detailed route, and the rounds stop when the count no longer falls.
+set start [clock milliseconds]
+set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
+for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
   antenna_repair 3
-  set violations [route_changed $reports/6_3_route_drc.rpt -verbose 1]
-  check_antennas -report_file $reports/6_3_antennas.rpt
+  eco_route $reports/6_3_route_drc.rpt
+  set previous $antennas
+  set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
+  if {$antennas >= $previous} {
+    break
+  }
 }
+puts "eco: $antennas antenna nets after the route"
+lap antennas $start
 
-# Result
-# A repaired database that does not route clean is not used: the detailed
-# route's database goes on unrepaired, and its slew misses show at sign-off.
-# A missing report counts as a failed route (-1).
-# In R06 the full route after repair stayed at 983 violations (shorts on met1
-# and met2, most at the mouths of the camera band).
-if {$violations != 0} {
-  puts "eco: FAIL $violations routing violations remain after repair (see $reports/6_3_route_drc.rpt); 6_2_detailed_route.odb is kept unrepaired"
-  file copy -force $build/6_2_detailed_route.odb $build/6_3_eco.odb
-  exit 0
-}
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
+# The electrical checks on extracted parasitics, by mode, follow in sessions
+# of their own (6_3_check.tcl) before this database becomes 6_3_eco.odb.
+# Fill comes in the finishing stage.
 global_connect
-write_db $build/6_3_eco.odb
+write_db $eco/6_3_routed.odb

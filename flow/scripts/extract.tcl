@@ -15,3 +15,89 @@ proc extract_corners {folder prefix} {
     read_spef -corner $corner $folder/${prefix}$corner.spef
   }
 }
+
+# Electrical violations by kind of net
+# Every violating pin of report_check_types at one corner is put in one
+# category, in this order: clock-tree pin, SRAM pin, port net, net loaded by
+# an antenna diode, other data net. A line that does not parse stops the
+# stage, so a changed report format cannot pass as zero. The violations of
+# the last report are kept in ::violations as {corner check category net
+# value}.
+proc violation_category {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [list port [$bterm getNet]]
+  }
+  # The database keeps the brackets of instance names escaped
+  set split [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  if {$split < 0 || $inst eq "NULL"} {
+    error "violations: no pin $name in the database"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "violations: no pin $name in the database"
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    return [list clock $net]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [list sram $net]
+  }
+  if {$net eq "NULL"} {
+    return [list other $net]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return [list port $net]
+  }
+  foreach load [$net getITerms] {
+    if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+      return [list diode $net]
+    }
+  }
+  return [list other $net]
+}
+
+proc report_violations {label} {
+  set block [ord::get_db_block]
+  set categories {diode sram clock port other}
+  set total 0
+  set ::violations {}
+  puts [format "%-28s %-5s %-12s %6s %6s %6s %6s %6s %6s" $label corner check diode sram clock port other all]
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set counts {}
+    set check ""
+    foreach line [split $text \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string match ---* $line] || [string match "Pin *" $line]} {
+        continue
+      }
+      if {$line in {"max slew" "max capacitance" "max fanout"}} {
+        set check [lindex $line 1]
+        continue
+      }
+      if {$check eq "" || ![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> pin value]} {
+        error "violations: unparsed line '$line'"
+      }
+      lassign [violation_category $block $pin] category net
+      dict incr counts "$check $category"
+      lappend ::violations [list $corner $check $category $net $value]
+    }
+    foreach check {slew capacitance fanout} {
+      set row {}
+      set sum 0
+      foreach category $categories {
+        set count [expr {[dict exists $counts "$check $category"] ? [dict get $counts "$check $category"] : 0}]
+        lappend row $count
+        incr sum $count
+      }
+      puts [format "%-28s %-5s %-12s %6d %6d %6d %6d %6d %6d" $label $corner $check {*}$row $sum]
+      incr total $sum
+    }
+  }
+  return $total
+}
