@@ -119,10 +119,13 @@ met2, 2,419 on met3, 296 on met4), and VDD or VSS is named 519 times among their
 lie more than 5 um from any of the 1,029 changed cells, so they follow the
 rerouted paths and are not caused by the new cells themselves. The change
 spreads over the whole die, which is far more than the patch the incremental
-router is meant for. The incremental global route printed no line and wrote
-no congestion report, so it is not established that the 2,873 nets got new
-guides. The antenna round, the post-route checks and the after-route
-figures therefore did not run.
+router is meant for. The count stood still for 59 iterations, which points
+at wires the router kept in place rather than at congestion. The incremental
+global route prints no line and wrote no congestion report, but it does give
+new nets their guides: in a separate session, a buffer inserted on one net got
+two new guides on its new net at ``global_route -end_incremental``. The
+antenna round, the post-route checks and the after-route figures did not
+run.
 
 Runtime at three threads (wall clock, 7.1 GB peak):
 
@@ -155,5 +158,6 @@ Next
 
 The next full run starts from the placement repair with the wire-length
 limit of R08, which left about 400 slew pins instead of about 1,270, so the
-ECO will touch far fewer nets. If its route still stalls, we first need to
-see whether the incremental global route gives the changed nets new guides.
+ECO will touch far fewer nets. If its route still stalls, the shorts need to
+be read net by net, to see whether the router leaves the untouched nets'
+wires in place where the changed nets must cross them.
