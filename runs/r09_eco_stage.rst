@@ -119,8 +119,24 @@ met2, 2,419 on met3, 296 on met4), and VDD or VSS is named 519 times among their
 lie more than 5 um from any of the 1,029 changed cells, so they follow the
 rerouted paths and are not caused by the new cells themselves. The change
 spreads over the whole die, which is far more than the patch the incremental
-router is meant for. The count stood still for 59 iterations, which points
-at wires the router kept in place rather than at congestion. The incremental
+router is meant for. The count stood still for 59 iterations, and the
+sources of each violation show where. A second session repeated the round up
+to the route (again 1,029 cells and 2,873 nets) and sorted the violations by
+their nets:
+
+======================================================= =====
+Sources of the violation                                Count
+======================================================= =====
+A rerouted net and a net that kept its wires            7,314
+Two rerouted nets                                       1,060
+A rerouted net and VDD or VSS                           519
+A rerouted net alone, or with a cell                    572
+A net that kept its wires and a cell                    95
+======================================================= =====
+
+So three quarters of them are rerouted nets laid over wires that the router
+left in place, and the route cannot converge unless those nets may move as
+well. The incremental
 global route prints no line and wrote no congestion report, but it does give
 new nets their guides: in a separate session, a buffer inserted on one net got
 two new guides on its new net at ``global_route -end_incremental``. The
@@ -158,6 +174,6 @@ Next
 
 The next full run starts from the placement repair with the wire-length
 limit of R08, which left about 400 slew pins instead of about 1,270, so the
-ECO will touch far fewer nets. If its route still stalls, the shorts need to
-be read net by net, to see whether the router leaves the untouched nets'
-wires in place where the changed nets must cross them.
+ECO will touch far fewer nets. If its route still stalls, the nets that
+the rerouted ones short against must lose their wires as well, as the
+DRT-1231 nets do now.
