@@ -115,14 +115,12 @@ iteration and stayed there until the 64th:
 
 The stage exited with status 1 and wrote no database. Of the 9,560
 violations, 8,036 are shorts and 1,515 metal spacing (5,043 on met1, 1,801 on
-met2, 2,419 on met3, 296 on met4), and VDD or VSS is named 519 times among their sources. 7,398 of them
-lie more than 5 um from any of the 1,029 changed cells, so they follow the
-rerouted paths and are not caused by the new cells themselves. The change
-spreads over the whole die, which is far more than the patch the incremental
-router is meant for. The count stood still for 59 iterations, and the
-sources of each violation show where. A second session repeated the round up
-to the route (again 1,029 cells and 2,873 nets) and sorted the violations by
-their nets:
+met2, 2,419 on met3, 296 on met4). 7,398 of them lie more than 5 um from any
+of the 1,029 changed cells, so they follow the rerouted paths and do not sit
+at the new cells. The change spreads over the whole die, far more than the
+patch the incremental router is meant for. A second session repeated the
+round up to the route (again 1,029 cells and 2,873 nets) and sorted the
+violations by their nets:
 
 ======================================================= =====
 Sources of the violation                                Count
@@ -135,13 +133,12 @@ A net that kept its wires and a cell                    95
 ======================================================= =====
 
 So three quarters of them are rerouted nets laid over wires that the router
-left in place, and the route cannot converge unless those nets may move as
-well. The incremental
-global route prints no line and wrote no congestion report, but it does give
-new nets their guides: in a separate session, a buffer inserted on one net got
-two new guides on its new net at ``global_route -end_incremental``. The
-antenna round, the post-route checks and the after-route figures did not
-run.
+left in place, and the count stood still for 59 iterations because those
+wires did not move. The incremental global route prints no line and wrote no
+congestion report, but it does give new nets their guides: in a separate
+session, a buffer inserted on one net got two new guides on its new net at
+``global_route -end_incremental``. The antenna round, the post-route checks
+and the after-route figures did not run.
 
 Runtime at three threads (wall clock, 7.1 GB peak):
 
