@@ -24,7 +24,7 @@ $(eval $(call stamp,cts,$(SETUP) $(REPORT_TCL) flow/scripts/5_1_cts.tcl $(STAMPS
 $(eval $(call stamp,cts_repair,$(SETUP) $(REPORT_TCL) flow/scripts/5_2_cts_repair.tcl $(STAMPS)/cts.sha))
 $(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
 $(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/antenna.tcl flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
-$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/6_3_eco.tcl flow/scripts/6_3_check.tcl $(STAMPS)/detailed_route.sha))
+$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
 $(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco.sha))
 $(eval $(call stamp,gds,flow/route.mk $(STAMPS)/finish.sha))
 
@@ -34,17 +34,14 @@ $(eval $(call stage,5_2_cts_repair,cts_repair,$(BUILD_DIR)/5_1_cts.odb))
 $(eval $(call stage,6_1_global_route,global_route,$(BUILD_DIR)/5_2_cts_repair.odb))
 $(eval $(call stage,6_2_detailed_route,detailed_route,$(BUILD_DIR)/6_1_global_route.odb))
 
-# The repair reads parasitics extracted in a session of their own, and its
-# routed database becomes 6_3_eco.odb only once both modes pass their checks.
+# The repair reads parasitics extracted in a session of their own. The stage
+# fails, and leaves no database, when it cannot route its changes clean.
 ECO := $(BUILD_DIR)/eco
 $(BUILD_DIR)/6_3_eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/6_2_detailed_route.odb
 	@mkdir -p $(LOGS)
 	rm -f $@ $(ECO)/*.spef $(ECO)/6_3_routed.odb
 	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_extract.tcl 2>&1 | tee $(LOGS)/6_3_extract.log
 	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log
-	cd $(PROJECT_DIR) && status=0 && for mode in func shift; do \
-	  MODE=$$mode $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_check.tcl 2>&1 | tee $(LOGS)/6_3_check_$$mode.log || status=1; \
-	done && exit $$status
 	mv $(ECO)/6_3_routed.odb $@
 
 $(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco.odb

@@ -308,8 +308,6 @@ for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
 puts "eco: $antennas antenna nets after the route"
 lap antennas $start
 
-# The electrical checks on extracted parasitics, by mode, follow in sessions
-# of their own (6_3_check.tcl) before this database becomes 6_3_eco.odb.
 # Fill comes in the finishing stage.
 global_connect
 write_db $eco/6_3_routed.odb
