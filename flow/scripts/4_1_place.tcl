@@ -111,23 +111,27 @@ foreach sram [$block getInsts] {
 # Timing-driven placement has put repeaters on these nets; they go first.
 # Each is taken out in the database, since remove_buffers strips every buffer
 # of the design when a name does not match.
+proc remove_repeater {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  return $input
+}
+
 set repeaters 0
 foreach iterm $port_pins {
   foreach cell [port_path $iterm] {
-    if {![string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]]} {
-      continue
+    if {[string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]]} {
+      remove_repeater $cell
+      incr repeaters
     }
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm X] getNet]
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal]} {
-        $load disconnect
-        $load connect $input
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    incr repeaters
   }
 }
 puts "place: $repeaters repeaters removed from SRAM address and enable nets"
@@ -152,6 +156,28 @@ foreach iterm $port_pins {
   }
 }
 puts "place: $port_cells SRAM address and enable cells moved to their pins"
+
+# Repeaters that timing-driven placement put on the nets into the moved cells
+# were sized for the old distances, so they go too, and resizing buffers the
+# long wires again.
+set input_repeaters 0
+dict for {name sram} $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCD SCE}} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set cell [[$net getFirstOutput] getInst]
+      if {![string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]]} {
+        break
+      }
+      set net [remove_repeater $cell]
+      incr input_repeaters
+    }
+  }
+}
+puts "place: $input_repeaters repeaters removed from the nets into them"
 
 # Each net from the spine into the moved cells gets a buffer next to its
 # driver for each SRAM, so that the long wire to the pins and its repeaters

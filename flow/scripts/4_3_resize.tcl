@@ -2,6 +2,7 @@
 
 source flow/scripts/setup.tcl
 load_stage $build/4_2_scan.odb
+data_repair_cells
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement
 

@@ -5,6 +5,7 @@ source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
 set ::clock_tree_built 1
 load_stage $build/5_2_cts_repair.odb
+data_repair_cells
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports $build/reports

@@ -6,6 +6,7 @@ source flow/scripts/clock_report.tcl
 source flow/scripts/extract.tcl
 set ::clock_tree_built 1
 load_stage $build/6_2_detailed_route.odb
+data_repair_cells
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]

@@ -53,6 +53,12 @@ proc load_stage {odb} {
   set_dont_use $dont_use
 }
 
+# Repair outside the clock trees buffers data with data buffers, so the
+# clock buffers are left to the tree stage.
+proc data_repair_cells {} {
+  set_dont_use {sky130_fd_sc_hd__clkbuf_*}
+}
+
 # Synchronizer pairs: each first stage (stage1 of lcs_sync or lcs_reset_sync)
 # with the flop its output feeds
 proc synchronizer_pairs {} {
