@@ -17,6 +17,7 @@ R05 9eb5b66 (flow)   repair stage (6_3)     +0.104 ns 0         +0.113 ns 0     
 R06 9eb5b66          whole signoff run      +0.131 ns 0         +0.012 ns 0          0       6.35 mm2, 52% used
 R07 R06, trial       repair stage variant   +0.124 ns 0         +0.102 ns 0          0       6.35 mm2
 R08 R06, trial       global route (6_1)     -0.041 ns -0.041 ns +0.078 ns 0          not run 6.35 mm2
+R10 R06, trial       global route (trial)   +0.433 ns 0         +0.060 ns 0          not run 6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -25,4 +26,5 @@ global-route stages (see its record), with extracted parasitics for its
 slack figures. R05 ran the flow on the RTL before the reset synchronizer fix
 and was stopped in its repair stage; its figures are before that repair. The
 slack of R06 is sign-off's, over both modes and all corners; its DRC count
-is sign-off's DRC deck.
+is sign-off's DRC deck. R10's slack is at placement, with ideal clocks, for
+its variant D (see its record).
