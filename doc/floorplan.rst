@@ -251,24 +251,26 @@ feeds only the second one and no chain ends on it.
      - Flops per chain
    * - ``mem_clk``
      - 11,764
-     - 10 (0 to 9)
-     - about 1,180
+     - 13 (0 to 12)
+     - 901 to 915
    * - ``pix_clk``
-     - 4,222
-     - 4 (10 to 13)
-     - about 1,055
+     - 4,302
+     - 5 (13 to 17)
+     - 855 to 875
    * - ``cfg_clk``
      - 125
-     - 1 (14)
+     - 1 (18)
      - 125
    * - ``cam_clk``
      - 434
-     - 1 (15)
+     - 1 (19)
      - 434
 
-With sixteen scan ports and four domains, the longest chains are about 18%
-over the 1,000 flops of the plan, because 16,545 flops already average 1,034
-a chain before the domains are kept apart.
+The chain counts follow from the flop count of each domain and the 1,000-flop
+limit of the plan, so there are twenty scan ports. The figures are from the
+scan stage of the flow on the RTL with the per-SRAM port registers (16,625
+flops). At the 20 MHz shift clock the longest chain loads in 45.8 us.
+``scripts/check_floorplan.tcl`` fails any chain over 1,000 flops.
 
 Flow
 ----

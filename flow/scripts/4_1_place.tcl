@@ -37,6 +37,7 @@ foreach sram [$block getInsts] {
 # The logic fills about a seventh of the free core, so the target density
 # only keeps clusters from packing too tight next to the SRAM pins.
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+write_db $build/4_1_global.odb
 
 foreach pair $pairs {
   lassign $pair first second
@@ -134,8 +135,6 @@ foreach iterm $port_pins {
     }
   }
 }
-puts "place: $repeaters repeaters removed from SRAM address and enable nets"
-
 # The register's enable logic (its D input's driver) goes with it.
 set port_cells 0
 set moved {}
@@ -143,9 +142,13 @@ foreach iterm $port_pins {
   set cells [port_path $iterm]
   set flop [lindex $cells end]
   if {[$flop findITerm D] ne "NULL" && [[$flop findITerm D] getNet] ne "NULL"} {
-    set driver [[[$flop findITerm D] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend cells [$driver getInst]
+    set net [[$flop findITerm D] getNet]
+    while {[$net getFirstOutput] ne "NULL" && [string match sky130_fd_sc_hd__buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set net [remove_repeater [[$net getFirstOutput] getInst]]
+      incr repeaters
+    }
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend cells [[$net getFirstOutput] getInst]
     }
   }
   foreach cell $cells {
@@ -155,6 +158,7 @@ foreach iterm $port_pins {
     incr port_cells
   }
 }
+puts "place: $repeaters repeaters removed from SRAM address and enable nets"
 puts "place: $port_cells SRAM address and enable cells moved to their pins"
 
 # Repeaters that timing-driven placement put on the nets into the moved cells
@@ -169,7 +173,7 @@ dict for {name sram} $moved {
     set net [$iterm getNet]
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set cell [[$net getFirstOutput] getInst]
-      if {![string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]]} {
+      if {![string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]] || [dict exists $moved [$cell getName]]} {
         break
       }
       set net [remove_repeater $cell]

@@ -96,33 +96,60 @@ while {[set cfg_mean [mean_arrival cfg_clk]] < $mem_mean - 0.15 && $stage < 20} 
 puts [format "cts: cfg_clk mean arrival %.3f ns after %d delay buffers, mem_clk %.3f ns" $cfg_mean $stage $mem_mean]
 
 # SRAM clock pins
-# The tree builder gives four SRAM clock pins one leaf buffer, and clk0 and
-# clk1 lie on different faces of a 683 um macro, so the slew at the pins was
-# 0.44 ns at the typical corner. Each pin gets a copy of its leaf buffer on the
-# same input, halfway between the leaf and the macro edge next to the pin, and
-# the emptied leaves are removed, so the SRAMs keep their level in the tree.
+# The tree builder puts the SRAM clock pins on a macro tree of their own,
+# balanced by a delay chain, and one buffer of it drove all sixteen pins
+# across the die (1.1 ns of slew at ss). Each pin is moved instead to a copy
+# of the leaf buffer that clocks the nearest register of the macro's own
+# wrapper (its address or read-data flops), placed outside the macro face
+# next to the pin. The macro then sits at the level of the register leaves,
+# and the macro tree, left without loads, is removed.
+proc face_location {iterm gap} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $gap - 4000}] }
+    1 { set x [expr {[$box xMax] + $gap}] }
+    2 { set y [expr {[$box yMin] - $gap - 4000}] }
+    3 { set y [expr {[$box yMax] + $gap}] }
+  }
+  return [list $x $y]
+}
+
 set copies 0
-set leaves {}
+set macro_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set box [$inst getBBox]
+  set wrapper [string range [$inst getName] 0 [string last / [$inst getName]]]
+  set flops {}
+  foreach other [$block getInsts] {
+    if {[string first $wrapper [$other getName]] == 0 && [$other findITerm CLK] ne "NULL" && [[$other findITerm CLK] getNet] ne "NULL"} {
+      lappend flops $other
+    }
+  }
   foreach pin_name {clk0 clk1} {
     set iterm [$inst findITerm $pin_name]
     if {[$iterm getNet] eq "NULL"} {
       continue
     }
-    set leaf [[[$iterm getNet] getFirstOutput] getInst]
-    dict set leaves [$leaf getName] $leaf
-    lassign [$iterm getAvgXY] found x y
-    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set x [expr {[$box xMin] - 8000}] }
-      1 { set x [expr {[$box xMax] + 2000}] }
-      2 { set y [expr {[$box yMin] - 8000}] }
-      3 { set y [expr {[$box yMax] + 2000}] }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best 1e12
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $flop
+      }
     }
+    if {$nearest eq ""} {
+      error "cts: [$inst getName] has no register in its wrapper"
+    }
+    set leaf [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+    lappend macro_nets [$iterm getNet]
     set copy [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$copies"]
     set copy_net [odb::dbNet_create $block "clknet_sram_$copies"]
     $copy_net setSigType CLOCK
@@ -130,93 +157,34 @@ foreach inst [$block getInsts] {
     [$copy findITerm X] connect $copy_net
     $iterm disconnect
     $iterm connect $copy_net
-    lassign [$leaf getLocation] leaf_x leaf_y
-    $copy setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
+    lassign [face_location $iterm 2000] x y
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr copies
   }
 }
-dict for {name leaf} $leaves {
-  set net [[$leaf findITerm X] getNet]
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $net
-  }
-}
-estimate_parasitics -placement
 
-# SRAM delay chain
-# The tree builder balances the SRAM branch behind the pix_clk gate with a
-# chain of delay buffers, before the pin copies above add a stage to it. The
-# SRAM pins then came about 0.12 ns after the latest register, which set both
-# the spread and the insertion delay. Buffers at the end of the chain are
-# taken out while the SRAMs stay later than the registers' latest arrival
-# minus one buffer's delay.
-proc sram_sink_arrivals {} {
-  set registers {}
-  set srams {}
-  foreach sink [port_arrivals pix_clk] {
-    if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
-      lappend srams [lindex $sink 2]
-    } else {
-      lappend registers [lindex $sink 2]
-    }
-  }
-  return [list [tcl::mathfunc::max {*}$srams] [tcl::mathfunc::max {*}$registers]]
-}
-
-proc last_delay_buffer {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match delaybuf_*_pix_clk [$inst getName]]} {
-      continue
-    }
-    set feeds_chain 0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
-        set feeds_chain 1
-      }
-    }
-    set behind_gate 0
-    set net [[$inst findITerm A] getNet]
-    while {$net ne "NULL"} {
-      set driver [[$net getFirstOutput] getInst]
-      if {[$driver getName] eq "u_pix_gate/u_cell"} {
-        set behind_gate 1
-        break
-      }
-      if {![string match delaybuf_* [$driver getName]]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$behind_gate && !$feeds_chain} {
-      return $inst
-    }
-  }
-  return ""
-}
-
+# Buffers whose output lost its last load go, up to the first shared net.
 set removed 0
-while {1} {
-  lassign [sram_sink_arrivals] sram_latest register_latest
-  set buffer [last_delay_buffer]
-  if {$buffer eq "" || $sram_latest < $register_latest} {
-    break
+set pending $macro_nets
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
   }
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[$driver findITerm A] eq "NULL"} {
+    continue
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend pending $input
   incr removed
 }
-puts [format "cts: %d SRAM delay buffers removed, SRAM latest %.3f ns, register latest %.3f ns" $removed $sram_latest $register_latest]
+estimate_parasitics -placement
+puts "cts: $copies SRAM clock pins on copies of register leaves, $removed macro-tree buffers removed"
 
 # Early sinks
 # The tree builder hangs some registers on a branch buffer instead of a leaf
@@ -288,12 +256,92 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
-# Leaf slew
-# A leaf whose sinks see more than 0.2 ns at the slow corner (about 0.13 ns at
-# the typical one) is split in two: a copy of its buffer on the same input
-# takes the half of the sinks on one side, so no sink gets another level.
-# Branch nets are left alone, since a copy there breaks the tree's balance
-# (tried: the spread rose from 0.47 to 1.4 ns).
+# Branch and leaf slew
+# A net whose loads see more than the limit at the slow corner is split in
+# two: a copy of its buffer on the same input takes the half of the loads on
+# one side, so no load gets another level. Branch nets (buffers only as
+# loads) are split above 0.3 ns, since the routed slew came out about 0.15 ns
+# above the estimate on them, and leaf nets above 0.2 ns.
+proc split_net {net tag} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$tag"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_$tag"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $half {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+}
+
+proc branch_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+        set count 0
+        break
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      incr count
+    }
+    if {$count >= 4} {
+      dict set slews $net $worst
+    }
+  }
+  return $slews
+}
+
+set splits 0
+foreach pass {1 2 3} {
+  dict for {net slew} [branch_slews] {
+    if {$slew > 0.3} {
+      split_net $net branch$splits
+      incr splits
+    }
+  }
+  estimate_parasitics -placement
+}
+set worst 0.0
+dict for {net slew} [branch_slews] {
+  set worst [expr {max($worst, $slew)}]
+}
+puts [format "cts: %d branch nets split, worst branch input slew %.3f ns" $splits $worst]
+
 proc clock_slews {} {
   set slews {}
   foreach port {pix_clk mem_clk cfg_clk cam_clk} {
@@ -318,37 +366,16 @@ dict for {net slew} [clock_slews] {
     continue
   }
   set driver [[$net getFirstOutput] getInst]
-  set loads {}
+  set count 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
+      incr count
     }
   }
-  if {$slew <= 0.2 || [llength $loads] < 4 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
+  if {$slew <= 0.2 || $count < 4 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
     continue
   }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [lrange $loads [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$splits"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split$splits"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach load $half {
-    lassign $load x y iterm
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
-  $copy setPlacementStatus PLACED
+  split_net $net split$splits
   incr splits
 }
 estimate_parasitics -placement

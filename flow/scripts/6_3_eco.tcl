@@ -233,7 +233,7 @@ lap "legalization and global route" $start
 # that was not changed, because a new neighbour took its access. That net
 # loses its wires too and the route is run again. A missing DRC report counts
 # as a failed route.
-proc eco_route {report} {
+proc route_attempt {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
     file delete $report
@@ -278,8 +278,34 @@ proc eco_route {report} {
     error "eco: detailed route wrote no DRC report ($report)"
   }
   set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
+  set text [read $file]
   close $file
+  return $text
+}
+
+# A route that ends with violations lays its new wires against wires that it
+# does not move. The nets named in the violations lose their wires too, and
+# the route is run again, up to three times.
+proc eco_route {report} {
+  set block [ord::get_db_block]
+  set text [route_attempt $report]
+  set count [regexp -all -line {^violation type:} $text]
+  for {set round 1} {$count > 0 && $round <= 3} {incr round} {
+    set cleared 0
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: $count routing violations, wires of $cleared nets in them removed (round $round)"
+    if {$cleared == 0} {
+      break
+    }
+    set text [route_attempt $report]
+    set count [regexp -all -line {^violation type:} $text]
+  }
   if {$count != 0} {
     error "eco: $count routing violations remain (see $report)"
   }
@@ -287,6 +313,7 @@ proc eco_route {report} {
     error "eco: unrouted nets remain"
   }
 }
+
 
 set start [clock milliseconds]
 eco_route $reports/6_3_route_drc.rpt
