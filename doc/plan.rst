@@ -275,8 +275,8 @@ line buffer writes its four words in two cycles, two words per cycle into the
 two SRAMs. A slot is filled when its window-end beat has been written. The
 pixel output reads a window only when its slot is filled, so no cycle reads
 and writes one address. Each SRAM wrapper (``lcs_sram_512x32``) holds its own
-copy of the write and read address and enable registers, placed at the
-macro's pins, so no register drives both macros of a pipe across the die.
+copy of the write and read address and enable registers, so no register
+drives both macros of a pipe across the die.
 The SRAM's read data comes half a cycle after the rising edge and is
 registered at the next rising edge in the same wrapper.
 

@@ -1,7 +1,7 @@
 // One 512 x 32 line-buffer SRAM: port 0 writes, port 1 reads
-// Each macro has its own copy of the address and enable registers, placed at
-// its pins, because one register pair shared by both macros of a pipe drove
-// about 1 mm of wire to each of them.
+// Each macro has its own copy of the address and enable registers, because
+// one register pair shared by both macros of a pipe drove about 1 mm of wire
+// to each of them.
 module lcs_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
