@@ -4,12 +4,12 @@ BLANES-LCS design review
 The plan was reviewed by working concrete cases through it against the
 requirements. Each row gives the failing case, its severity, the fix that the
 specification now contains and the test or run that covers it. The rows
-marked S are a second review of the plan, made by reading the requirements
-and the plan only. Status "open" means the covering run has not been made
-yet; the testbench runs are named by their ``+test`` plusarg. The rows marked
-closed pass at commit ecfc916 and later (``signoff run --only
-lock,design,bench,coverage`` and ``scripts/run_assertions.sh``); the layout
-rows wait for the first routed pass.
+marked S are later reviews of the plan, made by reading the requirements and
+the plan only; S20 to S26 review the plan as changed after R06. Status "open"
+means the covering run has not passed; the testbench runs are named by their
+``+test`` plusarg. The function rows marked closed pass at commit ecfc916 and
+later; the layout rows name the run that closed them (R06, or R13, the
+closure run from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +105,15 @@ rows wait for the first routed pass.
        die margin, and address pins far from any row break the 0.04 ns slew.
      - serious
      - A 30 to 40 um strip between each SRAM and the core edge, drivers near
-       the pins, and the pins listed under ``[[timing.macro_pin]]``.
-     - placed slew report at ss; routing check. With the SRAM tops on the
-       GCell grid the global route has no overflow and the routing check of
-       R06 passes. The address and mask pins still miss the SDC's 0.5 ns at
-       ss in R06 (148 pins, up to 0.65 ns), because each pipe's two SRAMs
-       share one address register 900 to 1,000 um away.
-     - open
+       the pins, the pins listed under ``[[timing.macro_pin]]``, and (after
+       R06) one copy of the address and enable registers in each SRAM
+       wrapper, with the placement repair limiting wires to 500 um.
+     - routing check and the electrical check of the whole sign-off run. In
+       R06 148 address and enable pins missed the 0.5 ns at ss (up to
+       0.65 ns), driven by one register per pipe about 1 mm from both macros.
+       XXR9XX Placing the copies at their pins was tried (R12) and dropped,
+       because it pushed the pix_clk insertion delay over its target.
+     - XXR9STATUSXX
    * - R10
      - In ``test_mode`` the registered reset copies are scan flops, so shifting
        a 0 through one clears about 500 flops.
@@ -155,14 +157,14 @@ rows wait for the first routed pass.
    * - R15
      - About 11,000 mem-domain flops need about 16 chains of 1,000, not 12.
      - minor
-     - 16 chains, planned from the synthesized flop count. With 16,545
-       flops the chains reach about 1,180, above the 1,000 of the plan,
-       because the scan ports are fixed at 16.
-     - floorplan and scan check script, and the scan shift of the final
-       netlist, which traces chains of 1,049 to 1,186 flops in R06. The
-       chains work, but are up to 19% longer than planned, so the row stays
-       open.
-     - open
+     - Twenty chains, planned per domain from the synthesized flop count so
+       that none exceeds 1,000 flops: 13 on ``mem_clk``, 5 on ``pix_clk``,
+       one each on ``cfg_clk`` and ``cam_clk`` (the scan ports went from 16
+       to 20 after R06, whose chains reached 1,186 flops).
+     - floorplan and scan check script, which fails a chain over 1,000 flops
+       (it fails R06's database), and the scan shift of the final netlist.
+       XXR15XX
+     - XXR15STATUSXX
    * - R16
      - From a root gate at the south edge the farthest SRAM clock pin is over
        3 mm of route, so 3.5 ns of insertion delay is at risk.
@@ -223,3 +225,72 @@ rows wait for the first routed pass.
        beat is in the ring, so the count steps by one.
      - ``stall`` (overstall line); FIFO assertions on Gray steps
      - closed
+   * - S20
+     - The SRAM port-register copies sit about 1.1 mm (up to 2.8 mm around a
+       macro) from the logic that feeds them if they are placed at the
+       core-edge faces, which is 2.5 to 3.5 ns of wire at ss in the same
+       cycle as the address logic, and the 8-cycle pipeline has no spare
+       stage.
+     - serious
+     - The copies are not moved to the pins (R12: the move was tried and
+       dropped); they stay next to their logic and the pin nets are
+       buffered.
+     - setup at ss in the whole sign-off run (func and shift). XXS20XX
+     - XXS20STATUSXX
+   * - S21
+     - Synthesis could merge the two equal write-address copies of a pipe
+       (same D, clock and reset) back into one register.
+     - serious
+     - The wrapper stays its own module in synthesis (every module is kept
+       as a hierarchy).
+     - the placement checks of R12 found 160 port registers, one set in each
+       of the eight wrappers (for example ``u_sram_even/write_address[8]``
+       and ``u_sram_odd/write_address[8]``), and sign-off's equivalence and
+       structure checks pass on the netlist. XXS21XX
+     - XXS21STATUSXX
+   * - S22
+     - An SRAM clock pin that arrives later than its port registers costs
+       hold at its inputs (the SRAM has only a typical view) and read margin
+       at ``dout1``.
+     - serious
+     - Each SRAM clock pin hangs on a copy of the leaf buffer of the nearest
+       register in its own wrapper, at the level of the register leaves; the
+       delay chain that made the SRAM later than the latest register is gone.
+     - hold at ff in both modes in the whole sign-off run, and the
+       clock-tree check. XXS22XX
+     - XXS22STATUSXX
+   * - S23
+     - A port's pins lie on several faces of the macro, so one register
+       cluster cannot sit in front of all of them.
+     - minor
+     - The copies stay with their logic (R12), and each pin net is buffered
+       by the placement repair's 500 um limit.
+     - the electrical check at ss on every SRAM pin. XXS23XX
+     - XXS23STATUSXX
+   * - S24
+     - The reset and scan behaviour of the new registers is not stated: an
+       active-low chip select reset to 0 would select the macro in reset, and
+       in shift the scan data drives SRAM accesses.
+     - minor
+     - The copies hold active-high enables that reset to 0, so ``csb0`` and
+       ``csb1`` are 1 in reset. In shift the macros may be read and written
+       at random addresses; their contents are not part of the test, and the
+       read data is captured only in function.
+     - four-state run (every control output known after each reset alone)
+       and the scan shift simulation of the final netlist. XXS24XX
+     - XXS24STATUSXX
+   * - S25
+     - The floorplan document still gave the 16-chain plan.
+     - minor
+     - The scan table gives the 20 chains with their measured lengths.
+     - floorplan and scan check script (chain count from the ports, 1,000
+       flop limit).
+     - closed
+   * - S26
+     - No check measures the slew at every clock-tree pin at every corner.
+     - minor
+     - The tree stage splits leaf and branch nets for slew, and the repair
+       stage splits clock nets that are over the limit after routing.
+     - the electrical check of the whole sign-off run covers every pin,
+       clock-tree pins included, at ss and ff in both modes. XXS26XX
+     - XXS26STATUSXX

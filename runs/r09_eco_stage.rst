@@ -174,3 +174,13 @@ limit of R08, which left about 400 slew pins instead of about 1,270, so the
 ECO will touch far fewer nets. If its route still stalls, the nets that
 the rerouted ones short against must lose their wires as well, as the
 DRT-1231 nets do now.
+
+Taken into the flow
+-------------------
+
+The stage went into the flow without ``6_3_check.tcl``: slew, capacitance
+and slack are judged by sign-off, and the stage fails only when it cannot
+route its changes. Its route now also removes the wires of the nets named
+in the violations of a route that ends unclean, and routes again, up to
+three times, before it fails. That retry was first exercised in the closure
+run (R13).

@@ -60,8 +60,10 @@ foreach net [$block getNets] {
 # Repair
 # The scan ports, scan enable and test mode are lifted, so that one pass
 # covers both modes: shift paths get their hold repair and the scan input
-# nets their slew repair. The 20% margins leave room for the step from
-# estimated to extracted wires and for the diodes of a later antenna round.
+# nets their slew repair. The margins are small on purpose: the parasitics
+# are extracted, and every cell that changes costs its nets a new route. With
+# 20% on slew and 0.2 ns on setup, 688 cells changed and the route of their
+# 2,144 nets stalled at over 9,000 violations (R13).
 set start [clock milliseconds]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
@@ -160,9 +162,9 @@ dict for {net value} $worst {
 puts "eco: $split clock nets split"
 global_connect
 
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
 report_violations "after repair, no case"
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 report_slack
