@@ -15,7 +15,7 @@ cts: $(BUILD_DIR)/5_1_cts.odb
 cts_repair: $(BUILD_DIR)/5_2_cts_repair.odb
 global_route: $(BUILD_DIR)/6_1_global_route.odb
 detailed_route: $(BUILD_DIR)/6_2_detailed_route.odb
-eco: $(BUILD_DIR)/6_3_eco.odb
+eco: $(BUILD_DIR)/6_3_eco_2.odb
 finish: $(FINAL)/6_final.odb
 gds: $(FINAL)/6_final.gds
 
@@ -25,7 +25,8 @@ $(eval $(call stamp,cts_repair,$(SETUP) $(REPORT_TCL) flow/scripts/5_2_cts_repai
 $(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
 $(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/antenna.tcl flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
 $(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
-$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco.sha))
+$(eval $(call stamp,eco_2,flow/route.mk $(STAMPS)/eco.sha))
+$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_2.sha))
 $(eval $(call stamp,gds,flow/route.mk $(STAMPS)/finish.sha))
 
 # OpenROAD stages
@@ -34,17 +35,25 @@ $(eval $(call stage,5_2_cts_repair,cts_repair,$(BUILD_DIR)/5_1_cts.odb))
 $(eval $(call stage,6_1_global_route,global_route,$(BUILD_DIR)/5_2_cts_repair.odb))
 $(eval $(call stage,6_2_detailed_route,detailed_route,$(BUILD_DIR)/6_1_global_route.odb))
 
-# The repair reads parasitics extracted in a session of their own. The stage
+# The repair reads parasitics extracted in a session of their own, and runs
+# twice: the second round sees the wires of the first one's changes. A round
 # fails, and leaves no database, when it cannot route its changes clean.
 ECO := $(BUILD_DIR)/eco
-$(BUILD_DIR)/6_3_eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/6_2_detailed_route.odb
-	@mkdir -p $(LOGS)
-	rm -f $@ $(ECO)/*.spef $(ECO)/6_3_routed.odb
-	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_extract.tcl 2>&1 | tee $(LOGS)/6_3_extract.log
-	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log
-	mv $(ECO)/6_3_routed.odb $@
+define eco_round
+	@mkdir -p $(LOGS) $(ECO)/$(1)
+	rm -f $@ $(ECO)/$(1)/*.spef $(ECO)/$(1)/6_3_routed.odb
+	cd $(PROJECT_DIR) && ECO_INPUT=$< ECO_DIR=$(ECO)/$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_extract.tcl 2>&1 | tee $(LOGS)/6_3_extract_$(1).log
+	cd $(PROJECT_DIR) && ECO_INPUT=$< ECO_DIR=$(ECO)/$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_eco.tcl 2>&1 | tee $(LOGS)/6_3_eco_$(1).log
+	mv $(ECO)/$(1)/6_3_routed.odb $@
+endef
 
-$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco.odb
+$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_detailed_route.odb $(STAMPS)/eco.sha
+	$(call eco_round,round1)
+
+$(BUILD_DIR)/6_3_eco_2.odb: $(BUILD_DIR)/6_3_eco.odb $(STAMPS)/eco_2.sha
+	$(call eco_round,round2)
+
+$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco_2.odb
 	@mkdir -p $(LOGS)
 	rm -f $@
 	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_4_finish.tcl 2>&1 | tee $(LOGS)/6_4_finish.log

@@ -5,13 +5,14 @@ source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/extract.tcl
 set ::clock_tree_built 1
-load_stage $build/6_2_detailed_route.odb
+load_stage $::env(ECO_INPUT)
 data_repair_cells
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set reports $build/reports
-set eco $build/eco
+set eco $::env(ECO_DIR)
+set eco_round [file tail $eco]
 file mkdir $reports $eco
 file delete $eco/6_3_routed.odb
 
@@ -162,6 +163,64 @@ dict for {net value} $worst {
 puts "eco: $split clock nets split"
 global_connect
 
+# Data nets on clock buffers
+# Synthesis left a few data nets on clkbuf cells, which repair may not size
+# since the clock buffers are dont_use outside the tree stage (u_axi_rd's
+# clkbuf_1 drove 11 mux inputs at 0.72 ns in R13). Each becomes the data
+# buffer of the same drive.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} [[$inst getMaster] getName] -> drive]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set clock_loads 0
+  foreach iterm [$net getITerms] {
+    set load [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] in {CLK GATE} || [regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)} $load])} {
+      incr clock_loads
+    }
+  }
+  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$drive]
+  if {$clock_loads == 0 && $twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "eco: $swapped data clock buffers swapped for data buffers"
+
+# Scan input hold
+# The scan inputs reach their first flops only in shift, whose constraints
+# this session does not read, and shift hold at ff came out 14 ps short from
+# scan_in[13] in R13. Each scan input gets one delay cell after its port
+# buffer, which costs nothing against the 40 ns that shift leaves for setup.
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set port_buffer [$iterm getInst]
+    set output [$port_buffer findITerm X]
+    if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set driven [lmap load [$net getITerms] { [[$load getInst] getMaster] getName }]
+    if {[lsearch -glob $driven *dlygate4sd3*] >= 0} {
+      continue
+    }
+    lassign [$port_buffer getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
+      -buffer_name scan_hold_[incr delayed] -net_name scan_hold_net_$delayed
+  }
+}
+puts "eco: $delayed scan inputs delayed for shift hold"
+
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
@@ -227,7 +286,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_3_${eco_round}_congestion.rpt
 lap "legalization and global route" $start
 
 # Detailed route
@@ -318,19 +377,19 @@ proc eco_route {report} {
 
 
 set start [clock milliseconds]
-eco_route $reports/6_3_route_drc.rpt
+eco_route $reports/6_3_${eco_round}_route_drc.rpt
 lap "detailed route" $start
 
 # Antennas
 # Rerouted long nets can break the rule again. Each diode round is followed
 # by a detailed route, and the rounds stop when the count no longer falls.
 set start [clock milliseconds]
-set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
+set antennas [check_antennas -report_file $reports/6_3_${eco_round}_antennas.rpt]
 for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
   antenna_repair 3
-  eco_route $reports/6_3_route_drc.rpt
+  eco_route $reports/6_3_${eco_round}_route_drc.rpt
   set previous $antennas
-  set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
+  set antennas [check_antennas -report_file $reports/6_3_${eco_round}_antennas.rpt]
   if {$antennas >= $previous} {
     break
   }

@@ -3,6 +3,6 @@
 source flow/scripts/setup.tcl
 source flow/scripts/extract.tcl
 set ::clock_tree_built 1
-load_stage $build/6_2_detailed_route.odb
-file mkdir $build/eco
-extract_corners $build/eco ""
+load_stage $::env(ECO_INPUT)
+file mkdir $::env(ECO_DIR)
+extract_corners $::env(ECO_DIR) ""
