@@ -111,9 +111,9 @@ closure run from a clean checkout).
      - routing check and the electrical check of the whole sign-off run. In
        R06 148 address and enable pins missed the 0.5 ns at ss (up to
        0.65 ns), driven by one register per pipe about 1 mm from both macros.
-       XXR9XX Placing the copies at their pins was tried (R12) and dropped,
+       In R13 one of the 144 address and enable pins is over the limit (``addr0[2]`` of pipe 2's even SRAM at 0.500047 ns) and one ``din0`` pin at 0.535 ns. Placing the copies at their pins was tried (R12) and dropped,
        because it pushed the pix_clk insertion delay over its target.
-     - XXR9STATUSXX
+     - open
    * - R10
      - In ``test_mode`` the registered reset copies are scan flops, so shifting
        a 0 through one clears about 500 flops.
@@ -163,8 +163,8 @@ closure run from a clean checkout).
        to 20 after R06, whose chains reached 1,186 flops).
      - floorplan and scan check script, which fails a chain over 1,000 flops
        (it fails R06's database), and the scan shift of the final netlist.
-       XXR15XX
-     - XXR15STATUSXX
+       In R13 the scan shift passes through 20 chains of 125 to 915 flops.
+     - closed (R13)
    * - R16
      - From a root gate at the south edge the farthest SRAM clock pin is over
        3 mm of route, so 3.5 ns of insertion delay is at risk.
@@ -235,8 +235,8 @@ closure run from a clean checkout).
      - The copies are not moved to the pins (R12: the move was tried and
        dropped); they stay next to their logic and the pin nets are
        buffered.
-     - setup at ss in the whole sign-off run (func and shift). XXS20XX
-     - XXS20STATUSXX
+     - setup at ss in the whole sign-off run (func and shift). In R13 setup at ss is +0.260 ns on pix_clk and +0.135 ns at the worst endpoint (an SRAM input, an estimate) in func, +0.290 ns in shift.
+     - closed (R13)
    * - S21
      - Synthesis could merge the two equal write-address copies of a pipe
        (same D, clock and reset) back into one register.
@@ -246,8 +246,8 @@ closure run from a clean checkout).
      - the placement checks of R12 found 160 port registers, one set in each
        of the eight wrappers (for example ``u_sram_even/write_address[8]``
        and ``u_sram_odd/write_address[8]``), and sign-off's equivalence and
-       structure checks pass on the netlist. XXS21XX
-     - XXS21STATUSXX
+       structure checks pass on the netlist.
+     - closed (R13)
    * - S22
      - An SRAM clock pin that arrives later than its port registers costs
        hold at its inputs (the SRAM has only a typical view) and read margin
@@ -257,16 +257,16 @@ closure run from a clean checkout).
        register in its own wrapper, at the level of the register leaves; the
        delay chain that made the SRAM later than the latest register is gone.
      - hold at ff in both modes in the whole sign-off run, and the
-       clock-tree check. XXS22XX
-     - XXS22STATUSXX
+       clock-tree check. In R13 every SRAM input meets hold at ff in both modes (the one hold miss is a scan input), but the clock-tree check fails on pix_clk skew (0.757 ns at ss).
+     - open
    * - S23
      - A port's pins lie on several faces of the macro, so one register
        cluster cannot sit in front of all of them.
      - minor
      - The copies stay with their logic (R12), and each pin net is buffered
        by the placement repair's 500 um limit.
-     - the electrical check at ss on every SRAM pin. XXS23XX
-     - XXS23STATUSXX
+     - the electrical check at ss on every SRAM pin. In R13 one address pin (0.500047 ns) and one write-data pin (0.535 ns) are over 0.5 ns at ss.
+     - open
    * - S24
      - The reset and scan behaviour of the new registers is not stated: an
        active-low chip select reset to 0 would select the macro in reset, and
@@ -277,8 +277,8 @@ closure run from a clean checkout).
        at random addresses; their contents are not part of the test, and the
        read data is captured only in function.
      - four-state run (every control output known after each reset alone)
-       and the scan shift simulation of the final netlist. XXS24XX
-     - XXS24STATUSXX
+       and the scan shift simulation of the final netlist. Both pass on R13's netlist; neither run checks the SRAM select pins themselves, so the reset values rest on the RTL.
+     - open
    * - S25
      - The floorplan document still gave the 16-chain plan.
      - minor
@@ -292,5 +292,5 @@ closure run from a clean checkout).
      - The tree stage splits leaf and branch nets for slew, and the repair
        stage splits clock nets that are over the limit after routing.
      - the electrical check of the whole sign-off run covers every pin,
-       clock-tree pins included, at ss and ff in both modes. XXS26XX
-     - XXS26STATUSXX
+       clock-tree pins included, at ss and ff in both modes. In R13 no clock-tree pin is over the limit at any corner.
+     - closed (R13)

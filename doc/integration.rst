@@ -10,9 +10,9 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-The block is not signed off. The figures below come from run R06, the last
-whole sign-off run, unless a table says otherwise. They will be taken again
-from the final run, so each stands in one table and names its run.
+The block is not signed off. The figures below come from run R13, the
+closure run from a clean checkout, unless a table says otherwise; each
+stands in one table and names its run.
 
 Views
 -----
@@ -61,21 +61,21 @@ The rising edges of ``cfg_clk`` and ``mem_clk`` must arrive aligned at the
 block's pins, because the register file is read and written by ``mem_clk``
 logic and those paths are timed with both clocks starting at 0. The worst of
 them, from the descriptor fetch's state to the AXI4-Lite read data, has
-0.143 ns of setup slack at ss (R06), which bounds the skew the top may add
+2.201 ns of setup slack at ss (R13), which bounds the skew the top may add
 between the two pins. Every other crossing inside the block is synchronized,
 so the other clocks need no phase relation. In scan shift every clock port
 runs at 20 MHz.
 
-Clock arrival at the port registers, from the final trees of R06 (mean over
+Clock arrival at the port registers, from the final trees of R13 (mean over
 the clock's registers, as sign-off measures it):
 
 ========= ============ ============ ============
 Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ============ ============ ============
-pix_clk   4.547 ns     2.532 ns     1.677 ns
-mem_clk   3.215 ns     1.792 ns     1.183 ns
-cfg_clk   3.051 ns     1.684 ns     1.125 ns
-cam_clk   1.783 ns     1.026 ns     0.680 ns
+pix_clk   4.468 ns     2.491 ns     1.653 ns
+mem_clk   3.172 ns     1.769 ns     1.169 ns
+cfg_clk   2.912 ns     1.605 ns     1.074 ns
+cam_clk   1.705 ns     0.981 ns     0.652 ns
 ========= ============ ============ ============
 
 Ports and budgets
@@ -107,10 +107,9 @@ Camera bus out (``cam_out``, 144 pins)              cam_clk  east    met3       
 =================================================== ======== ======= ========= ======== ========
 
 In shift the functional ports keep their functional budgets and the scan
-ports get 10 ns of the 50 ns period. The scan ports in the netlist of R06
-are 16 of each (chains 0 to 9 on mem_clk, 10 to 13 on pix_clk, 14 on cfg_clk,
-15 on cam_clk). The RTL now has 20 (13 on mem_clk, 5 on pix_clk, one each on
-cfg_clk and cam_clk), and the views of the final run will have 20.
+ports get 10 ns of the 50 ns period. There are 20 scan ports of each
+direction: chains 0 to 12 on mem_clk, 13 to 17 on pix_clk, 18 on cfg_clk and
+19 on cam_clk.
 
 Each input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and each
 output to see 10 fF. ``cam_in[i]`` and ``cam_out[i]`` sit on the same met3
@@ -133,18 +132,19 @@ edge. Name the corner before reading the file, for example::
 The clocks are propagated, since the file describes the final layout, and the
 SDC keeps sign-off's 5% OCV derate, with 10% on the SRAM. Timed in OpenSTA with
 ``blanes_lcs.v`` and the SPEF, it gives sign-off's worst slack within 4 ps in
-every mode, corner and port group (run record R11).
+every mode, corner and port group (run record R11, on R06), and within 5 ps
+in R13.
 
-The arrivals it carries, from the final trees of R06 (early and late, with
+The arrivals it carries, from the final trees of R13 (early and late, with
 the derates):
 
 ========= ============== ============== ==============
 Clock     ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ========= ============== ============== ==============
-pix_clk   4.317, 4.771   2.403, 2.656   1.591, 1.758
-mem_clk   3.052, 3.373   1.701, 1.880   1.122, 1.240
-cfg_clk   2.898, 3.203   1.599, 1.768   1.068, 1.181
-cam_clk   1.694, 1.872   0.971, 1.074   0.640, 0.708
+pix_clk   4.242, 4.689   2.365, 2.614   1.569, 1.735
+mem_clk   3.012, 3.329   1.679, 1.856   1.110, 1.227
+cfg_clk   2.769, 3.060   1.525, 1.685   1.020, 1.127
+cam_clk   1.540, 1.702   0.886, 0.979   0.591, 0.653
 ========= ============== ============== ==============
 
 For example, ``blend_pixel`` at ss gets ``set_output_delay -max`` of
@@ -221,15 +221,15 @@ raster inputs must keep coming, since composition resumes at a vertical
 blank edge.
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
-with reads outstanding) gives on R06 and the RTL:
+with reads outstanding) gives on R13's netlist and the RTL:
 
 ============================================= ========= ========= =====================
 Figure                                        Limit     Measured  Run
 ============================================= ========= ========= =====================
-Stop time, worst                              100% of   82.8%     R06 netlist, and RTL
+Stop time, worst                              100% of   82.8%     R13 netlist, and RTL
                                               a frame
-Pix reset release after the restart request   16 cycles 10        R06 netlist, and RTL
-Stops and restarts, first frame matching      20        20 of 20  R06 netlist, and RTL
+Pix reset release after the restart request   16 cycles 10        R13 netlist, and RTL
+Stops and restarts, first frame matching      20        20 of 20  R13 netlist, and RTL
 the reference model
 ============================================= ========= ========= =====================
 
@@ -251,12 +251,11 @@ Power
 =================================== ============================= ====
 Figure                              Value                         Run
 =================================== ============================= ====
-Power, workload run at tt           196.7 mW                      R06
-of which clock trees                40.7 mW                       R06
-of which SRAMs (estimate)           103.4 mW                      R06
-Leakage at tt                       0.14 mW                       R06
-Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R06
-Static IR drop, VSS (estimate)      0.058%                        R06
+Power, workload run at tt           201.7 mW                      R13
+of which clock trees                44.2 mW                       R13
+of which SRAMs (estimate)           103.4 mW                      R13
+Leakage at tt                       0.14 mW                       R13
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R13
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
@@ -280,11 +279,11 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* The block is not signed off. Run R06 ends SIGNOFF OPEN with two open
-  items: antenna (9 nets) and electrical (1,138 pins over the 0.5 ns slew
-  limit at ss, most on nets with antenna diodes, and clock-tree pins).
+* The block is not signed off. Run R13 ends SIGNOFF FAIL on two checks:
+  shift hold at ff is 14 ps short from ``scan_in[13]``, and 20 pins are over
+  the 0.5 ns slew limit at ss. The ``pix_clk`` tree misses its skew (0.757
+  ns) and insertion (3.552 ns) targets at ss.
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
-* The R06 views have 16 scan ports, the RTL 20.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench, and after a line overrun the next
   line may start with one stale transfer.

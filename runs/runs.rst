@@ -17,7 +17,11 @@ R05 9eb5b66 (flow)   repair stage (6_3)     +0.104 ns 0         +0.113 ns 0     
 R06 9eb5b66          whole signoff run      +0.131 ns 0         +0.012 ns 0          0       6.35 mm2, 52% used
 R07 R06, trial       repair stage variant   +0.124 ns 0         +0.102 ns 0          0       6.35 mm2
 R08 R06, trial       global route (6_1)     -0.041 ns -0.041 ns +0.078 ns 0          not run 6.35 mm2
+R09 837d8de (flow)   repair stage (6_3)     +0.223 ns 0         +0.100 ns 0          9,560   6.35 mm2
 R10 R06, trial       global route (trial)   +0.433 ns 0         +0.060 ns 0          not run 6.35 mm2
+R11 29feac4, R06     hand-off timing        n/a       n/a       n/a       n/a        n/a     6.35 mm2
+R12 b3e384d, trials  tree stage (5_1)       +0.614 ns 0         n/a       not run    not run 6.35 mm2
+R13 bded078, 3955c86 whole signoff run      +0.135 ns 0         -0.014 ns 0          0       6.35 mm2, 52% used
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -27,4 +31,30 @@ slack figures. R05 ran the flow on the RTL before the reset synchronizer fix
 and was stopped in its repair stage; its figures are before that repair. The
 slack of R06 is sign-off's, over both modes and all corners; its DRC count
 is sign-off's DRC deck. R10's slack is at placement, with ideal clocks, for
-its variant D (see its record).
+its variant D (see its record). R09's slack is the timer's estimate after its
+repair and before any route, and its DRC count the router's, in a stage that
+failed. R11 timed R06's hand-off views against sign-off (36 of 36 groups
+within 10 ps). R12's setup is at placement with ideal clocks. R13 is the
+closure run from a clean checkout; its slack and DRC count are sign-off's.
+
+Worst slack of each clock
+-------------------------
+
+One worst number over all clocks hides the rest, so the closure runs list
+each clock at ss and ff in both modes (ns, from ``scripts/clock_slack.py`` on
+the run's sign-off tables; "other" is every endpoint that is not a register,
+such as the SRAM inputs, whose figures are estimates).
+
+=== ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Run Mode   Corner pix     pix     mem     mem     cfg     cfg     cam     cam     other   other
+                  setup   hold    setup   hold    setup   hold    setup   hold    setup   hold
+=== ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+R06 func   ss     +0.354  +0.479  +0.439  +0.525  +0.143  +0.592  +2.541  +0.493  +0.313  +0.443
+R06 func   ff     +4.132  +0.130  +3.701  +0.101  +6.557  +0.163  +5.614  +0.171  +6.727  +0.182
+R06 shift  ss     +0.131  +0.159  +2.263  +0.141  +14.427 +0.676  +7.522  +0.770  +2.907  +0.443
+R06 shift  ff     +7.221  +0.012  +7.156  +0.027  +17.924 +0.163  +11.283 +0.192  +8.275  +0.182
+R13 func   ss     +0.260  +0.506  +0.454  +0.522  +2.201  +0.668  +2.262  +0.667  +0.135  +0.767
+R13 func   ff     +4.091  +0.105  +3.618  +0.092  +7.270  +0.170  +5.485  +0.136  +6.655  +0.224
+R13 shift  ss     +0.290  +0.148  +2.424  +0.308  +14.592 +0.668  +7.883  +0.667  +3.564  +0.767
+R13 shift  ff     +7.272  -0.014  +7.204  +0.073  +17.980 +0.170  +11.382 +0.136  +8.476  +0.224
+=== ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
