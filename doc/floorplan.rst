@@ -188,13 +188,26 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   millimetre of wire to the tree's root off the port's driver;
 * ``cfg_clk`` gets a chain of clkbuf_8 at its root until its mean arrival is
   within 0.15 ns of ``mem_clk``'s, since the two are timed together;
-* each SRAM clock pin gets its own copy of its leaf buffer, because ``clk0``
-  and ``clk1`` sit on opposite faces of the macro, and the builder's delay
-  chain ahead of the SRAM branch is then shortened while the SRAM pins still
-  arrive after the latest register;
+* each SRAM clock pin is taken off the builder's macro tree, whose one
+  buffer drove all sixteen pins across the die in R06, and hung on a copy of
+  the leaf buffer of the nearest register in the macro's own wrapper, placed
+  outside the macro face next to the pin; the emptied macro tree is removed,
+  so the macros sit at the level of the register leaves;
 * registers that the builder hung on a branch buffer, more than 0.45 ns ahead
   of the latest sink of their domain, get a buffer of their own;
-* a leaf whose sinks see more than 0.2 ns of slew at ss is split in two.
+* a branch net whose buffer inputs see more than 0.3 ns at ss, and a leaf
+  whose sinks see more than 0.2 ns, is split in two by a copy of its buffer
+  on the same input.
+
+In R13 the stage split 43 branch nets and 7 leaves, which left 0.30 ns at the
+worst branch input by the placement estimate. Routed, four level-5 branch
+nets of the gated ``pix_clk`` tree reached 0.52 to 0.67 ns and were split
+again by the repair stage, and the ``pix_clk`` spread came out at 0.757 ns
+and its insertion delay at 3.552 ns at ss, over the 0.6 and 3.5 ns targets
+(``mem_clk`` 0.583 and 3.407 ns, ``cfg_clk`` 0.046 and 2.936 ns,
+``cam_clk`` 0.342 and 1.907 ns). The tree design stays open: the next step
+is a trunk of the gated tree laid out from the floorplan, with branch loads
+bounded from routed rather than estimated slews.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

@@ -195,8 +195,10 @@ puts "eco: $swapped data clock buffers swapped for data buffers"
 # Scan input hold
 # The scan inputs reach their first flops only in shift, whose constraints
 # this session does not read, and shift hold at ff came out 14 ps short from
-# scan_in[13] in R13. Each scan input gets one delay cell after its port
-# buffer, which costs nothing against the 40 ns that shift leaves for setup.
+# scan_in[13] in R13. Each scan input gets one delay cell in front of its
+# first flop, which costs nothing against the 40 ns that shift leaves for
+# setup. Placed at the port buffer instead, the weak delay cell drove the
+# whole wire (1.15 ns of slew at ss, R14).
 set delayed 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
@@ -213,7 +215,8 @@ foreach bterm [$block getBTerms] {
     if {[lsearch -glob $driven *dlygate4sd3*] >= 0} {
       continue
     }
-    lassign [$port_buffer getLocation] x y
+    set first [lindex [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }] 0]
+    lassign [$first getLocation] x y
     insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.72}]] \
       -buffer_name scan_hold_[incr delayed] -net_name scan_hold_net_$delayed
