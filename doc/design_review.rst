@@ -111,7 +111,7 @@ closure run from a clean checkout).
      - routing check and the electrical check of the whole sign-off run. In
        R06 148 address and enable pins missed the 0.5 ns at ss (up to
        0.65 ns), driven by one register per pipe about 1 mm from both macros.
-       In R13 one of the 144 address and enable pins is over the limit (``addr0[2]`` of pipe 2's even SRAM at 0.500047 ns) and one ``din0`` pin at 0.535 ns. Placing the copies at their pins was tried (R12) and dropped,
+       In R13 one of the 144 address and enable pins is over the limit (``addr0[2]`` of pipe 2's even SRAM at 0.500047 ns) and one ``din0`` pin at 0.535 ns. After a second repair round (R15) the same two pins remain, at 0.504 and 0.535 ns. Placing the copies at their pins was tried (R12) and dropped,
        because it pushed the pix_clk insertion delay over its target.
      - open
    * - R10
@@ -257,7 +257,7 @@ closure run from a clean checkout).
        register in its own wrapper, at the level of the register leaves; the
        delay chain that made the SRAM later than the latest register is gone.
      - hold at ff in both modes in the whole sign-off run, and the
-       clock-tree check. In R13 every SRAM input meets hold at ff in both modes (the one hold miss is a scan input), but the clock-tree check fails on pix_clk skew (0.757 ns at ss).
+       clock-tree check. In R13 every SRAM input meets hold at ff in both modes (the one hold miss is a scan input, met in R15), but the clock-tree check fails on pix_clk skew (0.757 ns at ss).
      - open
    * - S23
      - A port's pins lie on several faces of the macro, so one register

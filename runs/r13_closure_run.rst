@@ -52,7 +52,7 @@ functional constraints, does not time.
 
 Worst slack of each clock, from ``scripts/clock_slack.py`` on the run's
 timing tables ("other" is every endpoint that is not a register, such as the
-SRAM inputs, whose figures are estimates):
+SRAM inputs; the worst func setup of R13 is a clock-gate enable in the return FIFOs, and SRAM figures are estimates):
 
 ====== ============== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 Mode   Corner         pix     pix     mem     mem     cfg     cfg     cam     cam     other   other

@@ -22,6 +22,8 @@ R10 R06, trial       global route (trial)   +0.433 ns 0         +0.060 ns 0     
 R11 29feac4, R06     hand-off timing        n/a       n/a       n/a       n/a        n/a     6.35 mm2
 R12 b3e384d, trials  tree stage (5_1)       +0.614 ns 0         n/a       not run    not run 6.35 mm2
 R13 bded078, 3955c86 whole signoff run      +0.135 ns 0         -0.014 ns 0          0       6.35 mm2, 52% used
+R14 7558894, R13     signoff (stopped)      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
+R15 a9f4ea3, R13     whole signoff run      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -36,6 +38,8 @@ repair and before any route, and its DRC count the router's, in a stage that
 failed. R11 timed R06's hand-off views against sign-off (36 of 36 groups
 within 10 ps). R12's setup is at placement with ideal clocks. R13 is the
 closure run from a clean checkout; its slack and DRC count are sign-off's.
+R14 and R15 add a second repair round on R13's route in the flow's own build
+folder (not clean checkouts); their slack is sign-off's.
 
 Worst slack of each clock
 -------------------------
@@ -43,7 +47,7 @@ Worst slack of each clock
 One worst number over all clocks hides the rest, so the closure runs list
 each clock at ss and ff in both modes (ns, from ``scripts/clock_slack.py`` on
 the run's sign-off tables; "other" is every endpoint that is not a register,
-such as the SRAM inputs, whose figures are estimates).
+such as clock-gate enables and SRAM inputs; the SRAM figures are estimates).
 
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 Run Mode   Corner pix     pix     mem     mem     cfg     cfg     cam     cam     other   other
@@ -57,4 +61,8 @@ R13 func   ss     +0.260  +0.506  +0.454  +0.522  +2.201  +0.668  +2.262  +0.667
 R13 func   ff     +4.091  +0.105  +3.618  +0.092  +7.270  +0.170  +5.485  +0.136  +6.655  +0.224
 R13 shift  ss     +0.290  +0.148  +2.424  +0.308  +14.592 +0.668  +7.883  +0.667  +3.564  +0.767
 R13 shift  ff     +7.272  -0.014  +7.204  +0.073  +17.980 +0.170  +11.382 +0.136  +8.476  +0.224
+R15 func   ss     +0.312  +0.506  +0.454  +0.522  +2.201  +0.668  +2.262  +0.667  +0.134  +0.767
+R15 func   ff     +4.117  +0.105  +3.618  +0.092  +7.270  +0.170  +5.485  +0.136  +6.654  +0.224
+R15 shift  ss     +0.351  +0.516  +2.424  +0.522  +14.592 +0.668  +7.883  +0.667  +3.639  +0.767
+R15 shift  ff     +7.292  +0.105  +7.204  +0.092  +17.980 +0.170  +11.382 +0.136  +8.497  +0.224
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
