@@ -81,4 +81,8 @@ shift  ss_100C_1v60   +0.351  +0.516  +2.424  +0.522  +14.592 +0.668  +7.883  +0
 shift  ff_n40C_1v95   +7.292  +0.105  +7.204  +0.092  +17.980 +0.170  +11.382 +0.136  +8.497  +0.224
 ====== ============== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-The clock trees are R13's: the second round split no clock net.
+The clock trees are R13's: the second round split no clock net. The own
+checks of R15's ``make`` give the same verdicts as R13's: scan shift PASS,
+four-state run PASS, utilization PASS, and the clock-tree check FAIL on
+``pix_clk`` at ss (skew 0.757 ns, insertion 3.552 ns from its gate). The
+hand-off views were not rebuilt for R15.
