@@ -77,3 +77,19 @@ Not checked here
 The routed slews and insertion delays of the new trees come from the
 closure run (R13), not from these trials. The trials that placed the port
 registers were not routed.
+
+A tree built without the tree builder
+-------------------------------------
+
+A tree stage that built every tree itself, bottom-up, was also tried on R08's
+placement (four threads, placement estimate and global route): leaf clusters
+of at most 20 pins and about 130 fF on clkbuf_16, trunk levels of at most 10
+loads and 200 fF, every register of a domain at the same depth, and each SRAM
+clock pin on its own buffer at the leaf level. It met the slew limit on
+every clock-tree pin (worst 0.23 to 0.39 ns after global route, against 1.24
+ns at the estimate with the builder's trees), but its insertion delays at ss came out at 3.56 to 3.66 ns for
+``pix_clk``, ``mem_clk`` and ``cfg_clk`` after global route (3.06 to 3.39
+ns with the builder's trees at the placement estimate) and its ``mem_clk``
+skew at 0.66 ns, so it was not
+taken into the flow. The upper levels, merged bottom-up, spent about 0.4 ns
+each; a trunk laid out from the floorplan is the step that it left open.
