@@ -186,12 +186,228 @@ while {[llength $pending] > 0} {
 estimate_parasitics -placement
 puts "cts: $copies SRAM clock pins on copies of register leaves, $removed macro-tree buffers removed"
 
+# Branch and leaf slew
+# A net whose loads see more than the limit at the slow corner is split in
+# two: a copy of its buffer on the same input takes the half of the loads on
+# one side, so no load gets another level. Branch nets (buffers only as
+# loads) are split above 0.3 ns, since the routed slew came out about 0.15 ns
+# above the estimate on them, and leaf nets above 0.2 ns.
+proc split_net {net tag} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$tag"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_$tag"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $half {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+}
+
+# A branch net has only clock buffers and the tree builder's load inverters
+# (clkload*, outputs open) as loads, four buffers or more. Counting only the
+# nets of buffers alone left out the branches with a load inverter, and one
+# of them drove 23 leaf buffers at 0.70 ns once the leaf splits had doubled
+# its loads (R16's first tree): its 370 sinks were the latest of pix_clk by
+# 0.4 ns. Splitting nets of two or three buffers near the root made the tree
+# later (R16's second tree: the copy sits at its loads, so the parent net
+# grows by the same wire, 0.46 ns of slew under the pix_clk root).
+proc branch_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[[$iterm getInst] getMaster] getName]
+      if {![regexp {__(clkbuf|clkinv|inv)_} $load]} {
+        set count 0
+        break
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[string match *__clkbuf_* $load]} {
+        incr count
+      }
+    }
+    if {$count >= 4} {
+      dict set slews $net $worst
+    }
+  }
+  return $slews
+}
+
+proc split_branches {label} {
+  set splits 0
+  foreach pass {1 2 3} {
+    dict for {net slew} [branch_slews] {
+      if {$slew > 0.3} {
+        split_net $net ${label}_branch$splits
+        incr splits
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set worst 0.0
+  dict for {net slew} [branch_slews] {
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts [format "cts: %d branch nets split %s, worst branch input slew %.3f ns" $splits $label $worst]
+}
+split_branches first
+
+proc clock_slews {} {
+  set slews {}
+  foreach port {pix_clk mem_clk cfg_clk cam_clk} {
+    foreach iterm [tree_sinks [[[ord::get_db_block] findBTerm $port] getNet]] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      set slew [get_property $pin slew_max]
+      if {![dict exists $slews $net] || $slew > [dict get $slews $net]} {
+        dict set slews $net $slew
+      }
+    }
+  }
+  return $slews
+}
+
+proc split_leaves {label} {
+  set splits 0
+  dict for {net slew} [clock_slews] {
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    if {$slew <= 0.2 || $count < 4 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
+      continue
+    }
+    split_net $net ${label}_split$splits
+    incr splits
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  dict for {net slew} [clock_slews] {
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts [format "cts: %d leaves split %s, worst clock pin slew %.3f ns" $splits $label $worst]
+}
+split_leaves before
+# A leaf split puts a second buffer on the branch net.
+split_branches again
+
+# Ungated pix_clk sinks
+# The clock-stop and reset synchronizers of pix_clk sit ahead of the root
+# gate on a tree of their own, which the tree builder balances against the
+# gated tree by a chain of delay buffers from the port. The chain came out
+# 0.3 to 0.7 ns too long (R16: these 26 sinks 3.50 ns after the gate's
+# output, the gated sinks 2.77 to 3.19 ns), and insertion delay of pix_clk
+# is counted from that output for them too. Buffers come off the chain's
+# sink end, each moving its loads to its input, while the ungated sinks'
+# mean arrival stays above the gated sinks' mean.
+proc net_mean {name} {
+  set sum 0.0
+  set count 0
+  foreach iterm [tree_sinks [[ord::get_db_block] findNet $name]] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set times [rise_arrivals $pin]
+    if {[dict exists $times slow max]} {
+      set sum [expr {$sum + [dict get $times slow max]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no timed sinks behind $name"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set chain {}
+foreach inst [$block getInsts] {
+  if {[regexp {^delaybuf_([0-9]+)_pix_clk$} [$inst getName] -> index]} {
+    lappend chain [list $index $inst]
+  }
+}
+set chain [lsort -integer -decreasing -index 0 $chain]
+set removed 0
+sta::worst_slack_cmd max
+set gated_mean [net_mean pix_clk_gated]
+while {[set ungated_mean [net_mean pix_clk_regs]] > $gated_mean && [llength $chain] > 0} {
+  set chain [lassign $chain link]
+  bypass_buffer [lindex $link 1]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  incr removed
+}
+puts [format "cts: %d delay buffers off the ungated pix_clk tree, its mean arrival %.3f ns, gated %.3f ns" $removed $ungated_mean $gated_mean]
+
 # Early sinks
 # The tree builder hangs some registers on a branch buffer instead of a leaf
 # buffer, one level early. Sinks more than the window ahead of the latest sink
 # of their domain get a clock buffer per net and per 100 um cluster, in two
-# passes.
-set window 0.45
+# passes. The passes come after the slew splits and the delay-chain trim:
+# measured before them, from the few sinks behind an overloaded branch or
+# the ungated tree's delay chain (5.138 ns from the port, 3.76 ns from the
+# gate), the window took 211 pix_clk clusters for early whose leaves were on
+# time, and their buffers then made those sinks the latest by 0.28 ns (R13
+# and R15: pix_clk skew 0.757 ns, insertion 3.552 ns at ss). A buffer adds
+# 0.28 to 0.35 ns at ss, so a window of 0.4 ns leaves the buffered sinks
+# behind the latest.
+set window 0.4
 set skew_buffers 0
 foreach pass {1 2} {
   foreach port {pix_clk mem_clk cam_clk} {
@@ -252,138 +468,17 @@ foreach pass {1 2} {
       }
     }
     puts [format "cts: pass %d %s latest %.3f ns, %d early clusters buffered" $pass $port $latest $buffered]
-  }
-  estimate_parasitics -placement
-}
-
-# Branch and leaf slew
-# A net whose loads see more than the limit at the slow corner is split in
-# two: a copy of its buffer on the same input takes the half of the loads on
-# one side, so no load gets another level. Branch nets (buffers only as
-# loads) are split above 0.3 ns, since the routed slew came out about 0.15 ns
-# above the estimate on them, and leaf nets above 0.2 ns.
-proc split_net {net tag} {
-  set block [ord::get_db_block]
-  set driver [[$net getFirstOutput] getInst]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [lrange $loads [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$tag"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_$tag"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach load $half {
-    lassign $load x y iterm
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
-  $copy setPlacementStatus PLACED
-}
-
-proc branch_slews {} {
-  set slews {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set worst 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {![string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
-        set count 0
-        break
-      }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      incr count
-    }
-    if {$count >= 4} {
-      dict set slews $net $worst
-    }
-  }
-  return $slews
-}
-
-set splits 0
-foreach pass {1 2 3} {
-  dict for {net slew} [branch_slews] {
-    if {$slew > 0.3} {
-      split_net $net branch$splits
-      incr splits
+    foreach sink [lrange [lsort -real -decreasing -index 2 $sinks] 0 4] {
+      lassign $sink iterm pin time
+      puts [format "cts:   late sink %s %.3f ns on %s" [get_full_name $pin] $time [[$iterm getNet] getName]]
     }
   }
   estimate_parasitics -placement
 }
-set worst 0.0
-dict for {net slew} [branch_slews] {
-  set worst [expr {max($worst, $slew)}]
-}
-puts [format "cts: %d branch nets split, worst branch input slew %.3f ns" $splits $worst]
 
-proc clock_slews {} {
-  set slews {}
-  foreach port {pix_clk mem_clk cfg_clk cam_clk} {
-    foreach iterm [tree_sinks [[[ord::get_db_block] findBTerm $port] getNet]] {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
-      set net [$iterm getNet]
-      set slew [get_property $pin slew_max]
-      if {![dict exists $slews $net] || $slew > [dict get $slews $net]} {
-        dict set slews $net $slew
-      }
-    }
-  }
-  return $slews
-}
-
-set splits 0
-dict for {net slew} [clock_slews] {
-  if {[$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  if {$slew <= 0.2 || $count < 4 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
-    continue
-  }
-  split_net $net split$splits
-  incr splits
-}
-estimate_parasitics -placement
-set worst 0.0
-dict for {net slew} [clock_slews] {
-  set worst [expr {max($worst, $slew)}]
-}
-puts [format "cts: %d leaves split, worst clock pin slew %.3f ns" $splits $worst]
+# The early-sink buffers are leaves too.
+split_leaves after
+split_branches last
 
 # Legalization
 detailed_placement

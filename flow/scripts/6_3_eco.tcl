@@ -225,6 +225,67 @@ foreach bterm [$block getBTerms] {
 puts "eco: $delayed scan inputs delayed for shift hold"
 
 repair_design -slew_margin 5 -cap_margin 5
+
+# Drivers left weak
+# repair_design left a few nets over the slew limit in every round: in R15,
+# eleven mux inputs behind one buf_1 of u_axi_rd, a first-round buffer's
+# wire in pipe 2's SRAM wrapper, and one din0 and one addr0 pin of an SRAM.
+# The driver of each net still over a limit, data or SRAM pin, takes the
+# smallest drive of its own cell that is at least four times its present
+# one (drive 4 at least), or else its strongest, in up to two passes.
+proc stronger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} [$master getName] -> base drive]} {
+    return NULL
+  }
+  set strongest NULL
+  foreach candidate {2 4 8 12 16} {
+    set found [[ord::get_db] findMaster ${base}_$candidate]
+    if {$candidate <= $drive || $found eq "NULL"} {
+      continue
+    }
+    if {$candidate >= max(4, 4 * $drive)} {
+      return $found
+    }
+    set strongest $found
+  }
+  return $strongest
+}
+
+proc upsize_weak_drivers {pass} {
+  report_violations "after repair_design, pass $pass"
+  set nets {}
+  foreach violation $::violations {
+    lassign $violation corner check category net value
+    if {$category ne "clock" && $net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set upsized 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco: net $name has no cell driver, left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set stronger [stronger_master $master]
+    if {$stronger eq "NULL"} {
+      puts "eco: [$inst getName] ([$master getName]) has no stronger cell, net $name left as it is"
+      continue
+    }
+    puts "eco: [$inst getName] [$master getName] -> [$stronger getName] for net $name"
+    $inst swapMaster $stronger
+    incr upsized
+  }
+  return $upsized
+}
+
+foreach pass {1 2} {
+  if {[upsize_weak_drivers $pass] == 0} {
+    break
+  }
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 report_violations "after repair, no case"
