@@ -277,8 +277,12 @@ closure run from a clean checkout).
        at random addresses; their contents are not part of the test, and the
        read data is captured only in function.
      - four-state run (every control output known after each reset alone)
-       and the scan shift simulation of the final netlist. Both pass on R13's netlist; neither run checks the SRAM select pins themselves, so the reset values rest on the RTL.
-     - open
+       and the scan shift simulation of the final netlist. Both pass on R13's netlist. The four-state run now also samples the
+       chip selects of all eight SRAMs at every pix_clk edge and requires
+       them deselected while the pix domain is held in reset: on R15's final
+       netlist 128 edges in reset, no miss, and the run fails when the bench
+       holds one write select low (``--corrupt-select``).
+     - closed (R15)
    * - S25
      - The floorplan document still gave the 16-chain plan.
      - minor

@@ -193,11 +193,24 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   the leaf buffer of the nearest register in the macro's own wrapper, placed
   outside the macro face next to the pin; the emptied macro tree is removed,
   so the macros sit at the level of the register leaves;
-* registers that the builder hung on a branch buffer, more than 0.45 ns ahead
-  of the latest sink of their domain, get a buffer of their own;
-* a branch net whose buffer inputs see more than 0.3 ns at ss, and a leaf
-  whose sinks see more than 0.2 ns, is split in two by a copy of its buffer
-  on the same input.
+* a branch net (only clock buffers, four or more, and the builder's load
+  inverters as loads) whose buffer inputs see more than 0.3 ns at ss, and a
+  leaf whose sinks see more than 0.2 ns, is split in two by a copy of its
+  buffer on the same input; the branches are checked again after the leaf
+  splits, since each leaf split puts one more buffer on its branch;
+* the delay chain that the builder puts between the ``pix_clk`` port and the
+  26 ungated flops of the clock stop and the reset synchronizers, to balance
+  them against the gated tree, loses buffers from its sink end while those
+  flops' mean arrival is above the gated sinks' mean (the builder's chain
+  came out 0.3 to 0.7 ns too long);
+* registers that the builder hung on a branch buffer, more than 0.4 ns ahead
+  of the latest sink of their domain, get a buffer of their own, in two
+  passes, and the leaves and branches are checked once more.
+
+The order matters. In R13 and R15 the early registers were picked before
+the splits, from a latest sink behind an unsplit branch, and 211 clusters of
+``pix_clk`` registers that were on time got a buffer and became the latest
+sinks by 0.28 ns.
 
 In R13 the stage split 43 branch nets and 7 leaves, which left 0.30 ns at the
 worst branch input by the placement estimate. Routed, four level-5 branch

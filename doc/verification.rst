@@ -406,13 +406,23 @@ other outputs are payload and may stay unknown while their valid is low.
 ``cam_out`` and ``scan_out`` are not checked, so the releases of ``cam_rst_n``
 check only that the other domains stay known.
 
+The run also samples the chip selects of the eight SRAMs (``csb0`` for the
+write port, ``csb1`` for the read port, active low) at every ``pix_clk``
+edge. Both come from enables that reset to 0 in the pix domain, so while
+that domain is held in reset (from time 0, and from each reset of pix or of
+all four until the pix release) every select must be 1, and at every checked
+edge each select must be known. The edge of a reset's assertion and the one
+after it are not checked. On R15's final netlist the run checks 700 edges,
+128 of them with the pix domain in reset, with no miss.
+
 Bad inputs
 ~~~~~~~~~~
 
 Each script takes ``--corrupt`` and then runs on a copy of the netlist in
 which one pin is reconnected. The scan changes act on the middle flop of the
 longest chain. ``four_state.py --corrupt-release DOMAIN`` instead drives that
-reset port to X at its release alone.
+reset port to X at its release alone, and ``four_state.py --corrupt-select``
+has the bench force one SRAM's write select low.
 
 ================================= ======================================= =====================================
 Command                           Change in the copy                      Result
@@ -427,6 +437,8 @@ Command                           Change in the copy                      Result
                                   1 after its reset alone                 unknown from the first edges after
                                                                           that release (R06 final and
                                                                           synthesis)
+``--corrupt-select``              the bench holds ``csb0`` of pipe 0's    128 misses, from the first checked
+                                  even SRAM at 0 (a force, not a copy)    edge in reset at 28 ns (R15 final)
 ================================= ======================================= =====================================
 
 Each of these runs ends with FAIL and a non-zero exit.

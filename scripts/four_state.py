@@ -124,6 +124,57 @@ def check(trace):
     return edges, checked, unknown, releases
 
 
+# SRAM chip selects
+# Each macro's csb0 (write) and csb1 (read) come from enables that reset to 0
+# in the pix domain, so while that domain is held in reset every macro must
+# be deselected (csb 1), and at every checked pix_clk edge each select must
+# be known. The edge of a reset's assertion and the one after it are not
+# checked, since the reset reaches the enable flops through a few unit delays.
+SELECT_SETTLE_EDGES = 2
+SRAMS = 8
+
+
+def check_selects(trace):
+    held = True
+    since = 0
+    pix_edges = 0
+    held_edges = 0
+    known_edges = 0
+    problems = []
+    for line in trace.read_text().splitlines():
+        words = line.split()
+        if words[0] == "reset" and words[1] in ("pix", "all"):
+            held = True
+            since = 0
+            continue
+        if words[0] == "release" and words[1] in ("pix", "all"):
+            held = False
+            continue
+        if words[0] != "sram_select":
+            continue
+        when = float(words[1])
+        values = dict(word.split("=", 1) for word in words[2:])
+        for pin in ("csb0", "csb1"):
+            if len(values.get(pin, "")) != SRAMS:
+                raise SimError(f"{trace}: unparsed SRAM select line '{line}'")
+        pix_edges += 1
+        since += 1
+        if pix_edges <= SKIPPED_EDGES or since <= SELECT_SETTLE_EDGES:
+            continue
+        known_edges += 1
+        for pin in ("csb0", "csb1"):
+            value = values[pin]
+            if not known(value):
+                problems.append(f"{pin}={value} unknown at {when:.3f} ns")
+            elif held and value != "1" * SRAMS:
+                problems.append(f"{pin}={value} selects a macro at {when:.3f} ns with the pix domain in reset")
+        if held:
+            held_edges += 1
+    if held_edges == 0 or known_edges == 0:
+        raise SimError(f"{trace} has no checked SRAM select samples")
+    return pix_edges, held_edges, known_edges, problems
+
+
 def corrupt(source, port, folder):
     # The flop behind the port loses its reset, so it starts unknown.
     netlist = netlist_sim.Netlist(source)
@@ -155,6 +206,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per tool run")
     parser.add_argument("--corrupt", nargs="?", const="s_axil_rresp[1]", metavar="PORT",
                         help="run on a copy in which the flop driving PORT has no reset, which must fail")
+    parser.add_argument("--corrupt-select", action="store_true",
+                        help="hold pipe 0's even SRAM write select at 0 in the bench, which must fail")
     parser.add_argument("--corrupt-release", choices=("mem", "cfg", "pix", "cam"), metavar="DOMAIN",
                         help="drive X instead of 1 on DOMAIN's reset port at its release alone, which must fail")
     args = parser.parse_args()
@@ -177,11 +230,15 @@ def main():
     if args.corrupt_release:
         arguments.append(f"+bad_release={args.corrupt_release}")
         print(f"four-state: {args.corrupt_release} reset port driven to X at its release alone")
+    if args.corrupt_select:
+        arguments.append("+bad_select")
+        print("four-state: pipe 0's even SRAM csb0 held at 0 by the bench")
     log, run_seconds = netlist_sim.simulate(folder, image, arguments, args.timeout)
     if "FOUR-STATE DONE" not in log.read_text():
         raise SimError(f"the run did not finish, see {log}")
 
     edges, checked, unknown, releases = check(trace)
+    select_edges, select_held, select_known, select_problems = check_selects(trace)
     print(f"four-state: {ports} scan ports in the netlist")
     for clock in CONTROL:
         print(f"four-state: {clock} {edges[clock]} edges, {checked[clock]} checked: {', '.join(CONTROL[clock])}")
@@ -189,9 +246,14 @@ def main():
         counts = ", ".join(f"{count} {clock}" for clock, count in release["checked"].items())
         verdict = f"{release['unknown']} with an unknown output" if release["unknown"] else "all known"
         print(f"four-state: {release['phase']}: {counts} edges, {verdict}")
+    print(f"four-state: SRAM selects at {select_edges} pix_clk edges, {select_known} checked known, "
+          f"{select_held} of them with the pix domain in reset and all {SRAMS} macros required deselected: "
+          f"{len(select_problems)} misses")
+    for problem in select_problems[:10]:
+        print(f"four-state: SRAM select {problem}")
     print(f"four-state: compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
-    if unknown:
+    if unknown or select_problems:
         for port, entry in sorted(unknown.items(), key=lambda item: item[1]["first"]):
             print(f"four-state: {port} unknown at {entry['count']} edges, first at {entry['first']:.3f} ns "
                   f"({entry['phase']}), value {entry['value']}")

@@ -122,6 +122,33 @@ module netlist_four_state_tb #(
   always @(posedge cam_clk)
     $fdisplay(trace, "cam_clk %0.3f cam_out=%b", $realtime, cam_out);
 
+  // SRAM chip selects (active low), pipe 3 odd down to pipe 0 even, as the
+  // pix domain samples them. With +bad_select one macro's write select is
+  // held at 0, the bad input that the check must catch.
+  wire [7:0] sram_csb0 = {
+    dut.\g_pipe[3].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb0,
+    dut.\g_pipe[3].u_pipe/u_line_buffer/u_sram_even/u_macro .csb0,
+    dut.\g_pipe[2].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb0,
+    dut.\g_pipe[2].u_pipe/u_line_buffer/u_sram_even/u_macro .csb0,
+    dut.\g_pipe[1].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb0,
+    dut.\g_pipe[1].u_pipe/u_line_buffer/u_sram_even/u_macro .csb0,
+    dut.\g_pipe[0].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb0,
+    dut.\g_pipe[0].u_pipe/u_line_buffer/u_sram_even/u_macro .csb0
+  };
+  wire [7:0] sram_csb1 = {
+    dut.\g_pipe[3].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb1,
+    dut.\g_pipe[3].u_pipe/u_line_buffer/u_sram_even/u_macro .csb1,
+    dut.\g_pipe[2].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb1,
+    dut.\g_pipe[2].u_pipe/u_line_buffer/u_sram_even/u_macro .csb1,
+    dut.\g_pipe[1].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb1,
+    dut.\g_pipe[1].u_pipe/u_line_buffer/u_sram_even/u_macro .csb1,
+    dut.\g_pipe[0].u_pipe/u_line_buffer/u_sram_odd/u_macro .csb1,
+    dut.\g_pipe[0].u_pipe/u_line_buffer/u_sram_even/u_macro .csb1
+  };
+
+  always @(posedge pix_clk)
+    $fdisplay(trace, "sram_select %0.3f csb0=%b csb1=%b", $realtime, sram_csb0, sram_csb1);
+
   // Reset ports
   // With +bad_release=DOMAIN that domain's port goes to X instead of 1 at its release alone, the bad input
   // that the check must catch.
@@ -156,6 +183,8 @@ module netlist_four_state_tb #(
       $finish(1);
     end
     void'($value$plusargs("bad_release=%s", bad_release));
+    if ($test$plusargs("bad_select"))
+      force dut.\g_pipe[0].u_pipe/u_line_buffer/u_sram_even/u_macro .csb0 = 1'b0;
     trace = $fopen(trace_file, "w");
     if (trace == 0) begin
       $display("FOUR-STATE ERROR: cannot write %s", trace_file);
