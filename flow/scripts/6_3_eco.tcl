@@ -286,6 +286,58 @@ foreach pass {1 2} {
     break
   }
 }
+
+# Long wires
+# A net still over the slew limit whose driver is already the strongest of
+# its kind (a buf_16 repeater in front of an SRAM pin, R16) gets a buf_8
+# halfway between its driver and its loads' centre, so that each of the two
+# drives half the wire.
+proc buffer_long_wires {} {
+  set block [ord::get_db_block]
+  report_violations "after upsizing"
+  set nets {}
+  foreach violation $::violations {
+    lassign $violation corner check category net value pin
+    if {$category ne "clock" && $check eq "slew" && $net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set inserted 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      puts "eco: net $name has no cell driver, left as it is"
+      continue
+    }
+    if {[stronger_master [[$driver getInst] getMaster]] ne "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {($driver_x + $sum_x / $count) / 2000.0}]
+    set y [expr {($driver_y + $sum_y / $count) / 2000.0}]
+    insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+      -buffer_name eco_wire_${::eco_round}_$inserted -net_name eco_wire_net_${::eco_round}_$inserted
+    puts [format "eco: net %s (%d loads) buffered at %.1f %.1f um" $name $count $x $y]
+    incr inserted
+  }
+  return $inserted
+}
+buffer_long_wires
+report_violations "after long-wire buffers"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 report_violations "after repair, no case"

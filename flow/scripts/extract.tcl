@@ -85,7 +85,7 @@ proc report_violations {label} {
       }
       lassign [violation_category $block $pin] category net
       dict incr counts "$check $category"
-      lappend ::violations [list $corner $check $category $net $value]
+      lappend ::violations [list $corner $check $category $net $value $pin]
     }
     foreach check {slew capacitance fanout} {
       set row {}
