@@ -348,61 +348,64 @@ lap repair $start
 # Legalization
 # Cells that repair left alone are locked, so that only new, resized and
 # moved cells are legalized. Tie cells stay free, since their padding can
-# only be kept by moving them.
-set start [clock milliseconds]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {$master eq "sky130_fd_sc_hd__conb_1"} {
-    continue
+# only be kept by moving them. A net whose pins changed, or whose cells moved
+# or changed master, then loses its wires and is routed again.
+proc legalize_changes {before nets_before label} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_fd_sc_hd__conb_1"} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list $master [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list $master [$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  check_placement -verbose
 
-# Changed nets
-# A net whose pins changed, or whose cells moved or changed master, loses its
-# wires and is routed again.
-set after [placement_state]
-set moved {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    dict set moved $name 1
+  set after [placement_state]
+  set moved {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      dict set moved $name 1
+    }
   }
-}
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set dirty 1
+          break
+        }
       }
     }
-  }
-  if {$dirty} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$dirty} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
     }
-    incr changed
   }
+  puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to reroute ($label)"
+  global_route -end_incremental -congestion_report_file $::reports/6_3_${::eco_round}_${label}_congestion.rpt
 }
-puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/6_3_${eco_round}_congestion.rpt
+
+set start [clock milliseconds]
+legalize_changes $before $nets_before repair
 lap "legalization and global route" $start
 
 # Detailed route
@@ -508,6 +511,84 @@ for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
   set antennas [check_antennas -report_file $reports/6_3_${eco_round}_antennas.rpt]
   if {$antennas >= $previous} {
     break
+  }
+}
+
+# SRAM input pins left over the ratio
+# repair_antennas adds no diode to a net that has one (GRT-0243), and in R16
+# one SRAM address net with diodes stayed over the side-area ratio of its
+# met3 wire at the macro pin. Each SRAM input pin still in the report gets a
+# buf_4 of its own just outside the macro face at the pin, so that the long
+# wire ends on the buffer's input, where a diode can go, and the pin's wire
+# is a few microns.
+proc sram_antenna_pins {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set pins {}
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ne "" && [string match sky130_sram_* $master]} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  set iterms {}
+  foreach name [dict keys $pins] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: antenna report names $name, which is not in the database"
+    }
+    lappend iterms [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  }
+  return $iterms
+}
+
+proc face_location {iterm gap} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $gap - 4000}] }
+    1 { set x [expr {[$box xMax] + $gap}] }
+    2 { set y [expr {[$box yMin] - $gap - 4000}] }
+    3 { set y [expr {[$box yMax] + $gap}] }
+  }
+  return [list $x $y]
+}
+
+if {$antennas > 0} {
+  set iterms [sram_antenna_pins $reports/6_3_${eco_round}_antennas.rpt]
+  if {[llength $iterms] > 0} {
+    set before [placement_state]
+    set nets_before {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+      }
+    }
+    global_route -start_incremental
+    set buffered 0
+    foreach iterm $iterms {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [face_location $iterm 2000] x y
+      insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_antenna_${eco_round}_$buffered -net_name eco_antenna_net_${eco_round}_$buffered
+      puts "eco: $pin buffered at its macro face for the antenna rule"
+      incr buffered
+    }
+    legalize_changes $before $nets_before antenna
+    eco_route $reports/6_3_${eco_round}_route_drc.rpt
+    set antennas [check_antennas -report_file $reports/6_3_${eco_round}_antennas.rpt]
+    if {$antennas > 0} {
+      antenna_repair 3
+      eco_route $reports/6_3_${eco_round}_route_drc.rpt
+      set antennas [check_antennas -report_file $reports/6_3_${eco_round}_antennas.rpt]
+    }
   }
 }
 puts "eco: $antennas antenna nets after the route"
