@@ -15,7 +15,7 @@ cts: $(BUILD_DIR)/5_1_cts.odb
 cts_repair: $(BUILD_DIR)/5_2_cts_repair.odb
 global_route: $(BUILD_DIR)/6_1_global_route.odb
 detailed_route: $(BUILD_DIR)/6_2_detailed_route.odb
-eco: $(BUILD_DIR)/6_3_eco_2.odb
+eco: $(BUILD_DIR)/6_3_eco_3.odb
 finish: $(FINAL)/6_final.odb
 gds: $(FINAL)/6_final.gds
 
@@ -26,7 +26,8 @@ $(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl
 $(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/antenna.tcl flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
 $(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
 $(eval $(call stamp,eco_2,flow/route.mk $(STAMPS)/eco.sha))
-$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_2.sha))
+$(eval $(call stamp,eco_3,flow/route.mk $(STAMPS)/eco_2.sha))
+$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_3.sha))
 $(eval $(call stamp,gds,flow/route.mk $(STAMPS)/finish.sha))
 
 # OpenROAD stages
@@ -36,8 +37,11 @@ $(eval $(call stage,6_1_global_route,global_route,$(BUILD_DIR)/5_2_cts_repair.od
 $(eval $(call stage,6_2_detailed_route,detailed_route,$(BUILD_DIR)/6_1_global_route.odb))
 
 # The repair reads parasitics extracted in a session of their own, and runs
-# twice: the second round sees the wires of the first one's changes. A round
-# fails, and leaves no database, when it cannot route its changes clean.
+# three times: each round sees the wires of the one before. A round's own
+# changes are timed without parasitics until the next round's extraction, so
+# the third round is there to find what the second one's changes broke (R16:
+# one repeater of the second round at 1.25 ns). A round fails, and leaves no
+# database, when it cannot route its changes clean.
 ECO := $(BUILD_DIR)/eco
 define eco_round
 	@mkdir -p $(LOGS) $(ECO)/$(1)
@@ -53,7 +57,10 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_detailed_route.odb $(STAMPS)/eco.sha
 $(BUILD_DIR)/6_3_eco_2.odb: $(BUILD_DIR)/6_3_eco.odb $(STAMPS)/eco_2.sha
 	$(call eco_round,round2)
 
-$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco_2.odb
+$(BUILD_DIR)/6_3_eco_3.odb: $(BUILD_DIR)/6_3_eco_2.odb $(STAMPS)/eco_3.sha
+	$(call eco_round,round3)
+
+$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco_3.odb
 	@mkdir -p $(LOGS)
 	rm -f $@
 	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_4_finish.tcl 2>&1 | tee $(LOGS)/6_4_finish.log

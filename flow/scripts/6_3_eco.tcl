@@ -7,6 +7,11 @@ source flow/scripts/extract.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
 data_repair_cells
+# A repeater that repair inserts here is timed without parasitics until the
+# next round's extraction, and the last round has none: a buf_1 that the
+# second round put on a 370 um wire came out at 1.25 ns at ss in R16.
+# Inserted buffers are drive 4 at least.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
@@ -289,21 +294,78 @@ foreach pass {1 2} {
 
 # Long wires
 # A net still over the slew limit whose driver is already the strongest of
-# its kind (a buf_16 repeater in front of an SRAM pin, R16) gets a buf_8
-# halfway between its driver and its loads' centre, so that each of the two
-# drives half the wire.
+# its kind gets buf_8 repeaters. In front of an SRAM pin the wire goes round
+# the macro when the driver is on another side: in R16 a din0 pin on the
+# south face of a row 3 macro was fed from the channel north of it, over
+# about 1,080 um of wire, and a repeater halfway on the straight line landed
+# on the macro and was legalized back north. There the repeaters stand
+# outside the macro where the wire turns, at the corners on the shorter way
+# round, and one just outside the face at the pin. Any other net gets one
+# repeater halfway between its driver and its loads' centre.
+
+# Points for repeaters from a driver at (x, y) to an SRAM pin, in DBU, from
+# the pin's end: the face point first, then the corners. The geometry is done
+# in a frame in which the pin's face is the macro's bottom edge.
+proc to_frame {face x y} {
+  switch $face {
+    south { return [list $x $y] }
+    north { return [list $x [expr {-$y}]] }
+    west { return [list $y $x] }
+    east { return [list $y [expr {-$x}]] }
+  }
+}
+
+proc from_frame {face u v} {
+  switch $face {
+    south { return [list $u $v] }
+    north { return [list $u [expr {-$v}]] }
+    west { return [list $v $u] }
+    east { return [list [expr {-$v}] $u] }
+  }
+}
+
+proc detour_points {iterm x y} {
+  set gap 8000
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found px py
+  set gaps [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+  set face [lindex {west east south north} [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]]
+  lassign [to_frame $face [$box xMin] [$box yMin]] u1 v1
+  lassign [to_frame $face [$box xMax] [$box yMax]] u2 v2
+  set ul [expr {min($u1, $u2)}]
+  set uh [expr {max($u1, $u2)}]
+  set vl [expr {min($v1, $v2)}]
+  set vh [expr {max($v1, $v2)}]
+  lassign [to_frame $face $px $py] pu pv
+  lassign [to_frame $face $x $y] du dv
+  set points [list [list $pu [expr {$vl - $gap}]]]
+  if {$dv > $vl - $gap} {
+    if {$du < $ul || $du > $uh} {
+      set side [expr {$du < $ul ? $ul - $gap : $uh + $gap}]
+      lappend points [list $side [expr {$vl - $gap}]]
+    } else {
+      set left [expr {($du - $ul) + ($pu - $ul)}]
+      set right [expr {($uh - $du) + ($uh - $pu)}]
+      set side [expr {$left <= $right ? $ul - $gap : $uh + $gap}]
+      lappend points [list $side [expr {$vl - $gap}]] [list $side [expr {$vh + $gap}]]
+    }
+  }
+  return [lmap point $points { from_frame $face {*}$point }]
+}
+
 proc buffer_long_wires {} {
   set block [ord::get_db_block]
   report_violations "after upsizing"
-  set nets {}
+  set pins {}
   foreach violation $::violations {
     lassign $violation corner check category net value pin
     if {$category ne "clock" && $check eq "slew" && $net ne "NULL"} {
-      dict set nets [$net getName] $net
+      dict lappend pins [$net getName] $pin
     }
   }
   set inserted 0
-  dict for {name net} $nets {
+  dict for {name names} $pins {
+    set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
       puts "eco: net $name has no cell driver, left as it is"
@@ -313,6 +375,29 @@ proc buffer_long_wires {} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+    set sram_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+      }
+    }
+    if {[llength $sram_pins] > 0} {
+      foreach iterm $sram_pins {
+        set load $iterm
+        foreach point [detour_points $iterm $driver_x $driver_y] {
+          lassign $point x y
+          set name_of_load "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          insert_buffer -load_pins [list $name_of_load] -buffer_cell sky130_fd_sc_hd__buf_8 \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_wire_${::eco_round}_${inserted}_ -net_name eco_wire_net_${::eco_round}_${inserted}_
+          puts [format "eco: %s buffered at %.1f %.1f um" $name_of_load [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+          incr inserted
+          # The next repeater drives the one just placed.
+          set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+        }
+      }
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
