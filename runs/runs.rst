@@ -24,6 +24,7 @@ R12 b3e384d, trials  tree stage (5_1)       +0.614 ns 0         n/a       not ru
 R13 bded078, 3955c86 whole signoff run      +0.135 ns 0         -0.014 ns 0          0       6.35 mm2, 52% used
 R14 7558894, R13     signoff (stopped)      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
 R15 a9f4ea3, R13     whole signoff run      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
+R16 e74a307-c4a6583  whole signoff run      +0.121 ns 0         +0.104 ns 0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -39,7 +40,10 @@ failed. R11 timed R06's hand-off views against sign-off (36 of 36 groups
 within 10 ps). R12's setup is at placement with ideal clocks. R13 is the
 closure run from a clean checkout; its slack and DRC count are sign-off's.
 R14 and R15 add a second repair round on R13's route in the flow's own build
-folder (not clean checkouts); their slack is sign-off's.
+folder (not clean checkouts); their slack is sign-off's. R16 ran the tree
+stage and every later stage again in the flow's own build folder, on R13's
+placement, at eight threads (``runs/r16_tree_order.rst``); its slack and DRC
+count are sign-off's.
 
 Worst slack of each clock
 -------------------------
@@ -65,4 +69,8 @@ R15 func   ss     +0.312  +0.506  +0.454  +0.522  +2.201  +0.668  +2.262  +0.667
 R15 func   ff     +4.117  +0.105  +3.618  +0.092  +7.270  +0.170  +5.485  +0.136  +6.654  +0.224
 R15 shift  ss     +0.351  +0.516  +2.424  +0.522  +14.592 +0.668  +7.883  +0.667  +3.639  +0.767
 R15 shift  ff     +7.292  +0.105  +7.204  +0.092  +17.980 +0.170  +11.382 +0.136  +8.497  +0.224
+R16 func   ss     +0.267  +0.467  +0.457  +0.537  +2.227  +0.681  +1.351  +0.687  +0.121  +0.718
+R16 func   ff     +4.097  +0.119  +3.677  +0.104  +7.254  +0.180  +5.239  +0.161  +6.666  +0.248
+R16 shift  ss     +0.411  +0.467  +2.366  +0.537  +14.634 +0.681  +7.863  +0.687  +4.018  +0.718
+R16 shift  ff     +7.325  +0.119  +7.189  +0.104  +17.992 +0.180  +11.375 +0.161  +8.634  +0.248
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
