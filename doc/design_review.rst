@@ -8,8 +8,9 @@ marked S are later reviews of the plan, made by reading the requirements and
 the plan only; S20 to S26 review the plan as changed after R06. Status "open"
 means the covering run has not passed; the testbench runs are named by their
 ``+test`` plusarg. The function rows marked closed pass at commit ecfc916 and
-later; the layout rows name the run that closed them (R06, or R13, the
-closure run from a clean checkout).
+later; the layout rows name the run that closed them (R06; R13, the
+closure run from a clean checkout; or R17, the release run from a clean
+checkout).
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,12 @@ closure run from a clean checkout).
        R06 148 address and enable pins missed the 0.5 ns at ss (up to
        0.65 ns), driven by one register per pipe about 1 mm from both macros.
        In R13 one of the 144 address and enable pins is over the limit (``addr0[2]`` of pipe 2's even SRAM at 0.500047 ns) and one ``din0`` pin at 0.535 ns. After a second repair round (R15) the same two pins remain, at 0.504 and 0.535 ns. Placing the copies at their pins was tried (R12) and dropped,
-       because it pushed the pix_clk insertion delay over its target.
-     - open
+       because it pushed the pix_clk insertion delay over its target. The
+       repair stage now upsizes the drivers left over the limit and puts
+       repeaters round the macro where a pin faces away from its driver
+       (R16); in the release run R17 the electrical check passes at every
+       corner and mode, with no SRAM pin over the limit.
+     - closed (R17)
    * - R10
      - In ``test_mode`` the registered reset copies are scan flops, so shifting
        a 0 through one clears about 500 flops.
@@ -258,7 +263,10 @@ closure run from a clean checkout).
        delay chain that made the SRAM later than the latest register is gone.
      - hold at ff in both modes in the whole sign-off run, and the
        clock-tree check. In R13 every SRAM input meets hold at ff in both modes (the one hold miss is a scan input, met in R15), but the clock-tree check fails on pix_clk skew (0.757 ns at ss).
-     - open
+       In R17 hold passes at ff in both modes (worst +0.104 ns) and the
+       clock-tree check passes at every corner and mode (pix_clk 0.449 ns of
+       skew and 3.236 ns of insertion at ss).
+     - closed (R17)
    * - S23
      - A port's pins lie on several faces of the macro, so one register
        cluster cannot sit in front of all of them.
@@ -266,7 +274,10 @@ closure run from a clean checkout).
      - The copies stay with their logic (R12), and each pin net is buffered
        by the placement repair's 500 um limit.
      - the electrical check at ss on every SRAM pin. In R13 one address pin (0.500047 ns) and one write-data pin (0.535 ns) are over 0.5 ns at ss.
-     - open
+       In R17 no SRAM pin is over the limit at any corner (electrical PASS);
+       the repair stage placed three repeaters round one macro for a
+       ``din0`` pin on the face away from its driver.
+     - closed (R17)
    * - S24
      - The reset and scan behaviour of the new registers is not stated: an
        active-low chip select reset to 0 would select the macro in reset, and

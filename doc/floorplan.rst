@@ -212,15 +212,14 @@ the splits, from a latest sink behind an unsplit branch, and 211 clusters of
 ``pix_clk`` registers that were on time got a buffer and became the latest
 sinks by 0.28 ns.
 
-In R13 the stage split 43 branch nets and 7 leaves, which left 0.30 ns at the
-worst branch input by the placement estimate. Routed, four level-5 branch
-nets of the gated ``pix_clk`` tree reached 0.52 to 0.67 ns and were split
-again by the repair stage, and the ``pix_clk`` spread came out at 0.757 ns
-and its insertion delay at 3.552 ns at ss, over the 0.6 and 3.5 ns targets
-(``mem_clk`` 0.583 and 3.407 ns, ``cfg_clk`` 0.046 and 2.936 ns,
-``cam_clk`` 0.342 and 1.907 ns). The tree design stays open: the next step
-is a trunk of the gated tree laid out from the floorplan, with branch loads
-bounded from routed rather than estimated slews.
+In R17 the stage split 46 branch nets, 22 leaves and then 9 branch nets
+again, took two buffers off the ungated chain, buffered 69 early clusters of
+``pix_clk`` and 230 of ``mem_clk`` registers, and split 2 branch nets last. The routed trees meet their targets at ss in both modes: skew
+0.449 ns and insertion 3.236 ns for ``pix_clk`` (from its gate), 0.454 and
+3.435 ns for ``mem_clk``, 0.037 and 2.936 ns for ``cfg_clk`` and 0.093 and
+1.707 ns for ``cam_clk``, against 0.6 and 3.5 ns; the ``mem_clk`` insertion
+delay keeps only 0.065 ns of margin. In R13 and R15 the ``pix_clk`` tree had
+0.757 ns of skew and 3.552 ns of insertion (``runs/r16_tree_order.rst``).
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

@@ -10,9 +10,9 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-The block is not signed off. The figures below come from run R13, the
-closure run from a clean checkout, unless a table says otherwise; each
-stands in one table and names its run.
+The block is signed off: run R17, ``make signoff`` from a clean checkout of
+the release commit, ends SIGNOFF PASS. The figures below come from R17
+unless a table says otherwise; each stands in one table and names its run.
 
 Views
 -----
@@ -61,21 +61,21 @@ The rising edges of ``cfg_clk`` and ``mem_clk`` must arrive aligned at the
 block's pins, because the register file is read and written by ``mem_clk``
 logic and those paths are timed with both clocks starting at 0. The worst of
 them, from the descriptor fetch's state to the AXI4-Lite read data, has
-2.201 ns of setup slack at ss (R13), which bounds the skew the top may add
+2.227 ns of setup slack at ss (R17), which bounds the skew the top may add
 between the two pins. Every other crossing inside the block is synchronized,
 so the other clocks need no phase relation. In scan shift every clock port
 runs at 20 MHz.
 
-Clock arrival at the port registers, from the final trees of R13 (mean over
+Clock arrival at the port registers, from the final trees of R17 (mean over
 the clock's registers, as sign-off measures it):
 
 ========= ============ ============ ============
 Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ============ ============ ============
-pix_clk   4.468 ns     2.491 ns     1.653 ns
-mem_clk   3.172 ns     1.769 ns     1.169 ns
-cfg_clk   2.912 ns     1.605 ns     1.074 ns
-cam_clk   1.705 ns     0.981 ns     0.652 ns
+pix_clk   4.375 ns     2.439 ns     1.620 ns
+mem_clk   3.231 ns     1.800 ns     1.188 ns
+cfg_clk   2.915 ns     1.607 ns     1.075 ns
+cam_clk   1.656 ns     0.953 ns     0.638 ns
 ========= ============ ============ ============
 
 Ports and budgets
@@ -251,11 +251,11 @@ Power
 =================================== ============================= ====
 Figure                              Value                         Run
 =================================== ============================= ====
-Power, workload run at tt           201.7 mW                      R13
-of which clock trees                44.2 mW                       R13
-of which SRAMs (estimate)           103.4 mW                      R13
-Leakage at tt                       0.14 mW                       R13
-Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R13
+Power, workload run at tt           202.8 mW                      R17
+of which clock trees                45.3 mW                       R17
+of which SRAMs (estimate)           103.4 mW                      R17
+Leakage at tt                       0.14 mW                       R17
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R17
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
@@ -279,10 +279,8 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* The block is not signed off. Run R13 ends SIGNOFF FAIL on two checks:
-  shift hold at ff is 14 ps short from ``scan_in[13]``, and 20 pins are over
-  the 0.5 ns slew limit at ss. The ``pix_clk`` tree misses its skew (0.757
-  ns) and insertion (3.552 ns) targets at ss.
+* The ``mem_clk`` insertion delay at ss is 3.435 ns against the 3.5 ns
+  target (R17); a top that balances against it has 0.065 ns in hand there.
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench, and after a line overrun the next
