@@ -132,25 +132,25 @@ edge. Name the corner before reading the file, for example::
 The clocks are propagated, since the file describes the final layout, and the
 SDC keeps sign-off's 5% OCV derate, with 10% on the SRAM. Timed in OpenSTA with
 ``blanes_lcs.v`` and the SPEF, it gives sign-off's worst slack within 4 ps in
-every mode, corner and port group (run record R11, on R06), and within 5 ps
-in R13.
+every mode, corner and port group (run record R11, on R06), and within 3 ps
+in R17 (36 groups).
 
-The arrivals it carries, from the final trees of R13 (early and late, with
+The arrivals it carries, from the final trees of R17 (early and late, with
 the derates):
 
 ========= ============== ============== ==============
 Clock     ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ========= ============== ============== ==============
-pix_clk   4.242, 4.689   2.365, 2.614   1.569, 1.735
-mem_clk   3.012, 3.329   1.679, 1.856   1.110, 1.227
-cfg_clk   2.769, 3.060   1.525, 1.685   1.020, 1.127
-cam_clk   1.540, 1.702   0.886, 0.979   0.591, 0.653
+pix_clk   4.154, 4.591   2.315, 2.559   1.537, 1.699
+mem_clk   3.068, 3.391   1.709, 1.889   1.128, 1.246
+cfg_clk   2.768, 3.059   1.525, 1.685   1.023, 1.130
+cam_clk   1.573, 1.738   0.905, 1.000   0.606, 0.670
 ========= ============== ============== ==============
 
 For example, ``blend_pixel`` at ss gets ``set_output_delay -max`` of
-4.5 - 4.771 = -0.271 ns and ``-min`` of 0 - 4.317 = -4.317 ns against
-``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.872 =
-7.272 ns.
+4.5 - 4.591 = -0.091 ns and ``-min`` of 0 - 4.154 = -4.154 ns against
+``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.738 =
+7.138 ns.
 
 The Liberty models
 ~~~~~~~~~~~~~~~~~~
@@ -221,15 +221,15 @@ raster inputs must keep coming, since composition resumes at a vertical
 blank edge.
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
-with reads outstanding) gives on R13's netlist and the RTL:
+with reads outstanding) gives on R17's netlist and the RTL:
 
 ============================================= ========= ========= =====================
 Figure                                        Limit     Measured  Run
 ============================================= ========= ========= =====================
-Stop time, worst                              100% of   82.8%     R13 netlist, and RTL
+Stop time, worst                              100% of   82.8%     R17 netlist, and RTL
                                               a frame
-Pix reset release after the restart request   16 cycles 10        R13 netlist, and RTL
-Stops and restarts, first frame matching      20        20 of 20  R13 netlist, and RTL
+Pix reset release after the restart request   16 cycles 10        R17 netlist, and RTL
+Stops and restarts, first frame matching      20        20 of 20  R17 netlist, and RTL
 the reference model
 ============================================= ========= ========= =====================
 

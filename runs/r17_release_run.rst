@@ -53,11 +53,12 @@ round 1, after its repair       0     0     0     0     0     0
 round 2, round 1 routed         0     1     0     0     0     1
 round 2, after its repair       0     0     0     0     0     0
 round 3, round 2 routed         0     0     0     0     0     0
-sign-off, final layout          0 pins in any category, every corner and mode
+sign-off, final layout          0     0     0     0     0     0
 =============================== ===== ===== ===== ===== ===== =====
 
-There was no capacitance or fanout violation at ss, and none of any kind at
-ff, in any of these counts. Round 1 swapped the five data nets on ``clkbuf``
+Sign-off's count is over every corner (ss, tt, ff) and both modes. There
+was no capacitance or fanout violation at ss, and none of any kind at ff, in
+any of these counts. Round 1 swapped the five data nets on ``clkbuf``
 cells to ``buf`` cells, added the 20 scan-input delay cells, upsized three
 drivers (``u_axi_rd/_1469_`` from ``buf_1`` to ``buf_4``) and put three
 repeaters round pipe 3's even SRAM on its ``din0[25]`` net (east corners and
@@ -108,4 +109,29 @@ The worst path of each clock is in ``runs/r17_worst_paths.txt``
 Own checks and views
 --------------------
 
-@OWN@
+The own checks of the same ``make signoff``, all on R17's final netlist or
+layout:
+
+* scan shift (``scripts/scan_shift.py``): SCAN PASS, 20 chains (13 on
+  ``mem_clk`` of 901 to 915 flops, 5 on ``pix_clk`` of 855 to 875, 125 on
+  ``cfg_clk``, 434 on ``cam_clk``), 1,171 shift cycles, no wrong bit;
+* four-state run (``scripts/four_state.py``): FOUR-STATE PASS, every control
+  output known after each of the nine releases, and the eight SRAMs
+  deselected at all 128 checked ``pix_clk`` edges with the pix domain in
+  reset;
+* clock trees (``scripts/clock_tree_check.sh``): PASS, figures above;
+* utilization (``scripts/utilization.tcl``): PASS, cells and SRAMs 52.4% of
+  the core (limit 68%).
+
+``make views`` built every hand-off view; ``make -C flow handoff-timing``
+timed them in OpenSTA against sign-off in 36 groups of mode, corner, check
+and port kind, and ended HANDOFF TIMING PASS: no group differs by more
+than 3 ps. The stop/restart log has 20 stops on the RTL and 20 on the final
+netlist, each first frame after the restart matching the model, with stop
+times up to 82.8% of a frame and the pix reset released 8 to 10 cycles
+after the restart request. ``make signoff`` ended with exit status 0 at
+03:19.
+
+The pictures ``doc/images/placed.png`` (the placed database of the
+placement repair) and ``doc/images/routed.png`` (met3 and met4 of the final
+layout) are drawn from R17 by ``scripts/layout_picture.py``.

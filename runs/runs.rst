@@ -25,6 +25,7 @@ R13 bded078, 3955c86 whole signoff run      +0.135 ns 0         -0.014 ns 0     
 R14 7558894, R13     signoff (stopped)      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
 R15 a9f4ea3, R13     whole signoff run      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
 R16 e74a307-c4a6583  whole signoff run      +0.121 ns 0         +0.104 ns 0          0       6.35 mm2
+R17 74aa42e          whole signoff run      +0.125 ns 0         +0.104 ns 0          0       6.35 mm2, 52% used
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -43,7 +44,9 @@ R14 and R15 add a second repair round on R13's route in the flow's own build
 folder (not clean checkouts); their slack is sign-off's. R16 ran the tree
 stage and every later stage again in the flow's own build folder, on R13's
 placement, at eight threads (``runs/r16_tree_order.rst``); its slack and DRC
-count are sign-off's.
+count are sign-off's. R17 is the release run, ``make signoff`` from a clean
+checkout of 74aa42e (``runs/r17_release_run.rst``); its slack and DRC count
+are sign-off's.
 
 Worst slack of each clock
 -------------------------
@@ -73,4 +76,8 @@ R16 func   ss     +0.267  +0.467  +0.457  +0.537  +2.227  +0.681  +1.351  +0.687
 R16 func   ff     +4.097  +0.119  +3.677  +0.104  +7.254  +0.180  +5.239  +0.161  +6.666  +0.248
 R16 shift  ss     +0.411  +0.467  +2.366  +0.537  +14.634 +0.681  +7.863  +0.687  +4.018  +0.718
 R16 shift  ff     +7.325  +0.119  +7.189  +0.104  +17.992 +0.180  +11.375 +0.161  +8.634  +0.248
+R17 func   ss     +0.266  +0.467  +0.457  +0.537  +2.227  +0.681  +2.346  +0.687  +0.125  +0.718
+R17 func   ff     +4.097  +0.119  +3.677  +0.104  +7.254  +0.180  +5.504  +0.161  +6.668  +0.248
+R17 shift  ss     +0.434  +0.467  +2.367  +0.537  +14.634 +0.681  +7.863  +0.687  +4.041  +0.718
+R17 shift  ff     +7.333  +0.119  +7.189  +0.104  +17.992 +0.180  +11.375 +0.161  +8.633  +0.248
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
