@@ -16,7 +16,7 @@ BUILD := build/blanes_lcs
 
 PHASES := cts cts_repair global_route detailed_route eco finish gds route views handoff-timing
 
-.PHONY: all check check-tests check-model check-function check-assertions check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
+.PHONY: all check check-tests check-model check-function check-assertions check-formal check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
 
 all: resize
 
@@ -37,6 +37,10 @@ check-function:
 check-assertions:
 	JOBS=$(TEST_JOBS) scripts/run_assertions.sh
 
+# Proofs that two surviving mutants change no response under the interface rules
+check-formal:
+	formal/run_proofs.sh build/formal
+
 # Constraints and taps on the placed database
 check-early: resize
 	$(SIGNOFF) --early $(BUILD)/4_3_resize.odb --out build/signoff/early
@@ -49,7 +53,7 @@ check-floorplan: resize
 check-flow: resize
 	$(MAKE) -j 2 --output-sync=target check-early check-floorplan
 
-check-tests: check-model check-function check-assertions
+check-tests: check-model check-function check-assertions check-formal
 
 # What CI runs. The flow and the function checks share no files, so they run
 # side by side; the flow's log is printed when both have ended, and either

@@ -386,3 +386,18 @@ global placement, in 20 chains that never leave their clock domain and never
 end on a synchronizer's first stage. With about 16,700 flops, the chains are
 planned per domain so that none exceeds 1,000 flops: 13 on ``mem_clk``, 5 on
 ``pix_clk``, and one each on ``cfg_clk`` and ``cam_clk``.
+
+The line-buffer SRAMs are not deselected during a shift. Each macro's chip
+selects are the inverted outputs of its own wrapper's enable flops (``csb0``
+from ``write_enable``, ``csb1`` from ``read_enable``), which are scan flops on
+the ``pix_clk`` chains, and ``web0`` is tied low. ``scan_en`` holds the root
+gate open, so both macro clocks run with the shift clock. A macro is
+therefore written at every shift edge at which the bit passing through its
+``write_enable`` flop is 1, and read whenever the bit in ``read_enable`` is 1.
+The address, write data and mask come from scan flops and tie cells
+(``wmask0`` is tied to 1111), so the words written are shifted bits. This
+does no harm to the shift or to the function. The read data (``dout1``) goes
+only to the D pins of the capture flops, whose scan enable selects the chain
+instead during a shift, and after the next reset no word is read before the
+ring has been filled again. The line buffers lose their contents in a
+shift, and a test program must not expect them to keep any.

@@ -21,6 +21,28 @@ module netlist_four_state_tb #(
   logic cfg_rst_n = 1'b0;
   logic cam_rst_n = 1'b0;
 
+  logic                  m_axi_arready;
+  logic                  m_axi_rvalid;
+  logic                  m_axi_rid;
+  logic [127:0]          m_axi_rdata;
+  logic [1:0]            m_axi_rresp;
+  logic                  m_axi_rlast;
+  logic                  stop_req;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic                  s_axil_awvalid;
+  logic [7:0]            s_axil_awaddr;
+  logic                  s_axil_wvalid;
+  logic [31:0]           s_axil_wdata;
+  logic [3:0]            s_axil_wstrb;
+  logic                  s_axil_bready;
+  logic                  s_axil_arvalid;
+  logic [7:0]            s_axil_araddr;
+  logic                  s_axil_rready;
+  logic [3:0]            blend_ready;
+  logic                  disp_line_start;
+  logic                  disp_vblank;
+  logic [143:0]          cam_in;
+
   wire         m_axi_arvalid;
   wire         m_axi_arid;
   wire [39:0]  m_axi_araddr;
@@ -45,6 +67,12 @@ module netlist_four_state_tb #(
   int trace;
   string trace_file;
   string bad_release = "";
+  string x_input = "";
+  int seed = 1;
+  int mem_seed;
+  int cfg_seed;
+  int pix_seed;
+  int cam_seed;
 
   // Clocks
   // cfg_clk is mem_clk divided by two with rising edges aligned.
@@ -64,48 +92,120 @@ module netlist_four_state_tb #(
     .cam_rst_n       (cam_rst_n),
     .test_mode       (1'b0),
     .scan_en         (1'b0),
-    .scan_in         ({SCAN_PORTS{1'b0}}),
+    .scan_in         (scan_in),
     .scan_out        (scan_out),
     .m_axi_arvalid   (m_axi_arvalid),
-    .m_axi_arready   (1'b1),
+    .m_axi_arready   (m_axi_arready),
     .m_axi_arid      (m_axi_arid),
     .m_axi_araddr    (m_axi_araddr),
     .m_axi_arlen     (m_axi_arlen),
     .m_axi_arsize    (m_axi_arsize),
     .m_axi_arburst   (m_axi_arburst),
-    .m_axi_rvalid    (1'b0),
+    .m_axi_rvalid    (m_axi_rvalid),
     .m_axi_rready    (m_axi_rready),
-    .m_axi_rid       (1'b0),
-    .m_axi_rdata     (128'b0),
-    .m_axi_rresp     (2'b0),
-    .m_axi_rlast     (1'b0),
-    .s_axil_awvalid  (1'b0),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
-    .s_axil_awaddr   (8'b0),
-    .s_axil_wvalid   (1'b0),
+    .s_axil_awaddr   (s_axil_awaddr),
+    .s_axil_wvalid   (s_axil_wvalid),
     .s_axil_wready   (s_axil_wready),
-    .s_axil_wdata    (32'b0),
-    .s_axil_wstrb    (4'b0),
+    .s_axil_wdata    (s_axil_wdata),
+    .s_axil_wstrb    (s_axil_wstrb),
     .s_axil_bvalid   (s_axil_bvalid),
-    .s_axil_bready   (1'b1),
+    .s_axil_bready   (s_axil_bready),
     .s_axil_bresp    (s_axil_bresp),
-    .s_axil_arvalid  (1'b0),
+    .s_axil_arvalid  (s_axil_arvalid),
     .s_axil_arready  (s_axil_arready),
-    .s_axil_araddr   (8'b0),
+    .s_axil_araddr   (s_axil_araddr),
     .s_axil_rvalid   (s_axil_rvalid),
-    .s_axil_rready   (1'b1),
+    .s_axil_rready   (s_axil_rready),
     .s_axil_rdata    (s_axil_rdata),
     .s_axil_rresp    (s_axil_rresp),
-    .stop_req        (1'b0),
+    .stop_req        (stop_req),
     .stop_ack        (stop_ack),
     .blend_valid     (blend_valid),
-    .blend_ready     (4'hF),
+    .blend_ready     (blend_ready),
     .blend_pixel     (blend_pixel),
-    .disp_line_start (1'b0),
-    .disp_vblank     (1'b0),
-    .cam_in          (144'b0),
+    .disp_line_start (disp_line_start),
+    .disp_vblank     (disp_vblank),
+    .cam_in          (cam_in),
     .cam_out         (cam_out)
   );
+
+  // Random inputs
+  // Every data and control input takes new random bits at each falling edge
+  // of its clock, in reset and out of it, with no protocol behind them. With
+  // +x_input=PORT that port is driven to X instead, the bad input that the
+  // check must catch once its domain samples it.
+  task automatic drive_mem();
+    m_axi_arready = $random(mem_seed);
+    m_axi_rvalid = $random(mem_seed);
+    m_axi_rid = $random(mem_seed);
+    m_axi_rdata = {$random(mem_seed), $random(mem_seed), $random(mem_seed), $random(mem_seed)};
+    m_axi_rresp = $random(mem_seed);
+    m_axi_rlast = $random(mem_seed);
+    stop_req = $random(mem_seed);
+    for (int bit_index = 0; bit_index < SCAN_PORTS; bit_index++)
+      scan_in[bit_index] = $random(mem_seed);
+    if (x_input == "m_axi_arready")
+      m_axi_arready = 1'bx;
+    if (x_input == "m_axi_rvalid")
+      m_axi_rvalid = 1'bx;
+    if (x_input == "m_axi_rlast")
+      m_axi_rlast = 1'bx;
+    if (x_input == "stop_req")
+      stop_req = 1'bx;
+    if (x_input == "scan_in")
+      scan_in = 'x;
+  endtask
+
+  task automatic drive_cfg();
+    s_axil_awvalid = $random(cfg_seed);
+    s_axil_awaddr = $random(cfg_seed);
+    s_axil_wvalid = $random(cfg_seed);
+    s_axil_wdata = $random(cfg_seed);
+    s_axil_wstrb = $random(cfg_seed);
+    s_axil_bready = $random(cfg_seed);
+    s_axil_arvalid = $random(cfg_seed);
+    s_axil_araddr = $random(cfg_seed);
+    s_axil_rready = $random(cfg_seed);
+    if (x_input == "s_axil_awvalid")
+      s_axil_awvalid = 1'bx;
+    if (x_input == "s_axil_wvalid")
+      s_axil_wvalid = 1'bx;
+    if (x_input == "s_axil_bready")
+      s_axil_bready = 1'bx;
+    if (x_input == "s_axil_arvalid")
+      s_axil_arvalid = 1'bx;
+    if (x_input == "s_axil_rready")
+      s_axil_rready = 1'bx;
+  endtask
+
+  task automatic drive_pix();
+    blend_ready = $random(pix_seed);
+    disp_line_start = $random(pix_seed);
+    disp_vblank = $random(pix_seed);
+    if (x_input == "blend_ready")
+      blend_ready = 'x;
+    if (x_input == "disp_line_start")
+      disp_line_start = 1'bx;
+    if (x_input == "disp_vblank")
+      disp_vblank = 1'bx;
+  endtask
+
+  task automatic drive_cam();
+    cam_in = {$random(cam_seed), $random(cam_seed), $random(cam_seed), $random(cam_seed), $random(cam_seed)};
+    if (x_input == "cam_in")
+      cam_in = 'x;
+  endtask
+
+  always @(negedge mem_clk) drive_mem();
+  always @(negedge cfg_clk) drive_cfg();
+  always @(negedge pix_clk) drive_pix();
+  always @(negedge cam_clk) drive_cam();
 
   // Outputs as each domain samples them, just before its rising edge
   always @(posedge mem_clk)
@@ -120,7 +220,7 @@ module netlist_four_state_tb #(
     $fdisplay(trace, "pix_clk %0.3f blend_valid=%b blend_pixel=%b", $realtime, blend_valid, blend_pixel);
 
   always @(posedge cam_clk)
-    $fdisplay(trace, "cam_clk %0.3f cam_out=%b", $realtime, cam_out);
+    $fdisplay(trace, "cam_clk %0.3f cam_in=%b cam_out=%b", $realtime, cam_in, cam_out);
 
   // SRAM chip selects (active low), pipe 3 odd down to pipe 0 even, as the
   // pix domain samples them. With +bad_select one macro's write select is
@@ -150,16 +250,28 @@ module netlist_four_state_tb #(
     $fdisplay(trace, "sram_select %0.3f csb0=%b csb1=%b", $realtime, sram_csb0, sram_csb1);
 
   // Reset ports
+  task automatic log_ports();
+    $fdisplay(trace, "ports %0.3f pix=%b mem=%b cfg=%b cam=%b", $realtime, pix_rst_n, mem_rst_n, cfg_rst_n, cam_rst_n);
+  endtask
+
   // With +bad_release=DOMAIN that domain's port goes to X instead of 1 at its release alone, the bad input
-  // that the check must catch.
+  // that the check must catch. Icarus takes the first item of a case on a string whatever the string, so
+  // the names are compared one by one.
   task automatic drive_reset(input string domain, input logic level);
-    case (domain)
-      "pix": pix_rst_n = level;
-      "mem": mem_rst_n = level;
-      "cfg": cfg_rst_n = level;
-      "cam": cam_rst_n = level;
-      default: ;
-    endcase
+    if (domain == "pix")
+      pix_rst_n = level;
+    if (domain == "mem")
+      mem_rst_n = level;
+    if (domain == "cfg")
+      cfg_rst_n = level;
+    if (domain == "cam")
+      cam_rst_n = level;
+    log_ports();
+  endtask
+
+  task automatic drive_all(input logic level);
+    {pix_rst_n, mem_rst_n, cfg_rst_n, cam_rst_n} = {4{level}};
+    log_ports();
   endtask
 
   task automatic reset_alone(input string domain, input real period);
@@ -183,6 +295,16 @@ module netlist_four_state_tb #(
       $finish(1);
     end
     void'($value$plusargs("bad_release=%s", bad_release));
+    void'($value$plusargs("x_input=%s", x_input));
+    void'($value$plusargs("seed=%d", seed));
+    mem_seed = 4 * seed;
+    cfg_seed = 4 * seed + 1;
+    pix_seed = 4 * seed + 2;
+    cam_seed = 4 * seed + 3;
+    drive_mem();
+    drive_cfg();
+    drive_pix();
+    drive_cam();
     if ($test$plusargs("bad_select"))
       force dut.\g_pipe[0].u_pipe/u_line_buffer/u_sram_even/u_macro .csb0 = 1'b0;
     trace = $fopen(trace_file, "w");
@@ -190,11 +312,13 @@ module netlist_four_state_tb #(
       $display("FOUR-STATE ERROR: cannot write %s", trace_file);
       $finish(1);
     end
+    $fdisplay(trace, "reset all %0.3f", $realtime);
+    drive_all(1'b0);
 
     // All four together from time 0
     #(RELEASE_NS);
     $fdisplay(trace, "release all %0.3f", $realtime);
-    {pix_rst_n, mem_rst_n, cfg_rst_n, cam_rst_n} = 4'b1111;
+    drive_all(1'b1);
     #(2 * RUN_NS);
 
     // Each alone while the others run; every time is off the clock edges
@@ -205,7 +329,7 @@ module netlist_four_state_tb #(
 
     // All four asserted, then released one at a time while the rest are held
     $fdisplay(trace, "reset all %0.3f", $realtime);
-    {pix_rst_n, mem_rst_n, cfg_rst_n, cam_rst_n} = 4'b0000;
+    drive_all(1'b0);
     #(20 * CFG_PERIOD);
     release_alone("mem");
     release_alone("cfg");
