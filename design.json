@@ -93,7 +93,7 @@
       "+test=reset_min +case=reset_min +seed=7",
       "+test=registers +case=registers +seed=8",
       "+test=random +case=random +seed=9",
-      "+test=stall +case=stall +seed=10",
+      "+test=stall +case=stall +seed=10 +fifo_fill",
       "+test=tall +case=tall +seed=11",
       "+test=saturation +case=saturation +seed=12"
     ]

@@ -36,6 +36,16 @@ scan_out       out   20     Scan chain outputs (0 in the RTL; the flow stitches
                             the chains)
 ============== ===== ====== =====================================================
 
+``pix_clk`` may pause at the port, held low, at any time except in the two
+steps of a clock stop that run on it: from the rise of ``stop_req`` to the
+rise of ``stop_ack``, and from the fall of ``stop_req`` to the fall of
+``stop_ack``. The pixel domain then keeps its state, and since the raster
+inputs and the blender stream are sampled only on its edges, they pause with
+it. Every bound on this page that is given in ``pix_clk`` cycles counts edges,
+so a pause does not count against it. The ``mem_clk`` side keeps working. It
+issues line reads only into ring slots that are already free, and the return
+FIFOs fill as given for ``m_axi_rready`` below.
+
 AXI4 read master (mem_clk, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -59,15 +69,43 @@ m_axi_rlast      in    1      Last beat of a burst
 
 A burst never crosses a 4 KB boundary. Line reads use ID 0 and therefore
 return in issue order. At most 16 line bursts and one list burst are
-outstanding. ``m_axi_rready`` is low while ``mem_rst_n`` is asserted and up
-to the third rising edge of ``mem_clk`` after its release, which passes a
-reset synchronizer. Otherwise it is high except when the two-entry R
-skid buffer is full, which happens only while the return FIFO of the pipe that
-the oldest buffered line beat belongs to is full. That FIFO drains one beat
-every two ``pix_clk`` cycles, so ``m_axi_rready`` falls for a few cycles at a
-time, and only when several line bursts of one pipe return back to back. A
-list beat never waits. The fabric must return every beat of a burst with the
-ID of its request.
+outstanding. The fabric must return every beat of a burst with the ID of its
+request.
+
+Read data enters a two-entry buffer, and ``m_axi_rready`` is a flop that
+follows it:
+
+============================================================ ================
+Condition                                                    ``m_axi_rready``
+============================================================ ================
+``mem_rst_n`` asserted, and up to the third rising edge of   0
+``mem_clk`` after its release (a reset synchronizer)
+The buffer holds two beats after the last rising edge        0
+Otherwise                                                    1
+============================================================ ================
+
+The oldest beat leaves the buffer at the rising edge after it arrives, unless
+it is a line beat and the return FIFO of its pipe is full, in which case it
+waits. A list beat at the head never waits, and neither does a beat that is
+dropped (in a flush, or with no line burst outstanding). So the buffer fills
+only when a line beat waits and one more beat is accepted behind it.
+
+Each pipe's return FIFO holds 16 beats and passes one to the ring every second
+``pix_clk`` cycle. The ``mem_clk`` side learns that a beat has left through a
+synchronizer, a few cycles late, so a FIFO may count as full a little longer
+than it is, never shorter. In normal operation ``m_axi_rready`` therefore
+falls for a few cycles at a time, and only when several line bursts of one
+pipe return back to back.
+
+While the pixel side takes nothing (``pix_clk`` held, see above), the count is
+exact. The pipe of a line burst is the one whose layer holds its address.
+Starting with every FIFO empty, the port accepts beats up to and including
+the first one whose pipe has already had 16 beats accepted, then one more beat
+of any kind, and ``m_axi_rready`` is low from the next cycle until
+``pix_clk`` runs again. For example, line bursts of one pipe returned back to
+back are accepted for exactly 18 beats, 16 in the FIFO and two in the buffer,
+and beats of other pipes accepted in between go to their own FIFOs. A full
+FIFO drains into the ring in about 40 ``pix_clk`` cycles.
 
 AXI4-Lite slave (cfg_clk, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,13 +207,11 @@ For a covered pixel, ``blend_pixel`` gives
 
 The blender must accept one pixel per cycle during active video. In each line
 it may hold ``blend_ready`` low while ``blend_valid`` is high in at most
-(horizontal blank minus 8) cycles, which is 72 on the full raster. If a line
-start arrives before a pipe has delivered its line, the pipe drops the rest of
-that line, starts the new line and sets its LINE_OVERRUN error bit. The rings
-stay in step, so the next frame is composed correctly. The pipe sees the line
-start one cycle after the port, so one transfer of the dropped line can still
-be sent in the first cycle of the new line, and that line and the next are not
-guaranteed.
+(horizontal blank minus 8) cycles, which is 72 on the full raster. A longer
+stall, or line data that comes later than the ring can cover (an underrun),
+lets the next line start cut the line, as described under Line overrun below.
+Apart from a reset of the pixel domain, that is the only way an active line
+can send fewer than WIDTH transfers once the width is known.
 
 After any reset of the pixel domain (the port, a clock stop, or a reset of
 ``mem_clk``), the first frame composed is the one that follows the first full
@@ -200,6 +236,45 @@ A frame is one or the other as a whole, and the frame after the next edge is
 composed in both cases. For example, a ``pix_rst_n`` released 10 cycles before
 the edge that ends frame f may leave frame f+1 composed or uncovered, and
 frame f+2 is composed.
+
+Line overrun
+~~~~~~~~~~~~
+
+If a line start arrives before a pipe has delivered its line, the pipe cuts
+that line, starts the new one and sets its LINE_OVERRUN bit. The frame edge
+cuts the last active line in the same way. The pipe sees the line start one
+cycle after the port. Say the cut line has sent its first k pixels, and the
+edge at which ``disp_line_start`` is high is edge 0, as for the 8-cycle bound:
+
+===================== ==========================================================
+Transfers             Rule
+===================== ==========================================================
+Cut line              Pixels 0 to k - 1 of the line, in order, with the values
+                      of a complete line
+Edge 1 of the next    May carry pixel k of the cut line, the one waiting in the
+line                  output register, if ``blend_ready`` takes it. No other
+                      transfer of the cut line is sent, at this or any later
+                      edge
+From edge 2 on        Only the next line's own pixels, from x = 0, in order and
+                      with their normal values. A blank line carries none
+===================== ==========================================================
+
+If the pixel taken at edge 1 is the last one of the cut line (k = WIDTH - 1),
+the line counts as delivered and LINE_OVERRUN is not set.
+
+In general, two things about the next line are not specified: when its first
+pixel comes and how many pixels it sends. Before it can read its first window,
+the pipe discards the windows of the cut line that it has not shown, one at a
+time and each only once it has arrived from memory. Its first pixel can
+therefore come later than 8 cycles after the line start, by a read latency or
+more when windows of the cut line are still to be read. A late line whose
+blender takes its whole stall allowance can be cut in turn, and it is then a
+cut line for the line after it, under the same rule. A line that follows a
+complete line starts within 8 cycles again, and the next frame is composed
+correctly, because the rings stay in step. When every layer line of the pipe
+is one window (WIDTH up to 256) and the blender does not stall, the windows
+left behind are already in the ring, so the next line starts a few cycles late
+and is complete.
 
 Layer list
 ----------

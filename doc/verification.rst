@@ -61,7 +61,8 @@ Restart in the blank of frame r            Frame r+1 carries coverage 0 and the 
 List read with SLVERR in frame f           LIST_READ is set, the edge that ends frame f+1 finds no
                                            list (LATE_LIST) and frame f+2 keeps the old layers; the
                                            list read in frame f+1 shows from f+3
-Blender stall beyond the allowance         LINE_OVERRUN of every pipe; the rest of that frame is
+Blender stall beyond the allowance         LINE_OVERRUN of every pipe; the cut line and the next
+                                           follow the overrun rule, the rest of that frame is
                                            unchecked and the next frame is exact, except as below
 Line bursts of the active lines of frame   Frame f is unchecked; a pipe whose window 4 cannot
 f slow (``slow``)                          arrive before its line is over sets UNDERRUN and
@@ -183,11 +184,15 @@ stall        320 x 4, 80, 2               4      9,600    The whole stall allowa
                                                           content, in one block in even lines and spread in
                                                           odd lines, and one stall of 100 cycles in the last
                                                           active line, which the frame edge ends
-                                                          (LINE_OVERRUN of every pipe, no transfer in the
-                                                          blank lines, next frame exact)
+                                                          (LINE_OVERRUN of every pipe, at most one leftover
+                                                          in the first blank line, next frame exact). With
+                                                          ``+fifo_fill`` each pipe's return FIFO is filled
+                                                          once with ``pix_clk`` stopped, and
+                                                          ``m_axi_rready`` must fall after exactly 18 beats
 tall         64 x 48, 80, 20              11     107,712  Layer rows and positions past line 32; a stall of
-                                                          100 cycles in line 40, with the lines after the
-                                                          next one exact; a slow frame (2,100 to 2,200 mem
+                                                          100 cycles in line 40, which is cut, line 41 held
+                                                          to the overrun rule and the lines after it exact;
+                                                          a slow frame (2,100 to 2,200 mem
                                                           cycles) in which pipe 0 underruns, and exact frames
                                                           after it; RANGE bit 2 set at the end. Frame 8 is
                                                           slow too (1,000 to 1,100), and a ``pix_rst_n`` of 6
@@ -236,16 +241,95 @@ A stall in one block keeps ``blend_ready`` low for the whole allowance (72
 cycles) in a row, so the output queue of every pipe fills up to its limit. A
 spread stall takes one cycle between transfers near the end of the line.
 
-After a stall beyond the allowance, the line start drops the rest of the line
-one cycle after it is seen at the port, so one transfer of the dropped line
-can still come in the first cycle of the next line. The frame edge ends the
-last active line the same way, so the testbench allows no other transfer in
-a blank line, even in a frame that it does not check. The model therefore
-leaves that line and the next out (``skip``). It checks the lines after them
-only when nothing else stalls the blender and every layer line is one window,
-because the windows left behind are then already in the ring and the next
-line starts at most a few cycles late. The tall run uses this for a pipe 0
-line whose layer row is 39.
+After a stall beyond the allowance, the line start cuts the line, and the
+testbench checks the cut line and the line after it by the line-overrun rule
+of the interface page. A line may be cut when it is overstalled or marked
+``skip``. Such a line must send the first pixels of its expected line, in
+order and exact, and at most WIDTH of them. The pixel left in the output
+register by a cut line may come only in the transfer at edge 1 of the next
+line, and it must be the next pixel of the cut line. From edge 2 on every
+transfer counts for the new line, so a second leftover is compared with the
+new line's pixel 0 and makes that line one transfer too long. A line that
+follows a cut one is not held to the 8-cycle start, and its empty cycles are
+not counted as underruns. Every other line is, the overstalled line among
+them. When nothing else stalls the blender and the display is at most 256
+pixels wide, the line after a cut one must also be complete. The frame edge
+ends the last active line the same way, so a blank line carries no transfer
+of its own, even in a frame that the testbench does not check.
+
+The model cannot say where the cut falls, so it leaves the overstalled line
+and the next out of the frame's content (``skip``) and the testbench checks
+them as above. The model holds the lines after them exact only when nothing
+else stalls the blender and every layer line is one window, because the
+windows left behind are then already in the ring and the next line starts at
+most a few cycles late. The tall run uses this for a pipe 0 line whose layer
+row is 39. In its line 40 every pipe sends 38 pixels, and in line 41 each
+takes pixel 38 of line 40 at edge 1 and then sends its own 64 pixels, pipe 3
+starting 11 cycles after the line start. In the stall run the cut line is the
+last active line of frame 2, which the model leaves unchecked because the
+stalls of the other lines may end it anywhere, so only its leftover in the
+first blank line is checked there.
+
+Return FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The stall run also gets ``+fifo_fill``, which shows the depth of each return
+FIFO at the read port by the rule for ``m_axi_rready`` on the interface page.
+The testbench takes one active line of an exact frame for each pipe in turn,
+a line that the pipe's layer covers. In that line the other pipes take their
+stall allowance from their 128th transfer on, so the pipe under test frees a
+window first and its line bursts are issued alone. From the first of them on,
+the memory holds every line burst back. Once no line beat has been accepted
+for 64 ``pix_clk`` cycles, longer than a full FIFO takes to drain, the
+testbench stops ``pix_clk`` low, and 4 ``mem_clk`` cycles later it returns
+the held beats back to back. It tells the pipe of each burst from the layers
+of the lists read so far and predicts the beat after which ``m_axi_rready``
+must fall, the 18th when the pipe's own bursts come first. The run fails if
+``m_axi_rready`` falls earlier or later, or rises again within 32 cycles with
+``pix_clk`` still stopped. ``pix_clk`` then runs on, and the frame must still
+be exact. A pipe whose FIFO was never seen full fails the run. In the stall
+run the four fills fall in lines 0 and 1 of frames 1 and 3, for pipes 0 to 3
+in that order. Lines 2 and 3 of frame 1 issue no burst of pipe 2 and are
+passed over.
+
+Each of these checks was seen to fail on a bad input. The RTL copies are made
+outside the repository, in the build folder:
+
+================================ ====================================== ==================================================
+Check                            Bad input                              Result
+================================ ====================================== ==================================================
+Return FIFO depth (stall)        RTL copy with mutant 32 written in:    ``m_axi_rready fell after 16 beats with pix_clk``
+                                 bit 1 of ``used`` in pipe 1's return   ``held, expected after 18``, in frames 1 and 3
+                                 FIFO tied to 1
+One leftover, at edge 1 only     RTL copy of ``lcs_pixel_out`` that     tall: ``pipe 0 frame 2 line 41 x 0: pixel``
+(tall, stall)                    clears the output register one cycle   ``12d064740, expected 000000000`` and ``pipe 0``
+                                 after the line end, so a second pixel  ``sent 65 transfers in line 41``; stall: ``pipe 0``
+                                 of the cut line follows                ``sent 1 transfers in blank line 4 of frame 2``
+Line after a cut one complete    RTL copy with mutant 3 written in:     ``pipe 0 sent 1 transfers in line 41 of frame 2,``
+(tall)                           bit 5 of pipe 0's ``goal`` tied to 0,  ``expected 64``, and the same in lines 42 to 45
+                                 so the cut line's window is not
+                                 discarded
+Value of the leftover (tall)     ``tall.expect.hex`` with bit 0 of      ``pipe 0 frame 2 line 41: pixel 1b428607c in the``
+                                 pixel 38 of line 40 of pipe 0          ``first cycle, expected 1b428607d (pixel 38 of``
+                                 inverted                               ``line 40, which the line start cut)``
+Pixels of the cut line (tall)    ``tall.expect.hex`` with bit 0 of      ``pipe 1 frame 2 line 40 x 10: pixel 1aa639e5a,``
+                                 pixel 10 of line 40 of pipe 1          ``expected 1aa639e5b``
+                                 inverted
+Pixels of the line after a cut   ``tall.expect.hex`` with bit 0 of      ``pipe 3 frame 2 line 41 x 20: pixel 1ff730884,``
+one (tall)                       pixel 20 of line 41 of pipe 3          ``expected 1ff730885``
+                                 inverted
+================================ ====================================== ==================================================
+
+Content 0 is also shown in frames 1 and 3, so the changed expected files fail
+there as well. In frame 2, which holds the overrun, only these checks look at
+lines 40 and 41.
+
+With the testbench from before these checks, the tall run passed on the
+second RTL copy, because it did not check lines 40 and 41 of frame 2, and
+mutant 32 survived. A first version that let a line after a cut one be cut in
+turn without limit passed mutant 3, whose pipe 0 cuts every line after line
+40; the line after a cut one is now held complete where the interface page
+says it is.
 
 In a slow frame, windows 0 to 3 of each layer are read in the blank before
 it, and window 4 is the first burst that takes the slow latency. It is issued
@@ -306,10 +390,18 @@ only when the last active line has not been delivered by the edge. Pipe 3
 then sends the 8 transfers of its output queue in the first blank line. The
 stall run now puts its long stall in the last active line, and the testbench
 allows no such transfer, so the mutant fails that run (caught at 80a978b).
-Mutant 32 still survives. It makes pipe 1's return FIFO count two more
-entries than it holds, so ``m_axi_rready`` falls at 13 entries instead of 15.
-The FIFO drains at its own rate whatever its size, so no port shows the
-difference within the bench's limit of 16 cycles of ``m_axi_rready`` low.
+Mutant 32 makes pipe 1's return FIFO count two more entries than it holds.
+While ``pix_clk`` runs the FIFO drains at its own rate whatever its size, so
+no port showed it within the testbench's limit of 16 cycles of
+``m_axi_rready`` low. With ``pix_clk`` stopped (Return FIFO depth above) the
+port must take exactly 18 beats of one pipe before ``m_axi_rready`` falls.
+Under the mutant, pipe 1's FIFO reports full for a cycle after its 14th beat,
+``m_axi_rready`` falls after 16 beats and the stall run fails. With the
+return FIFO and line-overrun checks, ``signoff run signoff/blanes_lcs.toml
+--only design,bench,coverage,mutants`` (four jobs) caught 30 of 30 mutants of
+the draw, 32 in the stall run and 3 in the tall run, and 18 of 20 in control
+logic, with 2 of each proved equivalent and 1 set aside. Mutants 98 and 102
+survive. Coverage stays at 99.3% of lines and 97.3% of branches.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

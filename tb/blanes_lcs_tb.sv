@@ -80,12 +80,21 @@ module blanes_lcs_tb;
   logic cfg_clk = 1'b0;
   logic cam_clk = 1'b0;
 
+  // pix_hold stops pix_clk low after its next falling edge, and pix_held tells that it has stopped
+  bit pix_hold = 1'b0;
+  bit pix_held = 1'b0;
+
   initial begin : pix_clock
     if ($value$plusargs("period_ns=%f", pix_period))
       $display("pix_clk period %0.3f ns", pix_period);
     forever begin
       #(pix_period / 2.0);
       pix_clk = ~pix_clk;
+      if (!pix_clk && pix_hold) begin
+        pix_held = 1'b1;
+        wait (!pix_hold);
+        pix_held = 1'b0;
+      end
     end
   end
 
@@ -437,6 +446,7 @@ module blanes_lcs_tb;
     end
     $fclose(fd);
 
+    overrun_recovers = ready_low_pct == 0 && !stall_all && !stall_block && disp_width <= 256;
     line_length = raster_width + hblank;
     frame_lines = raster_lines + vblank;
     frame_ns = real'(line_length) * real'(frame_lines) * pix_period;
@@ -486,6 +496,108 @@ module blanes_lcs_tb;
             memory_word(address + 40'd4), memory_word(address)};
   endfunction
 
+  // Return FIFO fill with pix_clk held (+fifo_fill)
+  //
+  // While pix_clk is held the ring takes nothing, so the read port shows the depth of each return FIFO. In a
+  // planned line the bench holds back the line bursts from the first one of the pipe under test, waits until
+  // every FIFO has drained into its ring, stops pix_clk, sends the held beats back to back and checks the
+  // beat after which m_axi_rready falls, and that it stays low.
+
+  localparam int FIFO_DEPTH = 16;
+  localparam int FILL_QUIET_EDGES = 64;
+  localparam int FILL_SETTLE_CYCLES = 4;
+  localparam int FILL_LOW_CYCLES = 32;
+  localparam int FILL_STALL_FROM = 128;
+
+  localparam int FILL_OFF = 0;
+  localparam int FILL_ARMED = 1;
+  localparam int FILL_WITHHOLD = 2;
+  localparam int FILL_STOPPING = 3;
+  localparam int FILL_RUNNING = 4;
+  localparam int FILL_BLOCKED = 5;
+
+  typedef struct {
+    logic [39:0] first;
+    logic [39:0] last;
+    int          pipe;
+    int          top;
+    int          height;
+    int          list;
+  } layer_span_t;
+
+  layer_span_t layer_spans[$];
+  int     lists_seen = 0;
+  bit     fill_enabled = 1'b0;
+  int     fill_state = FILL_OFF;
+  bit     fill_line = 1'b0;
+  int     fill_target = -1;
+  int     fill_blocker = -1;
+  int     fill_expected = 0;
+  int     fill_taken = 0;
+  int     fill_wait = 0;
+  int     fill_frame = 0;
+  int     fill_row = 0;
+  bit     fill_checked[PIPES];
+  longint last_line_beat_edge = 0;
+
+  // Layers of every list read so far, to tell the pipe of a line burst by its address
+  task automatic note_list(input logic [39:0] base);
+    layer_span_t span;
+    logic [39:0] entry;
+    logic [31:0] control;
+    logic [31:0] base_high;
+    logic [31:0] stride;
+    logic [31:0] position;
+    logic [31:0] size;
+    bit known;
+    lists_seen++;
+    for (int i = 0; i < PIPES; i++) begin
+      entry = base + 40'(32 * i);
+      control = memory_word(entry + 40'd12);
+      base_high = memory_word(entry + 40'd4);
+      stride = memory_word(entry + 40'd8);
+      position = memory_word(entry + 40'd16);
+      size = memory_word(entry + 40'd20);
+      if (!control[0] || int'(control[18:16]) >= PIPES || stride[15:0] == 16'd0 || size[27:16] == 12'd0)
+        continue;
+      span.first = {base_high[7:0], memory_word(entry)};
+      span.last = span.first + 40'(stride[15:0]) * 40'(size[27:16]) - 40'd1;
+      span.pipe = int'(control[18:16]);
+      span.top = int'(position[27:16]);
+      span.height = int'(size[27:16]);
+      span.list = lists_seen;
+      known = 1'b0;
+      foreach (layer_spans[k])
+        if (layer_spans[k].first == span.first && layer_spans[k].last == span.last
+            && layer_spans[k].pipe == span.pipe && layer_spans[k].top == span.top) begin
+          layer_spans[k].list = lists_seen;
+          known = 1'b1;
+        end
+      if (!known)
+        layer_spans.push_back(span);
+    end
+  endtask
+
+  function automatic int pipe_of(input logic [39:0] address);
+    int pipe;
+    pipe = -1;
+    foreach (layer_spans[k])
+      if (address >= layer_spans[k].first && address <= layer_spans[k].last) begin
+        if (pipe >= 0 && pipe != layer_spans[k].pipe)
+          return -1;
+        pipe = layer_spans[k].pipe;
+      end
+    return pipe;
+  endfunction
+
+  function automatic bit pipe_covers(input int p, input int line);
+    foreach (layer_spans[k])
+      if (layer_spans[k].list == lists_seen && layer_spans[k].pipe == p
+          && line >= layer_spans[k].top && line < layer_spans[k].top + layer_spans[k].height)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Raster, blender sink and scoreboard (pix_clk)
   //
   // Every agent drives its inputs and samples the outputs at the falling edge
@@ -510,14 +622,27 @@ module blanes_lcs_tb;
   int context_cycle = 0;
   int context_content = NO_EXPECT;
   int context_overstall = 0;
-  int exempt_frame = -100;
+  bit context_skip = 1'b0;
   int transfers[PIPES];
   int first_valid[PIPES];
   int stalls[PIPES];
   int block_start[PIPES];
   int overstall_left[PIPES];
   int line_mismatches[PIPES];
-  bit first_cycle_transfer[PIPES];
+
+  // Line overrun
+  // A line that a line start may cut (overstalled or skipped) must be a prefix of its pixels. The pipe sees
+  // the line start a cycle late, so the first cycle of the next line may still carry the pixel that the cut
+  // line left in the output register, and no other cycle may. The next line may start late, and with one
+  // window per layer line and no other stall it is complete.
+  bit          overrun_recovers = 1'b0;
+  bit          loose[PIPES];
+  bit          after_cut[PIPES];
+  bit          leftover_open[PIPES];
+  bit          leftover_known[PIPES];
+  logic [32:0] leftover_pixel[PIPES];
+  int          leftover_x[PIPES];
+  int          leftover_line[PIPES];
 
   // A frame that may be composed or, with the first commit one edge later, uncovered
   int deferred_frame = -1;
@@ -530,14 +655,23 @@ module blanes_lcs_tb;
     return NO_EXPECT;
   endfunction
 
-  function automatic bit timing_checked();
-    return context_open && context_content >= 0 && context_line < raster_lines
-           && context_overstall == 0 && exempt_frame != context_frame && !deferrable.exists(context_frame);
+  function automatic bit line_checked();
+    return context_open && context_content >= 0 && context_line < raster_lines && !deferrable.exists(context_frame);
+  endfunction
+
+  function automatic bit timing_checked(input int p);
+    return line_checked() && context_overstall == 0 && !loose[p] && !after_cut[p];
   endfunction
 
   function automatic bit deferred_line();
     return context_open && context_content >= 0 && context_line < raster_lines
            && deferrable.exists(context_frame);
+  endfunction
+
+  function automatic logic [32:0] expected_pixel(input int p, input int x);
+    longint slot;
+    slot = ((longint'(context_content) * PIPES + p) * raster_lines + context_line) * raster_width + x;
+    return expect_memory[slot][32:0];
   endfunction
 
   task automatic settle_deferred();
@@ -554,15 +688,33 @@ module blanes_lcs_tb;
 
   task automatic close_lines();
     for (int p = 0; p < PIPES; p++) begin
-      if (context_open && context_overstall != 0 && transfers[p] < disp_width)
-        exempt_frame = context_frame;
-      // A frame edge ends the last line as a line start does, so even in an unchecked frame a blank line
-      // carries no transfer, but for one in the first cycle of the first blank line.
-      if (context_open && context_content == -2 && context_line >= raster_lines
-          && transfers[p] > int'(context_line == raster_lines && first_cycle_transfer[p]))
-        fail($sformatf("pipe %0d sent %0d transfers in blank line %0d of frame %0d, which the edge should have ended",
-                       p, transfers[p], context_line, context_frame));
-      if (!context_open || context_content == NO_EXPECT || context_content == -2)
+      leftover_open[p] = 1'b0;
+      if (!context_open)
+        continue;
+      if (trace && (loose[p] || after_cut[p]))
+        $display("trace pipe %0d line %0d of frame %0d: %0d transfers, the first %0d cycles after the line start",
+                 p, context_line, context_frame, transfers[p], first_valid[p]);
+
+      // A frame edge ends the last line as a line start does, so a blank line carries no transfer of its own,
+      // even in an unchecked frame
+      if (context_line >= raster_lines) begin
+        if (context_content != NO_EXPECT && transfers[p] != 0)
+          fail($sformatf("pipe %0d sent %0d transfers in blank line %0d of frame %0d", p, transfers[p],
+                         context_line, context_frame));
+        continue;
+      end
+
+      // What a cut line leaves for the first cycle of the next one
+      if (transfers[p] < disp_width && context_content != -1 && !deferred_line()) begin
+        leftover_open[p] = 1'b1;
+        leftover_known[p] = line_checked();
+        leftover_x[p] = transfers[p];
+        leftover_line[p] = context_line;
+        if (line_checked())
+          leftover_pixel[p] = expected_pixel(p, transfers[p]);
+      end
+
+      if (context_content == NO_EXPECT || context_content == -2)
         continue;
       if (deferred_line()) begin
         if (transfers[p] != disp_width || first_valid[p] > FIRST_PIXEL_LIMIT)
@@ -571,25 +723,22 @@ module blanes_lcs_tb;
           deferred_uncovered = 1'b0;
         continue;
       end
-      if (context_line >= raster_lines) begin
-        if (transfers[p] != 0)
-          fail($sformatf("pipe %0d sent %0d transfers in blank line %0d of frame %0d",
-                         p, transfers[p], context_line, context_frame));
-      end else if (context_content == -1) begin
+      if (context_content == -1) begin
         if (transfers[p] != 0 && transfers[p] != disp_width)
           fail($sformatf("pipe %0d sent %0d transfers in line %0d of frame %0d, expected 0 or %0d",
                          p, transfers[p], context_line, context_frame, disp_width));
-      end else if (context_overstall != 0) begin
-        if (transfers[p] > disp_width)
-          fail($sformatf("pipe %0d sent %0d transfers in overstalled line %0d of frame %0d",
-                         p, transfers[p], context_line, context_frame));
-        if (transfers[p] < disp_width)
-          exempt_frame = context_frame;
       end else begin
-        if (transfers[p] != disp_width)
+        if (loose[p] && !(after_cut[p] && overrun_recovers)) begin
+          if (transfers[p] > disp_width)
+            fail($sformatf("pipe %0d sent %0d transfers in line %0d of frame %0d, which a line start may cut to fewer than %0d",
+                           p, transfers[p], context_line, context_frame, disp_width));
+        end else if (transfers[p] != disp_width) begin
           fail($sformatf("pipe %0d sent %0d transfers in line %0d of frame %0d, expected %0d",
                          p, transfers[p], context_line, context_frame, disp_width));
-        if (exempt_frame != context_frame && first_valid[p] >= 0) begin
+        end
+
+        // Only a line after a cut one may start late
+        if (!after_cut[p] && first_valid[p] >= 0) begin
           if (first_valid[p] > first_pixel_max)
             first_pixel_max = first_valid[p];
           if (first_valid[p] > FIRST_PIXEL_LIMIT)
@@ -616,8 +765,7 @@ module blanes_lcs_tb;
     context_line = line;
     context_cycle = 0;
     context_content = content_of(frame);
-    if (skip_lines.exists(longint'(frame) * 4096 + line))
-      context_content = -2;
+    context_skip = skip_lines.exists(longint'(frame) * 4096 + line);
     context_overstall = 0;
     foreach (overstalls[i])
       if (overstalls[i].frame == frame && overstalls[i].line == line)
@@ -629,8 +777,10 @@ module blanes_lcs_tb;
       block_start[p] = int'(random_below(disp_width));
       overstall_left[p] = 0;
       line_mismatches[p] = 0;
-      first_cycle_transfer[p] = 1'b0;
+      after_cut[p] = leftover_open[p] && line < raster_lines;
+      loose[p] = context_overstall != 0 || context_skip;
     end
+    plan_fill(frame, line);
   endtask
 
   function automatic bit decide_ready(input int p, input bit valid);
@@ -648,6 +798,11 @@ module blanes_lcs_tb;
       return 1'b1;
     active = context_open && context_line < raster_lines;
 
+    // In a FIFO fill line the other pipes take their allowance early, so the pipe under test frees its window
+    // first and its bursts are issued alone
+    if (fill_line && active)
+      return p == fill_target || transfers[p] < FILL_STALL_FROM;
+
     // Even lines of stall_block take the allowance in one block from a random transfer
     if (stall_block && active && context_line % 2 == 0)
       return transfers[p] < block_start[p];
@@ -661,16 +816,26 @@ module blanes_lcs_tb;
 
   task automatic take_transfer(input int p, input logic [32:0] pixel);
     int x;
-    longint slot;
     logic [32:0] wanted;
     if (!context_open) begin
       fail($sformatf("pipe %0d transfer %s", p, raster_done ? "after the raster stopped" : "before the first line start"));
       return;
     end
+
+    // The pixel that a cut line left behind
+    if (leftover_open[p] && context_cycle == 1) begin
+      leftover_open[p] = 1'b0;
+      if (trace)
+        $display("trace %0.3f pipe %0d: pixel %0d of line %0d in the first cycle of line %0d of frame %0d",
+                 $realtime, p, leftover_x[p], leftover_line[p], context_line, context_frame);
+      if (leftover_known[p] && pixel !== leftover_pixel[p])
+        fail($sformatf("pipe %0d frame %0d line %0d: pixel %09h in the first cycle, expected %09h (pixel %0d of line %0d, which the line start cut)",
+                       p, context_frame, context_line, pixel, leftover_pixel[p], leftover_x[p], leftover_line[p]));
+      return;
+    end
+
     x = transfers[p];
     transfers[p]++;
-    if (x == 0 && context_cycle <= 2)
-      first_cycle_transfer[p] = 1'b1;
     if (x == 0 && context_overstall != 0)
       overstall_left[p] = context_overstall;
     if (context_content == NO_EXPECT || context_content == -2 || context_line >= raster_lines)
@@ -678,8 +843,7 @@ module blanes_lcs_tb;
     if (deferred_line()) begin
       if (pixel != 33'h0)
         deferred_uncovered = 1'b0;
-      slot = ((longint'(context_content) * PIPES + p) * raster_lines + context_line) * raster_width + x;
-      if (x >= disp_width || pixel !== expect_memory[slot][32:0])
+      if (x >= disp_width || pixel !== expected_pixel(p, x))
         deferred_composed = 1'b0;
       return;
     end
@@ -694,8 +858,7 @@ module blanes_lcs_tb;
     end
     if (x >= disp_width)
       return;
-    slot = ((longint'(context_content) * PIPES + p) * raster_lines + context_line) * raster_width + x;
-    wanted = expect_memory[slot][32:0];
+    wanted = expected_pixel(p, x);
     if (pixel !== wanted) begin
       line_mismatches[p]++;
       if (line_mismatches[p] == 1)
@@ -762,6 +925,8 @@ module blanes_lcs_tb;
         close_lines();
         settle_deferred();
         context_open = 1'b0;
+        if (fill_state == FILL_ARMED || fill_state == FILL_WITHHOLD)
+          end_fill("the end of the raster");
       end
     end
     if (raster_on) begin
@@ -785,21 +950,24 @@ module blanes_lcs_tb;
 
     // Blender sink
     context_cycle++;
+    read_window = line_checked() && context_overstall == 0 && context_cycle <= raster_width;
     for (int p = 0; p < PIPES; p++) begin
       valid = blend_valid[p];
       ready = decide_ready(p, valid);
       blend_ready[p] = ready;
       if (valid && !ready)
         stalls[p]++;
-      if (valid && first_valid[p] < 0)
+      if (valid && first_valid[p] < 0 && !(leftover_open[p] && context_cycle == 1))
         first_valid[p] = context_cycle;
-      if (timing_checked() && !valid && transfers[p] < disp_width
+      if (timing_checked(p) && !valid && transfers[p] < disp_width
           && (first_valid[p] >= 0 || context_cycle >= FIRST_PIXEL_LIMIT))
         underrun_cycles++;
       if (valid && ready)
         take_transfer(p, blend_pixel[33*p +: 33]);
+      leftover_open[p] = 1'b0;
+      if (loose[p] || after_cut[p])
+        read_window = 1'b0;
     end
-    read_window = timing_checked() && context_cycle <= raster_width;
     if (read_window) begin
       read_window_cycles++;
       read_line_cycles++;
@@ -829,6 +997,8 @@ module blanes_lcs_tb;
     int          sent;
     longint      ready_cycle;
     bit          slverr;
+    int          pipe;
+    bit          held;
   } burst_t;
 
   burst_t line_bursts[$];
@@ -863,6 +1033,128 @@ module blanes_lcs_tb;
     return line_bursts.size() + list_bursts.size();
   endfunction
 
+  // FIFO fill steps
+
+  task automatic release_held();
+    foreach (line_bursts[i])
+      line_bursts[i].held = 1'b0;
+  endtask
+
+  task automatic end_fill(input string reason);
+    if (reason != "")
+      $display("FIFO fill for pipe %0d in line %0d of frame %0d ended by %s", fill_target, fill_row, fill_frame,
+               reason);
+    release_held();
+    pix_hold = 1'b0;
+    fill_state = FILL_OFF;
+  endtask
+
+  // At a line start: the pipe to test in this line, the lowest one not yet seen full whose layer covers it
+  task automatic plan_fill(input int frame, input int line);
+    if (!fill_enabled)
+      return;
+    if (fill_state == FILL_ARMED || fill_state == FILL_WITHHOLD)
+      end_fill(fill_state == FILL_ARMED ? "the line start, before a burst of the pipe" : "the line start, before the FIFOs drained");
+
+    // A line start can still come between the request to stop pix_clk and its last falling edge
+    if (fill_state != FILL_OFF)
+      return;
+    fill_line = 1'b0;
+    fill_target = -1;
+    if (content_of(frame) < 0 || deferrable.exists(frame) || line >= raster_lines || context_overstall != 0
+        || context_skip || after_cut.or() || stop_directives != 0 || reset_directives != 0)
+      return;
+    for (int p = PIPES - 1; p >= 0; p--)
+      if (!fill_checked[p] && pipe_covers(p, line))
+        fill_target = p;
+    if (fill_target < 0)
+      return;
+    fill_line = 1'b1;
+    fill_frame = frame;
+    fill_row = line;
+    fill_state = FILL_ARMED;
+  endtask
+
+  // Beats that the port takes with every FIFO empty and the ring taking nothing: a beat waits when the FIFO of
+  // its pipe holds FIFO_DEPTH, and rready falls once the beat after it is in the two-entry buffer
+  function automatic bit fill_predict();
+    int counts[PIPES];
+    int index;
+    int pipe;
+    foreach (counts[p])
+      counts[p] = 0;
+    index = 0;
+    fill_blocker = -1;
+    foreach (line_bursts[i]) begin
+      pipe = line_bursts[i].pipe;
+      if (pipe < 0)
+        return 1'b0;
+      for (int beat = line_bursts[i].sent; beat < line_bursts[i].beats; beat++) begin
+        index++;
+        if (fill_blocker >= 0) begin
+          fill_expected = index;
+          return 1'b1;
+        end
+        if (counts[pipe] == FIFO_DEPTH)
+          fill_blocker = pipe;
+        else
+          counts[pipe]++;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic fill_step();
+    case (fill_state)
+      FILL_WITHHOLD: begin
+        if (list_bursts.size() == 0 && !beat_active && line_bursts.size() != 0 && line_bursts[0].held
+            && pix_edges - last_line_beat_edge >= FILL_QUIET_EDGES && fill_predict()) begin
+          pix_hold = 1'b1;
+          fill_wait = 0;
+          fill_state = FILL_STOPPING;
+        end
+      end
+      FILL_STOPPING: begin
+        if (pix_held)
+          fill_wait++;
+        if (fill_wait == FILL_SETTLE_CYCLES) begin
+          foreach (line_bursts[i])
+            if (line_bursts[i].held && line_bursts[i].ready_cycle > mem_cycle)
+              line_bursts[i].ready_cycle = mem_cycle;
+          release_held();
+          fill_taken = 0;
+          fill_state = FILL_RUNNING;
+        end
+      end
+      FILL_RUNNING: begin
+        if (m_axi_rready && fill_taken == fill_expected) begin
+          fail($sformatf("m_axi_rready still high after %0d beats with pix_clk held, pipe %0d's return FIFO full",
+                         fill_taken, fill_blocker));
+          end_fill("");
+        end else if (!m_axi_rready && fill_taken < fill_expected) begin
+          fail($sformatf("m_axi_rready fell after %0d beats with pix_clk held, expected after %0d (pipe %0d's return FIFO full)",
+                         fill_taken, fill_expected, fill_blocker));
+          end_fill("");
+        end else if (!m_axi_rready) begin
+          fill_wait = 0;
+          fill_state = FILL_BLOCKED;
+        end
+      end
+      FILL_BLOCKED: begin
+        if (m_axi_rready) begin
+          fail($sformatf("m_axi_rready rose with pix_clk held, %0d cycles after it fell", fill_wait));
+          end_fill("");
+        end else if (++fill_wait == FILL_LOW_CYCLES) begin
+          $display("FIFO fill: pipe %0d full in line %0d of frame %0d, m_axi_rready fell after %0d beats",
+                   fill_blocker, fill_row, fill_frame, fill_taken);
+          fill_checked[fill_blocker] = 1'b1;
+          end_fill("");
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic accept_address();
     burst_t burst;
     int beats;
@@ -888,6 +1180,12 @@ module blanes_lcs_tb;
     else
       burst.ready_cycle = mem_cycle + latency_min + random_below(latency_max - latency_min + 1);
     burst.slverr = 1'b0;
+    burst.pipe = (m_axi_arid == 1'b0) ? pipe_of(m_axi_araddr) : -1;
+    burst.held = 1'b0;
+    if (m_axi_arid == 1'b0 && fill_state == FILL_ARMED && burst.pipe == fill_target)
+      fill_state = FILL_WITHHOLD;
+    if (m_axi_arid == 1'b0 && (fill_state == FILL_WITHHOLD || fill_state == FILL_STOPPING))
+      burst.held = 1'b1;
     if (trace)
       $display("trace %0.3f AR id %0d addr %010h beats %0d ready %0d frame %0d line %0d (%0d outstanding)",
                $realtime, m_axi_arid, m_axi_araddr, beats, burst.ready_cycle - mem_cycle, current_frame,
@@ -916,9 +1214,13 @@ module blanes_lcs_tb;
     bit line_ready;
     bit list_ready;
     burst_t burst;
-    line_ready = line_bursts.size() > 0 && line_bursts[0].ready_cycle <= mem_cycle;
+    line_ready = line_bursts.size() > 0 && !line_bursts[0].held && line_bursts[0].ready_cycle <= mem_cycle;
     list_ready = list_bursts.size() > 0 && list_bursts[0].ready_cycle <= mem_cycle;
-    if ((line_ready || list_ready) && random_below(100) < beat_gap_pct) begin
+
+    // A FIFO fill sends its beats back to back
+    if (fill_state == FILL_RUNNING && line_ready)
+      list_ready = 1'b0;
+    else if ((line_ready || list_ready) && random_below(100) < beat_gap_pct) begin
       line_ready = 1'b0;
       list_ready = 1'b0;
     end
@@ -947,10 +1249,14 @@ module blanes_lcs_tb;
     if (beat_id) begin
       list_bursts[0].sent++;
       if (list_bursts[0].sent == list_bursts[0].beats) begin
+        note_list(list_bursts[0].address);
         void'(list_bursts.pop_front());
         bursts_completed++;
       end
     end else begin
+      last_line_beat_edge = pix_edges;
+      if (fill_state == FILL_RUNNING)
+        fill_taken++;
       line_bursts[0].sent++;
       if (line_bursts[0].sent == line_bursts[0].beats) begin
         void'(line_bursts.pop_front());
@@ -1035,6 +1341,8 @@ module blanes_lcs_tb;
       m_axi_rlast = 1'b0;
       m_axi_rresp = RESP_OKAY;
       mem_since_reset = 0;
+      if (fill_state != FILL_OFF)
+        end_fill("a mem_clk reset");
       stop_disturbed = 1'b1;
       release_timing_open = 1'b0;
       stop_req_seen = stop_req;
@@ -1058,9 +1366,11 @@ module blanes_lcs_tb;
       // Read data, held until taken
       if (!beat_active)
         choose_beat();
+      fill_step();
+
       // rready may fall while one pipe's return FIFO is full, for a few
       // cycles at a time; a longer wait means the read channel is stuck.
-      if (m_axi_rvalid && !m_axi_rready && mem_since_reset > 8) begin
+      if (m_axi_rvalid && !m_axi_rready && mem_since_reset > 8 && !pix_held) begin
         rready_wait++;
         if (rready_wait == RREADY_WAIT_LIMIT + 1)
           fail($sformatf("m_axi_rready low for over %0d cycles with a beat waiting", RREADY_WAIT_LIMIT));
@@ -1733,6 +2043,12 @@ module blanes_lcs_tb;
     if (outstanding() != 0)
       fail($sformatf("%0d bursts still outstanding at the end", outstanding()));
 
+    // Every pipe's return FIFO seen full
+    if (fill_enabled)
+      for (int p = 0; p < PIPES; p++)
+        if (!fill_checked[p])
+          fail($sformatf("the return FIFO of pipe %0d was never seen full with pix_clk held", p));
+
     // Error bits of the case
     cfg_wait_idle();
     op = make_op(OP_READ, REG_ERROR);
@@ -1780,6 +2096,7 @@ module blanes_lcs_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    fill_enabled = $test$plusargs("fifo_fill");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (random_state == 64'h0)
       random_state = 64'h1;
@@ -1795,6 +2112,11 @@ module blanes_lcs_tb;
       stalls[i] = 0;
       overstall_left[i] = 0;
       line_mismatches[i] = 0;
+      loose[i] = 1'b0;
+      after_cut[i] = 1'b0;
+      leftover_open[i] = 1'b0;
+      leftover_known[i] = 1'b0;
+      fill_checked[i] = 1'b0;
     end
 
     path = {"tests/cases/", case_name, ".case"};
