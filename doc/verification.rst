@@ -424,13 +424,14 @@ Netlist simulations
 
 Two short simulations run on the gate-level netlist in Icarus, and ``make
 signoff`` runs both on the final netlist. They use the kit's cell models
-with ``FUNCTIONAL`` set and a clock-to-Q delay of 1 ns (``UNIT_DELAY``), so
-data launched on an edge never races the zero-delay buffers of the clock
-tree. The kit's SRAM model reads its array before declaring it, which Icarus
-rejects, so the SRAM is modelled in tb/models/ with the same ports and
-timing. Either script fails with a message when a tool, the PDK or the
-netlist is missing, when the netlist does not compile or when a run exceeds
-its time-out (``--timeout``, one hour by default).
+with ``FUNCTIONAL`` set and a delay of 1 ns on every flop output
+(``UNIT_DELAY``), so data launched on an edge never races the zero-delay
+buffers of the clock tree. The kit's SRAM model reads its array before
+declaring it, which Icarus rejects, so the SRAM is modelled in tb/models/ with
+the same ports and timing. Either script fails with a message when a tool,
+the PDK or the netlist is missing, when the netlist does not compile, when a
+trace line cannot be parsed or when a run exceeds its time-out
+(``--timeout``).
 
 Scan shift
 ~~~~~~~~~~
@@ -455,6 +456,22 @@ Every flop starts unknown, so a clock gate that stays closed, a broken scan
 enable or a flop reset during the shift (case R10) leaves wrong or unknown
 bits at the port.
 
+The same run checks the eight SRAMs in every shift cycle. The plan's scan
+section states what they do in a shift: they stay selected by the shifted
+bits, because ``csb0`` and ``csb1`` are the inverted outputs of each
+wrapper's ``write_enable`` and ``read_enable`` scan flops and ``web0`` is
+tied low. The script traces ``csb0``, ``csb1`` and ``web0`` of every macro
+back through buffers and inverters to a tie cell or a chain flop, and stops
+if it finds anything else (a gate that uses ``scan_en``, for example). From
+the flop's place on its chain and the pattern it knows the bit that the pin
+must carry in each cycle, which is unknown until the chain has filled up to
+that flop. Every sample must be exactly that bit, and ``clk0`` and ``clk1``
+of every macro must rise once per shift cycle. So the check holds the
+netlist to the behaviour that the plan states, and it would fail if a later
+netlist deselected the macros without the plan saying so. The script prints
+the flops behind each macro's selects and the cycles in which each macro was
+written and read.
+
 Four-state run
 ~~~~~~~~~~~~~~
 
@@ -466,19 +483,30 @@ for 10 of its cycles while the others run, in the order mem, cfg, pix, cam,
 with 800 ns after each release. Then all four are asserted for 400 ns and
 released one at a time in the same order, 400 ns apart, so that each release
 finds the domains after it still held, as the interface page allows. The run
-lasts 7.95 us, and every release is followed by at least 16 checked edges of
-each clock. The bench's scan ports take the width of the netlist's
-``scan_out``. The inputs stay quiet: no AXI valid, ``m_axi_arready``,
-``s_axil_bready``, ``s_axil_rready`` and ``blend_ready`` high, ``stop_req``,
-``disp_line_start`` and ``disp_vblank`` low. Flops without a reset start
-unknown, and the run checks that none of them reaches a control output.
+lasts 7.95 us, and every release is followed by at least 16 edges of each
+clock. The bench logs its four reset ports after every change, and the
+script fails if a log line does not show the reset or release announced
+before it. The bench's scan ports take the width of the netlist's
+``scan_out``.
 
-At every rising edge of its clock, except the first, each control output
-must be 0 or 1. The first edge is skipped because the asserted resets take a
-few unit delays to reach every flop. The edges in reset are checked as well,
-because the interface page defines the readies and valids while a domain is
-in reset. The script reports, for each of the nine releases, the edges
-checked up to the next reset or release and how many had an unknown output.
+Every data and control input takes new random bits at each falling edge of
+its clock, in reset and out of it (``--seed``, 1 by default). That covers the
+AXI4 read channels (``m_axi_arready``, ``m_axi_rvalid``, ``m_axi_rid``,
+``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``), every AXI4-Lite input,
+``stop_req``, ``blend_ready``, ``disp_line_start``, ``disp_vblank``,
+``cam_in`` and ``scan_in``. The bits follow the clocks and resets only, not
+the protocols. ``test_mode`` and ``scan_en`` stay 0. Flops without a reset
+start unknown, and the run checks three things.
+
+Control outputs. At every rising edge of its clock, from the first one on,
+each control output must be 0 or 1, and each payload must be known while
+its valid is high. The longest reset path is ``pix_rst_n`` through the port
+synchronizer, ``pix_hold_n`` and a reset copy to the pipe flops, four flops
+of 1 ns each. Every clock's first edge comes at 5 ns or later, so it already
+finds the reset applied and no edge is skipped. The script fails if a first
+edge comes within those 4 ns. The edges in reset are checked too, because
+the interface page defines the readies and valids while a domain is in
+reset.
 
 =========== =============================================================== ==============================
 Clock       Control outputs (always known)                                  Payload (known while valid)
@@ -492,79 +520,113 @@ pix_clk     ``blend_valid``                                                 each
                                                                             ``blend_pixel`` with its valid
 =========== =============================================================== ==============================
 
-The control outputs are the valids, readies and the stop acknowledge, which
-the neighbours act on in every cycle, and the AXI4-Lite response codes. The
-other outputs are payload and may stay unknown while their valid is low.
-``cam_out`` and ``scan_out`` are not checked, so the releases of ``cam_rst_n``
-check only that the other domains stay known.
+SRAM chip selects. The selects of the eight SRAMs (``csb0`` for the write
+port, ``csb1`` for the read port, active low) are sampled at every
+``pix_clk`` edge and must always be known. Both come from enables that reset
+to 0 in the pix domain, so every select must be 1 at each edge that comes
+more than 4 ns after the pix domain's reset was asserted (at time 0, and at
+each reset of pix or of all four) and before its release. An edge within
+those 4 ns may still see the last access.
 
-The run also samples the chip selects of the eight SRAMs (``csb0`` for the
-write port, ``csb1`` for the read port, active low) at every ``pix_clk``
-edge. Both come from enables that reset to 0 in the pix domain, so while
-that domain is held in reset (from time 0, and from each reset of pix or of
-all four until the pix release) every select must be 1, and at every checked
-edge each select must be known. The edge of a reset's assertion and the one
-after it are not checked. On R15's final netlist the run checks 700 edges,
-128 of them with the pix domain in reset, with no miss.
+Camera bus. ``cam_out`` is sampled with ``cam_in`` at every ``cam_clk``
+edge. The cam release passes the two flops of its reset synchronizer, so the
+west stage first takes ``cam_in`` at the third rising edge after the
+release and ``cam_out`` carries that word after the fifth, as the interface
+page states. Sampled just before each edge, ``cam_out`` must be 0 while
+``cam_rst_n`` is asserted (from 4 ns after the assertion) and at the first
+five edges after a release, and from the sixth edge on it must equal the
+``cam_in`` sampled three edges earlier. It must be known at every edge, and
+every cam release must be followed by at least 16 edges that carry data.
+
+The script prints, for each of the nine releases, the edges checked up to
+the next reset or release and how many had an unknown output, the edges at
+which each control output was 1, the SRAM and ``cam_out`` counts, and the
+first misses.
 
 Bad inputs
 ~~~~~~~~~~
 
 Each script takes ``--corrupt`` and then runs on a copy of the netlist in
 which one pin is reconnected. The scan changes act on the middle flop of the
-longest chain. ``four_state.py --corrupt-release DOMAIN`` instead drives that
-reset port to X at its release alone, and ``four_state.py --corrupt-select``
-has the bench force one SRAM's write select low.
+longest chain. The other switches change the bench instead. Every result
+below is from the final netlist of R17, and each run ended with FAIL and a
+non-zero exit.
 
-================================= ======================================= =====================================
-Command                           Change in the copy                      Result
-================================= ======================================= =====================================
-``scan_shift.py --corrupt scd``   SCD tied low                            chain 4 ends after 593 flops
-``scan_shift.py --corrupt sce``   SCE tied low                            chain 4: 118 of 256 bits wrong
-``scan_shift.py --corrupt reset`` RESET_B of a later flop driven from     chain 4: 99 of 256 bits wrong
-                                  the Q of the middle flop's predecessor
-``four_state.py --corrupt``       reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 397
-                                  tied inactive                           edges from 25 ns (R06 final)
-``--corrupt-release mem``         ``mem_rst_n`` released to X instead of  ``blend_valid`` and ``m_axi_arvalid``
-                                  1 after its reset alone                 unknown from the first edges after
-                                                                          that release (R06 final and
-                                                                          synthesis)
-``--corrupt-select``              the bench holds ``csb0`` of pipe 0's    128 misses, from the first checked
-                                  even SRAM at 0 (a force, not a copy)    edge in reset at 28 ns (R15 final)
-================================= ======================================= =====================================
+======================================= ======================================= =====================================
+Command                                 Change                                  Result
+======================================= ======================================= =====================================
+``scan_shift.py --corrupt scd``         SCD tied low in the copy                chain 12 ends after 457 flops
+``scan_shift.py --corrupt sce``         SCE tied low in the copy                chain 12: 256 of 256 bits wrong
+``scan_shift.py --corrupt reset``       RESET_B of a later flop driven from     chain 12: 98 of 256 bits wrong
+                                        the Q of the middle flop's predecessor
+``scan_shift.py --corrupt-select``      the bench holds ``csb0`` of pipe 0's    832 pin samples of that macro wrong,
+                                        even SRAM at 0                          from cycle 0
+``four_state.py --corrupt``             reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 31 edges,
+                                        tied inactive in the copy               from the first ``cfg_clk`` edge (5 ns)
+``four_state.py --corrupt cam_out[0]``  reset of the east stage of bit 0 tied   ``cam_out`` unknown at the first
+                                        inactive in the copy                    ``cam_clk`` edge (6.734 ns), and 1
+                                                                                where 0 is due at the first edge of
+                                                                                the cam reset alone (4626.258 ns)
+``four_state.py --corrupt-cam``         D of the middle stage of bit 0 tied     ``cam_out`` unknown at 434 edges, from
+                                        to X in the copy                        the fifth edge after the first release
+                                                                                (262.626 ns), none in reset
+``--x-input s_axil_arvalid``            the bench drives X on that input for    ``s_axil_arready`` and the other
+                                        the whole run                           AXI4-Lite outputs unknown from 265 ns,
+                                                                                none while ``cfg_rst_n`` holds
+``--corrupt-release mem``               ``mem_rst_n`` released to X instead of  ``m_axi_arvalid``, ``m_axi_rready``,
+                                        1 after its reset alone                 ``stop_ack`` unknown from 1915 ns and
+                                                                                ``blend_valid`` and the SRAM selects
+                                                                                from 1953.957 ns
+``--corrupt-select``                    the bench holds ``csb0`` of pipe 0's    134 misses, from the first edge at
+                                        even SRAM at 0 (a force)                5.631 ns
+======================================= ======================================= =====================================
 
-Each of these runs ends with FAIL and a non-zero exit.
+``--x-input`` takes any of 14 inputs. X on ``scan_in`` must be ignored in the
+``func`` mode, and that run passes. So do the runs with X on
+``m_axi_arready``, ``m_axi_rlast`` and ``blend_ready``, because with random
+inputs no read burst is issued and no pixel is sent (see the results). X on
+``m_axi_rvalid`` reaches one bit of ``s_axil_rdata`` once, at 6845 ns, and X
+on each of the other nine inputs makes a control output unknown.
 
 Results
 ~~~~~~~
 
-The 16 chains hold all 16,545 flops and pass no inverter. On the placed
-netlist of the first trial, chain 12 returned unknown bits only: the two
-flops of each ``lcs_reset_sync`` on the gated pixel clock were reset by
-``pix_hold_n``, which comes from the ``hold_state`` flop of ``lcs_clock_stop``
-on that chain, and ``test_mode`` selected only the synchronizer's output. That
-is case R10 for twelve flops. The synchronizer's own flops now take
-``test_rst_n`` in ``test_mode`` as well, and on the placed netlist of run R06
-every chain passes:
+On the final netlist of R17 (20 scan ports, 16,625 flops) both runs pass.
+The scan shift takes 1,171 cycles and 102 s (14 s compile, 81 s simulation).
+The 20 chains pass no inverter and all pass:
 
-====== ======== ============ =====
-Chains Domain   Flops        Shift
-====== ======== ============ =====
-0-9    mem_clk  1171 to 1186 pass
-10-13  pix_clk  1049 to 1069 pass
-14     cfg_clk  125          pass
-15     cam_clk  434          pass
-====== ======== ============ =====
+====== ======== ========== =====
+Chains Domain   Flops      Shift
+====== ======== ========== =====
+0-12   mem_clk  901 to 915 pass
+13-17  pix_clk  855 to 875 pass
+18     cfg_clk  125        pass
+19     cam_clk  434        pass
+====== ======== ========== =====
 
-The scan shift takes 1,442 cycles, about 80 s on the placed netlist. On the
-final netlist of R06 (734,000 lines with the clock trees, repair buffers,
-diodes and fill) it passes in 101 s.
+Every SRAM pin followed its flop or tie in every cycle, and every macro clock
+rose once per cycle. Known cycles start once the chain has filled up to the
+macro's ``write_enable`` and ``read_enable`` flops:
 
-The four-state run with the nine releases passes on the final netlist of R06
-(16 scan ports) in 31 s and on the synthesized netlist of the frozen RTL
-(``1_2_yosys.v``, 20 scan ports, before scan insertion) in 7 s. In both, each
-release is followed by 20 to 160 checked edges of each clock, all with known
-control outputs:
+=========== ========================== =========== ====== ======
+SRAM        Selects from (chain)       Known       Writes Reads
+=========== ========================== =========== ====== ======
+pipe 0 even 17, 17                     707         339    346
+pipe 0 odd  17, 17                     559         263    271
+pipe 1 even 13, 16                     450         235    219
+pipe 1 odd  17, 17                     453         221    223
+pipe 2 even 13, 13                     349         196    190
+pipe 2 odd  14, 14                     911         447    447
+pipe 3 even 14, 14                     967         481    472
+pipe 3 odd  16, 15                     455         221    254
+=========== ========================== =========== ====== ======
+
+So each macro was written in about half of its known shift cycles. The power
+drawn by the macros during a shift has not been estimated.
+
+The four-state run with seed 1 takes 37 s (15 s compile, 22 s simulation).
+Every control output stayed known at all 795 ``mem_clk``, 398 ``cfg_clk``
+and 706 ``pix_clk`` edges:
 
 ============================= ======= ======= ======= ===========
 Release                       mem_clk cfg_clk pix_clk Unknown
@@ -575,8 +637,38 @@ mem, cfg, pix with later held 40      20      35-36   0
 cam, the last of them         80      40      71      0
 ============================= ======= ======= ======= ===========
 
-The final netlist of the frozen RTL has not been run, because no layout of it
-was finished.
+The SRAM selects were known at all 706 ``pix_clk`` edges and deselected at
+the 134 edges in reset. ``cam_out`` was 0 at the 144 edges in reset and the
+15 fill edges, and equal to ``cam_in`` three edges earlier at 431 edges (323
+after the first release, 54 after each cam release). Seeds 2, 3 and 4 pass
+as well.
+
+The random inputs exercise the register port and the clock stop, but not
+the read path. With seed 1, ``stop_ack`` was high at 215 ``mem_clk`` edges,
+the AXI4-Lite slave answered 73 reads and 26 writes, and ``m_axi_rready`` was
+high at 717 edges. A random write sets CTRL.ENABLE about once in 1,024 writes,
+so ``m_axi_arvalid`` never rose with seed 1 and rose once (a list read) with
+seed 3. No line burst was issued, so the return FIFOs, the line buffers and
+the pixel outputs were checked in reset and idle only, ``blend_valid`` stayed
+0 and no SRAM was selected.
+
+Earlier results
+~~~~~~~~~~~~~~~
+
+From commit 1b87145, which added the resets of each domain alone, the bench
+picked the reset port with a ``case`` on a string. The installed Icarus
+(13.0) resolves such a ``case`` to its first item whatever the string, so
+every reset alone and every staggered release acted on ``pix_rst_n``. The
+runs of R06, R15 and R17 therefore reset the pix domain alone four times and
+never reset mem, cfg or cam alone, and after the reset of all four they left
+mem, cfg and cam held to the end of the run. Their figures for those
+releases hold for the pix domain only, and the ``--corrupt-release mem``
+result of R06 came from ``pix_rst_n`` released to X. The new ``cam_out``
+check showed the fault, since ``cam_out`` kept moving through the cam reset
+alone. The bench now compares the names one by one, and the port log makes
+the script fail on a reset that does not reach its port. With the ``case``
+put back into a copy of the bench, the script stops at the first reset
+alone with ``reset ports at 1803.300 ns are pix=0 mem=1 cfg=1 cam=1``.
 
 Clock trees
 -----------
