@@ -478,25 +478,65 @@ Four-state run
 ``python3 scripts/four_state.py NETLIST`` runs tb/netlist_four_state_tb.sv
 in the ``func`` mode with every clock at its own period (``cfg_clk`` rising
 with every second ``mem_clk`` edge). All four resets are asserted from time
-0 and released together at 203.3 ns. After 1.6 us each domain is reset alone
+0 and released together at 203.3 ns. After 8 us each domain is reset alone
 for 10 of its cycles while the others run, in the order mem, cfg, pix, cam,
-with 800 ns after each release. Then all four are asserted for 400 ns and
+with 4 us after each release. Then all four are asserted for 400 ns and
 released one at a time in the same order, 400 ns apart, so that each release
 finds the domains after it still held, as the interface page allows. The run
-lasts 7.95 us, and every release is followed by at least 16 edges of each
-clock. The bench logs its four reset ports after every change, and the
-script fails if a log line does not show the reset or release announced
-before it. The bench's scan ports take the width of the netlist's
-``scan_out``.
+ends 4 us after the last release, at 30.35 us, and every release is followed
+by at least 16 edges of each clock. The bench logs its four reset ports
+after every change, and the script fails if a log line does not show the
+reset or release announced before it. The bench's scan ports take the width
+of the netlist's ``scan_out``.
 
-Every data and control input takes new random bits at each falling edge of
-its clock, in reset and out of it (``--seed``, 1 by default). That covers the
-AXI4 read channels (``m_axi_arready``, ``m_axi_rvalid``, ``m_axi_rid``,
-``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``), every AXI4-Lite input,
-``stop_req``, ``blend_ready``, ``disp_line_start``, ``disp_vblank``,
-``cam_in`` and ``scan_in``. The bits follow the clocks and resets only, not
-the protocols. ``test_mode`` and ``scan_en`` stay 0. Flops without a reset
-start unknown, and the run checks three things.
+While a domain is in reset, every data and control input of that domain
+takes new random bits at each falling edge of its clock, with no protocol
+behind them. Out of reset the inputs follow the interface page, with random
+timing and data (``--seed``, 1 by default):
+
+================== ==========================================================
+Inputs             Out of reset
+================== ==========================================================
+AXI4-Lite          After every release the master writes DISP_SIZE (16 pixels
+                   by 2 lines), LIST_LO and LIST_HI (LIST_BASE 0x1000) and
+                   CTRL.ENABLE. It then reads random addresses, half of them
+                   within the register map, and writes random bits and
+                   strobes to ERROR. Every valid rises after a random gap and
+                   holds its payload until it is taken. The payload is random
+                   while its valid is low, and ``s_axil_bready`` and
+                   ``s_axil_rready`` are random in every cycle.
+AXI4 read          ``m_axi_arready`` is random in every cycle. The responder
+                   queues every AR by ID and serves one burst at a time, the
+                   two IDs in random order and each ID in issue order. A beat
+                   is offered in two cycles of three and held until it is
+                   taken. ID, length and ``m_axi_rlast`` follow the request,
+                   and one beat in 64 returns SLVERR. A line burst carries
+                   random pixels, a list burst the four entries described
+                   below. The queues are dropped in a ``mem_clk`` reset,
+                   because the fabric is reset with it.
+``stop_req``       Short pulses. It rises with a chance of 1/512 per
+                   ``mem_clk`` cycle and falls with 1/16, so most frames are
+                   composed and a few stops are taken.
+Raster             2 active and 2 blank lines, each 40 to 47 ``pix_clk``
+                   cycles long at random. ``disp_line_start`` is high in the
+                   first cycle of every line and ``disp_vblank`` changes only
+                   with it. The raster runs on through every reset, and the
+                   port carries random bits while ``pix_rst_n`` is asserted.
+``blend_ready``,   Random in every cycle.
+``cam_in``,
+``scan_in``
+================== ==========================================================
+
+Each list entry is drawn at its AR. In six cases of eight it is a legal
+layer: width 1 to 16 and X within the display, height 1 or 2, ARGB8888 or
+RGB565, a random plane alpha, a 16-byte aligned base in a 4 KB page of its
+own, a stride of 64 to 112 bytes, and Z equal to the entry's index (random
+in one case of eight, so clashes and Z of 4 or more occur). In one case of
+eight the entry has ENABLE at 0, and in one it is 32 random bytes. The bench
+logs the control word of every entry. With ``blend_ready`` random some lines
+exceed the stall allowance and are cut, which the interface page defines
+(Line overrun). ``test_mode`` and ``scan_en`` stay 0. Flops without a reset
+start unknown, and the run checks four things.
 
 Control outputs. At every rising edge of its clock, from the first one on,
 each control output must be 0 or 1, and each payload must be known while
@@ -538,10 +578,21 @@ five edges after a release, and from the sixth edge on it must equal the
 ``cam_in`` sampled three edges earlier. It must be known at every edge, and
 every cam release must be followed by at least 16 edges that carry data.
 
+Read path. The first two checks only mean something for the read path if
+bursts are in flight and pixels are sent, which random inputs alone never
+gave (a random write sets CTRL.ENABLE about once in 1,024 writes). The bench
+also samples ``m_axi_arready``, ``m_axi_rvalid``, ``m_axi_rid``,
+``m_axi_rlast`` and ``blend_ready``, and the script counts the ARs taken by
+ID, the beats taken, the bursts ended by a taken ``m_axi_rlast``, the
+``pix_clk`` edges with a ``blend_valid`` bit high and the pixels taken (valid
+and ready of a pipe both high). It fails if any of these is 0: list ARs,
+line ARs, list bursts, line bursts, ``blend_valid`` edges, pixels taken.
+
 The script prints, for each of the nine releases, the edges checked up to
-the next reset or release and how many had an unknown output, the edges at
-which each control output was 1, the SRAM and ``cam_out`` counts, and the
-first misses.
+the next reset or release, how many had an unknown output, the ARs taken and
+the edges with ``blend_valid`` high. Then come the edges at which each
+control output was 1, the read path counts, the SRAM and ``cam_out`` counts,
+and the first misses.
 
 Bad inputs
 ~~~~~~~~~~
@@ -561,32 +612,42 @@ Command                                 Change                                  
                                         the Q of the middle flop's predecessor
 ``scan_shift.py --corrupt-select``      the bench holds ``csb0`` of pipe 0's    832 pin samples of that macro wrong,
                                         even SRAM at 0                          from cycle 0
-``four_state.py --corrupt``             reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 31 edges,
+``four_state.py --corrupt``             reset of the ``s_axil_rresp[1]`` flop   ``s_axil_rresp`` unknown at 46 edges,
                                         tied inactive in the copy               from the first ``cfg_clk`` edge (5 ns)
 ``four_state.py --corrupt cam_out[0]``  reset of the east stage of bit 0 tied   ``cam_out`` unknown at the first
-                                        inactive in the copy                    ``cam_clk`` edge (6.734 ns), and 1
-                                                                                where 0 is due at the first edge of
-                                                                                the cam reset alone (4626.258 ns)
-``four_state.py --corrupt-cam``         D of the middle stage of bit 0 tied     ``cam_out`` unknown at 434 edges, from
-                                        to X in the copy                        the fifth edge after the first release
-                                                                                (262.626 ns), none in reset
+                                        inactive in the copy                    ``cam_clk`` edge (6.734 ns)
+``four_state.py --corrupt-cam``         D of the middle stage of bit 0 tied     ``cam_out`` unknown at 2,098 edges,
+                                        to X in the copy                        from the fifth edge after the first
+                                                                                release (262.626 ns), none in reset
 ``--x-input s_axil_arvalid``            the bench drives X on that input for    ``s_axil_arready`` and the other
-                                        the whole run                           AXI4-Lite outputs unknown from 265 ns,
-                                                                                none while ``cfg_rst_n`` holds
-``--corrupt-release mem``               ``mem_rst_n`` released to X instead of  ``m_axi_arvalid``, ``m_axi_rready``,
-                                        1 after its reset alone                 ``stop_ack`` unknown from 1915 ns and
+                                        the whole run                           AXI4-Lite outputs unknown from 265 ns
+``--x-input m_axi_arready``             as above                                ``m_axi_arvalid`` unknown from 865 ns,
+                                                                                at the first list AR
+``--x-input m_axi_rlast``               as above                                ``m_axi_arvalid`` unknown from
+                                                                                1005 ns, after the first list burst
+``--x-input m_axi_rdata``               as above                                ``s_axil_rdata`` unknown at a
+                                                                                register read at 1585 ns,
+                                                                                ``m_axi_arvalid`` from 3045 ns,
                                                                                 ``blend_valid`` and the SRAM selects
-                                                                                from 1953.957 ns
-``--corrupt-select``                    the bench holds ``csb0`` of pipe 0's    134 misses, from the first edge at
+                                                                                from 3440.541 ns
+``--x-input blend_ready``               as above                                ``blend_valid`` unknown from
+                                                                                3924.807 ns, at the first pixel
+``--corrupt-release mem``               ``mem_rst_n`` released to X instead of  ``m_axi_arvalid``, ``m_axi_rready``,
+                                        1 after its reset alone                 ``stop_ack`` unknown from 8315 ns and
+                                                                                ``blend_valid`` and the SRAM selects
+                                                                                from 8350.773 ns
+``--corrupt-select``                    the bench holds ``csb0`` of pipe 0's    133 misses, from the first edge at
                                         even SRAM at 0 (a force)                5.631 ns
 ======================================= ======================================= =====================================
 
-``--x-input`` takes any of 14 inputs. X on ``scan_in`` must be ignored in the
-``func`` mode, and that run passes. So do the runs with X on
-``m_axi_arready``, ``m_axi_rlast`` and ``blend_ready``, because with random
-inputs no read burst is issued and no pixel is sent (see the results). X on
-``m_axi_rvalid`` reaches one bit of ``s_axil_rdata`` once, at 6845 ns, and X
-on each of the other nine inputs makes a control output unknown.
+The runs with X on an AXI4 read input also fail the read path check, since
+no line burst is issued once ``m_axi_arvalid`` is unknown. ``--x-input``
+takes any of 17 inputs. X on ``scan_in`` must be ignored in the ``func``
+mode, and that run passes with the same counts as seed 1. X on each of the
+other 16 makes a control output unknown. So X on ``m_axi_arready``,
+``m_axi_rlast`` and ``blend_ready``, which passed while the bench was random
+only, is now caught as well, and so is X on ``m_axi_rid``, ``m_axi_rdata``
+and ``m_axi_rresp``.
 
 Results
 ~~~~~~~
@@ -624,33 +685,45 @@ pipe 3 odd  16, 15                     455         221    254
 So each macro was written in about half of its known shift cycles. The power
 drawn by the macros during a shift has not been estimated.
 
-The four-state run with seed 1 takes 37 s (15 s compile, 22 s simulation).
-Every control output stayed known at all 795 ``mem_clk``, 398 ``cfg_clk``
-and 706 ``pix_clk`` edges:
+The four-state run with seed 1 takes 75 s (15 s compile, 60 s simulation).
+Every control output stayed known at all 3,035 ``mem_clk``, 1,518
+``cfg_clk`` and 2,695 ``pix_clk`` edges:
 
-============================= ======= ======= ======= ===========
-Release                       mem_clk cfg_clk pix_clk Unknown
-============================= ======= ======= ======= ===========
-all four together             160     80      142     0
-each alone, the others run    80      40      71      0
-mem, cfg, pix with later held 40      20      35-36   0
-cam, the last of them         80      40      71      0
-============================= ======= ======= ======= ===========
+============================= ======= ======= ======= ======= ======== ===========
+Release                       mem_clk cfg_clk pix_clk Unknown ARs      blend_valid
+============================= ======= ======= ======= ======= ======== ===========
+all four together             800     400     710     0       12       174
+each alone, the others run    400     200     355-356 0       7 to 14  105 to 153
+mem, cfg, pix with later held 40      20      35-36   0       0        0
+cam, the last of them         400     200     355     0       11       67
+============================= ======= ======= ======= ======= ======== ===========
 
-The SRAM selects were known at all 706 ``pix_clk`` edges and deselected at
-the 134 edges in reset. ``cam_out`` was 0 at the 144 edges in reset and the
-15 fill edges, and equal to ``cam_in`` three edges earlier at 431 edges (323
-after the first release, 54 after each cam release). Seeds 2, 3 and 4 pass
-as well.
+The SRAM selects were known at all 2,695 ``pix_clk`` edges, deselected at
+the 133 edges in reset, and at 261 edges a macro was selected. ``cam_out``
+was 0 at the 144 edges in reset and the 15 fill edges, and equal to
+``cam_in`` three edges earlier at 2,095 edges (1,511 after the first
+release, 292 after each cam release). Seeds 2 and 3 pass as well, and all
+three reach the read path:
 
-The random inputs exercise the register port and the clock stop, but not
-the read path. With seed 1, ``stop_ack`` was high at 215 ``mem_clk`` edges,
-the AXI4-Lite slave answered 73 reads and 26 writes, and ``m_axi_rready`` was
-high at 717 edges. A random write sets CTRL.ENABLE about once in 1,024 writes,
-so ``m_axi_arvalid`` never rose with seed 1 and rose once (a list read) with
-seed 3. No line burst was issued, so the return FIFOs, the line buffers and
-the pixel outputs were checked in reset and idle only, ``blend_valid`` stayed
-0 and no SRAM was selected.
+==== ======= ======= ======= =========== =========== ======== ======== ====
+Seed List AR Line AR R beats Line bursts blend_valid Pixels   Stops    Time
+                             ended       edges       taken
+==== ======= ======= ======= =========== =========== ======== ======== ====
+1    17      41      215     41          777         1,387    1        75 s
+2    18      48      239     45          808         1,460    2        70 s
+3    17      49      217     49          807         1,373    4        76 s
+==== ======= ======= ======= =========== =========== ======== ======== ====
+
+A line AR that did not end was dropped in a ``mem_clk`` reset or was still
+open at the end of the run. Some parts of the read path are still not
+reached. ``m_axi_rready`` fell only in reset (78 edges with each seed), so a
+full return FIFO and the two-entry buffer were never seen. Every layer line
+is one window of at most 16 pixels, so line reads never split at a window or
+a 4 KB boundary. The responder never interleaves the beats of a list burst
+with those of a line burst. In the staggered releases the 400 ns before the
+next release are too short for a list read. CTRL.ENABLE is never cleared,
+STOP_CUTOFF keeps its reset value, and the pixel values are checked for
+being known only, not against a model.
 
 Earlier results
 ~~~~~~~~~~~~~~~

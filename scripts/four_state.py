@@ -43,7 +43,8 @@ EDGES_AFTER_RELEASE = 16
 
 # Releases the bench makes, in order: all four together, each domain after a
 # reset of its own while the others run, then each domain in turn while the
-# domains after it are still held
+# domains after it are still held. Out of reset the bench programs a 16 by 2
+# display and a layer list and answers the list and line reads.
 RELEASES = (["release all"] + [f"release {domain}" for domain in ("mem", "cfg", "pix", "cam")] * 2)
 
 DOMAINS = ("pix", "mem", "cfg", "cam")
@@ -111,7 +112,8 @@ def check(trace):
             elif len(releases) >= 5 and words[1] != "cam":
                 phase += ", the domains after it still held"
             releases.append({"name": f"release {words[1]}", "phase": phase,
-                             "checked": {clock: 0 for clock in CONTROL}, "unknown": 0})
+                             "checked": {clock: 0 for clock in CONTROL}, "unknown": 0,
+                             "requests": 0, "valid": 0})
             continue
         clock, when = words[0], float(words[1])
         if clock not in CONTROL:
@@ -123,6 +125,10 @@ def check(trace):
         current = releases[-1] if releases and releases[-1]["phase"] == phase else None
         if current:
             current["checked"][clock] += 1
+            if clock == "mem_clk":
+                current["requests"] += values["m_axi_arvalid"] == "1" and values["m_axi_arready"] == "1"
+            if clock == "pix_clk":
+                current["valid"] += "1" in values["blend_valid"]
         bad = [port for port in CONTROL[clock] if not known(values[port])]
         for port in CONTROL[clock]:
             active[port] += "1" in values[port]
@@ -152,6 +158,38 @@ def check(trace):
             raise SimError(f"{trace}: {release['phase']} has fewer than {EDGES_AFTER_RELEASE} checked edges "
                            f"of {', '.join(short)}")
     return edges, active, unknown, releases
+
+
+# Read path
+# Random inputs alone would almost never set CTRL.ENABLE, so the run must
+# show list and line bursts taken and returned, and pixels sent.
+def check_reach(trace):
+    counts = {"list requests": 0, "line requests": 0, "beats": 0, "list bursts": 0, "line bursts": 0,
+              "lists made": 0, "valid edges": 0, "transfers": 0}
+    for line in trace.read_text().splitlines():
+        words = line.split()
+        if words[0] == "list":
+            counts["lists made"] += 1
+            continue
+        if words[0] not in ("mem_clk", "pix_clk"):
+            continue
+        values = dict(word.split("=", 1) for word in words[2:])
+        if words[0] == "mem_clk":
+            if values["m_axi_arvalid"] == "1" and values["m_axi_arready"] == "1":
+                counts["list requests" if values["m_axi_arid"] == "1" else "line requests"] += 1
+            if values["m_axi_rvalid"] == "1" and values["m_axi_rready"] == "1":
+                counts["beats"] += 1
+                if values["m_axi_rlast"] == "1":
+                    counts["list bursts" if values["m_axi_rid"] == "1" else "line bursts"] += 1
+            continue
+        valid, ready = values["blend_valid"], values["blend_ready"]
+        if len(valid) != PIPES or len(ready) != PIPES:
+            raise SimError(f"{trace}: unparsed pix_clk line at {words[1]} ns")
+        counts["valid edges"] += "1" in valid
+        counts["transfers"] += sum(v == "1" and r == "1" for v, r in zip(valid, ready))
+    misses = [f"no {name}" for name in ("list requests", "line requests", "list bursts", "line bursts",
+                                        "valid edges", "transfers") if counts[name] == 0]
+    return counts, misses
 
 
 # SRAM chip selects
@@ -310,10 +348,10 @@ def corrupt_cam(source, folder):
     return target
 
 
-# Inputs the bench can drive to X in place of random bits
-X_INPUTS = ("m_axi_arready", "m_axi_rvalid", "m_axi_rlast", "stop_req", "scan_in", "s_axil_awvalid",
-            "s_axil_wvalid", "s_axil_bready", "s_axil_arvalid", "s_axil_rready", "blend_ready",
-            "disp_line_start", "disp_vblank", "cam_in")
+# Inputs the bench can drive to X in place of their stimulus
+X_INPUTS = ("m_axi_arready", "m_axi_rvalid", "m_axi_rid", "m_axi_rdata", "m_axi_rresp", "m_axi_rlast",
+            "stop_req", "scan_in", "s_axil_awvalid", "s_axil_wvalid", "s_axil_bready", "s_axil_arvalid",
+            "s_axil_rready", "blend_ready", "disp_line_start", "disp_vblank", "cam_in")
 
 
 def main():
@@ -332,7 +370,7 @@ def main():
     parser.add_argument("--corrupt-release", choices=DOMAINS, metavar="DOMAIN",
                         help="drive X instead of 1 on DOMAIN's reset port at its release alone, which must fail")
     parser.add_argument("--x-input", choices=X_INPUTS, metavar="PORT",
-                        help="drive X instead of random bits on PORT for the whole run")
+                        help="drive X on PORT for the whole run instead of its stimulus")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -369,6 +407,7 @@ def main():
     edges, active, unknown, releases = check(trace)
     select_edges, select_held, select_active, select_problems = check_selects(trace)
     cam_edges, cam_zero, cam_releases, cam_unknown, cam_wrong = check_cam(trace)
+    reach, reach_misses = check_reach(trace)
     print(f"four-state: {ports} scan ports in the netlist, random inputs from seed {args.seed}")
     for clock in CONTROL:
         print(f"four-state: {clock} {edges[clock]} edges, all checked: {', '.join(CONTROL[clock])}")
@@ -376,7 +415,8 @@ def main():
     for release in releases:
         counts = ", ".join(f"{count} {clock}" for clock, count in release["checked"].items())
         verdict = f"{release['unknown']} with an unknown output" if release["unknown"] else "all known"
-        print(f"four-state: {release['phase']}: {counts} edges, {verdict}")
+        print(f"four-state: {release['phase']}: {counts} edges, {verdict}, "
+              f"{release['requests']} AR taken, blend_valid at {release['valid']}")
     print(f"four-state: SRAM selects at {select_edges} pix_clk edges, all required known, "
           f"{select_held} of them with the pix domain in reset and all {SRAMS} macros required deselected, "
           f"{select_active} with a macro selected: {len(select_problems)} misses")
@@ -392,9 +432,15 @@ def main():
         print(f"four-state: cam_out unknown at {when:.3f} ns: {seen}")
     for when, seen, expected in cam_wrong[:3]:
         print(f"four-state: cam_out at {when:.3f} ns is {seen}, not {expected}")
+    print(f"four-state: read path: {reach['list requests']} list and {reach['line requests']} line AR taken, "
+          f"{reach['lists made']} lists made, {reach['beats']} R beats taken, {reach['list bursts']} list and "
+          f"{reach['line bursts']} line bursts ended, blend_valid at {reach['valid edges']} pix_clk edges, "
+          f"{reach['transfers']} pixels taken")
+    for miss in reach_misses:
+        print(f"four-state: read path miss: {miss}")
     print(f"four-state: compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
-    if unknown or select_problems or cam_unknown or cam_wrong:
+    if unknown or select_problems or cam_unknown or cam_wrong or reach_misses:
         for port, entry in sorted(unknown.items(), key=lambda item: item[1]["first"]):
             print(f"four-state: {port} unknown at {entry['count']} edges, first at {entry['first']:.3f} ns "
                   f"({entry['phase']}), value {entry['value']}")
