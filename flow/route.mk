@@ -20,11 +20,11 @@ finish: $(FINAL)/6_final.odb
 gds: $(FINAL)/6_final.gds
 
 # Content stamps, chained to the placed stage
-$(eval $(call stamp,cts,$(SETUP) $(REPORT_TCL) flow/scripts/5_1_cts.tcl $(STAMPS)/resize.sha))
+$(eval $(call stamp,cts,$(SETUP) $(REPORT_TCL) flow/scripts/macro_face.tcl flow/scripts/5_1_cts.tcl $(STAMPS)/resize.sha))
 $(eval $(call stamp,cts_repair,$(SETUP) $(REPORT_TCL) flow/scripts/5_2_cts_repair.tcl $(STAMPS)/cts.sha))
 $(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
 $(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/antenna.tcl flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
-$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
+$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/macro_face.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
 $(eval $(call stamp,eco_2,flow/route.mk $(STAMPS)/eco.sha))
 $(eval $(call stamp,eco_3,flow/route.mk $(STAMPS)/eco_2.sha))
 $(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_3.sha))

@@ -51,10 +51,10 @@ BENCH_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 NETLIST_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 
 $(eval $(call stamp,views_gds,flow/views.mk $(STAMPS)/gds.sha))
-$(eval $(call stamp,views_layout,flow/views.mk flow/scripts/7_views.tcl $(STAMPS)/finish.sha))
+$(eval $(call stamp,views_layout,flow/views.mk flow/scripts/extract.tcl flow/scripts/7_views.tcl $(STAMPS)/finish.sha))
 $(eval $(call stamp,views_spef,flow/views.mk $(STAMPS)/finish.sha))
-$(eval $(call stamp,views_liberty,flow/views.mk flow/scripts/7_liberty.tcl $(VIEW_SDC) $(STAMPS)/finish.sha))
-$(eval $(call stamp,views_sdc,flow/views.mk flow/scripts/7_clock_arrival.tcl scripts/handoff_sdc.py $(VIEW_SDC) $(STAMPS)/finish.sha))
+$(eval $(call stamp,views_liberty,flow/views.mk flow/scripts/view_corner.tcl flow/scripts/7_liberty.tcl $(VIEW_SDC) $(STAMPS)/finish.sha))
+$(eval $(call stamp,views_sdc,flow/views.mk flow/scripts/view_corner.tcl flow/scripts/7_clock_arrival.tcl scripts/handoff_sdc.py $(VIEW_SDC) $(STAMPS)/finish.sha))
 $(eval $(call stamp,views_stops,flow/views.mk scripts/handoff_stops.py design.json $(BENCH_SOURCES) $(BENCH_MODELS) $(NETLIST_MODELS) tests/cases/stops.case tests/cases/stops.expect.hex $(STAMPS)/finish.sha))
 
 # GDS

@@ -75,8 +75,7 @@ if {[catch {
 
   # Parasitics
   # Without SPEF_<CORNER> the layout is extracted with the kit's rules for the
-  # corner. The platform's technology LEF has no via resistance, so the cut
-  # layers take the kit's nominal values first.
+  # corner and the flow's via resistances, as the flow extracts it.
   set spef_variable SPEF_[string toupper $corner]
   if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
     set spef $::env($spef_variable)
@@ -84,20 +83,8 @@ if {[catch {
       error "$spef_variable: $spef is missing"
     }
   } else {
-    set tech_lef [open $libs/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-    set layer ""
-    set cut 0
-    foreach line [split [read $tech_lef] \n] {
-      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set cut 0
-      } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-      } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        puts "via resistance: $layer $ohms ohm"
-      }
-    }
-    close $tech_lef
+    source flow/scripts/extract.tcl
+    cut_resistances
     file mkdir $out_dir/parasitics
     set spef $out_dir/parasitics/$corner.spef
     define_process_corner -ext_model_index 0 X

@@ -374,11 +374,7 @@ def main():
     args = parser.parse_args()
 
     started = time.monotonic()
-    folder = Path(args.out)
-    folder.mkdir(parents=True, exist_ok=True)
-    source = Path(args.netlist)
-    if not source.is_file():
-        raise SimError(f"netlist {source} not found")
+    folder, source = netlist_sim.start(args)
     if args.corrupt:
         source = corrupt(source, args.corrupt, folder)
     if args.corrupt_cam:

@@ -392,6 +392,16 @@ def compile_netlist(folder, netlist, bench, top, timeout, parameters=None):
     return image, seconds
 
 
+def start(args):
+    # Output folder and netlist of a run; a missing netlist fails it
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    source = Path(args.netlist)
+    if not source.is_file():
+        raise SimError(f"netlist {source} not found")
+    return folder, source
+
+
 def simulate(folder, image, arguments, timeout):
     log = Path(folder) / "simulate.log"
     seconds = run(["vvp", "-n", str(image)] + arguments, log, timeout, "vvp")

@@ -291,11 +291,7 @@ def main():
     args = parser.parse_args()
 
     started = time.monotonic()
-    folder = Path(args.out)
-    folder.mkdir(parents=True, exist_ok=True)
-    source = Path(args.netlist)
-    if not source.is_file():
-        raise SimError(f"netlist {source} not found")
+    folder, source = netlist_sim.start(args)
 
     netlist = netlist_sim.Netlist(source)
     netlist.connect(netlist_sim.default_cells())

@@ -1,6 +1,7 @@
 # Global placement, timing-driven, and the pix_clk root gate
 
 source flow/scripts/setup.tcl
+source flow/scripts/clock_report.tcl
 load_stage $build/3_pdn.odb
 check_macros
 set block [ord::get_db_block]
@@ -66,28 +67,11 @@ puts "place: $captured SRAM read-data flops moved to their dout1 pins"
 # Root gate
 # Insertion delay is counted from u_pix_gate, so it goes to the centroid of
 # the clock pins it reaches, through the clock gates behind it.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set gclk [$inst findITerm GCLK]
-    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-      lappend sinks {*}[clock_sinks [$gclk getNet]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
 set gate [$block findInst u_pix_gate/u_cell]
 if {$gate eq "NULL"} {
   error "place: no pix_clk root gate u_pix_gate/u_cell"
 }
-set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
 set sum_x 0
 set sum_y 0
 foreach iterm $sinks {

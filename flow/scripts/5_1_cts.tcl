@@ -2,6 +2,7 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/macro_face.tcl
 load_stage $build/4_3_resize.odb
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -49,6 +50,48 @@ proc only_load {net} {
   error "cts: [$net getName] has no load"
 }
 
+# A copy of a clock buffer on the same input, placed at (x, y) in database
+# units, takes over the given loads.
+proc copy_buffer {buffer name net_name iterms x y} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set copy_net [odb::dbNet_create $block $net_name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# A port buffer for each root
+# mem_clk's port buffer drove both the register tree and the clock gates'
+# tree, 289 fF over wires of 0.7 and 1 mm at 0.45 ns of slew (R17), and
+# pix_clk's drove its gate's tree and the ungated tree. Every root after the
+# first gets a clkbuf_16 of its own beside the pin.
+foreach port {pix_clk mem_clk cfg_clk cam_clk} {
+  set buffer [only_load [[$block findBTerm $port] getNet]]
+  set net [[$buffer findITerm X] getNet]
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots $iterm
+    }
+  }
+  lassign [$buffer getLocation] x y
+  set index 0
+  foreach iterm [lrange $roots 1 end] {
+    copy_buffer $buffer "[$buffer getName]_root$index" "[$net getName]_root$index" [list $iterm] $x $y
+    incr index
+  }
+  puts "cts: $port port buffer and $index more, one per root"
+}
+estimate_parasitics -placement
+
 # Clock sinks of one port with their rising arrival (late, slow corner)
 proc port_arrivals {port} {
   sta::worst_slack_cmd max
@@ -75,25 +118,6 @@ proc mean_arrival {port} {
   return [expr {$sum / [llength $sinks]}]
 }
 
-# cfg_clk delay
-# cfg_clk and mem_clk are timed against each other, and the cfg_clk tree is
-# about 2 ns shorter at the slow corner, which hold repair on the paths between
-# them would make up in buffers. A chain of clock buffers at its root brings
-# its mean arrival to within 0.15 ns of mem_clk's.
-set mem_mean [mean_arrival mem_clk]
-set root [only_load [[$block findBTerm cfg_clk] getNet]]
-set net [[[$root findITerm X] getNet] getName]
-lassign [$root getLocation] x y
-set stage 0
-while {[set cfg_mean [mean_arrival cfg_clk]] < $mem_mean - 0.15 && $stage < 20} {
-  # Each buffer goes between the driver of the net and its loads.
-  insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-    -location [list [expr {$x / 1000.0 + 8.0 * ($stage % 10)}] [expr {$y / 1000.0 - 5.44 * (1 + $stage / 10)}]] \
-    -buffer_name clkbuf_delay_cfg_clk_$stage -net_name clknet_delay_cfg_clk_$stage
-  estimate_parasitics -placement
-  incr stage
-}
-puts [format "cts: cfg_clk mean arrival %.3f ns after %d delay buffers, mem_clk %.3f ns" $cfg_mean $stage $mem_mean]
 
 # SRAM clock pins
 # The tree builder puts the SRAM clock pins on a macro tree of their own,
@@ -103,19 +127,6 @@ puts [format "cts: cfg_clk mean arrival %.3f ns after %d delay buffers, mem_clk 
 # wrapper (its address or read-data flops), placed outside the macro face
 # next to the pin. The macro then sits at the level of the register leaves,
 # and the macro tree, left without loads, is removed.
-proc face_location {iterm gap} {
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-    0 { set x [expr {[$box xMin] - $gap - 4000}] }
-    1 { set x [expr {[$box xMax] + $gap}] }
-    2 { set y [expr {[$box yMin] - $gap - 4000}] }
-    3 { set y [expr {[$box yMax] + $gap}] }
-  }
-  return [list $x $y]
-}
-
 set copies 0
 set macro_nets {}
 foreach inst [$block getInsts] {
@@ -150,16 +161,8 @@ foreach inst [$block getInsts] {
     }
     set leaf [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
     lappend macro_nets [$iterm getNet]
-    set copy [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$copies"]
-    set copy_net [odb::dbNet_create $block "clknet_sram_$copies"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    [$copy findITerm X] connect $copy_net
-    $iterm disconnect
-    $iterm connect $copy_net
     lassign [face_location $iterm 2000] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
+    copy_buffer $leaf clkbuf_sram_$copies clknet_sram_$copies [list $iterm] $x $y
     incr copies
   }
 }
@@ -186,6 +189,67 @@ while {[llength $pending] > 0} {
 estimate_parasitics -placement
 puts "cts: $copies SRAM clock pins on copies of register leaves, $removed macro-tree buffers removed"
 
+# Tree edits
+# A buffer comes off the tree by moving its loads to its input.
+proc net_mean {name} {
+  set sum 0.0
+  set count 0
+  foreach iterm [tree_sinks [[ord::get_db_block] findNet $name]] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set times [rise_arrivals $pin]
+    if {[dict exists $times slow max]} {
+      set sum [expr {$sum + [dict get $times slow max]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no timed sinks behind $name"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# mem_clk trunk
+# The port is on the north edge above the gates' column, and the tree
+# builder put the roots of the register tree and of the gates' tree 0.7 and
+# 1 mm south of it, each a clkbuf_16 with one or two loads: the register
+# root's buffer only balanced it against a macro tree that is gone, and the
+# gates' root split its net in two 300 um apart. With a port buffer of their
+# own, these roots come off, so each of the two port buffers drives the next
+# level directly. Both the register leaves and the clock gates lose one level
+# (0.4 ns at ss), so the gating checks keep their slack, and the entries
+# behind the gates were the latest mem_clk sinks (3.43 ns at ss in R17).
+set removed 0
+foreach iterm [[[$block findBTerm mem_clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  foreach root_iterm [[[[$iterm getInst] findITerm X] getNet] getITerms] {
+    set root [$root_iterm getInst]
+    if {[$root_iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$root getMaster] getName]]} {
+      bypass_buffer $root
+      incr removed
+    }
+  }
+}
+estimate_parasitics -placement
+puts "cts: $removed mem_clk root buffers removed"
+
 # Branch and leaf slew
 # A net whose loads see more than the limit at the slow corner is split in
 # two: a copy of its buffer on the same input takes the half of the loads on
@@ -193,7 +257,6 @@ puts "cts: $copies SRAM clock pins on copies of register leaves, $removed macro-
 # loads) are split above 0.3 ns, since the routed slew came out about 0.15 ns
 # above the estimate on them, and leaf nets above 0.2 ns.
 proc split_net {net tag} {
-  set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -207,22 +270,15 @@ proc split_net {net tag} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set loads [lsort -integer -index $axis $loads]
   set half [lrange $loads [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$tag"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_$tag"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
   set sum_x 0
   set sum_y 0
   foreach load $half {
-    lassign $load x y iterm
-    $iterm disconnect
-    $iterm connect $copy_net
+    lassign $load x y
     incr sum_x $x
     incr sum_y $y
   }
-  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
-  $copy setPlacementStatus PLACED
+  copy_buffer $driver "[$driver getName]_$tag" "[$net getName]_$tag" [lmap load $half {lindex $load 2}] \
+    [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
 }
 
 # A branch net has only clock buffers and the tree builder's load inverters
@@ -267,26 +323,9 @@ proc branch_slews {} {
   return $slews
 }
 
-proc split_branches {label} {
-  set splits 0
-  foreach pass {1 2 3} {
-    dict for {net slew} [branch_slews] {
-      if {$slew > 0.3} {
-        split_net $net ${label}_branch$splits
-        incr splits
-      }
-    }
-    estimate_parasitics -placement
-  }
-  set worst 0.0
-  dict for {net slew} [branch_slews] {
-    set worst [expr {max($worst, $slew)}]
-  }
-  puts [format "cts: %d branch nets split %s, worst branch input slew %.3f ns" $splits $label $worst]
-}
-split_branches first
-
-proc clock_slews {} {
+# Leaf nets: the worst clock-pin slew of each net on which a clock buffer
+# drives four sinks or more
+proc leaf_slews {} {
   set slews {}
   foreach port {pix_clk mem_clk cfg_clk cam_clk} {
     foreach iterm [tree_sinks [[[ord::get_db_block] findBTerm $port] getNet]] {
@@ -301,38 +340,69 @@ proc clock_slews {} {
       }
     }
   }
-  return $slews
-}
-
-proc split_leaves {label} {
-  set splits 0
-  dict for {net slew} [clock_slews] {
-    if {[$net getFirstOutput] eq "NULL"} {
+  set leaves {}
+  dict for {net slew} $slews {
+    if {[$net getFirstOutput] eq "NULL" || ![string match *clkbuf* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
     set count 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr count
       }
     }
-    if {$slew <= 0.2 || $count < 4 || ![string match *clkbuf* [[$driver getMaster] getName]]} {
-      continue
+    if {$count >= 4} {
+      dict set leaves $net $slew
     }
-    split_net $net ${label}_split$splits
-    incr splits
   }
-  estimate_parasitics -placement
+  return $leaves
+}
+
+# Every net of one kind over its limit is split; branches take three passes,
+# since a copy adds load to the net above it.
+proc split_nets {kind label} {
+  lassign [dict get {branch {0.3 3 branch} leaf {0.2 1 split}} $kind] limit passes tag
+  set splits 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    dict for {net slew} [${kind}_slews] {
+      if {$slew > $limit} {
+        split_net $net ${label}_$tag$splits
+        incr splits
+      }
+    }
+    estimate_parasitics -placement
+  }
   set worst 0.0
-  dict for {net slew} [clock_slews] {
+  dict for {net slew} [${kind}_slews] {
     set worst [expr {max($worst, $slew)}]
   }
-  puts [format "cts: %d leaves split %s, worst clock pin slew %.3f ns" $splits $label $worst]
+  puts [format "cts: %d %s nets split %s, worst slew at their loads %.3f ns" $splits $kind $label $worst]
 }
-split_leaves before
+
+split_nets branch first
+split_nets leaf before
 # A leaf split puts a second buffer on the branch net.
-split_branches again
+split_nets branch again
+
+# cfg_clk delay
+# cfg_clk and mem_clk are timed against each other, and the cfg_clk tree is
+# about 2 ns shorter at the slow corner, which hold repair on the paths between
+# them would make up in buffers. A chain of clock buffers at its root brings
+# its mean arrival to within 0.15 ns of mem_clk's.
+set mem_mean [mean_arrival mem_clk]
+set root [only_load [[$block findBTerm cfg_clk] getNet]]
+set net [[[$root findITerm X] getNet] getName]
+lassign [$root getLocation] x y
+set stage 0
+while {[set cfg_mean [mean_arrival cfg_clk]] < $mem_mean - 0.15 && $stage < 20} {
+  # Each buffer goes between the driver of the net and its loads.
+  insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list [expr {$x / 1000.0 + 8.0 * ($stage % 10)}] [expr {$y / 1000.0 - 5.44 * (1 + $stage / 10)}]] \
+    -buffer_name clkbuf_delay_cfg_clk_$stage -net_name clknet_delay_cfg_clk_$stage
+  estimate_parasitics -placement
+  incr stage
+}
+puts [format "cts: cfg_clk mean arrival %.3f ns after %d delay buffers, mem_clk %.3f ns" $cfg_mean $stage $mem_mean]
 
 # Ungated pix_clk sinks
 # The clock-stop and reset synchronizers of pix_clk sit ahead of the root
@@ -343,39 +413,6 @@ split_branches again
 # is counted from that output for them too. Buffers come off the chain's
 # sink end, each moving its loads to its input, while the ungated sinks'
 # mean arrival stays above the gated sinks' mean.
-proc net_mean {name} {
-  set sum 0.0
-  set count 0
-  foreach iterm [tree_sinks [[ord::get_db_block] findNet $name]] {
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    set times [rise_arrivals $pin]
-    if {[dict exists $times slow max]} {
-      set sum [expr {$sum + [dict get $times slow max]}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "cts: no timed sinks behind $name"
-  }
-  return [expr {$sum / $count}]
-}
-
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 set chain {}
 foreach inst [$block getInsts] {
   if {[regexp {^delaybuf_([0-9]+)_pix_clk$} [$inst getName] -> index]} {
@@ -386,7 +423,8 @@ set chain [lsort -integer -decreasing -index 0 $chain]
 set removed 0
 sta::worst_slack_cmd max
 set gated_mean [net_mean pix_clk_gated]
-while {[set ungated_mean [net_mean pix_clk_regs]] > $gated_mean && [llength $chain] > 0} {
+set ungated_root [[[[$block findInst clkbuf_0_pix_clk_regs] findITerm X] getNet] getName]
+while {[set ungated_mean [net_mean $ungated_root]] > $gated_mean && [llength $chain] > 0} {
   set chain [lassign $chain link]
   bypass_buffer [lindex $link 1]
   estimate_parasitics -placement
@@ -405,18 +443,19 @@ puts [format "cts: %d delay buffers off the ungated pix_clk tree, its mean arriv
 # gate), the window took 211 pix_clk clusters for early whose leaves were on
 # time, and their buffers then made those sinks the latest by 0.28 ns (R13
 # and R15: pix_clk skew 0.757 ns, insertion 3.552 ns at ss). A buffer adds
-# 0.28 to 0.35 ns at ss, so a window of 0.4 ns leaves the buffered sinks
-# behind the latest.
-set window 0.4
+# 0.28 to 0.35 ns at ss. A window of 0.4 ns kept every buffered sink behind
+# the latest but left the routed pix_clk skew at 0.448 ns (R17), its 26
+# ungated sinks 0.24 ns ahead of the gated mean after the chain trim; at
+# 0.3 ns a buffered sink can pass the latest by 0.05 ns at most. An SRAM
+# clock pin is a sink too: on its own copy of a leaf it came out as the
+# earliest pix_clk sink, 0.17 ns ahead of the earliest register, and its
+# buffer goes just outside the macro face.
+set window 0.3
 set skew_buffers 0
-foreach pass {1 2} {
+proc early_sinks {pass} {
+  global window skew_buffers
   foreach port {pix_clk mem_clk cam_clk} {
-    set sinks {}
-    foreach sink [port_arrivals $port] {
-      if {[[[[lindex $sink 0] getInst] getMaster] getType] ne "BLOCK"} {
-        lappend sinks $sink
-      }
-    }
+    set sinks [port_arrivals $port]
     set latest 0.0
     foreach sink $sinks {
       set latest [expr {max($latest, [lindex $sink 2])}]
@@ -443,7 +482,7 @@ foreach pass {1 2} {
         set home [expr {[dict exists $clusters $net] ? [dict size [dict get $clusters $net]] : 0}]
       }
       dict update clusters $net groups {
-        dict lappend groups $home [list $x $y $pin]
+        dict lappend groups $home [list $x $y $pin $iterm]
       }
     }
     set buffered 0
@@ -453,15 +492,22 @@ foreach pass {1 2} {
         set sum_y 0.0
         set pins {}
         foreach member $cluster {
-          lassign $member x y pin
+          lassign $member x y pin iterm
           set sum_x [expr {$sum_x + $x / 1000.0}]
           set sum_y [expr {$sum_y + $y / 1000.0}]
           lappend pins $pin
         }
         set count [llength $pins]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+          lassign [face_location $iterm 8000] x y
+          set x [expr {$x / 1000.0}]
+          set y [expr {$y / 1000.0}]
+        }
         set cell [expr {$count > 4 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
         insert_buffer -load_pins $pins -buffer_cell $cell \
-          -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+          -location [list $x $y] \
           -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers
         incr skew_buffers
         incr buffered
@@ -476,9 +522,14 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
-# The early-sink buffers are leaves too.
-split_leaves after
-split_branches last
+early_sinks 1
+early_sinks 2
+
+# The early-sink buffers are leaves too. A leaf split makes the sinks of
+# that leaf earlier, so a third pass follows the last splits.
+split_nets leaf after
+split_nets branch last
+early_sinks 3
 
 # Legalization
 detailed_placement

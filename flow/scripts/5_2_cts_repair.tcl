@@ -3,13 +3,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/clock_report.tcl
 
-# Port budgets count from the mean clock arrival at the registers once the
-# tree is built, so the SDC is read with the flag set and the clocks propagated.
-set ::clock_tree_built 1
-load_stage $build/5_1_cts.odb
-data_repair_cells
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+load_tree_stage $build/5_1_cts.odb
 estimate_parasitics -placement
 
 # Repair

@@ -3,11 +3,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
-set ::clock_tree_built 1
-load_stage $build/5_2_cts_repair.odb
-data_repair_cells
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+load_tree_stage $build/5_2_cts_repair.odb
 set reports $build/reports
 file mkdir $reports
 
@@ -58,10 +54,17 @@ check_antennas -report_file $reports/6_1_antennas.rpt
 # Diodes load their nets
 # In the trial route five or six diodes sat on each return-FIFO gate enable,
 # and a nor2_1 then drove them at 1.9 ns of slew. Slew and capacitance are
-# repaired once more with the diodes in place.
+# repaired once more with the diodes in place. That repair put up to five
+# drive-1 and drive-2 repeaters on a gate enable, 1.7 ns of the worst
+# mem_clk setup path at ss (R17: +0.125 ns at a clock-gating check), which
+# no later repair looked at, since its slack was over the repair stage's
+# margin. Setup is repaired once more after it.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_diodes.rpt
 check_antennas -report_file $reports/6_1_antennas_after_repair.rpt

@@ -4,6 +4,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/extract.tcl
+source flow/scripts/macro_face.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
 data_repair_cells
@@ -630,19 +631,6 @@ proc sram_antenna_pins {report} {
     lappend iterms [$inst findITerm [string range $name [expr {$split + 1}] end]]
   }
   return $iterms
-}
-
-proc face_location {iterm gap} {
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-    0 { set x [expr {[$box xMin] - $gap - 4000}] }
-    1 { set x [expr {[$box xMax] + $gap}] }
-    2 { set y [expr {[$box yMin] - $gap - 4000}] }
-    3 { set y [expr {[$box yMax] + $gap}] }
-  }
-  return [list $x $y]
 }
 
 if {$antennas > 0} {

@@ -1,16 +1,7 @@
 # Clock arrival at the port registers of the final trees, one mode and corner
 # (VIEW_SDC, VIEW_CORNER, VIEW_PVT, VIEW_ARRIVAL)
 
-set_thread_count $::env(NUM_CORES)
-set build $::env(BUILD_DIR)
-set handoff $build/handoff
-set corner $::env(VIEW_CORNER)
-set pvt $::env(VIEW_PVT)
-
-# One corner a session, as in sign-off, so that the latencies do not mix
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$pvt.lib
-read_liberty $build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-read_db $build/final/6_final.odb
+source flow/scripts/view_corner.tcl
 read_spef $handoff/blanes_lcs_$corner.spef
 
 set ::clock_tree_built 1

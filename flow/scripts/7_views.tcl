@@ -1,5 +1,6 @@
 # Hand-off views of the final layout: abstract, netlists and typical parasitics
 
+source flow/scripts/extract.tcl
 set_thread_count $::env(NUM_CORES)
 set build $::env(BUILD_DIR)
 set handoff $build/handoff
@@ -115,6 +116,7 @@ write_verilog -include_pwr_gnd $handoff/blanes_lcs_pg.v
 # The finish stage writes the slow (maximum rules) and fast (minimum rules)
 # SPEF. Extraction changes the database, so it comes last.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.nom.calibre
 write_spef $handoff/blanes_lcs_typical.spef

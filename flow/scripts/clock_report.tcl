@@ -1,5 +1,16 @@
 # Clock tree and slack reports for the stages after placement
 
+# A stage after the tree. Port budgets count from the mean clock arrival at
+# the registers once the tree is built, so the SDC is read with the flag set
+# and the clocks propagated.
+proc load_tree_stage {odb} {
+  set ::clock_tree_built 1
+  load_stage $odb
+  data_repair_cells
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
 # Sinks of a clock net, through the tree's buffers, inverters and clock gates;
 # antenna diodes are no sinks
 proc tree_sinks {net} {

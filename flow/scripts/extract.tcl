@@ -1,3 +1,25 @@
+# Via resistance
+# The platform's technology LEF has no via resistance, so the cut layers take
+# the kit's nominal values before any extraction. Without them the flow's
+# SPEF and the clock-tree check's own extraction of the same layout differed
+# by 1 to 2 ps in the tree figures (R17).
+proc cut_resistances {} {
+  set tech_lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $tech_lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      puts "via resistance: $layer $ohms ohm"
+    }
+  }
+  close $tech_lef
+}
+
 # Extraction
 # The slow corner takes the kit's maximum RC rules and the fast corner its
 # minimum ones, each extracted on its own and read back for its corner.
@@ -6,6 +28,7 @@
 # routed after it in the same session.
 proc extract_corners {folder prefix} {
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  cut_resistances
   define_process_corner -ext_model_index 0 X
   foreach {corner extremum} {slow max fast min} {
     extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extremum.calibre
