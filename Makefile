@@ -74,9 +74,9 @@ check:
 FINAL := $(BUILD)/final
 OWN_CHECKS := signoff-scan signoff-four-state signoff-clock-tree signoff-utilization
 
-.PHONY: signoff signoff-run $(OWN_CHECKS)
+.PHONY: signoff signoff-run $(OWN_CHECKS) tree-estimate
 signoff:
-	$(MAKE) -k signoff-run $(OWN_CHECKS) views handoff-timing
+	$(MAKE) -k signoff-run $(OWN_CHECKS) tree-estimate views handoff-timing
 
 signoff-run: route
 	$(SIGNOFF) --record --out build/signoff/full
@@ -90,6 +90,18 @@ signoff-four-state: route
 signoff-clock-tree: route
 	ODB=$(FINAL)/6_final.odb SPEF_SLOW=$(FINAL)/6_final_slow.spef SPEF_FAST=$(FINAL)/6_final_fast.spef \
 	  OUT_DIR=build/signoff/own/clock_tree THREADS=$(JOBS) scripts/clock_tree_check.sh
+
+# The tree stage's placement estimate against the routed arrivals, for the
+# run record (a report, which fails only when it cannot be made)
+TREE_ESTIMATE := build/signoff/own/tree_estimate
+tree-estimate: route
+	@mkdir -p $(TREE_ESTIMATE)
+	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=2 ODB=$(BUILD)/5_1_cts.odb OUT=$(TREE_ESTIMATE)/estimate.txt \
+	  openroad -exit -no_init -threads 2 scripts/tree_arrivals.tcl > $(TREE_ESTIMATE)/estimate.log 2>&1
+	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=2 ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final_slow.spef OUT=$(TREE_ESTIMATE)/routed.txt \
+	  openroad -exit -no_init -threads 2 scripts/tree_arrivals.tcl > $(TREE_ESTIMATE)/routed.log 2>&1
+	python3 scripts/tree_estimate.py $(TREE_ESTIMATE)/estimate.txt $(TREE_ESTIMATE)/routed.txt > $(TREE_ESTIMATE)/report.txt; \
+	  status=$$?; cat $(TREE_ESTIMATE)/report.txt; exit $$status
 
 signoff-utilization: route
 	ODB=$(FINAL)/6_final.odb openroad -exit -no_init -threads 1 scripts/utilization.tcl
