@@ -201,29 +201,34 @@ def check_reach(trace):
 SRAMS = 8
 
 
-def check_selects(trace):
+def domain_events(trace, domain, kind):
+    # The sample lines of one kind and the releases of one domain, each with
+    # that domain's reset state: held, and the time of its last assertion
     held = True
     asserted = 0.0
+    for line in trace.read_text().splitlines():
+        words = line.split()
+        if words[0] == "reset" and words[1] in (domain, "all"):
+            held = True
+            asserted = float(words[2])
+        elif words[0] == "release" and words[1] in (domain, "all"):
+            held = False
+            yield "release", float(words[2]), words[1], held, asserted
+        elif words[0] == kind:
+            yield "sample", float(words[1]), dict(word.split("=", 1) for word in words[2:]), held, asserted
+
+
+def check_selects(trace):
     pix_edges = 0
     held_edges = 0
     selected_edges = 0
     problems = []
-    for line in trace.read_text().splitlines():
-        words = line.split()
-        if words[0] == "reset" and words[1] in ("pix", "all"):
-            held = True
-            asserted = float(words[2])
+    for event, when, values, held, asserted in domain_events(trace, "pix", "sram_select"):
+        if event == "release":
             continue
-        if words[0] == "release" and words[1] in ("pix", "all"):
-            held = False
-            continue
-        if words[0] != "sram_select":
-            continue
-        when = float(words[1])
-        values = dict(word.split("=", 1) for word in words[2:])
         for pin in ("csb0", "csb1"):
             if len(values.get(pin, "")) != SRAMS:
-                raise SimError(f"{trace}: unparsed SRAM select line '{line}'")
+                raise SimError(f"{trace}: unparsed SRAM select line at {when:.3f} ns")
         pix_edges += 1
         selected_edges += "0" in values["csb0"] + values["csb1"]
         in_reset = held and when > asserted + RESET_ACT_NS
@@ -252,8 +257,6 @@ CAM_LATENCY = 3
 
 
 def check_cam(trace):
-    held = True
-    asserted = 0.0
     since = 0
     history = []
     edges = 0
@@ -261,22 +264,12 @@ def check_cam(trace):
     releases = []
     unknown = []
     wrong = []
-    for line in trace.read_text().splitlines():
-        words = line.split()
-        if words[0] == "reset" and words[1] in ("cam", "all"):
-            held = True
-            asserted = float(words[2])
-            continue
-        if words[0] == "release" and words[1] in ("cam", "all"):
-            held = False
+    for event, when, values, held, asserted in domain_events(trace, "cam", "cam_clk"):
+        if event == "release":
             since = 0
             history = []
-            releases.append({"at": float(words[2]), "name": words[1], "fill": 0, "data": 0})
+            releases.append({"at": when, "name": values, "fill": 0, "data": 0})
             continue
-        if words[0] != "cam_clk":
-            continue
-        when = float(words[1])
-        values = dict(word.split("=", 1) for word in words[2:])
         if len(values.get("cam_in", "")) != CAM_BITS or len(values.get("cam_out", "")) != CAM_BITS:
             raise SimError(f"{trace}: unparsed cam line at {when:.3f} ns")
         edges += 1
@@ -436,14 +429,12 @@ def main():
         print(f"four-state: read path miss: {miss}")
     print(f"four-state: compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
-    if unknown or select_problems or cam_unknown or cam_wrong or reach_misses:
-        for port, entry in sorted(unknown.items(), key=lambda item: item[1]["first"]):
-            print(f"four-state: {port} unknown at {entry['count']} edges, first at {entry['first']:.3f} ns "
-                  f"({entry['phase']}), value {entry['value']}")
-        print("FOUR-STATE FAIL")
-        return 1
-    print("FOUR-STATE PASS")
-    return 0
+    misses = [f"four-state: {port} unknown at {entry['count']} edges, first at {entry['first']:.3f} ns "
+              f"({entry['phase']}), value {entry['value']}"
+              for port, entry in sorted(unknown.items(), key=lambda item: item[1]["first"])]
+    if select_problems or cam_unknown or cam_wrong or reach_misses:
+        misses.append("four-state: SRAM select, cam_out or read path misses, listed above")
+    return misses
 
 
 if __name__ == "__main__":

@@ -136,8 +136,9 @@ def main():
 
 
 if __name__ == "__main__":
+    status = 1
     try:
-        sys.exit(main())
+        status = main()
     except (StopsError, OSError, ValueError) as error:
         print(f"handoff_stops: {error}", file=sys.stderr)
-        sys.exit(1)
+    sys.exit(status)

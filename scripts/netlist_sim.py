@@ -409,10 +409,13 @@ def simulate(folder, image, arguments, timeout):
 
 
 def verdict(main, label, banner):
-    # A run that cannot be made is a failed check, never a skip
+    # main returns its misses, one line each. A run that cannot be made is a
+    # failed check, never a skip.
     try:
-        sys.exit(main())
+        misses = main()
     except SimError as error:
-        print(f"{label}: {error}")
-        print(f"{banner} FAIL")
-        sys.exit(1)
+        misses = [f"{label}: {error}"]
+    for miss in misses:
+        print(miss)
+    print(f"{banner} {'FAIL' if misses else 'PASS'}")
+    sys.exit(1 if misses else 0)

@@ -354,12 +354,7 @@ def main():
         misses.append(f"SRAM clocks: {len(clock_misses)} cycles without exactly one rising edge")
     print(f"scan: {cycles} shift cycles, compile {compile_seconds:.0f} s, "
           f"simulation {run_seconds:.0f} s, total {time.monotonic() - started:.0f} s")
-    if misses:
-        print("\n".join(misses))
-        print("SCAN FAIL")
-        return 1
-    print("SCAN PASS")
-    return 0
+    return misses
 
 
 if __name__ == "__main__":
