@@ -264,8 +264,8 @@ checkout).
      - hold at ff in both modes in the whole sign-off run, and the
        clock-tree check. In R13 every SRAM input meets hold at ff in both modes (the one hold miss is a scan input, met in R15), but the clock-tree check fails on pix_clk skew (0.757 ns at ss).
        In R17 hold passes at ff in both modes (worst +0.104 ns) and the
-       clock-tree check passes at every corner and mode (pix_clk 0.449 ns of
-       skew and 3.236 ns of insertion at ss).
+       clock-tree check passes at every corner and mode (pix_clk 0.448 ns of
+       skew and 3.235 ns of insertion at ss).
      - closed (R17)
    * - S23
      - A port's pins lie on several faces of the macro, so one register
@@ -292,7 +292,11 @@ checkout).
        chip selects of all eight SRAMs at every pix_clk edge and requires
        them deselected while the pix domain is held in reset: on R15's final
        netlist 128 edges in reset, no miss, and the run fails when the bench
-       holds one write select low (``--corrupt-select``).
+       holds one write select low (``--corrupt-select``). The scan shift
+       run now also traces each macro's selects and write enable to their
+       flops and ties and checks them in every shift cycle, as the plan's
+       scan section states them (on R17's netlist; it fails with
+       ``--corrupt-select``).
      - closed (R15)
    * - S25
      - The floorplan document still gave the 16-chain plan.

@@ -185,9 +185,9 @@ clusters of 20 within 80 um, and no non-default rule. The stage
 ``flow/scripts/5_1_cts.tcl`` then corrects what the builder leaves:
 
 * each clock port gets a clkbuf_16 right inside its pin, which takes the
-  millimetre of wire to the tree's root off the port's driver;
-* ``cfg_clk`` gets a chain of clkbuf_8 at its root until its mean arrival is
-  within 0.15 ns of ``mem_clk``'s, since the two are timed together;
+  millimetre of wire to the tree's root off the port's driver, and every
+  root after the first gets a clkbuf_16 of its own beside it;
+* ``mem_clk``'s two roots come off (see below);
 * each SRAM clock pin is taken off the builder's macro tree, whose one
   buffer drove all sixteen pins across the die in R06, and hung on a copy of
   the leaf buffer of the nearest register in the macro's own wrapper, placed
@@ -198,28 +198,53 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   leaf whose sinks see more than 0.2 ns, is split in two by a copy of its
   buffer on the same input; the branches are checked again after the leaf
   splits, since each leaf split puts one more buffer on its branch;
+* ``cfg_clk`` gets a chain of clkbuf_8 at its root until its mean arrival is
+  within 0.15 ns of ``mem_clk``'s, since the two are timed together;
 * the delay chain that the builder puts between the ``pix_clk`` port and the
   26 ungated flops of the clock stop and the reset synchronizers, to balance
   them against the gated tree, loses buffers from its sink end while those
-  flops' mean arrival is above the gated sinks' mean (the builder's chain
-  came out 0.3 to 0.7 ns too long);
-* registers that the builder hung on a branch buffer, more than 0.4 ns ahead
-  of the latest sink of their domain, get a buffer of their own, in two
-  passes, and the leaves and branches are checked once more.
+  flops' mean arrival is above the gated sinks' mean;
+* sinks more than 0.3 ns ahead of the latest sink of their domain, SRAM
+  clock pins included, get a buffer of their own per 100 um cluster, in two
+  passes; the leaves and branches are checked once more, and a third pass
+  follows, since a leaf split makes its sinks earlier.
+
+The ``mem_clk`` port sits on the north edge at x = 1294 um, right above the
+column in the spine where the 64 return FIFO gates are placed (y = 880 to
+1560 um). The builder put two roots about 0.7 and 1 mm south of it: the
+register tree's, behind a one-load buffer that balanced it against the macro
+tree removed later, and the gates' tree's, a buffer with two loads 300 um
+apart in the gates' column. With a port buffer for each, both roots come off.
+One port buffer drives the first level of the register tree directly, and
+the other drives the two branch buffers of the gates' column. Each path then
+has one level less: from the port, five buffers to a register leaf and
+three to a gate, which is followed by the three levels of its entry tree.
+The registers and the gates lose a level together, so the gating checks of
+the entries keep their slack. The entries behind the gates were the latest
+``mem_clk`` sinks (3.17 to 3.43 ns at ss in R17, against 2.98 to 3.21 ns
+for the other registers), and removing a level inside the entry trees made
+them later in every form that was tried (``runs/r18_tree_trials.rst``).
 
 The order matters. In R13 and R15 the early registers were picked before
 the splits, from a latest sink behind an unsplit branch, and 211 clusters of
 ``pix_clk`` registers that were on time got a buffer and became the latest
-sinks by 0.28 ns.
+sinks by 0.28 ns. In R17 the SRAM clock pins, each alone on a copy of a
+leaf, were the earliest ``pix_clk`` sinks because the early-sink passes left
+macro pins out.
 
-In R17 the stage split 46 branch nets, 22 leaves and then 9 branch nets
-again, took two buffers off the ungated chain, buffered 69 early clusters of
-``pix_clk`` and 230 of ``mem_clk`` registers, and split 2 branch nets last. The routed trees meet their targets at ss in both modes: skew
-0.449 ns and insertion 3.236 ns for ``pix_clk`` (from its gate), 0.454 and
-3.435 ns for ``mem_clk``, 0.037 and 2.936 ns for ``cfg_clk`` and 0.093 and
-1.707 ns for ``cam_clk``, against 0.6 and 3.5 ns; the ``mem_clk`` insertion
-delay keeps only 0.065 ns of margin. In R13 and R15 the ``pix_clk`` tree had
-0.757 ns of skew and 3.552 ns of insertion (``runs/r16_tree_order.rst``).
+In R20 the stage gave each of ``pix_clk`` and ``mem_clk`` a second port
+buffer, took ``mem_clk``'s two roots off, split 45 branch nets, 22 leaves and
+then 8 branch nets (2 more after the second pass), added 9 buffers to the ``cfg_clk`` chain, left the
+ungated ``pix_clk`` chain as it was, and buffered 267 early clusters of
+``pix_clk`` and 242 of ``mem_clk`` sinks over its three passes. On the
+detailed route, before the repair stage, the trees keep their targets at ss
+in both modes: skew 0.419 ns and insertion 3.253 ns for ``pix_clk`` (from
+its gate), 0.330 and 3.031 ns for ``mem_clk``, 0.038 and 2.752 ns for
+``cfg_clk`` and 0.101 and 1.703 ns for ``cam_clk``. Only the ``pix_clk``
+skew keeps less than 0.2 ns of margin. R20 stopped in the repair stage, so
+these are not sign-off figures (``runs/r20_release_attempt.rst``); R17's
+signed-off trees had 0.448 / 3.235 ns for ``pix_clk`` and 0.453 / 3.433 ns
+for ``mem_clk``.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

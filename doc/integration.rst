@@ -218,7 +218,10 @@ stop completes and is then undone at once. The stop and restart run partly
 on the ungated ``pix_clk``, so the port clock must be running from the
 request until ``stop_ack`` rises and again when ``stop_req`` falls, and the
 raster inputs must keep coming, since composition resumes at a vertical
-blank edge.
+blank edge. Outside those two steps the port clock may pause, held low, at
+any time: the pixel domain keeps its state, the raster and blender stream
+pause with it, and the ``mem_clk`` side keeps reading into free ring slots
+until the return FIFOs are full (the interface page gives the exact count).
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
 with reads outstanding) gives on R17's netlist and the RTL:
@@ -279,9 +282,18 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* The ``mem_clk`` insertion delay at ss is 3.435 ns against the 3.5 ns
-  target (R17); a top that balances against it has 0.065 ns in hand there.
+* The ``mem_clk`` insertion delay at ss is 3.433 ns against the 3.5 ns
+  target (R17); a top that balances against it has 0.067 ns in hand there.
+  The tree stage at the head brings it to 3.031 ns on the detailed route
+  (R20), but that layout has not been signed off.
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
-  next frame unchecked by the testbench, and after a line overrun the next
-  line may start with one stale transfer.
+  next frame unchecked by the testbench. After a line overrun the next line
+  may start with one pixel of the cut line, at its first edge, and its own
+  first pixel may come late (the interface page gives the rule).
+* After a read stall of about one frame (``m_axi_arready`` low for about
+  3,000 ``mem_clk`` cycles, beyond the 2 us of read latency the plan
+  tolerates), the block takes every later frame edge about 12 us late:
+  FRAME reads one short, a failed list read does not set LATE_LIST, and a
+  change of a layer's position, size, format, alpha or enable shows one
+  frame early. This was found by a testbench probe and is not fixed.

@@ -26,6 +26,9 @@ R14 7558894, R13     signoff (stopped)      +0.134 ns 0         +0.092 ns 0     
 R15 a9f4ea3, R13     whole signoff run      +0.134 ns 0         +0.092 ns 0          0       6.35 mm2
 R16 e74a307-c4a6583  whole signoff run      +0.121 ns 0         +0.104 ns 0          0       6.35 mm2
 R17 74aa42e          whole signoff run      +0.125 ns 0         +0.104 ns 0          0       6.35 mm2, 52% used
+R18 ed25ead, trials  tree stage (5_1)       n/a       n/a       n/a       not run    not run 6.35 mm2
+R19 ed25ead, trial   detailed route (6_2)   +0.211 ns 0         +0.089 ns 0          0       6.35 mm2
+R20 584e6c1          repair stage (stopped) +0.211 ns 0         +0.089 ns 0          843     6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -46,7 +49,15 @@ stage and every later stage again in the flow's own build folder, on R13's
 placement, at eight threads (``runs/r16_tree_order.rst``); its slack and DRC
 count are sign-off's. R17 is the release run, ``make signoff`` from a clean
 checkout of 74aa42e (``runs/r17_release_run.rst``); its slack and DRC count
-are sign-off's.
+are sign-off's. R18 rebuilt only the tree stage on R17's placement, six
+threads, and judged each tree on its placement estimate
+(``runs/r18_tree_trials.rst``). R19 took the kept tree through detailed
+routing on the same placement; its setup is the global-route stage's at ss
+and its hold the same stage's at ff, on global-route parasitics
+(``runs/r19_routed_tree.rst``). R20 is the release run of 584e6c1 from a
+clean clone with the locked limits beside it; it stopped in the repair
+stage, whose route stayed at 843 violations (``runs/r20_release_attempt.rst``).
+Its slack is the global-route stage's, as for R19.
 
 Worst slack of each clock
 -------------------------
