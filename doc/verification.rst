@@ -403,6 +403,30 @@ the draw, 32 in the stall run and 3 in the tall run, and 18 of 20 in control
 logic, with 2 of each proved equivalent and 1 set aside. Mutants 98 and 102
 survive. Coverage stays at 99.3% of lines and 97.3% of branches.
 
+Mutant 98 loads the register file's read data in BUS_READ without
+``s_axil_arvalid``. A master that keeps ARVALID high until its handshake, as
+the AXI handshake rule requires, is always in that state with ARVALID high,
+so no legal stimulus shows it. ``formal/run_proofs.sh`` (``make
+check-formal``) builds the mutated register file from rtl/ and proves with
+abc pdr, unbounded, that it gives the original's outputs at all times under
+that rule and under a free ``cfg_clk`` and ``mem_clk``; the same miter
+without the rule fails at step 5 (ARVALID dropped before the handshake),
+and a cover run reaches a register read and a write.
+
+Mutant 102 writes the layer list's shadow in every ``mem_clk`` cycle. It
+shows at the ports after a read stall of about one frame (``m_axi_arready``
+held low for 3,076 to 3,082 cycles with seed 1) followed by a failed list
+read, because a frame edge then records a commit for a shadow that is no
+longer waiting. In that state the original RTL also departs from the
+interface page: the ``mem_clk`` side takes every later frame edge about
+12 us late, FRAME reads one short and a change of plane alpha shows one
+frame early. The testbench therefore has no stated outcome to hold the
+mutant to, and it survives. The bound assertion of ``lcs_layer_state``
+(the shadow changes only on a shadow write) stops the mutated RTL in the
+random, registers and tall runs when the bench is built with the bound
+checks, as ``scripts/run_assertions.sh`` builds it; that was seen on builds
+of the mutated RTL, and the script itself was not run on it.
+
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -417,7 +441,9 @@ flow runs, and the early sign-off beside the floorplan check, so the run is
 the flow's 20 min plus the installation of pytest. No check was dropped. The
 function checks took 8 min 10 s at two jobs with the twelve runs of this
 branch, so at eight jobs they end well inside the flow. The 20 minutes are an
-estimate from those parts, since no whole CI run was made.
+estimate from those parts, since no whole CI run was made. A clean clone
+of 584e6c1 ran ``.ci/run`` with an empty HOME and passed in 17 min 42 s,
+with the mutant proofs of formal/ added.
 
 Netlist simulations
 -------------------
