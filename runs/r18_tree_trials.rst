@@ -1,5 +1,5 @@
 R18: tree-stage trials for margin on mem_clk and pix_clk
-=======================================================
+========================================================
 
 R17 met every clock-tree target but kept too little margin where the
 display integrator balances the top against the block: ``mem_clk``

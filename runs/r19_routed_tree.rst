@@ -1,5 +1,5 @@
 R19: the kept tree through detailed routing, and an early-sink pass on the routed trees
-=====================================================================================
+=======================================================================================
 
 R19 took the tree of R18 (commit ed25ead's tree stage, on R17's placed
 database, six threads) through the tree repair, global route and detailed
