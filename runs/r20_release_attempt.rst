@@ -83,4 +83,5 @@ stayed there (229 met1 shorts), so that was not taken into the flow either.
 The next step is a repair stage whose route cannot stall: either a complete
 detailed route after the repairs, as in the routing stage, or the
 extracted-parasitic repairs made on the global route before detailed
-routing.
+routing. R21 (``runs/r21_complete_route.rst``) shows that the first one
+works when the complete route runs in a session of its own.

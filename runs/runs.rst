@@ -29,6 +29,7 @@ R17 74aa42e          whole signoff run      +0.125 ns 0         +0.104 ns 0     
 R18 ed25ead, trials  tree stage (5_1)       n/a       n/a       n/a       not run    not run 6.35 mm2
 R19 ed25ead, trial   detailed route (6_2)   +0.211 ns 0         +0.089 ns 0          0       6.35 mm2
 R20 584e6c1          repair stage (stopped) +0.211 ns 0         +0.089 ns 0          843     6.35 mm2
+R21 R20, diagnostic  whole signoff run      +0.245 ns 0         +0.084 ns 0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -57,7 +58,10 @@ and its hold the same stage's at ff, on global-route parasitics
 (``runs/r19_routed_tree.rst``). R20 is the release run of 584e6c1 from a
 clean clone with the locked limits beside it; it stopped in the repair
 stage, whose route stayed at 843 violations (``runs/r20_release_attempt.rst``).
-Its slack is the global-route stage's, as for R19.
+Its slack is the global-route stage's, as for R19. R21 routed R20's first
+repair round again from the global route in a build folder of its own and
+ran the whole ``signoff run`` on it (``runs/r21_complete_route.rst``); its
+slack and DRC count are sign-off's.
 
 Worst slack of each clock
 -------------------------
@@ -91,4 +95,8 @@ R17 func   ss     +0.266  +0.467  +0.457  +0.537  +2.227  +0.681  +2.346  +0.687
 R17 func   ff     +4.097  +0.119  +3.677  +0.104  +7.254  +0.180  +5.504  +0.161  +6.668  +0.248
 R17 shift  ss     +0.434  +0.467  +2.367  +0.537  +14.634 +0.681  +7.863  +0.687  +4.041  +0.718
 R17 shift  ff     +7.333  +0.119  +7.189  +0.104  +17.992 +0.180  +11.375 +0.161  +8.633  +0.248
+R21 func   ss     +0.245  +0.477  +0.456  +0.553  +2.329  +0.693  +2.399  +0.700  +0.253  +0.728
+R21 func   ff     +4.074  +0.084  +3.738  +0.109  +7.297  +0.181  +5.514  +0.165  +6.683  +0.251
+R21 shift  ss     +0.331  +0.479  +2.694  +0.553  +14.799 +0.693  +7.910  +0.700  +3.208  +0.728
+R21 shift  ff     +7.292  +0.084  +7.312  +0.109  +18.055 +0.181  +11.390 +0.165  +8.359  +0.251
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
