@@ -22,9 +22,9 @@ gds: $(FINAL)/6_final.gds
 # Content stamps, chained to the placed stage
 $(eval $(call stamp,cts,$(SETUP) $(REPORT_TCL) flow/scripts/macro_face.tcl flow/scripts/5_1_cts.tcl $(STAMPS)/resize.sha))
 $(eval $(call stamp,cts_repair,$(SETUP) $(REPORT_TCL) flow/scripts/5_2_cts_repair.tcl $(STAMPS)/cts.sha))
-$(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
+$(eval $(call stamp,global_route,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/global_route.tcl flow/scripts/6_1_global_route.tcl $(STAMPS)/cts_repair.sha))
 $(eval $(call stamp,detailed_route,$(SETUP) flow/scripts/antenna.tcl flow/scripts/6_2_detailed_route.tcl $(STAMPS)/global_route.sha))
-$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/macro_face.tcl flow/scripts/6_3_eco.tcl $(STAMPS)/detailed_route.sha))
+$(eval $(call stamp,eco,$(SETUP) $(REPORT_TCL) flow/scripts/antenna.tcl flow/scripts/extract.tcl flow/scripts/6_3_extract.tcl flow/scripts/macro_face.tcl flow/scripts/eco_route.tcl flow/scripts/global_route.tcl flow/scripts/6_3_eco.tcl flow/scripts/6_3_route.tcl $(STAMPS)/detailed_route.sha))
 $(eval $(call stamp,eco_2,flow/route.mk $(STAMPS)/eco.sha))
 $(eval $(call stamp,eco_3,flow/route.mk $(STAMPS)/eco_2.sha))
 $(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_3.sha))
@@ -40,14 +40,20 @@ $(eval $(call stage,6_2_detailed_route,detailed_route,$(BUILD_DIR)/6_1_global_ro
 # three times: each round sees the wires of the one before. A round's own
 # changes are timed without parasitics until the next round's extraction, so
 # the third round is there to find what the second one's changes broke (R16:
-# one repeater of the second round at 1.25 ns). A round fails, and leaves no
-# database, when it cannot route its changes clean.
+# one repeater of the second round at 1.25 ns). When the incremental route of a
+# round's changes stalls, the repair session writes route_failed.txt and
+# leaves its repaired database to a route session of its own, which routes
+# the whole design again (6_3_route.tcl). A round fails, and leaves no
+# database, when neither route ends clean.
 ECO := $(BUILD_DIR)/eco
 define eco_round
 	@mkdir -p $(LOGS) $(ECO)/$(1)
-	rm -f $@ $(ECO)/$(1)/*.spef $(ECO)/$(1)/6_3_routed.odb
+	rm -f $@ $(ECO)/$(1)/*.spef $(ECO)/$(1)/6_3_routed.odb $(ECO)/$(1)/6_3_repaired.odb $(ECO)/$(1)/route_failed.txt
 	cd $(PROJECT_DIR) && ECO_INPUT=$< ECO_DIR=$(ECO)/$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_extract.tcl 2>&1 | tee $(LOGS)/6_3_extract_$(1).log
 	cd $(PROJECT_DIR) && ECO_INPUT=$< ECO_DIR=$(ECO)/$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_eco.tcl 2>&1 | tee $(LOGS)/6_3_eco_$(1).log
+	if [ -f $(ECO)/$(1)/route_failed.txt ]; then \
+	  cd $(PROJECT_DIR) && ECO_DIR=$(ECO)/$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_3_route.tcl 2>&1 | tee $(LOGS)/6_3_route_$(1).log; \
+	fi
 	mv $(ECO)/$(1)/6_3_routed.odb $@
 endef
 

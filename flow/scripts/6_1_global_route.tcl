@@ -3,28 +3,13 @@
 source flow/scripts/setup.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/global_route.tcl
 load_tree_stage $build/5_2_cts_repair.odb
 set reports $build/reports
 file mkdir $reports
 
-# Layer adjustments
-# More is held back on met1 and met2 than the stock 0.2, for pin access, and
-# less on met3 and met4, which carry the long runs between the spine and the
-# SRAM faces.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-
-# Route
-# Congestion is allowed so that the map is written, and the stage then stops
-# on any overflow.
-set congestion $reports/6_1_congestion.rpt
-global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  write_db $build/6_1_global_route_overflow.odb
-  error "global route: overflow, see $congestion and 6_1_global_route_overflow.odb"
-}
+# Route (global_route.tcl)
+complete_global_route $reports/6_1_congestion.rpt $build/6_1_global_route_overflow.odb
 
 # Repair on global-route parasitics
 # Every move reroutes its nets at once, so those routes get two congestion
