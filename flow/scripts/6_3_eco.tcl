@@ -434,9 +434,8 @@ if {[catch {
   set file [open $eco/route_failed.txt w]
   puts $file $message
   close $file
-  return
+} else {
+  # Fill comes in the finishing stage.
+  global_connect
+  write_db $eco/6_3_routed.odb
 }
-
-# Fill comes in the finishing stage.
-global_connect
-write_db $eco/6_3_routed.odb
