@@ -270,9 +270,9 @@ are then set by the script before legalization:
 * the ``pix_clk`` root gate goes to the centroid of its clock pins.
 
 The placement is not fenced, and the logic gathers in the north half of the
-spine, closer to the AXI pins than to the southern SRAM rows. We tried
-fences that held each pipe and its return FIFO at the height of its SRAM row
-and the control logic under the north pins (run R10). Held through global
+spine, closer to the AXI pins than to the southern SRAM rows. Run R10
+tried fences that held each pipe and its return FIFO at the height of its
+SRAM row and the control logic under the north pins. Held through global
 placement, they made the wire length 39% longer, and the buffers that
 timing-driven placement keeps join no fence and went to the die edges. Used
 only as a starting point, they left wire length, diodes and slack within the

@@ -205,23 +205,25 @@ proc eco_antennas {} {
     }
   }
   if {$antennas > 0} {
-    set iterms [sram_antenna_pins $report]
+    set iterms [antenna_pins $report]
     if {[llength $iterms] > 0} {
-      set antennas [buffer_sram_antenna_pins $iterms $report $route_report]
+      set antennas [buffer_antenna_pins $iterms $report $route_report]
     }
   }
   puts "eco: $antennas antenna nets after the route"
   return $antennas
 }
 
-# SRAM input pins left over the ratio
-# repair_antennas adds no diode to a net that has one (GRT-0243), and in R16
-# one SRAM address net with diodes stayed over the side-area ratio of its
-# met3 wire at the macro pin. Each SRAM input pin still in the report gets a
-# buf_4 of its own just outside the macro face at the pin, so that the long
-# wire ends on the buffer's input, where a diode can go, and the pin's wire
-# is a few microns.
-proc sram_antenna_pins {report} {
+# Input pins left over the ratio
+# repair_antennas adds no diode to a net that has one (GRT-0243). In R16 one
+# SRAM address net with diodes stayed over the side-area ratio of its met3
+# wire at the macro pin, and in R22 the cam-pass net into cam_out[45]'s flop
+# stayed over the side-area ratio of its met1 wire. Each input pin still in
+# the report gets a buf_4 of its own next to it, just outside the macro face
+# for an SRAM pin and beside the pin's cell otherwise, so that the long wire
+# ends on the buffer's input, on a net without a diode where one can go, and
+# the pin's own wire is a few microns.
+proc antenna_pins {report} {
   set block [ord::get_db_block]
   set file [open $report]
   set pins {}
@@ -230,7 +232,7 @@ proc sram_antenna_pins {report} {
     if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
       continue
     }
-    if {[string match *VIOLATED* $line] && $pin ne "" && [string match sky130_sram_* $master]} {
+    if {[string match *VIOLATED* $line] && $pin ne ""} {
       dict set pins $pin 1
     }
   }
@@ -242,24 +244,34 @@ proc sram_antenna_pins {report} {
     if {$inst eq "NULL"} {
       error "eco: antenna report names $name, which is not in the database"
     }
-    lappend iterms [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      error "eco: antenna report names $name, which is no input pin"
+    }
+    lappend iterms $iterm
   }
   return $iterms
 }
 
-proc buffer_sram_antenna_pins {iterms report route_report} {
+proc buffer_antenna_pins {iterms report route_report} {
   global eco_round
   set before [placement_state]
   set nets_before [net_pin_state]
   global_route -start_incremental
   set buffered 0
   foreach iterm $iterms {
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lassign [face_location $iterm 2000] x y
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$inst getMaster] isBlock]} {
+      lassign [face_location $iterm 2000] x y
+    } else {
+      lassign [$inst getLocation] x y
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
     insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_4 \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_antenna_${eco_round}_$buffered -net_name eco_antenna_net_${eco_round}_$buffered
-    puts "eco: $pin buffered at its macro face for the antenna rule"
+    puts "eco: $pin buffered next to it for the antenna rule"
     incr buffered
   }
   legalize_changes $before $nets_before antenna
