@@ -2,8 +2,8 @@
 // Each pipe walks its layer's lines in windows of 256 pixels and cuts every window into bursts of at most 16
 // beats that never cross a 4 KB page. A pipe may issue when its ring has a free slot or the window is already
 // under way, and of those pipes the one with the fewest pixels requested but not yet consumed wins. Every beat
-// in flight has a ring slot, so its return FIFO always drains. We precompute the wide address sums a cycle or
-// two ahead and register the deadline compare, so no cycle carries a long carry chain.
+// in flight has a ring slot, so its return FIFO always drains. The wide address sums are precomputed a cycle or
+// two ahead and the deadline compare is registered, so no cycle carries a long carry chain.
 module lcs_fetch_sched
   import lcs_pkg::*;
 #(
