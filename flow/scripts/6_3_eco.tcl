@@ -47,7 +47,19 @@ set nets_before [net_pin_state]
 set start [clock milliseconds]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-report_violations "before repair, no case"
+set violations_before [report_violations "before repair, no case"]
+
+# A round with nothing to repair
+# With no pin over a slew, capacitance or fanout limit in either mode, and
+# setup and hold slack over the margins of the repair below, the round
+# passes its input database on as it is, without a route.
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+if {$violations_before == 0 && $setup_before >= 0.05 && $hold_before >= 0.03} {
+  puts [format "eco: nothing to repair (setup %+.3f ns, hold %+.3f ns), the input database is passed on" $setup_before $hold_before]
+  file copy -force $::env(ECO_INPUT) $eco/6_3_routed.odb
+  exit
+}
 
 # Clock nets over the slew limit
 # repair_design leaves clock nets alone. The driver of such a net gets one or
