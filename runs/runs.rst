@@ -30,6 +30,7 @@ R18 ed25ead, trials  tree stage (5_1)       n/a       n/a       n/a       not ru
 R19 ed25ead, trial   detailed route (6_2)   +0.211 ns 0         +0.089 ns 0          0       6.35 mm2
 R20 584e6c1          repair stage (stopped) +0.211 ns 0         +0.089 ns 0          843     6.35 mm2
 R21 R20, diagnostic  whole signoff run      +0.245 ns 0         +0.084 ns 0          0       6.35 mm2
+R22 ad62fed-a283ff2  whole signoff run      +0.237 ns 0         +0.084 ns 0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -61,7 +62,13 @@ stage, whose route stayed at 843 violations (``runs/r20_release_attempt.rst``).
 Its slack is the global-route stage's, as for R19. R21 routed R20's first
 repair round again from the global route in a build folder of its own and
 ran the whole ``signoff run`` on it (``runs/r21_complete_route.rst``); its
-slack and DRC count are sign-off's.
+slack and DRC count are sign-off's. R22 ran the repair stage of ad62fed to
+a283ff2 on R20's detailed route in a build folder of its own: the stalled
+incremental route of round 1 handed over to a complete route in a session
+of its own, and three rounds, the finishing stage and the whole ``signoff
+run`` followed, then rounds 4 and 5 and the same checks again
+(``runs/r22_repair_stage_trial.rst``); its slack and DRC count are
+sign-off's, the same on the three-round and the five-round layout.
 
 Worst slack of each clock
 -------------------------
@@ -99,4 +106,8 @@ R21 func   ss     +0.245  +0.477  +0.456  +0.553  +2.329  +0.693  +2.399  +0.700
 R21 func   ff     +4.074  +0.084  +3.738  +0.109  +7.297  +0.181  +5.514  +0.165  +6.683  +0.251
 R21 shift  ss     +0.331  +0.479  +2.694  +0.553  +14.799 +0.693  +7.910  +0.700  +3.208  +0.728
 R21 shift  ff     +7.292  +0.084  +7.312  +0.109  +18.055 +0.181  +11.390 +0.165  +8.359  +0.251
+R22 func   ss     +0.240  +0.475  +0.450  +0.544  +2.340  +0.691  +2.334  +0.691  +0.237  +0.728
+R22 func   ff     +4.075  +0.084  +3.737  +0.113  +7.298  +0.180  +5.500  +0.161  +6.683  +0.251
+R22 shift  ss     +0.346  +0.478  +2.712  +0.544  +14.788 +0.691  +7.811  +0.691  +3.214  +0.728
+R22 shift  ff     +7.293  +0.084  +7.311  +0.113  +18.052 +0.180  +11.359 +0.161  +8.361  +0.251
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
