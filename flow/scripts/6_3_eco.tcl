@@ -215,7 +215,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $delayed scan inputs delayed for shift hold"
 
-repair_design -slew_margin 5 -cap_margin 5
 
 # Drivers left weak
 # repair_design left a few nets over the slew limit in every round: in R15,
@@ -270,12 +269,6 @@ proc upsize_weak_drivers {pass} {
     incr upsized
   }
   return $upsized
-}
-
-foreach pass {1 2} {
-  if {[upsize_weak_drivers $pass] == 0} {
-    break
-  }
 }
 
 # Long wires
@@ -339,6 +332,26 @@ proc detour_points {iterm x y} {
   return [lmap point $points { from_frame $face {*}$point }]
 }
 
+# Repeaters at the given points, from the pin's end: the first drives the
+# pin, and each next one drives the one before
+proc buffer_detour {iterm points prefix} {
+  set load $iterm
+  set inserted 0
+  foreach point $points {
+    lassign $point x y
+    set name_of_load "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set name ${prefix}_${::eco_round}_[incr ::detour_count]_
+    insert_buffer -load_pins [list $name_of_load] -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $name -net_name ${name}net
+    puts [format "eco: %s buffered at %.1f %.1f um" $name_of_load [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr inserted
+    set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+  }
+  return $inserted
+}
+set detour_count 0
+
 proc buffer_long_wires {} {
   set block [ord::get_db_block]
   report_violations "after upsizing"
@@ -369,18 +382,7 @@ proc buffer_long_wires {} {
     }
     if {[llength $sram_pins] > 0} {
       foreach iterm $sram_pins {
-        set load $iterm
-        foreach point [detour_points $iterm $driver_x $driver_y] {
-          lassign $point x y
-          set name_of_load "[[$load getInst] getName]/[[$load getMTerm] getName]"
-          insert_buffer -load_pins [list $name_of_load] -buffer_cell sky130_fd_sc_hd__buf_8 \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name eco_wire_${::eco_round}_${inserted}_ -net_name eco_wire_net_${::eco_round}_${inserted}_
-          puts [format "eco: %s buffered at %.1f %.1f um" $name_of_load [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-          incr inserted
-          # The next repeater drives the one just placed.
-          set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
-        }
+        incr inserted [buffer_detour $iterm [detour_points $iterm $driver_x $driver_y] eco_wire]
       }
       continue
     }
@@ -407,6 +409,52 @@ proc buffer_long_wires {} {
   }
   return $inserted
 }
+
+# SRAM pins behind the macro
+# repair_design buffers a net along its straight line, while the wire to an
+# SRAM pin on the macro's face away from its driver goes round the macro. In
+# R22 the buffers that repair_design put on pipe 3's even SRAM din0[26] net
+# in rounds 3 and 5 came out at 0.733 and 0.630 ns of slew once routed. An
+# SRAM pin over the slew limit whose driver is beyond its macro therefore
+# gets the repeaters round the macro before repair_design runs.
+proc buffer_sram_detours {} {
+  report_violations "before repair_design"
+  set pins {}
+  foreach violation $::violations {
+    lassign $violation corner check category net value pin
+    if {$category eq "sram" && $check eq "slew" && $net ne "NULL"} {
+      dict set pins $pin $net
+    }
+  }
+  set block [ord::get_db_block]
+  set inserted 0
+  dict for {pin net} $pins {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    # The database keeps the brackets of instance names escaped
+    set split [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set points [detour_points $iterm $driver_x $driver_y]
+    if {[llength $points] > 1} {
+      incr inserted [buffer_detour $iterm $points eco_detour]
+    }
+  }
+  return $inserted
+}
+
+buffer_sram_detours
+repair_design -slew_margin 5 -cap_margin 5
+
+foreach pass {1 2} {
+  if {[upsize_weak_drivers $pass] == 0} {
+    break
+  }
+}
+
 buffer_long_wires
 report_violations "after long-wire buffers"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
