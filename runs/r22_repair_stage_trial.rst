@@ -150,7 +150,7 @@ macro went only to nets whose driver could not be sized up after
 ``repair_design``. A version of the stage in which an SRAM pin over the
 slew limit, whose driver is beyond its macro, gets those repeaters before
 ``repair_design`` runs, was tried as rounds 6 and 7 on the five-round
-database (working-tree copy, not committed at the time of this run): round
+database (the stage of 3cf4efd, from a working-tree copy): round
 6 put two repeaters on ``din0[26]`` (at the face, 311.8 / 79.2 um, and at
 the macro's east corner, 736.2 / 79.2 um) and routed clean, and round 7
 found nothing to repair (setup +0.237 ns, hold +0.084 ns). No sign-off ran
