@@ -276,7 +276,11 @@ checkout).
      - the electrical check at ss on every SRAM pin. In R13 one address pin (0.500047 ns) and one write-data pin (0.535 ns) are over 0.5 ns at ss.
        In R17 no SRAM pin is over the limit at any corner (electrical PASS);
        the repair stage placed three repeaters round one macro for a
-       ``din0`` pin on the face away from its driver.
+       ``din0`` pin on the face away from its driver. In R22 (the repair
+       stage of a283ff2 on R20's route) five rounds left ``din0[26]`` of
+       pipe 3's even SRAM at 0.630 ns behind a buffer of ``repair_design``;
+       from 3cf4efd such a pin gets the repeaters round the macro first,
+       which cleared it in two more rounds of R22 (no whole run yet).
      - closed (R17)
    * - S24
      - The reset and scan behaviour of the new registers is not stated: an
