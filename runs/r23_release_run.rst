@@ -29,3 +29,16 @@ flop, ended with no net over the rule (26.1 min). Round 2 found 77 pins over
 the slew limit at ss (66 on diode nets, 3 SRAM pins, 8 others), changed 35
 cells and routed them clean in 6.8 min. Round 3 found 13 (12 on diode nets,
 1 SRAM pin).
+Round 4 found 14 (12 on diode nets, 2 SRAM pins), gave ``din0[23]`` of
+pipe 3's even SRAM the three repeaters round the macro and changed 5 cells;
+round 5 found one SRAM pin over, ``din0[26]`` of the same macro, and
+changed 2 cells (``repair_design`` resized one and put in one buffer). Every
+count and change of rounds 2 to 5 is R22's. The repair stage ended at 17:21
+and the GDS was written at 17:24.
+
+Sign-off
+--------
+
+``lock`` passes (2 of 2 items), and ``electrical`` fails: one pin over the
+0.5 ns slew limit at ss in both modes, ``din0[26]`` of pipe 3's even SRAM at
+0.6299 ns, the same pin and figure as R22's five-round layout.
