@@ -285,7 +285,8 @@ Known limitations
 * The ``mem_clk`` insertion delay at ss is 3.433 ns against the 3.5 ns
   target (R17); a top that balances against it has 0.067 ns in hand there.
   The tree stage at the head brings it to 3.031 ns on the detailed route
-  (R20), but that layout has not been signed off.
+  (R20) and 3.084 ns on the final layout of R23, which failed sign-off on
+  one SRAM pin's slew, so it is not a signed-off figure.
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench. After a line overrun the next line

@@ -31,6 +31,7 @@ R19 ed25ead, trial   detailed route (6_2)   +0.211 ns 0         +0.089 ns 0     
 R20 584e6c1          repair stage (stopped) +0.211 ns 0         +0.089 ns 0          843     6.35 mm2
 R21 R20, diagnostic  whole signoff run      +0.245 ns 0         +0.084 ns 0          0       6.35 mm2
 R22 ad62fed-a283ff2  whole signoff run      +0.237 ns 0         +0.084 ns 0          0       6.35 mm2
+R23 a283ff2          whole signoff run      +0.237 ns 0         +0.084 ns 0          0       6.35 mm2, 53% used
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -68,7 +69,10 @@ incremental route of round 1 handed over to a complete route in a session
 of its own, and three rounds, the finishing stage and the whole ``signoff
 run`` followed, then rounds 4 and 5 and the same checks again
 (``runs/r22_repair_stage_trial.rst``); its slack and DRC count are
-sign-off's, the same on the three-round and the five-round layout.
+sign-off's, the same on the three-round and the five-round layout. R23 is
+``make signoff`` from a clean clone of a283ff2 with the locked limits beside
+it (``runs/r23_release_run.rst``); its slack and DRC count are sign-off's,
+and it failed ``electrical`` on one SRAM pin.
 
 Worst slack of each clock
 -------------------------
@@ -110,4 +114,8 @@ R22 func   ss     +0.240  +0.475  +0.450  +0.544  +2.340  +0.691  +2.334  +0.691
 R22 func   ff     +4.075  +0.084  +3.737  +0.113  +7.298  +0.180  +5.500  +0.161  +6.683  +0.251
 R22 shift  ss     +0.346  +0.478  +2.712  +0.544  +14.788 +0.691  +7.811  +0.691  +3.214  +0.728
 R22 shift  ff     +7.293  +0.084  +7.311  +0.113  +18.052 +0.180  +11.359 +0.161  +8.361  +0.251
+R23 func   ss     +0.240  +0.475  +0.450  +0.544  +2.340  +0.691  +2.334  +0.691  +0.237  +0.728
+R23 func   ff     +4.075  +0.084  +3.737  +0.113  +7.298  +0.180  +5.500  +0.161  +6.683  +0.251
+R23 shift  ss     +0.346  +0.478  +2.712  +0.544  +14.788 +0.691  +7.823  +0.691  +3.214  +0.728
+R23 shift  ff     +7.293  +0.084  +7.311  +0.113  +18.052 +0.180  +11.363 +0.161  +8.361  +0.251
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
