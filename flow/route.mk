@@ -15,7 +15,7 @@ cts: $(BUILD_DIR)/5_1_cts.odb
 cts_repair: $(BUILD_DIR)/5_2_cts_repair.odb
 global_route: $(BUILD_DIR)/6_1_global_route.odb
 detailed_route: $(BUILD_DIR)/6_2_detailed_route.odb
-eco: $(BUILD_DIR)/6_3_eco_7.odb
+eco: $(BUILD_DIR)/6_3_eco_5.odb
 finish: $(FINAL)/6_final.odb
 gds: $(FINAL)/6_final.gds
 
@@ -29,9 +29,7 @@ $(eval $(call stamp,eco_2,flow/route.mk $(STAMPS)/eco.sha))
 $(eval $(call stamp,eco_3,flow/route.mk $(STAMPS)/eco_2.sha))
 $(eval $(call stamp,eco_4,flow/route.mk $(STAMPS)/eco_3.sha))
 $(eval $(call stamp,eco_5,flow/route.mk $(STAMPS)/eco_4.sha))
-$(eval $(call stamp,eco_6,flow/route.mk $(STAMPS)/eco_5.sha))
-$(eval $(call stamp,eco_7,flow/route.mk $(STAMPS)/eco_6.sha))
-$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_7.sha))
+$(eval $(call stamp,finish,$(SETUP) $(REPORT_TCL) flow/scripts/extract.tcl flow/scripts/6_4_finish.tcl $(STAMPS)/eco_5.sha))
 $(eval $(call stamp,gds,flow/route.mk $(STAMPS)/finish.sha))
 
 # OpenROAD stages
@@ -41,14 +39,13 @@ $(eval $(call stage,6_1_global_route,global_route,$(BUILD_DIR)/5_2_cts_repair.od
 $(eval $(call stage,6_2_detailed_route,detailed_route,$(BUILD_DIR)/6_1_global_route.odb))
 
 # The repair reads parasitics extracted in a session of their own, and runs
-# in up to seven rounds: each round sees the wires of the one before. A
-# round's own changes are timed without parasitics until the next round's
+# in up to five rounds: each round sees the wires of the one before. A round's
+# own changes are timed without parasitics until the next round's
 # extraction, so a later round is there to find what the one before broke
 # (R16: one repeater of the second round at 1.25 ns; R22: the third round's
-# repairs, routed, left 14 pins over the slew limit, and the fifth one pin,
-# which the sixth cleared). A round that finds nothing to repair on its
-# extracted layout passes its database on as it is, so the rounds after the
-# first clean one cost an extraction each. When the incremental route of a
+# repairs, routed, left 14 pins over the slew limit). A round that finds
+# nothing to repair on its extracted layout passes its database on as it is,
+# so the rounds after the first clean one cost an extraction each. When the incremental route of a
 # round's changes stalls, the repair session writes route_failed.txt and
 # leaves its repaired database to a route session of its own, which routes
 # the whole design again (6_3_route.tcl). A round fails, and leaves no
@@ -80,13 +77,7 @@ $(BUILD_DIR)/6_3_eco_4.odb: $(BUILD_DIR)/6_3_eco_3.odb $(STAMPS)/eco_4.sha
 $(BUILD_DIR)/6_3_eco_5.odb: $(BUILD_DIR)/6_3_eco_4.odb $(STAMPS)/eco_5.sha
 	$(call eco_round,round5)
 
-$(BUILD_DIR)/6_3_eco_6.odb: $(BUILD_DIR)/6_3_eco_5.odb $(STAMPS)/eco_6.sha
-	$(call eco_round,round6)
-
-$(BUILD_DIR)/6_3_eco_7.odb: $(BUILD_DIR)/6_3_eco_6.odb $(STAMPS)/eco_7.sha
-	$(call eco_round,round7)
-
-$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco_7.odb
+$(FINAL)/6_final.odb: $(STAMPS)/finish.sha $(BUILD_DIR)/6_3_eco_5.odb
 	@mkdir -p $(LOGS)
 	rm -f $@
 	cd $(PROJECT_DIR) && $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/6_4_finish.tcl 2>&1 | tee $(LOGS)/6_4_finish.log

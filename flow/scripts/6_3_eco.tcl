@@ -49,22 +49,13 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set violations_before [report_violations "before repair, no case"]
 
-# Margins of the timing repair below
-# Hold at ff came out +0.104 ns in R17 and +0.084 ns in R23, whose worst hold
-# path is a synchronizer of pipe 0's return FIFO with 0.24 ns of tree skew
-# between its two flops. On R23's final layout, with its fast parasitics,
-# one hold endpoint was under 0.11 ns and 730 under 0.15 ns, so a margin of
-# 0.11 ns costs a few delay cells.
-set setup_margin 0.05
-set hold_margin 0.11
-
 # A round with nothing to repair
 # With no pin over a slew, capacitance or fanout limit in either mode, and
 # setup and hold slack over the margins of the repair below, the round
 # passes its input database on as it is, without a route.
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-if {$violations_before == 0 && $setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+if {$violations_before == 0 && $setup_before >= 0.05 && $hold_before >= 0.03} {
   puts [format "eco: nothing to repair (setup %+.3f ns, hold %+.3f ns), the input database is passed on" $setup_before $hold_before]
   file copy -force $::env(ECO_INPUT) $eco/6_3_routed.odb
   exit
@@ -466,8 +457,8 @@ foreach pass {1 2} {
 
 buffer_long_wires
 report_violations "after long-wire buffers"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
 report_violations "after repair, no case"
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 report_slack

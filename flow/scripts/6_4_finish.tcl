@@ -5,7 +5,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/extract.tcl
 set ::clock_tree_built 1
-load_stage $build/6_3_eco_7.odb
+load_stage $build/6_3_eco_5.odb
 set final $build/final
 set reports $build/reports
 file mkdir $final $reports
