@@ -46,7 +46,7 @@ $(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/scripts/sram_vi
 $(eval $(call stamp,floorplan,$(SETUP) flow/scripts/2_floorplan.tcl $(STAMPS)/synth.sha))
 $(eval $(call stamp,pdn,$(SETUP) flow/scripts/3_pdn.tcl $(STAMPS)/floorplan.sha))
 $(eval $(call stamp,place,$(SETUP) flow/scripts/clock_report.tcl flow/scripts/4_1_place.tcl $(STAMPS)/pdn.sha))
-$(eval $(call stamp,scan,$(SETUP) flow/scripts/4_2_scan.tcl $(STAMPS)/place.sha))
+$(eval $(call stamp,scan,$(SETUP) flow/scripts/clock_report.tcl flow/scripts/4_2_scan.tcl $(STAMPS)/place.sha))
 $(eval $(call stamp,resize,$(SETUP) flow/scripts/4_3_resize.tcl $(STAMPS)/scan.sha))
 
 # Synthesis

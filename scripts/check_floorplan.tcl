@@ -2,6 +2,7 @@
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/blanes_lcs"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/4_3_resize.odb"}]
+source flow/scripts/clock_report.tcl
 read_db $odb
 set block [ord::get_db_block]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -239,41 +240,15 @@ proc clock_sinks {net} {
 check "root gate" {
   set gate [$block findInst u_pix_gate/u_cell]
   set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
+  lassign [pin_centroid $sinks] centre_x centre_y
   lassign [$gate getLocation] gate_x gate_y
-  set distance [um [expr {abs($gate_x - $sum_x / [llength $sinks]) + abs($gate_y - $sum_y / [llength $sinks])}]]
+  set distance [um [expr {abs($gate_x - $centre_x) + abs($gate_y - $centre_y)}]]
   list [expr {$distance <= 50.0}] [format "u_pix_gate %.1f um from the centroid of %d clock pins (at most 50)" $distance [llength $sinks]]
 }
 
 # Scan
 # A chain runs from scan_in[c] through SCD and Q of each flop to scan_out[c],
 # through the port and repair buffers on the way.
-proc clock_port {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach pin {CLK A} {
-      set input [[$iterm getInst] findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [clock_port [$input getNet]]
-      }
-    }
-  }
-  return ""
-}
-
 proc scan_loads {net} {
   set found {}
   foreach bterm [$net getBTerms] {

@@ -72,15 +72,9 @@ if {$gate eq "NULL"} {
   error "place: no pix_clk root gate u_pix_gate/u_cell"
 }
 set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-set sum_x 0
-set sum_y 0
-foreach iterm $sinks {
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set gate_x [expr {round($sum_x / [llength $sinks])}]
-set gate_y [expr {round($sum_y / [llength $sinks])}]
+lassign [pin_centroid $sinks] centre_x centre_y
+set gate_x [expr {int(floor($centre_x))}]
+set gate_y [expr {int(floor($centre_y))}]
 $gate setLocation $gate_x $gate_y
 $gate setPlacementStatus PLACED
 puts [format "place: u_pix_gate at %.1f %.1f um, centroid of %d clock pins" \

@@ -1,6 +1,7 @@
 # Scan chains, stitched by location within each clock domain
 
 source flow/scripts/setup.tcl
+source flow/scripts/clock_report.tcl
 load_stage $build/4_1_place.odb
 set block [ord::get_db_block]
 
@@ -10,29 +11,6 @@ set chain_ports {
   pix_clk {13 14 15 16 17}
   cfg_clk {18}
   cam_clk {19}
-}
-
-# Clock domain of a flop: the clock port behind its clock pin, through the
-# clock gates and buffers on the way
-proc clock_port {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [clock_port [$input getNet]]
-      }
-    }
-  }
-  return ""
 }
 
 set flops {}

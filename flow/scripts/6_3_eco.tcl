@@ -1,11 +1,9 @@
 # Repair on the routed database with extracted parasitics, as one ECO round
 
 source flow/scripts/setup.tcl
-source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/eco_route.tcl
 source flow/scripts/extract.tcl
-source flow/scripts/macro_face.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
 data_repair_cells

@@ -8,11 +8,9 @@
 # covers what this route changed.
 
 source flow/scripts/setup.tcl
-source flow/scripts/antenna.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/eco_route.tcl
 source flow/scripts/global_route.tcl
-source flow/scripts/macro_face.tcl
 set eco $::env(ECO_DIR)
 set eco_round [file tail $eco]
 set reports $build/reports

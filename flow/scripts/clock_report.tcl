@@ -37,6 +37,42 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# Clock domain of a flop: the clock port behind its clock pin, through the
+# clock gates and buffers on the way
+proc clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [clock_port [$input getNet]]
+      }
+    }
+  }
+  return ""
+}
+
+# Mean location of a list of pins, in database units
+proc pin_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]]
+}
+
 # Rising-edge arrival at a pin: {corner {early late}} in ns
 proc rise_arrivals {pin} {
   set vertex [lindex [$pin vertices] 0]

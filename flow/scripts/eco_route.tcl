@@ -3,6 +3,9 @@
 # one when that stalls. Sourced by the repair stage (6_3_eco.tcl) and by its
 # route session (6_3_route.tcl), which read the globals reports and eco_round.
 
+source flow/scripts/antenna.tcl
+source flow/scripts/macro_face.tcl
+
 proc lap {part start} {
   puts [format "eco: %s took %.1f min" $part [expr {([clock milliseconds] - $start) / 60000.0}]]
 }
