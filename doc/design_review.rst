@@ -9,8 +9,9 @@ the plan only; S20 to S26 review the plan as changed after R06. Status "open"
 means the covering run has not passed; the testbench runs are named by their
 ``+test`` plusarg. The function rows marked closed pass at commit ecfc916 and
 later; the layout rows name the run that closed them (R06; R13, the
-closure run from a clean checkout; or R17, the release run from a clean
-checkout).
+closure run from a clean checkout; R17, the release run of 1.0 from a
+clean checkout; or R24, the release run of 1.1 from a clean clone with the
+locked limits beside it).
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +118,9 @@ checkout).
        repair stage now upsizes the drivers left over the limit and puts
        repeaters round the macro where a pin faces away from its driver
        (R16); in the release run R17 the electrical check passes at every
-       corner and mode, with no SRAM pin over the limit.
-     - closed (R17)
+       corner and mode, with no SRAM pin over the limit, and so it does in
+       the release run of 1.1, R24.
+     - closed (R17, R24)
    * - R10
      - In ``test_mode`` the registered reset copies are scan flops, so shifting
        a 0 through one clears about 500 flops.
@@ -265,8 +267,12 @@ checkout).
        clock-tree check. In R13 every SRAM input meets hold at ff in both modes (the one hold miss is a scan input, met in R15), but the clock-tree check fails on pix_clk skew (0.757 ns at ss).
        In R17 hold passes at ff in both modes (worst +0.104 ns) and the
        clock-tree check passes at every corner and mode (pix_clk 0.448 ns of
-       skew and 3.235 ns of insertion at ss).
-     - closed (R17)
+       skew and 3.235 ns of insertion at ss). In R24 hold passes at ff in
+       both modes (worst +0.083 ns, a synchronizer, not an SRAM input) and
+       the clock-tree check passes at every corner and mode with 0.2 ns or
+       more of margin (pix_clk 0.388 ns of skew and 3.213 ns of insertion at
+       ss).
+     - closed (R17, R24)
    * - S23
      - A port's pins lie on several faces of the macro, so one register
        cluster cannot sit in front of all of them.
@@ -280,8 +286,10 @@ checkout).
        stage of a283ff2 on R20's route) five rounds left ``din0[26]`` of
        pipe 3's even SRAM at 0.630 ns behind a buffer of ``repair_design``;
        from 3cf4efd such a pin gets the repeaters round the macro first,
-       which cleared it in two more rounds of R22 (no whole run yet).
-     - closed (R17)
+       which cleared it in two more rounds of R22. In R24, the release run
+       of 1.1 with that pass, five SRAM pins of two macros got them in
+       rounds 1 to 3, and electrical passes at every corner and mode.
+     - closed (R17, R24)
    * - S24
      - The reset and scan behaviour of the new registers is not stated: an
        active-low chip select reset to 0 would select the macro in reset, and

@@ -241,14 +241,17 @@ detailed route, before the repair stage, the trees keep their targets at ss
 in both modes: skew 0.419 ns and insertion 3.253 ns for ``pix_clk`` (from
 its gate), 0.330 and 3.031 ns for ``mem_clk``, 0.038 and 2.752 ns for
 ``cfg_clk`` and 0.101 and 1.703 ns for ``cam_clk``. Only the ``pix_clk``
-skew keeps less than 0.2 ns of margin. R23 built the same trees (its
-detailed route is byte for byte R20's), and after the repair stage, whose
-first round routes the design again, its final layout has at ss 0.372 /
-3.294 ns for ``pix_clk``, 0.370 / 3.084 ns for ``mem_clk``, 0.043 / 2.749
-ns for ``cfg_clk`` and 0.100 / 1.684 ns for ``cam_clk``
-(``runs/r23_release_run.rst``); R23 failed sign-off on one SRAM pin's slew,
-so these are not signed-off figures. R17's signed-off trees had 0.448 /
-3.235 ns for ``pix_clk`` and 0.453 / 3.433 ns for ``mem_clk``.
+skew keeps less than 0.2 ns of margin. R23 and R24 built the same trees
+(their placed databases and global routes are byte for byte R20's), and the
+repair stage's first round routes the design again. On R24's final layout,
+the signed-off release 1.1, the trees have at ss 0.388 / 3.213 ns for
+``pix_clk`` (skew / insertion from its gate), 0.352 / 3.054 ns for
+``mem_clk``, 0.046 / 2.749 ns for ``cfg_clk`` and 0.101 / 1.703 ns for
+``cam_clk``, every figure 0.2 ns or more under its target at every corner
+and mode (``runs/r24_release_run.rst``). R23's final layout had 0.372 /
+3.294 ns for ``pix_clk`` and 0.370 / 3.084 ns for ``mem_clk``. Release
+1.0's trees (R17) had 0.448 / 3.235 ns for ``pix_clk`` and 0.453 / 3.433
+ns for ``mem_clk``.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

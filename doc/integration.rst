@@ -10,9 +10,10 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-The block is signed off: run R17, ``make signoff`` from a clean checkout of
-the release commit, ends SIGNOFF PASS. The figures below come from R17
-unless a table says otherwise; each stands in one table and names its run.
+The block is signed off: run R24, ``make signoff`` from a clean clone of
+the release commit of 1.1 with the locked limits beside it, ends SIGNOFF
+PASS. The figures below come from R24 unless a table says otherwise; each
+stands in one table and names its run.
 
 Views
 -----
@@ -61,21 +62,21 @@ The rising edges of ``cfg_clk`` and ``mem_clk`` must arrive aligned at the
 block's pins, because the register file is read and written by ``mem_clk``
 logic and those paths are timed with both clocks starting at 0. The worst of
 them, from the descriptor fetch's state to the AXI4-Lite read data, has
-2.227 ns of setup slack at ss (R17), which bounds the skew the top may add
+2.369 ns of setup slack at ss (R24), which bounds the skew the top may add
 between the two pins. Every other crossing inside the block is synchronized,
 so the other clocks need no phase relation. In scan shift every clock port
 runs at 20 MHz.
 
-Clock arrival at the port registers, from the final trees of R17 (mean over
+Clock arrival at the port registers, from the final trees of R24 (mean over
 the clock's registers, as sign-off measures it):
 
 ========= ============ ============ ============
 Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ============ ============ ============
-pix_clk   4.375 ns     2.439 ns     1.620 ns
-mem_clk   3.231 ns     1.800 ns     1.188 ns
-cfg_clk   2.915 ns     1.607 ns     1.075 ns
-cam_clk   1.656 ns     0.953 ns     0.638 ns
+pix_clk   4.392 ns     2.449 ns     1.631 ns
+mem_clk   2.875 ns     1.603 ns     1.064 ns
+cfg_clk   2.727 ns     1.504 ns     1.007 ns
+cam_clk   1.649 ns     0.949 ns     0.635 ns
 ========= ============ ============ ============
 
 Ports and budgets
@@ -132,25 +133,26 @@ edge. Name the corner before reading the file, for example::
 The clocks are propagated, since the file describes the final layout, and the
 SDC keeps sign-off's 5% OCV derate, with 10% on the SRAM. Timed in OpenSTA with
 ``blanes_lcs.v`` and the SPEF, it gives sign-off's worst slack within 4 ps in
-every mode, corner and port group (run record R11, on R06), and within 3 ps
-in R17 (36 groups).
+every mode, corner and port group (run record R11, on R06), within 3 ps
+in R17, and with no difference at the report's 1 ps resolution in R24 (36
+groups).
 
-The arrivals it carries, from the final trees of R17 (early and late, with
+The arrivals it carries, from the final trees of R24 (early and late, with
 the derates):
 
 ========= ============== ============== ==============
 Clock     ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ========= ============== ============== ==============
-pix_clk   4.154, 4.591   2.315, 2.559   1.537, 1.699
-mem_clk   3.068, 3.391   1.709, 1.889   1.128, 1.246
-cfg_clk   2.768, 3.059   1.525, 1.685   1.023, 1.130
-cam_clk   1.573, 1.738   0.905, 1.000   0.606, 0.670
+pix_clk   4.172, 4.612   2.327, 2.572   1.550, 1.713
+mem_clk   2.731, 3.019   1.522, 1.683   1.011, 1.117
+cfg_clk   2.593, 2.866   1.430, 1.581   0.957, 1.057
+cam_clk   1.567, 1.732   0.901, 0.996   0.603, 0.667
 ========= ============== ============== ==============
 
 For example, ``blend_pixel`` at ss gets ``set_output_delay -max`` of
-4.5 - 4.591 = -0.091 ns and ``-min`` of 0 - 4.154 = -4.154 ns against
-``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.738 =
-7.138 ns.
+4.5 - 4.612 = -0.112 ns and ``-min`` of 0 - 4.172 = -4.172 ns against
+``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.732 =
+7.132 ns.
 
 The Liberty models
 ~~~~~~~~~~~~~~~~~~
@@ -224,15 +226,15 @@ pause with it, and the ``mem_clk`` side keeps reading into free ring slots
 until the return FIFOs are full (the interface page gives the exact count).
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
-with reads outstanding) gives on R17's netlist and the RTL:
+with reads outstanding) gives on R24's netlist and the RTL:
 
 ============================================= ========= ========= =====================
 Figure                                        Limit     Measured  Run
 ============================================= ========= ========= =====================
-Stop time, worst                              100% of   82.8%     R17 netlist, and RTL
+Stop time, worst                              100% of   82.8%     R24 netlist, and RTL
                                               a frame
-Pix reset release after the restart request   16 cycles 10        R17 netlist, and RTL
-Stops and restarts, first frame matching      20        20 of 20  R17 netlist, and RTL
+Pix reset release after the restart request   16 cycles 10        R24 netlist, and RTL
+Stops and restarts, first frame matching      20        20 of 20  R24 netlist, and RTL
 the reference model
 ============================================= ========= ========= =====================
 
@@ -254,11 +256,11 @@ Power
 =================================== ============================= ====
 Figure                              Value                         Run
 =================================== ============================= ====
-Power, workload run at tt           202.8 mW                      R17
-of which clock trees                45.3 mW                       R17
-of which SRAMs (estimate)           103.4 mW                      R17
-Leakage at tt                       0.14 mW                       R17
-Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R17
+Power, workload run at tt           206.2 mW                      R24
+of which clock trees                48.6 mW                       R24
+of which SRAMs (estimate)           103.4 mW                      R24
+Leakage at tt                       0.14 mW                       R24
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R24
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
@@ -282,11 +284,10 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* The ``mem_clk`` insertion delay at ss is 3.433 ns against the 3.5 ns
-  target (R17); a top that balances against it has 0.067 ns in hand there.
-  The tree stage at the head brings it to 3.031 ns on the detailed route
-  (R20) and 3.084 ns on the final layout of R23, which failed sign-off on
-  one SRAM pin's slew, so it is not a signed-off figure.
+* Every clock keeps 0.2 ns or more under its skew and insertion targets
+  at every corner and mode in R24; the closest is ``pix_clk`` skew at ss,
+  0.388 ns against 0.6 ns. In release 1.0 (R17) the ``mem_clk`` insertion
+  delay at ss was 3.433 ns against 3.5 ns; in 1.1 it is 3.054 ns.
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench. After a line overrun the next line

@@ -2,7 +2,7 @@ R23: release run of a283ff2
 ===========================
 
 R23 is ``make signoff JOBS=6`` in a fresh clone of commit a283ff2 with an
-empty build folder, in a folder that also holds a link named ``shared`` to
+empty build folder, in a folder that also holds a link to
 the locked limits, started at 14:35 and left to run without any change to
 the checkout. Two earlier starts of the same kind were stopped by hand
 before their repair stage, once a run of that stage on R20's database (R22)

@@ -32,6 +32,8 @@ R20 584e6c1          repair stage (stopped) +0.211 ns 0         +0.089 ns 0     
 R21 R20, diagnostic  whole signoff run      +0.245 ns 0         +0.084 ns 0          0       6.35 mm2
 R22 ad62fed-a283ff2  whole signoff run      +0.237 ns 0         +0.084 ns 0          0       6.35 mm2
 R23 a283ff2          whole signoff run      +0.237 ns 0         +0.084 ns 0          0       6.35 mm2, 53% used
+R24 bea910d          whole signoff run      +0.251 ns 0         +0.083 ns 0          0       6.35 mm2, 53% used
+R25 87fb2ca          repair stage (stopped) n/a       n/a       n/a       0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -72,7 +74,13 @@ run`` followed, then rounds 4 and 5 and the same checks again
 sign-off's, the same on the three-round and the five-round layout. R23 is
 ``make signoff`` from a clean clone of a283ff2 with the locked limits beside
 it (``runs/r23_release_run.rst``); its slack and DRC count are sign-off's,
-and it failed ``electrical`` on one SRAM pin.
+and it failed ``electrical`` on one SRAM pin. R24 is the release run of
+1.1, ``make signoff`` from a clean clone of bea910d with the locked limits
+beside it (``runs/r24_release_run.rst``); its slack and DRC count are
+sign-off's, and it ends SIGNOFF PASS. R25 ran beside it from a clean clone
+of 87fb2ca (a hold margin of 0.11 ns in the repair stage) and was stopped in
+its fifth repair round (``runs/r25_hold_margin_trial.rst``); its routes were
+clean, and no sign-off ran on it.
 
 Worst slack of each clock
 -------------------------
@@ -118,4 +126,8 @@ R23 func   ss     +0.240  +0.475  +0.450  +0.544  +2.340  +0.691  +2.334  +0.691
 R23 func   ff     +4.075  +0.084  +3.737  +0.113  +7.298  +0.180  +5.500  +0.161  +6.683  +0.251
 R23 shift  ss     +0.346  +0.478  +2.712  +0.544  +14.788 +0.691  +7.823  +0.691  +3.214  +0.728
 R23 shift  ff     +7.293  +0.084  +7.311  +0.113  +18.052 +0.180  +11.363 +0.161  +8.361  +0.251
+R24 func   ss     +0.273  +0.476  +0.481  +0.535  +2.369  +0.692  +2.343  +0.687  +0.251  +0.734
+R24 func   ff     +4.088  +0.083  +3.729  +0.119  +7.308  +0.176  +5.506  +0.160  +6.665  +0.251
+R24 shift  ss     +0.394  +0.476  +2.713  +0.535  +14.810 +0.692  +7.809  +0.687  +3.290  +0.734
+R24 shift  ff     +7.312  +0.083  +7.308  +0.119  +18.060 +0.176  +11.358 +0.160  +8.384  +0.251
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
