@@ -444,7 +444,9 @@ branch, so at eight jobs they end well inside the flow. The 20 minutes are an
 estimate from those parts, since no whole CI run was made. A clean clone
 of 584e6c1 ran ``.ci/run`` with an empty HOME and passed in 17 min 42 s,
 with the mutant proofs of formal/ added; a clean clone of a283ff2 passed in
-18 min 09 s, and one of c907074 (the flow of release 1.1) in 16 min 07 s.
+18 min 09 s, one of c907074 (the flow of release 1.1) in 16 min 07 s, and
+one of e322b1e (the flow's procedures in one place each) in 17 min 30 s,
+beside a 6-thread route session on the same machine.
 
 Netlist simulations
 -------------------
