@@ -34,6 +34,7 @@ R22 ad62fed-a283ff2  whole signoff run      +0.237 ns 0         +0.084 ns 0     
 R23 a283ff2          whole signoff run      +0.237 ns 0         +0.084 ns 0          0       6.35 mm2, 53% used
 R24 bea910d          whole signoff run      +0.251 ns 0         +0.083 ns 0          0       6.35 mm2, 53% used
 R25 87fb2ca          repair stage (stopped) n/a       n/a       n/a       0          0       6.35 mm2
+R26 e322b1e, trial   global route (6_1)     +0.217 ns 0         +0.120 ns 0          not run 6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -80,7 +81,10 @@ beside it (``runs/r24_release_run.rst``); its slack and DRC count are
 sign-off's, and it ends SIGNOFF PASS. R25 ran beside it from a clean clone
 of 87fb2ca (a hold margin of 0.11 ns in the repair stage) and was stopped in
 its fifth repair round (``runs/r25_hold_margin_trial.rst``); its routes were
-clean, and no sign-off ran on it.
+clean, and no sign-off ran on it. R26 ran the tree stage with each
+synchronizer's second flop on its first flop's clock net, from R24's
+placement to the global route (``runs/r26_synchronizer_clock_trial.rst``);
+its slack is the global-route stage's, as for R19.
 
 Worst slack of each clock
 -------------------------
