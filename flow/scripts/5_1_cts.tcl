@@ -531,6 +531,25 @@ split_nets leaf after
 split_nets branch last
 early_sinks 3
 
+# Synchronizer clocks
+# The net between a synchronizer's stages gets no buffer, so its hold margin
+# is the clock skew between the two flops. Each second stage is moved onto
+# its first stage's leaf net: in R24 the worst hold at ff (+0.083 ns) was
+# such a pair whose second stage was clocked 0.236 ns later, behind a
+# balancing buffer.
+set moved 0
+foreach pair [synchronizer_pairs] {
+  lassign $pair first second
+  set clock_net [[$first findITerm CLK] getNet]
+  set clock_pin [$second findITerm CLK]
+  if {[$clock_pin getNet] ne $clock_net} {
+    $clock_pin disconnect
+    $clock_pin connect $clock_net
+    incr moved
+  }
+}
+puts "cts: $moved synchronizer second stages moved onto their first stage's leaf net"
+
 # Legalization
 detailed_placement
 check_placement -verbose

@@ -12,7 +12,19 @@ estimate_parasitics -placement
 # margins cover the step from placement parasitics to extraction, which cost
 # the return-FIFO gate enables 0.4 ns of setup in the trial route.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The pix_rst_n path of shift passes the test-mode reset mux to about 500
+# reset pins of the layer copy through two chains of placement buffers. At
+# +0.39 ns (R24) it stayed above the setup margin and was never repaired, so
+# for this repair its budget is one pix_clk period less 0.4 ns, and the
+# period is put back afterwards.
+set reset_budget [get_property [get_clocks pix_clk] period]
+set_max_delay [expr {$reset_budget - 0.4}] -ignore_clock_latency -from [get_ports pix_rst_n]
+report_checks -path_delay max -corner slow -from [get_ports pix_rst_n] -format end -endpoint_count 1
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+set_max_delay $reset_budget -ignore_clock_latency -from [get_ports pix_rst_n]
+report_checks -path_delay max -corner slow -from [get_ports pix_rst_n] -format end -endpoint_count 1
+
 repair_timing -hold -hold_margin 0.15 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -61,6 +61,8 @@ proc data_repair_cells {} {
 
 # Synchronizer pairs: each first stage (stage1 of lcs_sync or lcs_reset_sync)
 # with the flop its output feeds
+# After scan insertion the first stage drives both the D and the SCD pin of
+# its second stage, so the loads are counted by cell.
 proc synchronizer_pairs {} {
   set pairs {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -74,6 +76,7 @@ proc synchronizer_pairs {} {
         lappend loads [$iterm getInst]
       }
     }
+    set loads [lsort -unique $loads]
     if {[llength $loads] != 1} {
       error "synchronizer [$inst getName] feeds [llength $loads] cells"
     }
