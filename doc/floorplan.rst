@@ -208,6 +208,10 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   clock pins included, get a buffer of their own per 100 um cluster, in two
   passes; the leaves and branches are checked once more, and a third pass
   follows, since a leaf split makes its sinks earlier.
+* last, each synchronizer's second stage is connected to its first stage's
+  leaf net, since the net between them has no buffer and its hold margin is
+  the skew between the two flops (in R24 one pair, behind different leaves,
+  was 0.236 ns apart and set the worst hold at ff).
 
 The ``mem_clk`` port sits on the north edge at x = 1294 um, right above the
 column in the spine where the 64 return FIFO gates are placed (y = 880 to

@@ -35,6 +35,7 @@ R23 a283ff2          whole signoff run      +0.237 ns 0         +0.084 ns 0     
 R24 bea910d          whole signoff run      +0.251 ns 0         +0.083 ns 0          0       6.35 mm2, 53% used
 R25 87fb2ca          repair stage (stopped) n/a       n/a       n/a       0          0       6.35 mm2
 R26 e322b1e, trial   global route (6_1)     +0.217 ns 0         +0.120 ns 0          not run 6.35 mm2
+R27 0171c8a, trial   global route (6_1)     +0.210 ns 0         +0.115 ns 0          not run 6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -84,7 +85,10 @@ its fifth repair round (``runs/r25_hold_margin_trial.rst``); its routes were
 clean, and no sign-off ran on it. R26 ran the tree stage with each
 synchronizer's second flop on its first flop's clock net, from R24's
 placement to the global route (``runs/r26_synchronizer_clock_trial.rst``);
-its slack is the global-route stage's, as for R19.
+its slack is the global-route stage's, as for R19. R27 ran the same three
+stages of 0171c8a, where that change is in the tree stage and the tree
+repair works on the shift reset path, on R24's placement
+(``runs/r27_tree_repair_trial.rst``); its slack is the global-route stage's.
 
 Worst slack of each clock
 -------------------------
