@@ -189,6 +189,16 @@ lines. The rising edge of ``disp_vblank`` starts vertical blank, and the
 layer list is committed there. Active lines are numbered from 0 at the first
 line after the falling edge of ``disp_vblank``.
 
+A frame, active and blank lines together, must last at least 6 us (533
+``pix_clk`` cycles). The ``mem_clk`` side takes a frame edge only once it has
+issued the line reads of the frame before, so with reads of up to 2 us a
+shorter frame can bring the next edge first. That edge is then lost: FRAME
+counts short, and a frame can show the pixels of one list with the plane
+alpha of another. The limit is not derived from a bound. In a testbench sweep
+of small rasters with reads up to 2 us (R29), every lost edge came with a
+frame under 4.1 us, and the smallest frame of the testbench's cases is 6.3
+us. The full raster's frame is 16.7 ms.
+
 Once the pixel domain knows the display width (from the first layer list that
 has been committed since the last reset of ``mem_clk``), every pipe sends
 exactly ``DISP_SIZE.WIDTH`` transfers in every active line, for x = 0 to

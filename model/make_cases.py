@@ -443,9 +443,32 @@ def case_saturation():
     return b
 
 
+def case_short_frame():
+    # A frame of 160 cycles (1.8 us), under the interface's 6 us, with reads near 2 us. The mem side is still
+    # issuing a frame's windows when the next edge comes, so edges are taken late; the take-gap assertion of
+    # the layer state must fail here. Every list moves each layer to a new page, so that a layer copy taken
+    # from the wrong list shows in the read addresses. No bench run checks the expectations.
+    b = Builder("short_frame", 6005)
+    b.raster(16, 4, 16, 1, 0)
+    b.set_list_base(0x00_0007_0000)
+    common(b, 100, (120, 180))
+    layers = [layer(0x0b_0000_0000, 64, 0, 255, 0, 0, 0, 16, 4),
+              layer(0x0b_0100_0000, 32, 1, 200, 1, 0, 0, 16, 4),
+              layer(0x0b_0200_0000, 64, 0, 128, 2, 0, 0, 16, 4),
+              layer(0x0b_0300_0000, 32, 1, 77, 3, 0, 0, 16, 4)]
+    b.write_list(0, layers)
+    for frame in range(1, 100):
+        new = [Entry(**{**entry.__dict__, "alpha": (entry.alpha + 37 * frame) % 256,
+                        "base": (entry.base & ~0xff_ffff) + 0x1000 * (frame % 64)}) for entry in layers]
+        b.write_list(frame, new, layers)
+        layers = new
+    b.uncovered = {0}
+    return b
+
+
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
                  case_reset_min, case_registers, case_random, case_stall, case_tall,
-                 case_saturation]
+                 case_saturation, case_short_frame]
 
 
 def build(builder):

@@ -37,5 +37,17 @@ for run in "${runs[@]}"; do
   fi
 done
 
+# Must fail
+# The short-frame case breaks the interface's minimum frame time, so the take-gap assertion of the layer
+# state must stop it.
+"$out/obj/bench" +test=short_frame +case=short_frame +seed=53 "+period_ns=$period" > "$out/short_frame.log" 2>&1 || true
+if grep -q "take gap: frame edge arrived" "$out/short_frame.log"; then
+  passed=$((passed + 1))
+  echo "assertions: run short_frame stopped by the take-gap assertion, as it must"
+else
+  failed=$((failed + 1))
+  echo "assertions: run short_frame was not stopped by the take-gap assertion, see $out/short_frame.log"
+fi
+
 echo "assertions: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

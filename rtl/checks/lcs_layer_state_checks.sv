@@ -18,6 +18,7 @@ module lcs_layer_state_checks #(
   input logic                           take,
   input logic                           frame_commit_q,
   input logic                           frame_start_q,
+  input logic [1:0]                     toggle_delay_q,
   input logic                           toggle_seen,
   input logic                           toggle_taken_q
 );
@@ -59,6 +60,31 @@ module lcs_layer_state_checks #(
 
   assert property (@(posedge mem_clk) disable iff (!mem_rst_n) mem_flush |=> !take);
 
+  // Each frame edge taken well before the next
+  // A take must come before the next edge's toggle reaches toggle_seen, and early enough for the fall of
+  // shadow_ready to pass the pixel side's synchronizer ahead of that edge, or the edge records a stale
+  // commit. TAKE_GAP mem_clk cycles cover the two flops of that synchronizer and the three of the toggle.
+  localparam int unsigned TAKE_GAP = 16;
+
+  logic [4:0] since_take_q;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      since_take_q <= '1;
+    end else if (take) begin
+      since_take_q <= '0;
+    end else if (since_take_q != '1) begin
+      since_take_q <= since_take_q + 5'd1;
+    end
+  end
+
+  assert property (
+    @(posedge mem_clk) disable iff (!mem_rst_n)
+    (mem_run && (toggle_delay_q[1] != toggle_delay_q[0]))
+    |-> ((toggle_seen == toggle_taken_q) && (since_take_q >= 5'(TAKE_GAP)))
+  ) else $error("take gap: frame edge arrived %0d cycles after the last take, pending %0d",
+                since_take_q, toggle_seen != toggle_taken_q);
+
 endmodule
 
 bind lcs_layer_state lcs_layer_state_checks #(
@@ -77,6 +103,7 @@ bind lcs_layer_state lcs_layer_state_checks #(
   .take             (take),
   .frame_commit_q   (frame_commit_q),
   .frame_start_q    (frame_start_q),
+  .toggle_delay_q   (toggle_delay_q),
   .toggle_seen      (toggle_seen),
   .toggle_taken_q   (toggle_taken_q)
 );
