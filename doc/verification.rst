@@ -414,18 +414,29 @@ without the rule fails at step 5 (ARVALID dropped before the handshake),
 and a cover run reaches a register read and a write.
 
 Mutant 102 writes the layer list's shadow in every ``mem_clk`` cycle. It
-shows at the ports after a read stall of about one frame (``m_axi_arready``
-held low for 3,076 to 3,082 cycles with seed 1) followed by a failed list
-read, because a frame edge then records a commit for a shadow that is no
-longer waiting. In that state the original RTL also departs from the
-interface page: the ``mem_clk`` side takes every later frame edge about
-12 us late, FRAME reads one short and a change of plane alpha shows one
-frame early. The testbench therefore has no stated outcome to hold the
-mutant to, and it survives. The bound assertion of ``lcs_layer_state``
-(the shadow changes only on a shadow write) stops the mutated RTL in the
-random, registers and tall runs when the bench is built with the bound
-checks, as ``scripts/run_assertions.sh`` builds it; that was seen on builds
-of the mutated RTL, and the script itself was not run on it.
+shows at the ports only when a take of the ``mem_clk`` side lands a few
+cycles before the next frame edge, which then records a commit for a shadow
+that the next list read has begun to change. A read stall of about one frame
+does that (``m_axi_arready`` held low for 3,076 to 3,082 cycles with seed 1),
+and so do frames under about 4 us with reads inside 2 us (R29, 15 of 2,316
+short-frame runs). In each case the original RTL departs from the interface
+page too: frame edges are lost, FRAME reads short and a frame can mix two
+lists. The interface page now requires a frame of 6 us or more, so the
+testbench has no stated outcome to hold the mutant to, and it survives. A
+formal run of the mutated unit against the original under the take-gap
+contract (R30) did not decide, and a hand-written trace shows that the
+contract as written leaves a hole, so no proof stands for it. The bound
+assertion of ``lcs_layer_state`` that the shadow changes only on a shadow
+write stops the mutated RTL in the random, registers and tall runs when the
+bench is built with the bound checks, as ``scripts/run_assertions.sh`` builds
+it; that was seen on builds of the mutated RTL, and the script itself was not
+run on it.
+
+The take-gap assertion of the same unit states the contract: when a frame
+edge's toggle reaches ``toggle_seen`` in RUN, the edge before has been taken
+at least 16 ``mem_clk`` cycles earlier. The script requires it to stop the
+generated ``short_frame`` case (frames of 1.8 us, reads of 120 to 180
+cycles), which it does at 115,420 ns.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -37,6 +37,7 @@ R25 87fb2ca          repair stage (stopped) n/a       n/a       n/a       0     
 R26 e322b1e, trial   global route (6_1)     +0.217 ns 0         +0.120 ns 0          not run 6.35 mm2
 R27 0171c8a, trial   global route (6_1)     +0.210 ns 0         +0.115 ns 0          not run 6.35 mm2
 R29 0171c8a, probe   bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
+R30 6191707, trial   formal, mutant 102     n/a       n/a       n/a       n/a        n/a     n/a
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -92,6 +93,8 @@ repair works on the shift reset path, on R24's placement
 (``runs/r27_tree_repair_trial.rst``); its slack is the global-route stage's.
 R29 ran the bench on the RTL and on mutant 102 with frames of 0.95 to 27.6
 us and reads up to 2 us (``runs/r29_short_frame_probe.rst``).
+R30 was a formal run of mutant 102 under the take-gap contract, which did
+not decide (``runs/r30_mutant_102_formal.rst``).
 
 Worst slack of each clock
 -------------------------
