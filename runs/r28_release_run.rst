@@ -43,6 +43,14 @@ Round  Slew violations found        Changes                     Route
                                                                 04:21
 ====== ============================ =========================== ==========================================
 
+The two flops of round 2 and their reset nets were not touched by the
+repair: on the round's input and on its repaired database the cells sit at
+the same place and orientation, and ``net23063`` and ``net24085`` keep
+their drivers (``place23063``, ``buf_4``; ``place24085``, ``buf_2``), pins
+and wires, read from both databases. So the router loses the access points
+of pins that did not change, and the cause is in the incremental route, not
+in the cells that the repair moved.
+
 State at this record
 --------------------
 
