@@ -22,8 +22,8 @@ violation.
 Repair stage
 ------------
 
-Every round so far stalled in its incremental route on DRT-1231 at the
-reset pins (RESET_B) of two flops, and handed its repaired database to the
+Every round stalled in its incremental route on DRT-1231 at the reset pins
+(RESET_B) of two flops, and handed its repaired database to the
 route session, which routes the whole design again. In R24 only round 1 did
 so, and rounds 2 and 3 routed clean incrementally in 5.4 minutes each.
 
@@ -39,8 +39,11 @@ Round  Slew violations found        Changes                     Route
                                     13 nets, 13 repeaters       ``line_addr_q[17]``); route session
                                                                 03:05 to 03:51, clean
 3      35                           28 resized, 8 buffers in    stalled at 192 (``u_read_sync`` stage 1,
-                                    19 nets, 12 repeaters       ``zorder_q[11]``); route session from
-                                                                04:21
+                                    19 nets, 12 repeaters       ``zorder_q[11]``); route session 04:21
+                                                                to 05:07, clean
+4      20                           15 resized, 4 buffers in 9  stalled (``line_addr_q[17]`` again,
+                                    nets, 2 repeaters           ``sequence_window_last[0]``); run
+                                                                stopped at 05:26
 ====== ============================ =========================== ==========================================
 
 The two flops of round 2 and their reset nets were not touched by the
@@ -51,9 +54,37 @@ and wires, read from both databases. So the router loses the access points
 of pins that did not change, and the cause is in the incremental route, not
 in the cells that the repair moved.
 
-State at this record
---------------------
+Why the stage did not converge
+------------------------------
 
-This record was written while round 3's route session ran. No figure of the
-repair stage's output, of the finishing stage or of sign-off exists for R28
-yet, so release 1.1 stays at bea910d (R24), and 0171c8a has no sign-off.
+Each route session is a complete route with its own antenna repair (1,365
+diodes in round 1), and the next round finds the slew of the new diode
+nets over the limit. The pins over the slew limit at ss before each round's
+repair, as the stage reports them:
+
+====== ========== ====== ====== ======
+Round  Diode nets SRAM   Other  All
+====== ========== ====== ====== ======
+1      5          3      25     33
+2      56         4      11     71
+3      51         4      23     78
+4      61         1      5      67
+====== ========== ====== ====== ======
+
+In R24 only round 1 needed the route session, rounds 2 and 3 routed
+incrementally, and round 4 found nothing. In R28 every incremental route
+stalled, so every round brought a new set of diodes, and at round 4 the
+stage was no closer to a clean round than at round 2. With its own route
+session at about 50 to 58 minutes, round 4 and round 5 would have ended
+after the time left for this run, and round 5 would have had to find
+nothing for the stage to pass its database on.
+
+Result
+------
+
+R28 was stopped at 05:26, in round 4's incremental route (5 h 14 min after
+its start). It reached no finishing stage and no sign-off, so 0171c8a has no
+sign-off figure and release 1.1 stays at bea910d (R24). The two flow changes
+of 0171c8a are judged only at the global route (R27). Whether they make the
+incremental route stall more often was not shown; the stalling pins of
+round 2 are reset pins of flops that the repair did not change (above).

@@ -36,7 +36,7 @@ R24 bea910d          whole signoff run      +0.251 ns 0         +0.083 ns 0     
 R25 87fb2ca          repair stage (stopped) n/a       n/a       n/a       0          0       6.35 mm2
 R26 e322b1e, trial   global route (6_1)     +0.217 ns 0         +0.120 ns 0          not run 6.35 mm2
 R27 0171c8a, trial   global route (6_1)     +0.210 ns 0         +0.115 ns 0          not run 6.35 mm2
-R28 0171c8a          repair stage (running) n/a       n/a       n/a       0          0       6.35 mm2
+R28 0171c8a          repair stage (stopped) n/a       n/a       n/a       0          0       6.35 mm2
 R29 0171c8a, probe   bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
 R30 6191707, trial   formal, mutant 102     n/a       n/a       n/a       n/a        n/a     n/a
 === ================ ====================== ========= ========= ========= ========== ======= ==================
@@ -93,8 +93,8 @@ stages of 0171c8a, where that change is in the tree stage and the tree
 repair works on the shift reset path, on R24's placement
 (``runs/r27_tree_repair_trial.rst``); its slack is the global-route stage's.
 R28 is ``make signoff`` from a clean clone of 0171c8a with the locked limits
-beside it (``runs/r28_release_run.rst``); its row gives the stage it had
-reached when the record was written, with the detailed route's DRC count.
+beside it (``runs/r28_release_run.rst``), stopped in round 4 of its repair
+stage; its DRC count is the detailed route's.
 R29 ran the bench on the RTL and on mutant 102 with frames of 0.95 to 27.6
 us and reads up to 2 us (``runs/r29_short_frame_probe.rst``).
 R30 was a formal run of mutant 102 under the take-gap contract, which did
