@@ -232,16 +232,19 @@ For each pipe the scheduler walks the layer's lines from Y to Y + HEIGHT - 1,
 and each line in windows of 256 pixels (1,024 bytes in ARGB8888, 512 in
 RGB565; the last window of a line may be shorter). The line address starts at
 BASE and adds STRIDE per line, without a multiplier. A window is split into
-bursts of at most 16 beats, split again at 4 KB boundaries, and the last beat
-of a window carries the window-end bit into the return FIFO. Window w of the
+bursts. Each burst runs to its 16th beat, the next 4 KB boundary or the window
+end, whichever comes first, and the last beat of a window carries the
+window-end bit into the return FIFO. Window w of the
 frame goes to ring slot w mod 4.
 
 A burst may be issued for a pipe when its ring has a free slot (issued
 windows minus consumed windows below 4, or the window is already started) and
 fewer than 16 line bursts are outstanding, which is the depth of the tag FIFO
-in ``lcs_axi_rd``. Of the pipes that may issue, the one with the earliest
-deadline wins, where the deadline is the number of pixels requested but not
-yet consumed (fewest first, lowest pipe on a tie). Bursts of different pipes
+in ``lcs_axi_rd``. A granted pipe competes again once its next burst is
+prepared, 4 to 6 ``mem_clk`` cycles after the grant. Of the pipes with a burst
+ready that may issue, the one with the earliest deadline, as registered in the
+cycle before, wins (fewest first, lowest pipe on a tie). The deadline is the
+number of pixels requested but not yet consumed. Bursts of different pipes
 therefore interleave, and since every line read has ID 0 the data returns in
 that order.
 
