@@ -228,7 +228,8 @@ After any reset of the pixel domain (the port, a clock stop, or a reset of
 rising edge of ``disp_vblank`` after the reset, provided a layer list is
 ready. Lines before it carry coverage 0 (after a reset of ``mem_clk`` alone
 they carry no transfers until the first commit, since the width is not yet
-known).
+known). A line that starts as the pixel domain leaves reset may be absent and
+may set LINE_OVERRUN.
 
 The pixel domain takes an edge only once it runs again. After ``pix_rst_n``
 that is 4 to 48 ``pix_clk`` cycles after the release, and never before the
@@ -246,6 +247,10 @@ A frame is one or the other as a whole, and the frame after the next edge is
 composed in both cases. For example, a ``pix_rst_n`` released 10 cycles before
 the edge that ends frame f may leave frame f+1 composed or uncovered, and
 frame f+2 is composed.
+
+A reset of the pixel domain that comes before the ``mem_clk`` side has taken a
+frame edge may cancel that edge. FRAME then does not count it, and the list
+waits for the next edge.
 
 Line overrun
 ~~~~~~~~~~~~
@@ -277,7 +282,8 @@ pixel comes and how many pixels it sends. Before it can read its first window,
 the pipe discards the windows of the cut line that it has not shown, one at a
 time and each only once it has arrived from memory. Its first pixel can
 therefore come later than 8 cycles after the line start, by a read latency or
-more when windows of the cut line are still to be read. A late line whose
+more when windows of the cut line are still to be read, and the pipe may set
+UNDERRUN for it. A late line whose
 blender takes its whole stall allowance can be cut in turn, and it is then a
 cut line for the line after it, under the same rule. A line that follows a
 complete line starts within 8 cycles again, and the next frame is composed
@@ -291,7 +297,8 @@ Layer list
 
 The list has ``NUM_PIPES`` entries of 32 bytes at ``LIST_BASE``, read in one
 burst. A field's bit positions are within the 32-bit word at the given byte
-offset, and the list is little-endian.
+offset, and the list is little-endian. Bits that the table does not name are
+ignored.
 
 ====== ========== ======== ======================================================
 Offset Field      Bits     Description
@@ -353,7 +360,8 @@ Offset Name        Access Description
 0x04   STATUS      RO     See below
 0x08   LIST_LO     RW     Bits 31:8 give LIST_BASE bits 31:8; bits 7:0 read as 0
 0x0C   LIST_HI     RW     Bits 7:0 give LIST_BASE bits 39:32
-0x10   DISP_SIZE   RW     Bits 11:0 WIDTH, bits 27:16 HEIGHT
+0x10   DISP_SIZE   RW     Bits 11:0 WIDTH, bits 27:16 HEIGHT (must not exceed the
+                          active area of the raster)
 0x14   STOP_CUTOFF RW     Bits 7:0: the last blank line, counted from 0 at the
                           rising edge of ``disp_vblank``, in which a stop may start
 0x18   ERROR       W1C    See below
@@ -363,15 +371,20 @@ Offset Name        Access Description
 Reset values: CTRL 0, LIST_BASE 0, DISP_SIZE 720 lines by 1920 pixels
 (0x02D0_0780), STOP_CUTOFF 18, ERROR 0, FRAME 0.
 
+DISP_SIZE and STOP_CUTOFF are taken when a list read ends, as its last beat
+leaves the read buffer, and apply from that list's commit.
+
 STATUS:
 
 ==== =============== ==========================================================
 Bit  Name            Description
 ==== =============== ==========================================================
 0    SHADOW_READY    A checked list waits for the next commit
-1    LIST_BUSY       A list read is in progress
+1    LIST_BUSY       A list read is in progress, from the list request until
+                     the shadow is written or the read has failed
 2    STOPPED         Same as ``stop_ack``
 3    PIX_RUNNING     The pixel domain is out of reset and in step with mem_clk
+                     (it stays 1 while pix_clk is paused)
 ==== =============== ==========================================================
 
 ERROR (write 1 to clear; a hardware event in the cycle of the clear wins):
@@ -381,7 +394,8 @@ Bits   Name          Description
 ====== ============= ==========================================================
 3:0    RANGE         Entry i failed the range check in the last list read
 11:8   LINE_OVERRUN  Pipe p received a line start before its line was delivered
-19:16  UNDERRUN      Pipe p had no pixel ready during a line
+19:16  UNDERRUN      Pipe p had no pixel ready during a line (set once per
+                     line, at its first gap)
 24     LIST_READ     A list read returned a response other than OKAY
 25     LATE_LIST     No list was ready at a commit edge
 26     LINE_READ     A line read returned a response other than OKAY (its beats
@@ -398,8 +412,8 @@ Clock stop and restart
 
 Software raises ``stop_req`` and waits for ``stop_ack``. The stop starts in
 the first cycle in which ``stop_req`` is high and the raster is in a blank
-line at or before STOP_CUTOFF; a request after the cutoff waits for the next
-vertical blank. The block then stops issuing reads, lets a list read that has
+line at or before the STOP_CUTOFF of the list in use; a request after the
+cutoff waits for the next vertical blank. The block then stops issuing reads, lets a list read that has
 started finish, waits for every outstanding burst, resets the pixel domain,
 stops ``pix_clk`` at its root gate two cycles later and raises ``stop_ack``.
 The stop completes within one frame of the request, provided the blank is
@@ -409,10 +423,16 @@ When ``stop_req`` falls, the clock is restarted and the pixel domain reset is
 released within 16 ``pix_clk`` cycles. ``stop_ack`` falls once the pixel
 domain is out of reset and in step with the ``mem_clk`` side, so the time from
 the fall of ``stop_req`` to the fall of ``stop_ack`` bounds the release.
-Composition resumes at the first rising edge of ``disp_vblank`` after that,
-from the list that was waiting when the stop was taken. If ``stop_req`` falls
+Composition resumes, from the list that was waiting when the stop was taken,
+at the first rising edge of ``disp_vblank`` after the pixel domain runs again
+(a few cycles before ``stop_ack`` falls), with the two outcomes of a release
+close to an edge. If ``stop_req`` falls
 before the stop has started, the request is dropped; once started, a stop
 completes and is then undone at once.
+
+After ``pix_rst_n`` the stop window stays closed until the next rising edge of
+``disp_vblank``. Until the first list is committed after a reset of
+``mem_clk``, a stop starts only in blank line 0.
 
 Resets
 ------
@@ -430,16 +450,21 @@ pix_rst_n      4 ``pix_clk`` cycles     Pipes, raster and pixel copy of the laye
                                         are reset; the ``mem_clk`` side flushes every
                                         pipe and both restart together. Composition
                                         resumes as after a restart.
+                                        Line bursts requested up to four ``mem_clk``
+                                        cycles after the assertion are drained with
+                                        the flush.
 mem_rst_n      4 ``mem_clk`` cycles     Outstanding reads, the list and the line
                                         state are dropped (the fabric is reset with
-                                        it). The pixel domain is reset too, held until
-                                        the ``mem_clk`` side runs, and the first list
-                                        is read again once ENABLE is set.
+                                        it). The pixel domain is reset too, within
+                                        four ``pix_clk`` edges of the assertion, held
+                                        until the ``mem_clk`` side runs, and the
+                                        first list is read again once ENABLE is set.
 cfg_rst_n      4 ``cfg_clk`` cycles     Registers return to their reset values, so
                                         list reads stop (ENABLE is 0). The layers in
                                         use stay on the display. A list read that
                                         ends during the reset takes the reset
-                                        DISP_SIZE and STOP_CUTOFF.
+                                        DISP_SIZE and STOP_CUTOFF. A write not yet
+                                        answered when the reset asserts may be lost.
 cam_rst_n      4 ``cam_clk`` cycles     The three pass-through stages are cleared.
 ============== ======================== =============================================
 
