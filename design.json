@@ -24,7 +24,8 @@
     "rtl/checks/lcs_layer_state_checks.sv",
     "rtl/checks/lcs_axi_rd_checks.sv",
     "rtl/checks/lcs_fetch_sched_checks.sv",
-    "rtl/checks/lcs_desc_fetch_checks.sv"
+    "rtl/checks/lcs_desc_fetch_checks.sv",
+    "rtl/checks/lcs_pipe_checks.sv"
   ],
   "inc": [],
   "clocks": [

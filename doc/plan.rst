@@ -111,16 +111,19 @@ handshake. The ``mem_clk`` side of ``lcs_clock_stop`` has three states:
   active ``mem_clk`` layer copy is disabled. The synchronized consumed counts
   and read pointers are ignored, and the comparison flops of the frame toggle
   and the error toggles copy their synchronized toggles, so no false frame,
-  commit or error is taken. FLUSH ends when ``line_idle`` has been high for
-  three cycles and the pixel side is seen not running; the state is then
-  HOLD. The three cycles cover the toggles that a pixel domain reset flips,
-  which pass two more flops than ``pix_run`` and so arrive up to two cycles
-  after the flush has started.
+  commit or error is taken. A launch that waits is dropped, and a commit
+  that waits with it puts its list back (``shadow_ready``). FLUSH ends when
+  ``line_idle`` has been high and the pixel side has been seen not running
+  for four cycles; the state is then HOLD. The four cycles cover the toggles
+  that a pixel domain reset flips, which pass two more flops than
+  ``pix_run`` and so arrive up to three cycles after the pixel side is seen
+  not running. After a reset of ``mem_clk`` with ``pix_clk`` paused or slow,
+  that is long after the flush has started.
 * HOLD: ``mem_hold`` is high and the ``mem_clk`` copy's display width and
   stop cutoff are held stable. A frame toggle that arrives now is kept
   pending. HOLD ends when the pixel side is seen running; the state is RUN.
 * RUN: frame toggles are taken. If the pixel side is seen not running, the
-  state is FLUSH.
+  state is FLUSH. STATUS.PIX_RUNNING is high in RUN only.
 
 The pixel side (``pix_run``, on the ungated ``pix_clk``) is cleared by any
 pixel domain reset. It rises once the reset copies have been released and
@@ -201,29 +204,50 @@ The clock of each unit is given in parentheses.
 Layer list and commit
 ~~~~~~~~~~~~~~~~~~~~~
 
-``lcs_desc_fetch`` starts a list read when ENABLE is set, ``shadow_ready`` is
+``lcs_desc_fetch`` starts a list read when ENABLE is set, ``shadow_busy`` is
 low, no read is busy, ``stop_hold`` is low and a read is pending. A read is
 pending after the ``mem_clk`` reset and after every frame start that
-``lcs_layer_state`` takes. So a list that failed is read again in the next
-frame, which mends a single failed read. When the burst ends with every beat
-OKAY, the shadow is written in one cycle and ``shadow_ready`` rises; while it
-is high the shadow is never written.
+``lcs_layer_state`` launches, unless a read starts in the cycle of that frame
+start, which is then the new frame's read. So a list that failed is read
+again in the next frame, which mends a single failed read. When the burst
+ends with every beat OKAY, the shadow is written in one cycle and
+``shadow_ready`` rises. ``shadow_busy`` is high while a list waits and from
+its commit until the ``mem_clk`` copy has loaded it, and while it is high the
+shadow is never written.
 
 At the rising edge of ``disp_vblank`` (``vblank_rise`` from ``lcs_raster``),
-while ``pix_run`` is high, the pixel side of ``lcs_layer_state`` toggles
-``frame_toggle`` and sets ``frame_commit`` to the synchronized
-``shadow_ready``. If that is high, the pixel copy loads the shadow in the next
-cycle, through one registered load enable per pipe. ``frame_commit`` changes
-only together with the toggle, so it is stable when the ``mem_clk`` side
-samples it.
+while ``pix_run`` is high, the pixel side of ``lcs_layer_state`` sets
+``frame_commit`` to the synchronized ``shadow_ready``. In the next cycle it
+loads the pixel copy from the shadow if that was high, through one registered
+load enable per pipe, and toggles ``frame_toggle``. The toggle leaves the
+pixel side only once the copy is made, even when ``pix_clk`` pauses just
+after the edge. ``frame_commit`` has no reset and changes a cycle before the
+toggle, so it is stable whenever the ``mem_clk`` side samples it, and a pixel
+domain reset cannot clear it under a take.
 
-The ``mem_clk`` side takes a toggle only in RUN and only when the scheduler
-has issued every window of the current frame (``frame_busy`` low), so a late
-frame is finished first. Taking it pulses ``frame_start``, increments FRAME,
-and, if ``frame_commit`` is set, loads the ``mem_clk`` copy from the shadow
-and clears ``shadow_ready``; if not, it sets ERROR.LATE_LIST. The scheduler
-then restarts every pipe at its layer's first line. The pixel side does the
-same at its frame start.
+The ``mem_clk`` side takes every toggle in RUN as it arrives. Taking it
+increments FRAME and, if ``frame_commit`` is set, clears ``shadow_ready`` and
+marks a commit; if not, it sets ERROR.LATE_LIST. Each take asks for a launch
+of the frame's line reads. While a launch waits (``frame_abort``), the
+scheduler ends each pipe's walk at its next window boundary, and the launch
+comes once no walk or request is left and every issued window has been
+consumed (``frame_drained``). Edges taken before the launch share it. The
+launch loads the ``mem_clk`` copy from the shadow if a commit is marked,
+pulses ``frame_start`` two cycles later, which restarts every pipe of the
+scheduler at its layer's first line and makes a list read pending, and flips
+the launch toggle towards the pixel side together with the frame toggle
+value that it covers.
+
+From its frame start (``pix_frame_start``) each pipe discards every window
+until the launch arrives (``pix_frame_launch``), and then restarts its window
+sequence with the pixel copy's sizes. The ring is empty at that point,
+because the launch waited until every issued window was consumed, and the
+launch toggle crosses well ahead of the new frame's first beat. The pixel
+side passes over a launch that does not cover its latest frame edge, since
+the ``mem_clk`` side takes that edge and launches again. Normally the launch
+comes a few cycles after the edge. After a read stall longer than the blank,
+every edge in between is counted, the late frames underrun, and the frame
+after the launch is composed in step.
 
 Line fetch
 ~~~~~~~~~~
@@ -293,9 +317,8 @@ address, SRAM read, capture, expansion, alpha, output slice.
 If a line start comes before the line has been delivered, the pipe drops the
 rest of the line and sets LINE_OVERRUN. The windows of that line not yet
 consumed are discarded one at a time, each when its slot has been filled, so
-the consumed count steps by one. At each frame start the windows of the frame
-not yet consumed are discarded the same way before the new frame's windows
-are read. If a covered pixel is due and its slot is not filled, the pipe holds
+the consumed count steps by one. From each frame start until the launch of
+the new frame's reads, every window is discarded the same way. If a covered pixel is due and its slot is not filled, the pipe holds
 ``blend_valid`` low and sets UNDERRUN.
 
 Unit connections
@@ -320,14 +343,16 @@ list_busy              desc_fetch   clock_stop,      a list read is in progress
                                     regs
 range_error[P-1:0]     desc_fetch   cfg_regs         with shadow_we; replaces ERROR.RANGE
 list_read_error        desc_fetch   cfg_regs         pulse
-shadow_ready           layer_state  desc_fetch, regs level (mem_clk)
-frame_start            layer_state  sched,           a frame toggle was taken (mem_clk pulse)
+shadow_ready           layer_state  regs             level (mem_clk)
+shadow_busy            layer_state  desc_fetch       a list waits or is not yet loaded (mem_clk)
+frame_start            layer_state  sched,           a frame was launched (mem_clk pulse)
                                     desc_fetch
+frame_abort            layer_state  fetch_sched      a launch waits: end walks at window ends
 frame_count[15:0]      layer_state  cfg_regs         FRAME
 late_list              layer_state  cfg_regs         pulse
 mem_layers             layer_state  fetch_sched      mem_clk copy, layer_t per pipe
 mem_display            layer_state  layer_state(pix) held stable in HOLD
-frame_busy             fetch_sched  layer_state      windows of this frame are still to issue
+frame_drained          fetch_sched  layer_state      no walk or request, every window consumed
 line_ar_*              fetch_sched  axi_rd           valid, ready, addr[39:0], len[3:0],
                                                      pipe[2:0], window_end
 fifo_room              return_fifo  axi_rd           per pipe, one more beat fits (mem_clk)
@@ -341,11 +366,11 @@ line_read_error        axi_rd       cfg_regs         pulse
 mem_flush              clock_stop   sched, axi_rd,   FLUSH state
                                     fifo, regs,
                                     layer_state
-mem_run                clock_stop   layer_state      RUN state
+mem_run                clock_stop   layer_state,     RUN state, STATUS.PIX_RUNNING
+                                    regs
 stop_hold              clock_stop   sched,           DRAIN to RESTART
                                     desc_fetch
 stop_ack               clock_stop   port, regs       STOPPED
-pix_running            clock_stop   cfg_regs         synchronized pix_run (mem_clk)
 fifo_rd_*              return_fifo  pipe             valid, data[127:0], window_end, pop
 vblank_rise            raster       layer_state,     frame edge (gated pix_clk pulse)
                                     pipes
@@ -357,6 +382,7 @@ pix_start              clock_stop   layer_state      pulse in the cycle pix_run 
 pix_layers             layer_state  pipes            pixel copy, per pipe
 pix_display            layer_state  pipes            display width and stop cutoff
 pix_frame_start        layer_state  pipes            per pipe, the cycle after vblank_rise
+pix_frame_launch       layer_state  pipes            per pipe, the launch of the frame's reads
 overrun_toggle         pipe         cfg_regs         per pipe, synchronized there
 underrun_toggle        pipe         cfg_regs         per pipe, synchronized there
 pix_gate_enable        clock_stop   u_pix_gate       root gate enable (ungated pix_clk)

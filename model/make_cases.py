@@ -444,25 +444,18 @@ def case_saturation():
 
 
 def case_short_frame():
-    # A frame of 160 cycles (1.8 us), under the interface's 6 us, with reads near 2 us. The mem side is still
-    # issuing a frame's windows when the next edge comes, so edges are taken late; the take-gap assertion of
-    # the layer state must fail here. Every list moves each layer to a new page, so that a layer copy taken
-    # from the wrong list shows in the read addresses. No bench run checks the expectations.
+    # A frame of 8 pix_clk cycles, far under the interface's minimum of 32. The next frame edge reaches the
+    # mem_clk side before the fall of shadow_ready can have passed to the pixel side, so the take-gap
+    # assertion of the layer state must fail here. No bench run checks the expectations.
     b = Builder("short_frame", 6005)
-    b.raster(16, 4, 16, 1, 0)
+    b.raster(2, 1, 2, 1, 0)
     b.set_list_base(0x00_0007_0000)
-    common(b, 100, (120, 180))
-    layers = [layer(0x0b_0000_0000, 64, 0, 255, 0, 0, 0, 16, 4),
-              layer(0x0b_0100_0000, 32, 1, 200, 1, 0, 0, 16, 4),
-              layer(0x0b_0200_0000, 64, 0, 128, 2, 0, 0, 16, 4),
-              layer(0x0b_0300_0000, 32, 1, 77, 3, 0, 0, 16, 4)]
+    common(b, 40, (3, 6))
+    layers = [layer(0x0b_0000_0000, 16, 0, 255, 0, 0, 0, 2, 1),
+              layer(0x0b_0100_0000, 16, 1, 200, 1, 0, 0, 2, 1)]
     b.write_list(0, layers)
-    for frame in range(1, 100):
-        new = [Entry(**{**entry.__dict__, "alpha": (entry.alpha + 37 * frame) % 256,
-                        "base": (entry.base & ~0xff_ffff) + 0x1000 * (frame % 64)}) for entry in layers]
-        b.write_list(frame, new, layers)
-        layers = new
     b.uncovered = {0}
+    b.deferred = set(range(1, 11))
     return b
 
 

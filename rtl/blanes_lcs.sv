@@ -87,6 +87,7 @@ module blanes_lcs
   logic [ADDR_WIDTH-1:8]  cfg_list_base;
   display_t               cfg_display;
   logic                   shadow_ready;
+  logic                   shadow_busy;
   logic                   list_busy;
   logic [15:0]            frame_count;
   logic [NUM_PIPES-1:0]   range_error;
@@ -109,7 +110,8 @@ module blanes_lcs
 
   // Layer copies and frames
   logic                   frame_start;
-  logic                   frame_busy;
+  logic                   frame_abort;
+  logic                   frame_drained;
   layer_t [NUM_PIPES-1:0] mem_layers;
   layer_t [NUM_PIPES-1:0] pix_layers;
   // mem_display is read inside lcs_layer_state, and the pixel side needs no display height.
@@ -118,6 +120,7 @@ module blanes_lcs
   display_t               pix_display;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_PIPES-1:0]   pix_frame_start;
+  logic [NUM_PIPES-1:0]   pix_frame_launch;
 
   // Line reads
   logic                   line_ar_valid;
@@ -138,7 +141,6 @@ module blanes_lcs
   logic                   mem_flush;
   logic                   mem_run;
   logic                   stop_hold;
-  logic                   pix_running;
   logic                   pix_run;
   logic                   pix_start;
 
@@ -233,7 +235,7 @@ module blanes_lcs
     .shadow_ready    (shadow_ready),
     .list_busy       (list_busy),
     .stop_ack        (stop_ack),
-    .pix_running     (pix_running),
+    .pix_running     (mem_run),
     .frame_count     (frame_count),
     .shadow_we       (shadow_we),
     .range_error     (range_error),
@@ -254,7 +256,7 @@ module blanes_lcs
     .cfg_enable      (cfg_enable),
     .cfg_list_base   (cfg_list_base),
     .cfg_display     (cfg_display),
-    .shadow_ready    (shadow_ready),
+    .shadow_ready    (shadow_busy),
     .frame_start     (frame_start),
     .stop_hold       (stop_hold),
     .desc_ar_valid   (desc_ar_valid),
@@ -285,8 +287,10 @@ module blanes_lcs
     .shadow_display  (shadow_display),
     .mem_flush       (mem_flush),
     .mem_run         (mem_run),
-    .frame_busy      (frame_busy),
+    .frame_drained   (frame_drained),
     .shadow_ready    (shadow_ready),
+    .shadow_busy     (shadow_busy),
+    .frame_abort     (frame_abort),
     .frame_start     (frame_start),
     .frame_count     (frame_count),
     .late_list       (late_list),
@@ -297,7 +301,8 @@ module blanes_lcs
     .pix_start       (pix_start),
     .pix_layers      (pix_layers),
     .pix_display     (pix_display),
-    .pix_frame_start (pix_frame_start)
+    .pix_frame_start (pix_frame_start),
+    .pix_frame_launch (pix_frame_launch)
   );
 
   // Line fetch
@@ -308,7 +313,8 @@ module blanes_lcs
     .rst_n              (mem_reset_n),
     .mem_layers         (mem_layers),
     .frame_start        (frame_start),
-    .frame_busy         (frame_busy),
+    .frame_abort        (frame_abort),
+    .frame_drained      (frame_drained),
     .stop_hold          (stop_hold),
     .mem_flush          (mem_flush),
     .line_idle          (line_idle),
@@ -391,7 +397,6 @@ module blanes_lcs
     .stop_hold       (stop_hold),
     .mem_flush       (mem_flush),
     .mem_run         (mem_run),
-    .pix_running     (pix_running),
     .pix_clk         (pix_clk),
     .pix_rst_n       (pix_rst_n),
     .test_mode       (test_mode),
@@ -448,6 +453,7 @@ module blanes_lcs
       .line_y             (line_y),
       .vblank_rise        (vblank_rise),
       .pix_frame_start    (pix_frame_start[p]),
+      .pix_frame_launch   (pix_frame_launch[p]),
       .layer_enable       (pix_layers[p].enable),
       .layer_format       (pix_layers[p].format),
       .layer_alpha        (pix_layers[p].alpha),

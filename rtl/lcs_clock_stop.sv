@@ -17,7 +17,6 @@ module lcs_clock_stop (
   output logic stop_hold,
   output logic mem_flush,
   output logic mem_run,
-  output logic pix_running,
 
   // ungated pix_clk side
   input  logic pix_clk,
@@ -49,11 +48,12 @@ module lcs_clock_stop (
   sync_state_t sync_state;
   sync_state_t sync_next;
 
+  logic pix_running;
   logic stop_req_q;
   logic stop_window_mem;
   logic gate_closed_mem;
   logic drain_quiet;
-  logic [2:0] flush_done_q;
+  logic [3:0] flush_done_q;
   logic flush_done;
   logic stop_reset;
   logic mem_hold;
@@ -133,8 +133,9 @@ module lcs_clock_stop (
   // flush_done says the write pointers and counts were cleared at least three cycles before the hold is
   // shown, and mem_hold rises one cycle after mem_flush falls, so the pixel side sees the cleared pointers
   // and the end of the flush before it can start. The frame and error toggles that a pixel reset flips
-  // reach their comparison flops up to two cycles after the flush starts, and only a flush still under way
-  // copies them instead of taking them, so the flush lasts at least four cycles.
+  // reach their comparison flops up to three cycles after the pixel side is seen not running, and only a
+  // flush still under way copies them instead of taking them. So the count starts only once pix_running
+  // is low, which after a mem_clk reset may be long after the flush began (pix_clk paused or slow).
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       sync_state <= SYNC_FLUSH;
@@ -147,15 +148,15 @@ module lcs_clock_stop (
       mem_flush <= sync_next == SYNC_FLUSH;
       mem_hold <= sync_state == SYNC_HOLD;
       mem_run <= sync_next == SYNC_RUN;
-      if (mem_flush && line_idle) begin
-        flush_done_q <= {flush_done_q[1:0], 1'b1};
+      if (mem_flush && line_idle && !pix_running) begin
+        flush_done_q <= {flush_done_q[2:0], 1'b1};
       end else begin
         flush_done_q <= '0;
       end
     end
   end
 
-  assign flush_done = flush_done_q[2];
+  assign flush_done = flush_done_q[3];
 
   // Stop sequence
   always_comb begin

@@ -2,8 +2,9 @@
 // Each pipe walks its layer's lines in windows of 256 pixels and cuts every window into bursts of at most 16
 // beats that never cross a 4 KB page. A pipe may issue when its ring has a free slot or the window is already
 // under way, and of those pipes the one with the fewest pixels requested but not yet consumed wins. Every beat
-// in flight has a ring slot, so its return FIFO always drains. The wide address sums are precomputed a cycle or
-// two ahead and the deadline compare is registered, so no cycle carries a long carry chain.
+// in flight has a ring slot, so its return FIFO always drains. A frame edge taken during a walk ends it at the
+// next window boundary. The wide address sums are precomputed a cycle or two ahead and the deadline compare is
+// registered, so no cycle carries a long carry chain.
 module lcs_fetch_sched
   import lcs_pkg::*;
 #(
@@ -17,7 +18,8 @@ module lcs_fetch_sched
   input  layer_t [NUM_PIPES-1:0]        mem_layers,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                          frame_start,
-  output logic                          frame_busy,
+  input  logic                          frame_abort,
+  output logic                          frame_drained,
 
   input  logic                          stop_hold,
   input  logic                          mem_flush,
@@ -52,6 +54,7 @@ module lcs_fetch_sched
   logic [NUM_PIPES-1:0]  wins;
   logic [NUM_PIPES-1:0]  grant;
   logic [NUM_PIPES-1:0]  pipe_busy;
+  logic [NUM_PIPES-1:0]  pipe_unconsumed;
   logic [NUM_PIPES-1:0]  burst_end;
   logic [ADDR_WIDTH-1:0] burst_addr [NUM_PIPES];
   logic [3:0]            burst_len [NUM_PIPES];
@@ -198,6 +201,11 @@ module lcs_fetch_sched
       end else begin
         case (state_q)
           PIPE_WINDOW: begin
+            if (frame_abort) begin
+              state_q <= PIPE_IDLE;
+            end else begin
+              state_q <= PIPE_BURST;
+            end
             window_pixels_q <= window_size;
             window_pixels_left_q <= window_size;
             window_last_q <= rgb565 ? 6'((window_size - 9'd1) >> 3) : 6'((window_size - 9'd1) >> 2);
@@ -207,7 +215,6 @@ module lcs_fetch_sched
             end else begin
               line_pixels_q <= '0;
             end
-            state_q <= PIPE_BURST;
           end
 
           PIPE_BURST: begin
@@ -233,6 +240,8 @@ module lcs_fetch_sched
             window_first_q <= 1'b0;
             if (!burst_end_q) begin
               state_q <= PIPE_BURST;
+            end else if (frame_abort) begin
+              state_q <= PIPE_IDLE;
             end else if (line_pixels_q != 12'd0) begin
               state_q <= PIPE_WINDOW;
             end else if (lines_left_q != 12'd0) begin
@@ -243,12 +252,16 @@ module lcs_fetch_sched
           end
 
           PIPE_LINE: begin
+            if (frame_abort) begin
+              state_q <= PIPE_IDLE;
+            end else begin
+              state_q <= PIPE_WINDOW;
+            end
             line_addr_q <= line_next_q;
             page_q <= line_next_q[39:12];
             offset_q <= line_next_q[11:4];
             lines_left_q <= lines_left_q - 12'd1;
             line_pixels_q <= mem_layers[p].width;
-            state_q <= PIPE_WINDOW;
           end
 
           default: begin
@@ -305,6 +318,7 @@ module lcs_fetch_sched
 
     assign eligible[p] = eligible_q;
     assign pipe_busy[p] = state_q != PIPE_IDLE;
+    assign pipe_unconsumed[p] = issued_q != consumed_q;
     assign burst_addr[p] = {page_q, offset_q, 4'h0};
     assign burst_len[p] = burst_len_q;
     assign burst_end[p] = burst_end_q;
@@ -388,6 +402,7 @@ module lcs_fetch_sched
   assign line_ar_pipe = request_pipe_q;
   assign line_ar_window_end = request_end_q;
 
-  assign frame_busy = (pipe_busy != '0) || request_valid_q;
+  // Drained: no walk, no request waiting and every issued window consumed by its pipe
+  assign frame_drained = (pipe_busy == '0) && (pipe_unconsumed == '0) && !request_valid_q;
 
 endmodule

@@ -1,8 +1,10 @@
 // Shadow, mem_clk and pixel copies of the layers, and the frame commit
 // The list fetch writes the shadow and raises shadow_ready, and the shadow stays untouched until a commit
-// takes it. At each frame edge the pixel side toggles frame_toggle and records in frame_commit whether it
-// saw shadow_ready, loading its own copy one cycle later if so. The mem_clk side takes the synchronized
-// toggle in RUN once the scheduler has issued the frame, and loads its copy only when frame_commit is set.
+// has loaded both copies. At each frame edge the pixel side records in frame_commit whether it saw
+// shadow_ready, and one cycle later loads its copy if so and flips frame_toggle. The mem_clk side takes
+// every toggle in RUN at once, counting the frame and freeing shadow_ready on a commit, and launches the
+// frame once the scheduler has drained the one before: its copy loads, the scheduler starts, and a launch
+// toggle tells the pipes which frame edge the new line reads belong to.
 module lcs_layer_state
   import lcs_pkg::*;
 #(
@@ -19,8 +21,10 @@ module lcs_layer_state
   input  display_t               shadow_display,
   input  logic                   mem_flush,
   input  logic                   mem_run,
-  input  logic                   frame_busy,
+  input  logic                   frame_drained,
   output logic                   shadow_ready,
+  output logic                   shadow_busy,
+  output logic                   frame_abort,
   output logic                   frame_start,
   output logic [15:0]            frame_count,
   output logic                   late_list,
@@ -33,7 +37,8 @@ module lcs_layer_state
   input  logic                   pix_start,
   output layer_t [NUM_PIPES-1:0] pix_layers,
   output display_t               pix_display,
-  output logic [NUM_PIPES-1:0]   pix_frame_start
+  output logic [NUM_PIPES-1:0]   pix_frame_start,
+  output logic [NUM_PIPES-1:0]   pix_frame_launch
 );
 
   // mem_clk side
@@ -47,6 +52,11 @@ module lcs_layer_state
   logic                   toggle_seen;
   logic                   toggle_taken_q;
   logic                   take;
+  logic                   start_pending_q;
+  logic                   commit_pending_q;
+  logic                   launch;
+  logic                   launch_toggle_q;
+  logic                   launch_cover_q;
   logic [NUM_PIPES-1:0]   commit_load_q;
   logic                   display_load_q;
   logic                   start_delay_q;
@@ -59,6 +69,11 @@ module lcs_layer_state
   logic                   frame_edge;
   logic                   frame_toggle_q;
   logic                   frame_commit_q;
+  logic                   edge_delay_q;
+  logic                   launch_sync;
+  logic                   launch_seen_q;
+  logic                   launch_match;
+  logic [NUM_PIPES-1:0]   pix_launch_q;
   logic [NUM_PIPES-1:0]   pix_load_q;
   logic                   pix_display_load_q;
   logic [NUM_PIPES-1:0]   pix_frame_start_q;
@@ -76,12 +91,15 @@ module lcs_layer_state
     end
   end
 
+  // A taken commit frees shadow_ready at once, so that the next frame edge finds no list unless a new one
+  // is read, but the shadow stays busy until the launch has loaded the mem_clk copy from it. A flush that
+  // drops the launch puts the list back, since the pixel copy it went to has been reset.
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       shadow_ready_q <= 1'b0;
-    end else if (shadow_we) begin
+    end else if (shadow_we || (mem_flush && commit_pending_q)) begin
       shadow_ready_q <= 1'b1;
-    end else if (display_load_q) begin
+    end else if (take && frame_commit_q) begin
       shadow_ready_q <= 1'b0;
     end
   end
@@ -105,26 +123,64 @@ module lcs_layer_state
   end
 
   assign toggle_seen = toggle_delay_q[1];
-  assign take = mem_run && !frame_busy && !start_delay_q && !frame_start_q && (toggle_seen != toggle_taken_q);
+  assign take = mem_run && (toggle_seen != toggle_taken_q);
 
   // Take
-  // frame_commit_q changes only with the toggle, so it is stable whenever the toggle is seen here.
+  // frame_commit_q is written a pixel cycle before the toggle flips and never reset, so it is stable
+  // whenever the toggle is seen here, and a pixel reset cannot clear it under a take.
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       toggle_taken_q <= 1'b0;
-      start_delay_q <= 1'b0;
-      frame_start_q <= 1'b0;
       late_list_q <= 1'b0;
       frame_count_q <= '0;
     end else begin
       if (mem_flush || take) begin
         toggle_taken_q <= toggle_seen;
       end
-      start_delay_q <= take;
-      frame_start_q <= start_delay_q;
       late_list_q <= take && !frame_commit_q;
       if (take) begin
         frame_count_q <= frame_count_q + 16'd1;
+      end
+    end
+  end
+
+  // Launch
+  // Edges taken before the launch share one frame of line reads. While a launch waits, the scheduler
+  // ends its walk at the next window boundary, and the launch comes once every window it issued has
+  // been consumed or discarded by the pipes. A flush drops a waiting launch with its commit.
+  assign launch = start_pending_q && frame_drained && mem_run && !take && !start_delay_q && !frame_start_q;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      start_pending_q <= 1'b0;
+      commit_pending_q <= 1'b0;
+      start_delay_q <= 1'b0;
+      frame_start_q <= 1'b0;
+      launch_toggle_q <= 1'b0;
+      launch_cover_q <= 1'b0;
+    end else begin
+      if (mem_flush) begin
+        start_pending_q <= 1'b0;
+      end else if (take) begin
+        start_pending_q <= 1'b1;
+      end else if (launch) begin
+        start_pending_q <= 1'b0;
+      end
+      if (mem_flush) begin
+        commit_pending_q <= 1'b0;
+      end else if (take && frame_commit_q) begin
+        commit_pending_q <= 1'b1;
+      end else if (launch) begin
+        commit_pending_q <= 1'b0;
+      end
+      start_delay_q <= launch;
+      frame_start_q <= start_delay_q;
+      if (mem_flush) begin
+        launch_toggle_q <= 1'b0;
+        launch_cover_q <= 1'b0;
+      end else if (launch) begin
+        launch_toggle_q <= !launch_toggle_q;
+        launch_cover_q <= toggle_taken_q;
       end
     end
   end
@@ -138,7 +194,7 @@ module lcs_layer_state
       if (!mem_rst_n) begin
         commit_load_q[p] <= 1'b0;
       end else begin
-        commit_load_q[p] <= take && frame_commit_q;
+        commit_load_q[p] <= launch && commit_pending_q;
       end
     end
   end
@@ -148,7 +204,7 @@ module lcs_layer_state
     if (!mem_rst_n) begin
       display_load_q <= 1'b0;
     end else begin
-      display_load_q <= take && frame_commit_q;
+      display_load_q <= launch && commit_pending_q;
     end
   end
 
@@ -174,6 +230,8 @@ module lcs_layer_state
   end
 
   assign shadow_ready = shadow_ready_q;
+  assign shadow_busy = shadow_ready_q || commit_pending_q;
+  assign frame_abort = start_pending_q;
   assign frame_start = frame_start_q;
   assign frame_count = frame_count_q;
   assign late_list = late_list_q;
@@ -190,13 +248,23 @@ module lcs_layer_state
 
   assign frame_edge = vblank_rise && pix_run;
 
+  // The toggle flips on the edge that loads the pixel copy, so the mem_clk side can neither take it nor
+  // free the shadow before that copy is made, even when pix_clk pauses right after the frame edge.
+  always_ff @(posedge pix_clk) begin
+    if (frame_edge) begin
+      frame_commit_q <= ready_sync;
+    end
+  end
+
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
+      edge_delay_q <= 1'b0;
       frame_toggle_q <= 1'b0;
-      frame_commit_q <= 1'b0;
-    end else if (frame_edge) begin
-      frame_toggle_q <= !frame_toggle_q;
-      frame_commit_q <= ready_sync;
+    end else begin
+      edge_delay_q <= frame_edge;
+      if (edge_delay_q) begin
+        frame_toggle_q <= !frame_toggle_q;
+      end
     end
   end
 
@@ -219,6 +287,37 @@ module lcs_layer_state
       pix_display_load_q <= 1'b0;
     end else begin
       pix_display_load_q <= frame_edge && ready_sync;
+    end
+  end
+
+  // Launch on the pixel side
+  // A launch that does not cover the latest frame edge is passed over, since the mem_clk side has taken
+  // or will take that edge and launch again. launch_cover_q is stable while the launch toggle crosses.
+  lcs_sync u_launch_sync (
+    .clk      (pix_clk),
+    .rst_n    (pix_rst_n),
+    .async_in (launch_toggle_q),
+    .sync_out (launch_sync)
+  );
+
+  assign launch_match = (launch_sync != launch_seen_q) && (launch_cover_q == frame_toggle_q) && !edge_delay_q;
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      launch_seen_q <= 1'b0;
+    end else begin
+      launch_seen_q <= launch_sync;
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PIPES; p++) begin : g_pix_launch
+    (* keep *)
+    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+      if (!pix_rst_n) begin
+        pix_launch_q[p] <= 1'b0;
+      end else begin
+        pix_launch_q[p] <= launch_match && !frame_edge;
+      end
     end
   end
 
@@ -249,5 +348,6 @@ module lcs_layer_state
   assign pix_layers = pix_layers_q;
   assign pix_display = pix_display_q;
   assign pix_frame_start = pix_frame_start_q;
+  assign pix_frame_launch = pix_launch_q;
 
 endmodule

@@ -2,8 +2,8 @@
 // Beats from the return FIFO fill the window slots of the ring in order, two words per cycle, and a slot is
 // marked filled once the last beat of its window is written. The read side follows the window sequence of
 // the frame (layer line, window in line). Windows that the pixel output will not read, the rest of a
-// dropped line or of the frame, are discarded one at a time once they are filled, so the consumed count
-// sent to the scheduler steps by one.
+// dropped line or every window after a frame edge until the launch of the new frame's reads, are
+// discarded one at a time once they are filled, so the consumed count sent to the scheduler steps by one.
 module lcs_pipe
   import lcs_pkg::*;
 (
@@ -21,6 +21,7 @@ module lcs_pipe
   input  logic [COORD_WIDTH-1:0] line_y,
   input  logic                   vblank_rise,
   input  logic                   pix_frame_start,
+  input  logic                   pix_frame_launch,
   input  logic                   layer_enable,
   input  logic                   layer_format,
   input  logic [7:0]             layer_alpha,
@@ -50,18 +51,15 @@ module lcs_pipe
   logic [1:0]             read_slot;
   logic [COORD_WIDTH-1:0] sequence_line;
   logic [3:0]             sequence_window;
-  logic [COORD_WIDTH-1:0] sequence_height;
   logic [3:0]             sequence_window_last;
   logic [COORD_WIDTH-1:0] goal;
   logic                   frame_pending;
   logic [2:0]             consumed_count;
   logic [2:0]             consumed_next;
   logic                   behind;
-  logic                   frame_end;
   logic                   advance_last;
   logic                   discard;
   logic                   advance;
-  logic                   frame_done;
 
   logic                   window_done;
   logic                   goal_load;
@@ -102,23 +100,20 @@ module lcs_pipe
 
   // Window sequence
   // A window is discarded while the sequence is behind the goal, which is the first window of the line being
-  // shown or, after a frame edge, the end of the old frame. The new frame's sizes are taken once the old
-  // frame has been discarded, at least a cycle after the pixel copy of the layer has been loaded. The
-  // compares are registered, so no window is discarded in the cycle after the sequence has moved, when
-  // they are one step old.
+  // shown, and every window is discarded from a frame edge until the launch of the new frame's reads. The
+  // mem_clk side launches only once every window issued before has been consumed, so the launch finds the
+  // ring empty and the sequence restarts with the sizes of the pixel copy. The compares are registered, so
+  // no window is discarded in the cycle after the sequence has moved, when they are one step old.
   assign discard = slot_filled[read_slot] && behind && !advance_last;
   assign advance = window_done || discard;
-  assign frame_done = frame_pending && frame_end && !advance_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       behind <= 1'b0;
-      frame_end <= 1'b0;
       advance_last <= 1'b0;
     end else begin
-      behind <= frame_pending ? (sequence_line < sequence_height) : (sequence_line < goal);
-      frame_end <= sequence_line >= sequence_height;
-      advance_last <= advance || frame_done || pix_frame_start || goal_load;
+      behind <= frame_pending || (sequence_line < goal);
+      advance_last <= advance || pix_frame_launch || pix_frame_start || goal_load;
     end
   end
 
@@ -131,7 +126,6 @@ module lcs_pipe
       read_slot <= '0;
       sequence_line <= '0;
       sequence_window <= '0;
-      sequence_height <= '0;
       sequence_window_last <= '0;
       goal <= '0;
       frame_pending <= 1'b0;
@@ -156,16 +150,15 @@ module lcs_pipe
         end else begin
           sequence_window <= sequence_window + 4'd1;
         end
-      end else if (frame_done) begin
+      end else if (pix_frame_launch) begin
         sequence_line <= '0;
         sequence_window <= '0;
-        sequence_height <= layer_enable ? layer_height : '0;
         sequence_window_last <= 4'((layer_width - 1'b1) >> 8);
       end
 
       if (pix_frame_start) begin
         frame_pending <= 1'b1;
-      end else if (frame_done) begin
+      end else if (pix_frame_launch) begin
         frame_pending <= 1'b0;
       end
 

@@ -72,8 +72,8 @@ reason = "Gray-coded FIFO pointers and consumed-window counts; synthesis merges 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*frame_toggle_q*", "u_layer_state.shadow_ready", "*overrun_toggle*", "*underrun_toggle*"]
-reason = "frame toggle, shadow_ready level and the per-pipe error toggles"
+from = ["*frame_toggle_q*", "u_layer_state.shadow_ready", "*launch_toggle_q*", "*overrun_toggle*", "*underrun_toggle*"]
+reason = "frame toggle, shadow_ready level, launch toggle and the per-pipe error toggles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,8 +87,8 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 
 [[crossing]]
 scheme = "qualified"
-from = ["*shadow_q*", "*shadow_display_q*", "u_layer_state.mem_display", "*frame_commit_q*"]
-reason = "layer list and display fields held stable while the synchronized shadow_ready, frame toggle or mem_hold (pix_start) qualifies the load"
+from = ["*shadow_q*", "*shadow_display_q*", "u_layer_state.mem_display", "*frame_commit_q*", "*launch_cover_q*"]
+reason = "layer list and display fields held stable while the synchronized shadow_ready or mem_hold (pix_start) qualifies the load; frame_commit_q is written a pixel cycle before the frame toggle flips and has no reset, and launch_cover_q changes only with the launch toggle, so each is stable when its synchronized toggle is seen"
 
 [[crossing]]
 scheme = "reset"

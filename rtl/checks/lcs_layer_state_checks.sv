@@ -16,6 +16,10 @@ module lcs_layer_state_checks #(
   input logic                           mem_flush,
   input logic                           mem_run,
   input logic                           take,
+  input logic                           launch,
+  input logic                           commit_pending_q,
+  input logic                           start_pending_q,
+  input logic                           frame_drained,
   input logic                           frame_commit_q,
   input logic                           frame_start_q,
   input logic [1:0]                     toggle_delay_q,
@@ -23,12 +27,12 @@ module lcs_layer_state_checks #(
   input logic                           toggle_taken_q
 );
 
-  logic commit_taken;
+  logic commit_launched;
 
-  assign commit_taken = take && frame_commit_q;
+  assign commit_launched = launch && commit_pending_q;
 
   // Shadow written only when free, and all at once
-  assert property (@(posedge mem_clk) disable iff (!mem_rst_n) shadow_we |-> !shadow_ready_q);
+  assert property (@(posedge mem_clk) disable iff (!mem_rst_n) shadow_we |-> !shadow_ready_q && !commit_pending_q);
   assert property (@(posedge mem_clk) disable iff (!mem_rst_n) shadow_we |=> !shadow_we);
 
   assert property (
@@ -36,12 +40,16 @@ module lcs_layer_state_checks #(
     ((shadow_q != $past(shadow_q)) || (shadow_display_q != $past(shadow_display_q))) |-> $past(shadow_we)
   );
 
-  // mem_clk copy loads only two cycles after a taken toggle with commit; a flush only clears enables.
+  // mem_clk copy loads only two cycles after a launch with a commit; a flush only clears enables.
   assert property (
     @(posedge mem_clk) disable iff (!mem_rst_n)
     (((mem_layers_q != $past(mem_layers_q)) && !$past(mem_flush)) || (mem_display_q != $past(mem_display_q)))
-    |-> $past(commit_taken, 2)
+    |-> $past(commit_launched, 2)
   );
+
+  // A launch needs a taken edge and a drained scheduler, and a commit waits for a launch.
+  assert property (@(posedge mem_clk) disable iff (!mem_rst_n) launch |-> (start_pending_q && frame_drained));
+  assert property (@(posedge mem_clk) disable iff (!mem_rst_n) commit_pending_q |-> start_pending_q);
 
   // Toggles are taken in RUN only
   assert property (@(posedge mem_clk) disable iff (!mem_rst_n) take |-> (mem_run && !mem_flush));
@@ -101,6 +109,10 @@ bind lcs_layer_state lcs_layer_state_checks #(
   .mem_flush        (mem_flush),
   .mem_run          (mem_run),
   .take             (take),
+  .launch           (launch),
+  .commit_pending_q (commit_pending_q),
+  .start_pending_q  (start_pending_q),
+  .frame_drained    (frame_drained),
   .frame_commit_q   (frame_commit_q),
   .frame_start_q    (frame_start_q),
   .toggle_delay_q   (toggle_delay_q),
