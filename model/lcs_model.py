@@ -41,6 +41,7 @@ MEM_RESET_DOWN_DELAY = (1, 8)
 MEM_RESET_UP_DELAY = (6, 80)
 MEM_RELEASE_DELAY = (2, 8)
 CFG_REWRITE_DELAY = (4, 120)
+ENABLE_WRITE_DELAY = (2, 40)
 LINE_MARGIN = (2, 2)
 
 
@@ -240,6 +241,7 @@ class Case:
     list_base: int = 0
     frames: int = 1
     latency: tuple = (1, 1)
+    list_latency: tuple = None
     ready: int = 0
     stall_all: bool = False
     stall_block: bool = False
@@ -247,6 +249,13 @@ class Case:
     slows: dict = field(default_factory=dict)
     words: list = field(default_factory=list)
     slverrs: list = field(default_factory=list)
+    slverr_last: set = field(default_factory=set)
+    enable_at: tuple = None
+    arstalls: list = field(default_factory=list)
+    clears: list = field(default_factory=list)
+    pauses: list = field(default_factory=list)
+    stretches: list = field(default_factory=list)
+    watches: list = field(default_factory=list)
     stops: list = field(default_factory=list)
     restarts: list = field(default_factory=list)
     resets: list = field(default_factory=list)
@@ -301,6 +310,8 @@ def parse_case(text):
                 case.frames = int(args[0])
             elif name == "latency":
                 case.latency = (int(args[0]), int(args[1]))
+            elif name == "list_latency":
+                case.list_latency = (int(args[0]), int(args[1]))
             elif name == "ready":
                 case.ready = int(args[0])
             elif name == "stall_all":
@@ -315,6 +326,22 @@ def parse_case(text):
                 case.words.append((int(args[0]), int(args[1], 16), int(args[2], 16)))
             elif name == "slverr":
                 case.slverrs.append(int(args[0]))
+                if args[1:] == ["last"]:
+                    case.slverr_last.add(int(args[0]))
+                elif args[1:]:
+                    raise ValueError("slverr takes a frame and optionally 'last'")
+            elif name == "enable":
+                case.enable_at = tuple(map(int, args))
+            elif name == "arstall":
+                case.arstalls.append(tuple(map(int, args)))
+            elif name == "clear":
+                case.clears.append(tuple(map(int, args)))
+            elif name == "pause":
+                case.pauses.append(tuple(map(int, args)))
+            elif name == "stretch":
+                case.stretches.append(tuple(map(int, args)))
+            elif name == "watch":
+                case.watches.append(tuple(map(int, args)))
             elif name == "stop":
                 case.stops.append(tuple(map(int, args)))
             elif name == "restart":
@@ -370,7 +397,7 @@ def list_read_window(case, start):
 
     The list may return behind the line bursts already outstanding, at most 16
     beats for each pipe because every burst has its FIFO space reserved."""
-    low, high = case.latency
+    low, high = case.list_latency or case.latency
     return (start[0] + (low + 8) * MEM_TO_PIX, start[1] + (high + 8 + 16 * NUM_PIPES + 16) * MEM_TO_PIX + 4)
 
 
@@ -387,10 +414,37 @@ def burst_drain(case, at=None):
     return (latency + 16 * NUM_PIPES + 24) * MEM_TO_PIX + 8
 
 
+def latency_bound(case):
+    """True if the read latency can outrun the ring, so that any line may start before its window.
+
+    The first windows of a frame are issued once the mem side has taken the edge before it, so the blank
+    must hold that take, a drain and the first-pixel bound. A later window is issued when the window four
+    before it has been shown, so three windows' worth of cycles must hold a drain."""
+    window_cycles = case.line_cycles if case.disp_width <= 256 else 256
+    blank = case.vblank * case.line_cycles
+    return (blank < EDGE_DELAY[1] + TAKE_DELAY[1] + burst_drain(case) + 8
+            or 3 * window_cycles < burst_drain(case))
+
+
 def slow_reach(case, at):
     """True if cycle AT falls in the active lines of a slow frame or while its bursts may be outstanding."""
     return any(case.position(frame, 0, 0) <= at <= case.edge(frame) + high * MEM_TO_PIX
                for frame, (_, high) in case.slows.items())
+
+
+def arstall_spans(case):
+    """Read address stalls as (start, end, open_until) in pix_clk cycles.
+
+    No read address is accepted from start to end. The frames from the one in
+    which the stall starts to the one after the one in which it ends may be
+    late, and lines up to open_until are left open; the frame after them must
+    be composed again."""
+    spans = []
+    for frame, line, cycle, length in case.arstalls:
+        start = case.position(frame, line, cycle)
+        end = start + length * MEM_TO_PIX
+        spans.append((start, end, case.position(case.frame_of(end) + 2, 0, 0)))
+    return spans
 
 
 def stop_window(case, frame):
@@ -535,6 +589,8 @@ class Schedule:
         if self.overrun_recovers:
             for frame, line, _ in case.overstalls:
                 self.skipped |= {(frame, line), (frame, line + 1)} if line + 1 < case.lines else {(frame, line)}
+        self.arstalls = arstall_spans(case)
+        self.latency_bound = latency_bound(case)
         self.static = self.static_events()
 
     def static_events(self):
@@ -555,6 +611,14 @@ class Schedule:
         for domains, frame, line, cycle, length in case.resets:
             t = case.position(frame, line, cycle)
             events.append((t, t, "reset", (domains, reset_length(domains, length))))
+        if case.enable_at:
+            t = case.position(*case.enable_at)
+            events.append((t, t, "enable", None))
+        for start, end, _ in self.arstalls:
+            events.append((start, start, "arstall", None))
+        for frame, line, cycle in case.clears:
+            t = case.position(frame, line, cycle)
+            events.append((t, t + ENABLE_WRITE_DELAY[1], "clear", None))
         last = case.edge(case.frames - 1)
         events.append((last, case.frames * case.frame_cycles + case.line_cycles, "end", None))
         return sorted(events, key=lambda e: (e[0], e[1]))
@@ -571,8 +635,14 @@ class Schedule:
         s.downs, s.toggles_dirty, s.overrun_frame, s.finished = (), False, None, False
         s.slow_cut = None
         s.lines, s.errors, s.final = {}, {bit: frozenset((0,)) for bit in ERROR_BITS}, None
-        # The first list is read at enable, at least one line before frame 0.
-        s.add("list_start", -case.vblank * case.line_cycles - 400, -case.line_cycles)
+        if self.latency_bound:
+            for bit in UNDERRUN_BITS + OVERRUN_BITS:
+                s.maybe_set(bit)
+        # The first list is read at enable, at least one line before frame 0 unless the case sets the time.
+        if case.enable_at:
+            s.enable = False
+        else:
+            s.add("list_start", -case.vblank * case.line_cycles - 400, -case.line_cycles)
         return s
 
     def candidates(self, s):
@@ -716,9 +786,35 @@ class Schedule:
         self.try_start_read(s, lo, hi)
         return [s]
 
+    def on_enable(self, s, lo, hi, _):
+        """CTRL is written over AXI4-Lite from this position on."""
+        s.enable = True
+        if not s.shadow_ready and not s.read_busy and s.read_pending and not s.has("list_start"):
+            s.add("list_start", lo + ENABLE_WRITE_DELAY[0], hi + ENABLE_WRITE_DELAY[1])
+        return [s]
+
+    def on_arstall(self, s, lo, hi, _):
+        """A pipe whose line reads cannot be issued may run out of data and be cut."""
+        for bit in UNDERRUN_BITS + OVERRUN_BITS:
+            s.maybe_set(bit)
+        return [s]
+
+    def on_clear(self, s, lo, hi, _):
+        """ERROR is written with every bit set, which clears it."""
+        for bit in ERROR_BITS:
+            s.set_error(bit, 0)
+        return [s]
+
     def on_list_start(self, s, lo, hi, _):
-        """A list read reads the memory of the frame in which it starts; SLVERR applies to the first read of a frame."""
+        """A list read reads the memory of the frame in which it starts; SLVERR applies to the first read of a frame.
+
+        A read whose address falls in a read address stall starts when the stall ends, behind the line reads
+        that wait with it."""
         case = self.case
+        for start, end, _ in self.arstalls:
+            if hi >= start and lo <= end:
+                lo = lo if lo < start else end
+                hi = max(hi, end) + 64
         s.read_busy = True
         s.read_pending = False
         done = list_read_window(case, (lo, hi))
@@ -771,6 +867,10 @@ class Schedule:
         if any(self.down_hits(frame, line, d[0], d[1]) for d in s.downs):
             value = "any"
         elif frame in self.case.slows:
+            value = "any"
+        elif any(begin <= start < until for begin, _, until in self.arstalls):
+            value = "any"
+        elif self.latency_bound and s.pix_up and s.pix_copy is not None:
             value = "any"
         elif (overstalled or s.overrun_frame == frame) and not self.overrun_recovers:
             value = "any"

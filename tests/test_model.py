@@ -276,6 +276,59 @@ def test_slow_frame_with_a_long_blank():
     assert result.error_mask & (0xE << 16) and not result.error_value & (0xE << 16)
 
 
+def test_read_address_stall():
+    # No address from line 2 of frame 2 for 3,460 mem cycles (3,073 pix cycles), to the blank of frame 3: the
+    # edge of frame 3 finds no list, frames 2 to 4 are open and frame 5 is exact again.
+    _, result = run(directives(four(GOOD), "arstall 2 2 0 3460", frames=8))
+    assert result.expects == {0: -1, 1: 0, 2: -2, 3: -2, 4: -2, 5: 0, 6: 0, 7: 0}
+    late = 1 << model.LATE_LIST_BIT
+    assert result.error_mask & late and result.error_value & late
+    assert not result.error_mask & (0xF0F << 8)
+
+
+def test_list_read_after_a_stall_reads_the_memory_of_its_frame():
+    change = "\n".join(f"word 3 {a:010x} {v:08x}" for _, a, v in list_words(four(entry(alpha=17)), 0x10000))
+    _, result = run(directives(four(GOOD), change + "\narstall 2 2 0 3460", frames=8))
+    assert result.expects[5] == 1 and result.content_lists[1][0].alpha == 17
+
+
+def test_late_enable_and_failed_last_beat():
+    # CTRL is written 10 cycles before the first edge, so that edge finds no list and frame 1 is uncovered.
+    # ERROR is cleared in frame 1; the read of frame 3 fails, the edge of frame 4 finds no list again.
+    changes = "\n".join(f"word {f} {a:010x} {v:08x}" for f in range(1, 7)
+                        for _, a, v in list_words(four(entry(alpha=10 * f)), 0x10000))
+    text = directives(four(GOOD), changes + "\nlist_latency 12 12\nenable 0 7 134\nclear 1 3 0\nslverr 3 last",
+                      frames=8)
+    case, result = run(text)
+    assert case.slverr_last == {3} and case.list_latency == (12, 12)
+    assert result.expects == {0: -1, 1: -1, 2: 0, 3: 1, 4: 2, 5: 2, 6: 3, 7: 4}
+    assert result.content_lists[3][0].alpha == 40
+    both = (1 << model.LIST_READ_BIT) | (1 << model.LATE_LIST_BIT)
+    assert result.error_mask & both == both and result.error_value & both == both
+
+
+def test_clear_drops_earlier_errors():
+    _, result = run(directives(four(GOOD), "slverr 1\nclear 4 2 0", frames=6))
+    assert result.error_mask & (0x3 << 24) == 0x3 << 24 and not result.error_value
+
+
+def test_reads_that_outrun_the_ring():
+    # Lines of 24 cycles and a blank of 48 cannot cover reads of up to 200 mem cycles.
+    text = directives(four(entry(width=16)), frames=20).replace("raster 64 8 80 4", "raster 16 8 8 2")
+    case, result = run(text.replace("disp 64 8", "disp 16 8"))
+    assert model.latency_bound(case)
+    assert not model.latency_bound(model.parse_case(directives(four(GOOD))))
+    assert result.expects[0] == -1 and all(result.expects[f] == -2 for f in range(1, 20))
+    assert not result.error_mask & (0xF0F << 8)
+
+
+def test_pause_stretch_and_watch_do_not_change_the_outcome():
+    plain = run(directives(four(GOOD)))[1]
+    case, timed = run(directives(four(GOOD), "pause 2 8 1 2000\nstretch 3 2 10 60 40\nwatch 3 2 11"))
+    assert case.pauses == [(2, 8, 1, 2000)] and case.stretches == [(3, 2, 10, 60, 40)] and case.watches == [(3, 2, 11)]
+    assert timed.expects == plain.expects
+
+
 # The model's own check must reject a wrong expectation
 
 def test_wrong_expect_is_rejected():
