@@ -84,6 +84,12 @@ module blanes_lcs_tb;
   bit pix_hold = 1'b0;
   bit pix_held = 1'b0;
 
+  // Pauses and slow cycles from the schedule, taken at the falling edge after the one that set them
+  real pause_ns = 0.0;
+  int  stretch_cycles = 0;
+  real stretch_ns = 0.0;
+  bit  pix_slowed = 1'b0;
+
   initial begin : pix_clock
     if ($value$plusargs("period_ns=%f", pix_period))
       $display("pix_clk period %0.3f ns", pix_period);
@@ -94,6 +100,18 @@ module blanes_lcs_tb;
         pix_held = 1'b1;
         wait (!pix_hold);
         pix_held = 1'b0;
+      end
+      if (!pix_clk && pause_ns > 0.0) begin
+        pix_slowed = 1'b1;
+        #(pause_ns);
+        pause_ns = 0.0;
+        pix_slowed = 1'b0;
+      end
+      if (!pix_clk && stretch_cycles > 0) begin
+        pix_slowed = 1'b1;
+        #(stretch_ns - pix_period);
+        stretch_cycles--;
+        pix_slowed = stretch_cycles > 0;
       end
     end
   end
@@ -249,6 +267,10 @@ module blanes_lcs_tb;
   int frames = 2;
   int latency_min = 1;
   int latency_max = 1;
+  int list_latency_min = -1;
+  int list_latency_max = -1;
+  bit late_enable = 1'b0;
+  bit enable_written = 1'b0;
   int ready_low_pct = 0;
   bit stall_all = 1'b0;
   bit stall_block = 1'b0;
@@ -264,6 +286,12 @@ module blanes_lcs_tb;
   localparam int EVENT_STOP = 1;
   localparam int EVENT_RESTART = 2;
   localparam int EVENT_RESET = 3;
+  localparam int EVENT_PAUSE = 4;
+  localparam int EVENT_STRETCH = 5;
+  localparam int EVENT_ARSTALL = 6;
+  localparam int EVENT_ENABLE = 7;
+  localparam int EVENT_CLEAR = 8;
+  localparam int EVENT_WATCH = 9;
 
   typedef struct {
     longint      index;
@@ -295,6 +323,7 @@ module blanes_lcs_tb;
   bit           deferrable[int];
   bit           skip_lines[longint];
   bit           slverr_frames[int];
+  bit           slverr_last[int];
   bit           slverr_used[int];
   int           max_content = -1;
   int           stop_directives = 0;
@@ -389,6 +418,8 @@ module blanes_lcs_tb;
         count = $sscanf(text, "%s %d", keyword, frames);
       end else if (keyword == "latency") begin
         count = $sscanf(text, "%s %d %d", keyword, latency_min, latency_max);
+      end else if (keyword == "list_latency") begin
+        count = $sscanf(text, "%s %d %d", keyword, list_latency_min, list_latency_max);
       end else if (keyword == "ready") begin
         count = $sscanf(text, "%s %d", keyword, ready_low_pct);
       end else if (keyword == "stall_all") begin
@@ -408,8 +439,30 @@ module blanes_lcs_tb;
                  address: address, value: value};
         pending.push_back(item);
       end else if (keyword == "slverr") begin
-        count = $sscanf(text, "%s %d", keyword, frame);
+        names = "";
+        count = $sscanf(text, "%s %d %s", keyword, frame, names);
         slverr_frames[frame] = 1'b1;
+        if (count == 3 && names == "last")
+          slverr_last[frame] = 1'b1;
+        else if (count == 3)
+          fail($sformatf("slverr line '%s' not understood", text));
+      end else if (keyword == "pause" || keyword == "arstall") begin
+        count = $sscanf(text, "%s %d %d %d %d", keyword, frame, line, cycle, length);
+        item = '{index: 0, kind: (keyword == "pause") ? EVENT_PAUSE : EVENT_ARSTALL, frame: frame, line: line,
+                 cycle: cycle, domains: 0, length: length, address: 0, value: 0};
+        pending.push_back(item);
+      end else if (keyword == "stretch") begin
+        count = $sscanf(text, "%s %d %d %d %d %d", keyword, frame, line, cycle, alternative, length);
+        item = '{index: 0, kind: EVENT_STRETCH, frame: frame, line: line, cycle: cycle, domains: alternative,
+                 length: length, address: 0, value: 0};
+        pending.push_back(item);
+      end else if (keyword == "enable" || keyword == "clear" || keyword == "watch") begin
+        count = $sscanf(text, "%s %d %d %d", keyword, frame, line, cycle);
+        item = '{index: 0, kind: keyword == "enable" ? EVENT_ENABLE : keyword == "clear" ? EVENT_CLEAR : EVENT_WATCH,
+                 frame: frame, line: line, cycle: cycle, domains: 0, length: 0, address: 0, value: 0};
+        pending.push_back(item);
+        if (keyword == "enable")
+          late_enable = 1'b1;
       end else if (keyword == "stop" || keyword == "restart") begin
         count = $sscanf(text, "%s %d %d %d", keyword, frame, line, cycle);
         item = '{index: 0, kind: (keyword == "stop") ? EVENT_STOP : EVENT_RESTART, frame: frame,
@@ -454,6 +507,14 @@ module blanes_lcs_tb;
       latency_min = 1;
     if (latency_max < latency_min)
       latency_max = latency_min;
+    if (list_latency_min < 0) begin
+      list_latency_min = latency_min;
+      list_latency_max = latency_max;
+    end
+    if (list_latency_min < 1)
+      list_latency_min = 1;
+    if (list_latency_max < list_latency_min)
+      list_latency_max = list_latency_min;
 
     foreach (pending[i]) begin
       item = pending[i];
@@ -886,6 +947,19 @@ module blanes_lcs_tb;
           EVENT_STOP: stop_want = 1'b1;
           EVENT_RESTART: stop_want = 1'b0;
           EVENT_RESET: reset_requests.push_back(events[event_next]);
+          EVENT_PAUSE: pause_ns = real'(events[event_next].length);
+          EVENT_STRETCH: begin
+            stretch_cycles = events[event_next].domains;
+            stretch_ns = real'(events[event_next].length);
+          end
+          EVENT_ARSTALL: arstall_end = mem_cycle + longint'(events[event_next].length);
+          EVENT_ENABLE: begin
+            enable_written = 1'b1;
+            write_register(REG_CTRL, 32'h1, 4'hF, RESP_OKAY);
+            read_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF);
+          end
+          EVENT_CLEAR: write_register(REG_ERROR, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+          EVENT_WATCH: start_watch(events[event_next].frame, events[event_next].line, index);
           default: ;
         endcase
       end
@@ -922,6 +996,7 @@ module blanes_lcs_tb;
       if (frame >= frames) begin
         raster_on = 1'b0;
         raster_done = 1'b1;
+        watch_on = 1'b0;
         close_lines();
         settle_deferred();
         context_open = 1'b0;
@@ -934,6 +1009,7 @@ module blanes_lcs_tb;
       if (line_start) begin
         if (line >= raster_lines && !disp_vblank) begin
           vblank_rises++;
+          list_failed = 1'b0;
           if (outstanding() != 0)
             $display("edge after frame %0d with %0d bursts outstanding", frame, outstanding());
         end
@@ -943,6 +1019,8 @@ module blanes_lcs_tb;
       current_frame = frame;
       current_line = line;
       run_events(raster_index);
+      if (watch_on && raster_index >= watch_end_index)
+        watch_on = 1'b0;
       raster_index++;
     end else begin
       disp_line_start = 1'b0;
@@ -997,6 +1075,7 @@ module blanes_lcs_tb;
     int          sent;
     longint      ready_cycle;
     bit          slverr;
+    int          slverr_beat;
     int          pipe;
     bit          held;
   } burst_t;
@@ -1017,6 +1096,12 @@ module blanes_lcs_tb;
   int     quiet_cycles = 0;
   localparam int RREADY_WAIT_LIMIT = 16;
   int     rready_wait = 0;
+  int     slowed_recent = 0;
+  longint arstall_end = 0;
+
+  // A failed list read is repeated only in the next frame
+  bit     list_failed = 1'b0;
+  real    list_failed_time = 0.0;
 
   bit     stop_req_seen = 1'b0;
   bit     stop_ack_seen = 1'b0;
@@ -1177,9 +1262,12 @@ module blanes_lcs_tb;
     if (slow_min.exists(current_frame) && raster_on && current_line < raster_lines)
       burst.ready_cycle = mem_cycle + slow_min[current_frame]
                           + random_below(slow_max[current_frame] - slow_min[current_frame] + 1);
+    else if (m_axi_arid == 1'b1)
+      burst.ready_cycle = mem_cycle + list_latency_min + random_below(list_latency_max - list_latency_min + 1);
     else
       burst.ready_cycle = mem_cycle + latency_min + random_below(latency_max - latency_min + 1);
     burst.slverr = 1'b0;
+    burst.slverr_beat = 0;
     burst.pipe = (m_axi_arid == 1'b0) ? pipe_of(m_axi_araddr) : -1;
     burst.held = 1'b0;
     if (m_axi_arid == 1'b0 && fill_state == FILL_ARMED && burst.pipe == fill_target)
@@ -1201,8 +1289,12 @@ module blanes_lcs_tb;
         fail($sformatf("list burst of %0d beats, expected %0d", beats, LIST_BEATS));
       if (m_axi_araddr != {list_base[39:8], 8'h00})
         fail($sformatf("list read at %010h, LIST_BASE is %010h", m_axi_araddr, {list_base[39:8], 8'h00}));
+      if (list_failed)
+        fail($sformatf("list read at %010h issued %0.1f ns after a list read failed, before the next rising edge of disp_vblank",
+                       m_axi_araddr, $realtime - list_failed_time));
       if (slverr_frames.exists(current_frame) && !slverr_used.exists(current_frame)) begin
         burst.slverr = 1'b1;
+        burst.slverr_beat = slverr_last.exists(current_frame) ? beats - 1 : 0;
         slverr_used[current_frame] = 1'b1;
       end
       list_bursts.push_back(burst);
@@ -1238,7 +1330,7 @@ module blanes_lcs_tb;
     m_axi_rid = beat_id;
     m_axi_rdata = memory_beat(burst.address + 40'(16 * burst.sent));
     m_axi_rlast = (burst.sent == burst.beats - 1);
-    m_axi_rresp = (burst.slverr && burst.sent == 0) ? RESP_SLVERR : RESP_OKAY;
+    m_axi_rresp = (burst.slverr && burst.sent == burst.slverr_beat) ? RESP_SLVERR : RESP_OKAY;
     beat_active = 1'b1;
   endtask
 
@@ -1249,6 +1341,10 @@ module blanes_lcs_tb;
     if (beat_id) begin
       list_bursts[0].sent++;
       if (list_bursts[0].sent == list_bursts[0].beats) begin
+        if (list_bursts[0].slverr) begin
+          list_failed = 1'b1;
+          list_failed_time = $realtime;
+        end
         note_list(list_bursts[0].address);
         void'(list_bursts.pop_front());
         bursts_completed++;
@@ -1334,6 +1430,7 @@ module blanes_lcs_tb;
       mem_reset_seen = 1'b1;
       line_bursts.delete();
       list_bursts.delete();
+      list_failed = 1'b0;
       beat_active = 1'b0;
       address_waiting = 1'b0;
       m_axi_arready = 1'b0;
@@ -1353,6 +1450,8 @@ module blanes_lcs_tb;
 
       // Read address
       m_axi_arready = random_below(100) < 75;
+      if (mem_cycle < arstall_end)
+        m_axi_arready = 1'b0;
       if (address_waiting && (!m_axi_arvalid || m_axi_araddr != waiting_address
                               || m_axi_arlen != waiting_length || m_axi_arid != waiting_id))
         fail("read address changed or dropped before arready");
@@ -1370,7 +1469,11 @@ module blanes_lcs_tb;
 
       // rready may fall while one pipe's return FIFO is full, for a few
       // cycles at a time; a longer wait means the read channel is stuck.
-      if (m_axi_rvalid && !m_axi_rready && mem_since_reset > 8 && !pix_held) begin
+      if (pix_slowed)
+        slowed_recent = 64;
+      else if (slowed_recent > 0)
+        slowed_recent--;
+      if (m_axi_rvalid && !m_axi_rready && mem_since_reset > 8 && !pix_held && slowed_recent == 0) begin
         rready_wait++;
         if (rready_wait == RREADY_WAIT_LIMIT + 1)
           fail($sformatf("m_axi_rready low for over %0d cycles with a beat waiting", RREADY_WAIT_LIMIT));
@@ -1461,6 +1564,7 @@ module blanes_lcs_tb;
 
   localparam int TAG_NONE = 0;
   localparam int TAG_STOP_STATUS = 1;
+  localparam int TAG_WATCH = 2;
 
   typedef struct {
     int          kind;
@@ -1480,6 +1584,7 @@ module blanes_lcs_tb;
   cfg_op_t     cfg_queue[$];
   bit          cfg_busy = 1'b0;
   logic [31:0] cfg_read_data = '0;
+  real         cfg_op_started = 0.0;
   int          cfg_request_count = 0;
 
   task automatic cfg_idle_drive();
@@ -1504,6 +1609,9 @@ module blanes_lcs_tb;
     if (op.tag == TAG_STOP_STATUS) begin
       if (ack_edges == stop_ack_edges && stop_ack && (data & 32'hC) != 32'h4)
         fail($sformatf("STATUS %08h while stopped, expected STOPPED 1 and PIX_RUNNING 0", data));
+    end else if (op.tag == TAG_WATCH) begin
+      if (response == RESP_OKAY)
+        watch_check(op.read_address, data);
     end else if (((data ^ op.read_expect) & op.read_mask) != 32'h0) begin
       fail($sformatf("register %02h read %08h, expected %08h under mask %08h",
                      op.read_address, data, op.read_expect, op.read_mask));
@@ -1540,6 +1648,7 @@ module blanes_lcs_tb;
     write_wait = 0;
     steps = 0;
     ack_edges = stop_ack_edges;
+    cfg_op_started = $realtime;
     if (op.kind == OP_READ)
       op.read_address = op.address;
 
@@ -1699,6 +1808,111 @@ module blanes_lcs_tb;
     end
   end
 
+  // Register watch
+  //
+  // From a watch position to shortly before the next rising edge of disp_vblank, STATUS, FRAME and ERROR are
+  // read in turn. Once mem_rst_n has been asserted in the watch no frame can start before that edge, so FRAME
+  // and LATE_LIST must read 0. A read issued and answered within the reset must see PIX_RUNNING at 0, and once
+  // it has read 1 after the release it may fall again only with a pixel reset or a stop.
+
+  localparam int WATCH_MARGIN = 24;
+
+  bit     watch_on = 1'b0;
+  longint watch_end_index = 0;
+  int     watch_frame = 0;
+  int     watch_line = 0;
+  bit     watch_reset_seen = 1'b0;
+  bit     watch_running_seen = 1'b0;
+  bit     watch_disturbed = 1'b0;
+  int     watch_faults = 0;
+  real    mem_reset_fall = -1.0;
+  real    mem_reset_rise = -1.0;
+
+  always @(negedge mem_rst_n) begin
+    mem_reset_fall = $realtime;
+    if (watch_on)
+      watch_reset_seen = 1'b1;
+    watch_running_seen = 1'b0;
+  end
+
+  always @(posedge mem_rst_n)
+    mem_reset_rise = $realtime;
+
+  always @(negedge pix_rst_n or posedge stop_req)
+    watch_disturbed = 1'b1;
+
+  task automatic start_watch(input int frame, input int line, input longint index);
+    int rise_frame;
+    rise_frame = line < raster_lines ? frame : frame + 1;
+    watch_end_index = position_index(rise_frame, raster_lines, 0) - WATCH_MARGIN;
+    if (watch_end_index <= index)
+      return;
+    watch_frame = frame;
+    watch_line = line;
+    watch_reset_seen = !mem_rst_n;
+    watch_running_seen = 1'b0;
+    watch_disturbed = 1'b0;
+    watch_faults = 0;
+    watch_on = 1'b1;
+  endtask
+
+  task automatic watch_fail(input string message);
+    watch_faults++;
+    if (watch_faults <= 4)
+      fail($sformatf("watch from frame %0d line %0d: %s", watch_frame, watch_line, message));
+  endtask
+
+  task automatic watch_check(input logic [7:0] address, input logic [31:0] data);
+    bit after_assertion;
+    bit within_reset;
+    bit after_release;
+    after_assertion = watch_reset_seen && cfg_op_started > mem_reset_fall;
+    within_reset = after_assertion && !mem_rst_n;
+    after_release = after_assertion && mem_reset_rise > mem_reset_fall;
+    case (address)
+      REG_FRAME: begin
+        if (after_assertion && data[15:0] != 16'h0)
+          watch_fail($sformatf("FRAME read %0d after the reset of mem_clk, before the next rising edge of disp_vblank",
+                               data[15:0]));
+      end
+      REG_ERROR: begin
+        if (after_assertion && data[25])
+          watch_fail($sformatf("ERROR read %08h with LATE_LIST after the reset of mem_clk, before the next rising edge of disp_vblank",
+                               data));
+      end
+      REG_STATUS: begin
+        if (within_reset && data[3])
+          watch_fail($sformatf("STATUS read %08h during the reset of mem_clk, PIX_RUNNING must be 0", data));
+        if (after_release && data[3])
+          watch_running_seen = 1'b1;
+        else if (after_release && watch_running_seen && !watch_disturbed)
+          watch_fail($sformatf("STATUS read %08h, PIX_RUNNING fell again after it had read 1", data));
+      end
+      default: ;
+    endcase
+  endtask
+
+  initial begin : watcher
+    cfg_op_t op;
+    logic [7:0] addresses[3];
+    addresses = '{REG_STATUS, REG_FRAME, REG_ERROR};
+    forever begin
+      wait (watch_on);
+      while (watch_on) begin
+        if (cfg_rst_n) begin
+          foreach (addresses[i]) begin
+            op = make_op(OP_READ, addresses[i]);
+            op.tag = TAG_WATCH;
+            cfg_queue.push_back(op);
+          end
+        end
+        cfg_wait_idle();
+        if (!cfg_rst_n)
+          @(posedge cfg_clk);
+      end
+    end
+  end
+
   // Register operations
 
   function automatic cfg_op_t make_op(input int kind, input logic [7:0] address);
@@ -1774,9 +1988,11 @@ module blanes_lcs_tb;
     op = make_op(OP_WRITE, REG_LIST_HI);
     op.data = {24'h0, list_base[39:32]};
     ops.push_back(op);
-    op = make_op(OP_WRITE, REG_CTRL);
-    op.data = 32'h1;
-    ops.push_back(op);
+    if (!late_enable || enable_written) begin
+      op = make_op(OP_WRITE, REG_CTRL);
+      op.data = 32'h1;
+      ops.push_back(op);
+    end
     if (front)
       for (int i = ops.size() - 1; i >= 0; i--)
         cfg_queue.push_front(ops[i]);
@@ -1787,7 +2003,7 @@ module blanes_lcs_tb;
     read_check(REG_STOP_CUTOFF, 32'(stop_cutoff & 8'hFF), 32'hFFFF_FFFF);
     read_check(REG_LIST_LO, {list_base[31:8], 8'h00}, 32'hFFFF_FFFF);
     read_check(REG_LIST_HI, {24'h0, list_base[39:32]}, 32'hFFFF_FFFF);
-    read_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF);
+    read_check(REG_CTRL, (!late_enable || enable_written) ? 32'h1 : 32'h0, 32'hFFFF_FFFF);
   endtask
 
   // Bench copy of the RW registers
