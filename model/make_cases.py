@@ -29,6 +29,7 @@ class Builder:
         self.uncovered = set()
         self.deferred = set()
         self.changed = []
+        self.fresh = set()
 
     def add(self, *fields):
         self.directives.append(" ".join(str(f) for f in fields))
@@ -466,9 +467,181 @@ def case_short_frame():
     return b
 
 
+def moved(rng, entry, width):
+    """The entry with another X, WIDTH and plane alpha, still within WIDTH pixels."""
+    while True:
+        x = rng.randrange(0, width // 3)
+        new = Entry(**{**entry.__dict__, "x": x, "width": rng.randrange(width // 4, width - x + 1),
+                       "alpha": rng.randrange(256)})
+        if new.x != entry.x and new.width != entry.width and new.alpha != entry.alpha:
+            return new
+
+
+def case_pause_commit():
+    # pix_clk is held low from 0 to 5 edges after the edge that samples the rise of disp_vblank, while the list
+    # read in the frame before waits in the shadow and a new list is in memory. Every list moves every layer, so
+    # a frame composed with the next list's positions over the lines fetched for its own shows at once.
+    b = Builder("pause_commit", 1013)
+    b.raster(64, 8, 96, 4, 0)
+    b.set_list_base(0x00_0008_0000)
+    rng = b.rng
+    layers = small_layers()
+    b.write_list(0, layers)
+    offsets = [1, 0, 2, 3, 4, 5]
+    frame = 1
+    for offset in [None] + offsets:
+        new = [moved(rng, entry, 64) for entry in layers]
+        b.write_list(frame, new, layers)
+        layers = new
+        if offset is not None:
+            b.add("pause", frame, b.lines, offset, rng.randrange(500, 4001))
+        b.fresh.add(frame + 2)
+        frame += 1
+    common(b, frame + 2, (3, 3))
+    b.uncovered = {0}
+    b.exact = set(range(1, frame + 2))
+    return b
+
+
+def case_arready_stall():
+    # m_axi_arready is held low from active line 2 of frame 2 for 1.6 frames, over two frame edges. Every list
+    # changes the plane alpha of every layer, so each frame after the stall must show the list of its own frame.
+    b = Builder("arready_stall", 1014)
+    b.raster(64, 8, 96, 4, 0)
+    b.set_list_base(0x00_0009_0000)
+    layers = [layer(0x0c_0000_0000, 256, 0, 255, 0, 0, 0, 64, 8),
+              layer(0x0c_0100_0000, 128, 1, 200, 1, 0, 0, 64, 8),
+              layer(0x0c_0200_0000, 256, 0, 128, 2, 0, 0, 64, 8),
+              layer(0x0c_0300_0000, 128, 1, 77, 3, 0, 0, 64, 8)]
+    b.write_list(0, layers)
+    frames = 10
+    for frame in range(1, frames - 1):
+        new = [Entry(**{**entry.__dict__, "alpha": (entry.alpha + 41) % 256}) for entry in layers]
+        b.write_list(frame, new, layers)
+        layers = new
+    stall = round(1.6 * b.frame_cycles * model.PIX_NS / model.MEM_NS)
+    b.add("arstall", 2, 2, 0, stall)
+    common(b, frames, (10, 100))
+    b.uncovered = {0}
+    b.exact = {1} | set(range(5, frames))
+    return b
+
+
+def case_tiny_frames():
+    # Frames of 2.7 us with reads of 1 to 2 us. A read can take longer than the blank or than the three lines
+    # that the ring holds ahead, so every line may start before its window and the model leaves the frames
+    # open. FRAME must still count every edge.
+    b = Builder("tiny_frames", 1015)
+    b.raster(16, 8, 8, 2, 0)
+    b.set_list_base(0x00_000a_0000)
+    b.write_list(0, [layer(0x0d_0000_0000, 64, 0, 255, 0, 0, 0, 16, 8),
+                     layer(0x0d_0100_0000, 32, 1, 200, 1, 0, 0, 16, 8),
+                     layer(0x0d_0200_0000, 64, 0, 128, 2, 0, 0, 16, 8),
+                     layer(0x0d_0300_0000, 32, 1, 77, 3, 0, 0, 16, 8)])
+    common(b, 60, (100, 200))
+    b.uncovered = {0}
+    return b
+
+
+def case_reset_mem_paused():
+    # mem_rst_n for 4 cycles while pix_clk is held low, or while it runs at a 30 to 45 ns period, in active line
+    # 0 to 3 and after an odd number of frame edges since the last pixel domain reset. The resets come every
+    # third frame, so two exact frames lie between them. FRAME and LATE_LIST are watched up to the next edge.
+    b = Builder("reset_mem_paused", 1016)
+    b.raster(64, 8, 80, 4, 1)
+    b.set_list_base(0x00_000b_0000)
+    rng = b.rng
+    b.write_list(0, [layer(0x0e_0000_0000, 256, 0, 200, 0, 3, 0, 61, 8),
+                     layer(0, 256, 0, 255, 1, 0, 0, 64, 8, enable=0),
+                     layer(0, 256, 0, 255, 2, 0, 0, 64, 8, enable=0),
+                     layer(0, 256, 0, 255, 3, 0, 0, 64, 8, enable=0)])
+    kinds = ["pause", "pause", "slow", "pause", "slow", "pause"]
+    frame = 1
+    for kind in kinds:
+        line = rng.randrange(0, 4)
+        cycle = rng.randrange(0, 100)
+        if kind == "pause":
+            b.add("pause", frame, line, cycle, rng.randrange(200, 2001))
+            at = cycle + 1
+        else:
+            b.add("stretch", frame, line, cycle, 60, rng.randrange(30, 46))
+            at = cycle + rng.randrange(5, 20)
+        b.add("reset", "mem", frame, line, at, 4)
+        b.add("watch", frame, line, at)
+        b.exact |= {frame + 1, frame + 2}
+        frame += 3
+    common(b, frame, (10, 100))
+    b.uncovered = {0}
+    return b
+
+
+def case_reset_pix_edge():
+    # pix_rst_n for 4 cycles from 1 to 13 edges after the edge that samples the rise of disp_vblank, with a list
+    # waiting. The frame after the edge is uncovered and the one after it composed, and LATE_LIST stays clear.
+    b = Builder("reset_pix_edge", 1017)
+    b.raster(64, 8, 80, 4, 1)
+    b.set_list_base(0x00_000c_0000)
+    b.write_list(0, small_layers())
+    frame = 1
+    for offset in range(1, 14):
+        b.add("reset", "pix", frame, b.lines, offset, 4)
+        b.uncovered.add(frame + 1)
+        b.exact.add(frame + 2)
+        frame += 2
+    common(b, frame + 1, (10, 100))
+    b.uncovered.add(0)
+    b.exact.add(1)
+    return b
+
+
+def case_list_retry():
+    # Line reads take 8 mem_clk cycles and list reads 12. CTRL is written 10 cycles before the first edge, so
+    # the first list read is still under way when that edge is taken. The list read after edge 3 returns SLVERR
+    # on its last beat: the next edge finds no list, and frame 5 still shows the list read in frame 2.
+    b = Builder("list_retry", 1018)
+    b.raster(64, 8, 80, 4, 1)
+    b.set_list_base(0x00_000d_0000)
+    layers = [layer(0x0f_0000_0000, 256, 0, 255, 0, 0, 0, 64, 8),
+              layer(0, 256, 0, 255, 1, 0, 0, 64, 8, enable=0),
+              layer(0, 256, 0, 255, 2, 0, 0, 64, 8, enable=0),
+              layer(0, 256, 0, 255, 3, 0, 0, 64, 8, enable=0)]
+    b.write_list(0, layers)
+    frames = 9
+    for frame in range(1, frames - 1):
+        new = [Entry(**{**layers[0].__dict__, "alpha": (layers[0].alpha + 53 * frame) % 256})] + layers[1:]
+        b.write_list(frame, new, layers)
+        layers = new
+    common(b, frames, (8, 8))
+    b.add("list_latency", 12, 12)
+    b.add("enable", 0, b.lines - 1, b.line_cycles - 10)
+    b.add("clear", 1, 3, 0)
+    b.add("slverr", 3, "last")
+    b.uncovered = {0, 1}
+    b.exact = set(range(2, frames))
+    b.fresh = {3, 4, 6, 7, 8}
+    return b
+
+
+def case_reset_mem_status():
+    # mem_rst_n for 40 cycles, mid-line and in the blank, with STATUS, FRAME and ERROR read over AXI4-Lite from
+    # the assertion to the next edge.
+    b = Builder("reset_mem_status", 1019)
+    b.raster(64, 8, 80, 4, 1)
+    b.set_list_base(0x00_000e_0000)
+    b.write_list(0, small_layers())
+    for frame, line, cycle in ((2, 1, 30), (4, 9, 50), (6, 4, 100)):
+        b.add("reset", "mem", frame, line, cycle, 40)
+        b.add("watch", frame, line, cycle)
+    common(b, 9, (10, 100))
+    b.uncovered = {0, 5}
+    b.exact = {1, 3, 4, 7, 8}
+    return b
+
+
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
                  case_reset_min, case_registers, case_random, case_stall, case_tall,
-                 case_saturation, case_short_frame]
+                 case_saturation, case_short_frame, case_pause_commit, case_arready_stall, case_tiny_frames,
+                 case_reset_mem_paused, case_reset_pix_edge, case_list_retry, case_reset_mem_status]
 
 
 def build(builder):
@@ -486,6 +659,11 @@ def build(builder):
             raise AssertionError(f"{builder.name}: frame {shadow} should show the shadow and frame {fresh} "
                                  f"the changed list, model gives {result.expects[shadow]} and "
                                  f"{result.expects.get(fresh)}")
+    # A frame that must show a content other than the frame before it
+    for frame in builder.fresh:
+        if not 0 <= result.expects[frame - 1] != result.expects[frame] >= 0:
+            raise AssertionError(f"{builder.name}: frame {frame} should differ from frame {frame - 1}, model gives "
+                                 f"{result.expects[frame - 1]} and {result.expects[frame]}")
     if builder.deferred != result.deferred:
         raise AssertionError(f"{builder.name}: frames {sorted(builder.deferred)} should be composed or uncovered, "
                              f"model gives {sorted(result.deferred)}")
