@@ -75,15 +75,16 @@ module lcs_desc_fetch
   logic [NUM_PIPES-1:0]         duplicate;
 
   // Read request
+  // A read that starts with frame_start is the new frame's read.
   assign start = (state_q == LIST_IDLE) && cfg_enable && !shadow_ready && !stop_hold && pending_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 1'b1;
-    end else if (frame_start) begin
-      pending_q <= 1'b1;
     end else if (start) begin
       pending_q <= 1'b0;
+    end else if (frame_start) begin
+      pending_q <= 1'b1;
     end
   end
 
