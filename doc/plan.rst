@@ -204,7 +204,8 @@ Layer list and commit
 ``lcs_desc_fetch`` starts a list read when ENABLE is set, ``shadow_ready`` is
 low, no read is busy, ``stop_hold`` is low and a read is pending. A read is
 pending after the ``mem_clk`` reset and after every frame start that
-``lcs_layer_state`` takes. So a list that failed is read again in the next
+``lcs_layer_state`` takes, and a read that starts in the cycle of a frame
+start is that frame's read. So a list that failed is read again in the next
 frame, which mends a single failed read. When the burst ends with every beat
 OKAY, the shadow is written in one cycle and ``shadow_ready`` rises; while it
 is high the shadow is never written.
