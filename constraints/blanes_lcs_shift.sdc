@@ -96,6 +96,9 @@ set_max_delay 11.261 -ignore_clock_latency -from [get_ports pix_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports mem_rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_max_delay 13.468 -ignore_clock_latency -from [get_ports cam_rst_n]
+# The mem_clk synchronizer of cfg_rst_n in the list fetch keeps its functional
+# bound of one mem_clk period.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks mem_clk]
 # Asynchronous reset assertion, as above
 set_false_path -hold -from [get_ports {pix_rst_n mem_rst_n cfg_rst_n cam_rst_n}]
 

@@ -437,9 +437,12 @@ mem_rst_n      4 ``mem_clk`` cycles     Outstanding reads, the list and the line
                                         is read again once ENABLE is set.
 cfg_rst_n      4 ``cfg_clk`` cycles     Registers return to their reset values, so
                                         list reads stop (ENABLE is 0). The layers in
-                                        use stay on the display. A list read that
-                                        ends during the reset takes the reset
-                                        DISP_SIZE and STOP_CUTOFF.
+                                        use stay on the display. A list read under
+                                        way when the reset asserts, or during it, is
+                                        dropped without an error, so the next edge
+                                        finds no list (LATE_LIST). A write to ERROR
+                                        not yet answered when the reset asserts may
+                                        be lost or clear some bits only.
 cam_rst_n      4 ``cam_clk`` cycles     The three pass-through stages are cleared.
 ============== ======================== =============================================
 

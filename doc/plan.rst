@@ -66,16 +66,22 @@ mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode ``shift``
 holds both at 1 and runs every clock at 20 MHz, with every clock gate forced
 open by its test enable.
 
-Paths between ``mem_clk`` and ``cfg_clk`` are timed, so the registers drive the
-``mem_clk`` logic directly, and the ERROR and STATUS flops, which live in the
-``mem_clk`` domain, are read directly by the register file. A W1C write to
-ERROR is a one-cycle ``cfg_clk`` pulse, which ``mem_clk`` sees for two cycles.
+Paths between ``mem_clk`` and ``cfg_clk`` are timed, so LIST_BASE, DISP_SIZE
+and STOP_CUTOFF drive the ``mem_clk`` logic directly, and the ERROR and STATUS
+flops, which live in the ``mem_clk`` domain, are read directly by the register
+file. A W1C write to ERROR is a one-cycle ``cfg_clk`` pulse, which ``mem_clk``
+sees for two cycles. The asynchronous clear of the registers by ``cfg_rst_n``
+is not timed, so ``lcs_desc_fetch`` takes ENABLE and ``cfg_rst_n`` through
+synchronizers, starts no list read while the synchronized ``cfg_rst_n`` is low
+and drops every list read that it overlaps. The ERROR clear pulse is left as
+it is, because a clear cut by the reset leaves each bit either cleared or kept.
 
 Every other crossing is one of four kinds:
 
 * a Gray-coded count (return FIFO pointers, consumed-window counts);
 * a two-flop synchronized level or toggle (``shadow_ready``, the frame toggle,
-  the restart handshake, the stop request, event toggles for ERROR);
+  the restart handshake, the stop request, event toggles for ERROR, ENABLE and
+  ``cfg_rst_n`` in the list fetch);
 * data held stable and qualified by a synchronized handshake (the layer copy,
   the frame commit bit, the display width at restart, the FIFO words);
 * a reset synchronizer.
@@ -305,7 +311,7 @@ The table gives the signals between units. Per-pipe signals are arrays over
 ====================== ============ ================ ============================================
 Signal                 From         To               Meaning (clock)
 ====================== ============ ================ ============================================
-cfg_enable             cfg_regs     desc_fetch       CTRL.ENABLE (cfg_clk, timed to mem_clk)
+cfg_enable             cfg_regs     desc_fetch       CTRL.ENABLE (cfg_clk, synchronized there)
 cfg_list_base[39:8]    cfg_regs     desc_fetch       LIST_BASE
 cfg_display            cfg_regs     desc_fetch       DISP_SIZE and STOP_CUTOFF (display_t)
 error_clear[31:0]      cfg_regs     cfg_regs (mem)   W1C pulse, one cfg_clk cycle

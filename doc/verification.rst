@@ -812,8 +812,8 @@ Limits
 The model gives no cycle-level stream: the testbench checks the order and
 values of the transfers of each line, and the timing bounds stated on the
 interface page, but the model cannot say in which cycle a pixel leaves. A
-``cfg_rst_n`` during a list read can leave DISP_SIZE at its reset value when
-the read ends, so the model leaves the list of that read unchecked (this
-occurs in reset_min). Underruns are modelled only in a slow frame: outside
+``cfg_rst_n`` during a list read drops that list, which the model does not
+follow: it takes the list as unknown and leaves it unchecked. No run places
+the reset inside a list read. Underruns are modelled only in a slow frame: outside
 the runs that reset ``mem_rst_n``, overstall or slow a frame, UNDERRUN is
 expected 0.

@@ -251,6 +251,7 @@ module blanes_lcs
   ) u_desc_fetch (
     .clk             (mem_clk),
     .rst_n           (mem_reset_n),
+    .cfg_rst_n       (cfg_rst_n),
     .cfg_enable      (cfg_enable),
     .cfg_list_base   (cfg_list_base),
     .cfg_display     (cfg_display),

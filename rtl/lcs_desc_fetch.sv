@@ -1,7 +1,8 @@
 // Layer list fetch and range check
 // One burst of two beats per entry is read from LIST_BASE with ID 1 and kept raw until the last beat. The range
 // check then runs in three registered steps against the display size taken at the last beat, and the checked
-// layers are written to the shadow in a single cycle, indexed by Z. A list with any failed beat is dropped.
+// layers are written to the shadow in a single cycle, indexed by Z. A list with any failed beat is dropped, and
+// so is a list whose read overlaps a reset of the cfg_clk domain.
 module lcs_desc_fetch
   import lcs_pkg::*;
 #(
@@ -10,6 +11,8 @@ module lcs_desc_fetch
   input  logic                   clk,
   input  logic                   rst_n,
 
+  // cfg_clk domain reset port and settings
+  input  logic                   cfg_rst_n,
   input  logic                   cfg_enable,
   input  logic [ADDR_WIDTH-1:8]  cfg_list_base,
   input  display_t               cfg_display,
@@ -70,13 +73,36 @@ module lcs_desc_fetch
   logic [NUM_PIPES-1:0]         valid_q;
   logic [NUM_PIPES-1:0]         range_error_q;
 
+  logic                         enable;
+  logic                         cfg_running;
+  logic                         dropped_q;
   logic                         start;
   logic                         beat_error;
   logic [NUM_PIPES-1:0]         duplicate;
 
+  // Settings from cfg_clk
+  // The settings are timed from cfg_clk, but cfg_rst_n clears them at any time. ENABLE is synchronized so that
+  // every flop of the start sees one value, and a read that overlaps the synchronized cfg_rst_n is dropped,
+  // since LIST_BASE or DISP_SIZE may have been taken as they cleared.
+  lcs_sync u_enable_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (cfg_enable),
+    .sync_out (enable)
+  );
+
+  // The port itself is synchronized. It arrives no later than the clear of the settings, which passes the cfg_clk
+  // reset synchronizer first, and a level that rises before they are released starts nothing, since ENABLE is 0.
+  lcs_sync u_cfg_running_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (cfg_rst_n),
+    .sync_out (cfg_running)
+  );
+
   // Read request
   // A read that starts with frame_start is the new frame's read.
-  assign start = (state_q == LIST_IDLE) && cfg_enable && !shadow_ready && !stop_hold && pending_q;
+  assign start = (state_q == LIST_IDLE) && enable && cfg_running && !shadow_ready && !stop_hold && pending_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,6 +111,16 @@ module lcs_desc_fetch
       pending_q <= 1'b0;
     end else if (frame_start) begin
       pending_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_q <= 1'b0;
+    end else if (start) begin
+      dropped_q <= 1'b0;
+    end else if (list_busy && !cfg_running) begin
+      dropped_q <= 1'b1;
     end
   end
 
@@ -138,7 +174,7 @@ module lcs_desc_fetch
             if (desc_r_last) begin
               display_q <= cfg_display;
               if (resp_error_q || beat_error) begin
-                read_error_q <= 1'b1;
+                read_error_q <= cfg_running && !dropped_q;
                 state_q <= LIST_IDLE;
               end else begin
                 state_q <= LIST_SUM;
@@ -256,7 +292,10 @@ module lcs_desc_fetch
     end
   end
 
-  assign shadow_we = state_q == LIST_WRITE;
+  // A cfg_rst_n that clears DISP_SIZE as the last beat takes it has reached the synchronizer within one cycle
+  // (the SDC bounds that path), so cfg_running is low by the third edge after the last beat. The shadow is written
+  // on the fourth, so that list is always dropped.
+  assign shadow_we = (state_q == LIST_WRITE) && cfg_running && !dropped_q;
   assign shadow_display = display_q;
   assign range_error = range_error_q;
   assign list_read_error = read_error_q;

@@ -63,8 +63,8 @@ output_ns = [0.0, 4.5]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns limit on address and mask pins is met by no sky130hd driver at ss_100C_1v60; these pins are held to the SDC's 0.5 ns design limit"
 
-# Crossings between pix_clk and mem_clk; cam_clk and cfg_clk cross nothing
-# asynchronous
+# Crossings between pix_clk and mem_clk, and the cfg_clk reset into mem_clk;
+# cam_clk crosses nothing asynchronous
 [[crossing]]
 scheme = "synchroniser"
 from = ["*read_gray*", "*write_gray*", "*consumed_gray*", "g_pipe[*].u_return_fifo.read_pointer", "g_pipe[*].u_return_fifo.write_pointer"]
@@ -93,8 +93,22 @@ reason = "layer list and display fields held stable while the synchronized shado
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["pix_rst_n", "mem_rst_n", "cfg_rst_n", "cam_rst_n"]
+from = ["pix_rst_n", "mem_rst_n", "cam_rst_n"]
 reason = "asynchronous reset ports, each released by its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.*"]
+reason = "asynchronous reset port, released by its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_desc_fetch.u_cfg_running_sync.*"]
+reason = "cfg_rst_n on mem_clk: while it is low no list read starts and every list read under way is dropped, since the settings that the read took may have been cut; the ERROR clear pulse is left unqualified, so a write to ERROR not yet answered when cfg_rst_n asserts may be lost or clear some bits only"
 
 # In test_mode every asynchronous reset pin follows its port through the test
 # mux, and the ports are held inactive while shifting
