@@ -16,7 +16,7 @@ BUILD := build/blanes_lcs
 
 PHASES := cts cts_repair global_route detailed_route eco finish gds route views handoff-timing
 
-.PHONY: all check check-tests check-model check-function check-assertions check-formal check-flow check-early check-floorplan synth floorplan pdn place scan resize $(PHASES)
+.PHONY: all check check-tests check-model check-function check-assertions check-formal check-flow check-early check-floorplan check-reset-crossing synth floorplan pdn place scan resize $(PHASES)
 
 all: resize
 
@@ -49,9 +49,15 @@ check-early: resize
 check-floorplan: resize
 	BUILD_DIR=$(CURDIR)/$(BUILD) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-# The two checks of the placed database run side by side
+# cfg_rst_n into mem_clk logic on the synthesized netlist
+check-reset-crossing: synth
+	python3 scripts/reset_crossing.py $(BUILD)/synth/1_2_yosys.v \
+	  --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --lib $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# The checks of the placed database and the netlist run side by side
 check-flow: resize
-	$(MAKE) -j 2 --output-sync=target check-early check-floorplan
+	$(MAKE) -j 2 --output-sync=target check-early check-floorplan check-reset-crossing
 
 check-tests: check-model check-function check-assertions check-formal
 

@@ -634,6 +634,25 @@ the edges with ``blend_valid`` high. Then come the edges at which each
 control output was 1, the read path counts, the SRAM and ``cam_out`` counts,
 and the first misses.
 
+cfg_rst_n into mem_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-crossing`` (part of ``check-flow``) runs
+``scripts/reset_crossing.py`` on the synthesized netlist. Yosys flattens it,
+and the script finds every flop that ``cfg_rst_n`` clears (its reset pin
+reaches the port through logic) and every ``mem_clk`` flop whose data or
+enable cone reaches one of them. Each such flop must be the first stage of an
+``lcs_sync``, or the path must be listed in the script with its reason.
+LIST_BASE into ``desc_ar_addr`` and DISP_SIZE and STOP_CUTOFF into
+``shadow_display`` are listed as qualified, which also needs a ``mem_clk``
+synchronizer of ``cfg_rst_n`` in the netlist, and the ERROR clear pulse is
+listed as accepted. The sign-off crossing check does not see these paths,
+because ``cfg_clk`` and ``mem_clk`` are related and their paths are left to
+timing. On the netlist of an RTL whose list fetch took ENABLE directly and
+had no synchronizer of ``cfg_rst_n``, the check fails with 100 unlisted paths
+(ENABLE into ``pending_q``, ``state_q``, ``desc_ar_valid`` and
+``desc_ar_addr``, and the two settings without their qualifier).
+
 Bad inputs
 ~~~~~~~~~~
 

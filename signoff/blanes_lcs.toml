@@ -96,6 +96,8 @@ modes = ["func"]
 from = ["pix_rst_n", "mem_rst_n", "cam_rst_n"]
 reason = "asynchronous reset ports, each released by its own reset synchronizer"
 
+# The cfg_clk settings that cfg_rst_n clears reach mem_clk as timed paths,
+# which scripts/reset_crossing.py checks
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
