@@ -96,14 +96,7 @@
       "+test=random +case=random +seed=9",
       "+test=stall +case=stall +seed=10 +fifo_fill",
       "+test=tall +case=tall +seed=11",
-      "+test=saturation +case=saturation +seed=12",
-      "+test=pause_commit +case=pause_commit +seed=13",
-      "+test=arready_stall +case=arready_stall +seed=14",
-      "+test=tiny_frames +case=tiny_frames +seed=15",
-      "+test=reset_mem_paused +case=reset_mem_paused +seed=16",
-      "+test=reset_pix_edge +case=reset_pix_edge +seed=17",
-      "+test=list_retry +case=list_retry +seed=18",
-      "+test=reset_mem_status +case=reset_mem_status +seed=19"
+      "+test=saturation +case=saturation +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

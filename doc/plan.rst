@@ -217,9 +217,10 @@ pending after the ``mem_clk`` reset and after every frame start that
 start is that frame's read. So a list that failed is read again in the next
 frame, which mends a single failed read. When the burst ends with every beat
 OKAY, the shadow is written in one cycle and ``shadow_ready`` rises.
-``shadow_busy`` is high while a list waits and from its commit until the
-``mem_clk`` copy has loaded it, and while it is high the shadow is never
-written.
+``shadow_busy`` is high while a list waits and from each take of a frame
+edge until its frame start, so the shadow keeps a committed list until the
+``mem_clk`` copy has loaded it, and a list read starts with the frame start at
+the earliest. While ``shadow_ready`` is high the shadow is never written.
 
 At the rising edge of ``disp_vblank`` (``vblank_rise`` from ``lcs_raster``),
 while ``pix_run`` is high, the pixel side of ``lcs_layer_state`` sets
@@ -350,7 +351,7 @@ list_busy              desc_fetch   clock_stop,      a list read is in progress
 range_error[P-1:0]     desc_fetch   cfg_regs         with shadow_we; replaces ERROR.RANGE
 list_read_error        desc_fetch   cfg_regs         pulse
 shadow_ready           layer_state  regs             level (mem_clk)
-shadow_busy            layer_state  desc_fetch       a list waits or is not yet loaded (mem_clk)
+shadow_busy            layer_state  desc_fetch       a list waits, or a take its frame start
 frame_start            layer_state  sched,           a frame was launched (mem_clk pulse)
                                     desc_fetch
 frame_abort            layer_state  fetch_sched      a launch waits: end walks at window ends

@@ -230,7 +230,9 @@ module lcs_layer_state
   end
 
   assign shadow_ready = shadow_ready_q;
-  assign shadow_busy = shadow_ready_q || commit_pending_q;
+  // From a take to its frame start no list read may start, so the shadow keeps a commit until the launch
+  // loads it, and a read that starts with the frame start is that frame's read.
+  assign shadow_busy = shadow_ready_q || start_pending_q || start_delay_q;
   assign frame_abort = start_pending_q;
   assign frame_start = frame_start_q;
   assign frame_count = frame_count_q;

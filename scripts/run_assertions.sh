@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every testbench run on the RTL with the bound assertions enabled.
+# Every testbench run on the RTL, the directed runs too, with the bound assertions enabled.
 # The sign-off bench build leaves concurrent assertions off, so this build adds --assert.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -14,6 +14,8 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
 read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 read -r -a bench <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')"
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# The directed runs of the extra bench in the sign-off configuration
+mapfile -t -O "${#runs[@]}" runs < <(python3 -c 'import tomllib; print("\n".join(r for b in tomllib.load(open("signoff/blanes_lcs.toml", "rb"))["extra_bench"] for r in b["plusargs"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -26,6 +26,22 @@ sdc = ["constraints/blanes_lcs_func.sdc"]
 name = "shift"
 sdc = ["constraints/blanes_lcs_shift.sdc"]
 
+# Directed runs, one for each repaired fault of the commit, the frame count,
+# the resets and the list read; design.json's bench holds twelve runs at most
+[[extra_bench]]
+top = "blanes_lcs_tb"
+files = ["tb/blanes_lcs_tb.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=pause_commit +case=pause_commit +seed=13",
+  "+test=arready_stall +case=arready_stall +seed=14",
+  "+test=tiny_frames +case=tiny_frames +seed=15",
+  "+test=reset_mem_paused +case=reset_mem_paused +seed=16",
+  "+test=reset_pix_edge +case=reset_pix_edge +seed=17",
+  "+test=list_retry +case=list_retry +seed=18",
+  "+test=reset_mem_status +case=reset_mem_status +seed=19",
+]
+
 # The RTL has the scan ports, with scan_out tied low; the chains are stitched
 # after global placement
 [[inserted]]
