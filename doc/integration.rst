@@ -293,9 +293,9 @@ Known limitations
   next frame unchecked by the testbench. After a line overrun the next line
   may start with one pixel of the cut line, at its first edge, and its own
   first pixel may come late (the interface page gives the rule).
-* After a read stall of about one frame (``m_axi_arready`` low for about
-  3,000 ``mem_clk`` cycles, beyond the 2 us of read latency the plan
-  tolerates), the block takes every later frame edge about 12 us late:
-  FRAME reads one short, a failed list read does not set LATE_LIST, and a
-  change of a layer's position, size, format, alpha or enable shows one
-  frame early. This was found by a testbench probe and is not fixed.
+* A read stall beyond the 2 us of read latency that the plan covers makes
+  the lines whose data comes late underrun (UNDERRUN, LINE_OVERRUN), and an
+  edge whose list could not be read sets LATE_LIST. FRAME still counts every
+  edge, and the block is in step again from the first frame whose reads
+  start in time (the ``arready_stall`` bench run holds ``m_axi_arready`` low
+  for 1.6 frames).

@@ -189,15 +189,15 @@ lines. The rising edge of ``disp_vblank`` starts vertical blank, and the
 layer list is committed there. Active lines are numbered from 0 at the first
 line after the falling edge of ``disp_vblank``.
 
-A frame, active and blank lines together, must last at least 6 us (533
-``pix_clk`` cycles). The ``mem_clk`` side takes a frame edge only once it has
-issued the line reads of the frame before, so with reads of up to 2 us a
-shorter frame can bring the next edge first. That edge is then lost: FRAME
-counts short, and a frame can show the pixels of one list with the plane
-alpha of another. The limit is not derived from a bound. In a testbench sweep
-of small rasters with reads up to 2 us (R29), every lost edge came with a
-frame under 4.1 us, and the smallest frame of the testbench's cases is 6.3
-us. The full raster's frame is 16.7 ms.
+A frame, active and blank lines together, must last at least 32 ``pix_clk``
+cycles. The ``mem_clk`` side takes each frame edge within a few cycles, and
+the next edge must not come before the fall of SHADOW_READY that a commit
+causes has reached the pixel side. Every frame edge is counted in FRAME. If
+the line reads of a frame are still under way at the next edge, as after a
+read stall or on a frame shorter than its reads, they end at the next window
+boundary and the new frame's lines underrun until its own reads have
+started. Each frame shows only its own list. The full raster's frame is 16.7
+ms.
 
 Once the pixel domain knows the display width (from the first layer list that
 has been committed since the last reset of ``mem_clk``), every pipe sends
@@ -413,9 +413,10 @@ Clock stop and restart
 Software raises ``stop_req`` and waits for ``stop_ack``. The stop starts in
 the first cycle in which ``stop_req`` is high and the raster is in a blank
 line at or before the STOP_CUTOFF of the list in use; a request after the
-cutoff waits for the next vertical blank. The block then stops issuing reads, lets a list read that has
-started finish, waits for every outstanding burst, resets the pixel domain,
-stops ``pix_clk`` at its root gate two cycles later and raises ``stop_ack``.
+cutoff waits for the next vertical blank. The block then stops issuing reads,
+lets a list read that has started finish, waits for every outstanding burst,
+resets the pixel domain, stops ``pix_clk`` at its root gate two cycles later
+and raises ``stop_ack``.
 The stop completes within one frame of the request, provided the blank is
 longer than about 400 ``pix_clk`` cycles.
 
