@@ -57,6 +57,9 @@ Restart in the blank of frame r            Frame r+1 carries coverage 0 and the 
                                            f+2
 ``cfg_rst_n`` outside a list read          No change to the stream; list reads resume once CTRL is
                                            written again
+``cfg_rst_n`` during the list read in the  The read is dropped without LIST_READ, the edge that ends
+blank of f                                 frame f+1 finds no list (LATE_LIST) and frame f+2 keeps
+                                           the old layers; the list read in frame f+1 shows from f+3
 ``cam_rst_n``                              No change to the stream
 List read with SLVERR in frame f           LIST_READ is set, the edge that ends frame f+1 finds no
                                            list (LATE_LIST) and frame f+2 keeps the old layers; the
@@ -89,7 +92,9 @@ only within the bounds below, in ``pix_clk`` cycles, and treats every event as
 a window. Where two windows overlap and the order matters (a recovery that
 may end before or after a ``disp_vblank`` edge, a stop that may start before
 or after the list read), it follows every order and merges branches that
-reach the same state. A frame that differs between branches is expected as
+reach the same state. A ``cfg_rst_n`` that may reach the list fetch before
+or after a list read starts, or before or after the read writes its shadow,
+is such a case. A frame that differs between branches is expected as
 -2, and an ERROR bit that differs is left out of the mask. The bounds are
 wide on purpose, so a frame is expected exact only when it holds over the
 whole range.
@@ -125,6 +130,7 @@ Restart to the pixel side running                3 to 48
                                                  (with the slow latency in a slow
                                                  frame)
 ``mem_rst_n`` released to the pixel side running 6 to 80
+``cfg_rst_n`` asserted to the list fetch         0 to 4
 Register writes after ``cfg_rst_n``              4 to 120
 ================================================ ===================================
 
@@ -878,8 +884,9 @@ Limits
 The model gives no cycle-level stream: the testbench checks the order and
 values of the transfers of each line, and the timing bounds stated on the
 interface page, but the model cannot say in which cycle a pixel leaves. A
-``cfg_rst_n`` during a list read drops that list, which the model does not
-follow: it takes the list as unknown and leaves it unchecked. No run places
-the reset inside a list read. Underruns are modelled only in a slow frame: outside
-the runs that reset ``mem_rst_n``, overstall or slow a frame, UNDERRUN is
-expected 0.
+``cfg_rst_n`` within a few cycles of the start of a list read or of its
+shadow write leaves the outcome of that read open. The cfg sweep of reset_min
+places resets there. Its list does not change, so its frames are exact
+either way, but whether the read was dropped is not checked. Underruns are
+modelled only in a slow frame: outside the runs that reset ``mem_rst_n``,
+overstall or slow a frame, UNDERRUN is expected 0.

@@ -40,6 +40,7 @@ PIX_RESET_UP_DELAY = (4, 48)
 MEM_RESET_DOWN_DELAY = (1, 8)
 MEM_RESET_UP_DELAY = (6, 80)
 MEM_RELEASE_DELAY = (2, 8)
+CFG_DOWN_DELAY = (0, 4)
 CFG_REWRITE_DELAY = (4, 120)
 ENABLE_WRITE_DELAY = (2, 40)
 LINE_MARGIN = (2, 2)
@@ -836,13 +837,16 @@ class Schedule:
         return successors
 
     def on_list_done(self, s, lo, hi, result):
-        """End of a list read: an OKAY list fills the shadow and replaces RANGE; SLVERR discards it."""
+        """End of a list read: an OKAY list fills the shadow and replaces RANGE; SLVERR discards it.
+
+        A read dropped by a cfg reset ends with no shadow write and no error. If a frame start came during
+        it, the next read may start at once."""
         s.read_busy = False
-        if result == "slverr":
+        if result == "dropped":
+            self.try_start_read(s, lo, hi)
+        elif result == "slverr":
             s.set_error(LIST_READ_BIT, 1)
         else:
-            if s.regs_unstable:
-                result = Lists.CORRUPT
             s.shadow = result
             s.shadow_ready = True
             bits = self.lists.range_bits(result)
@@ -1037,9 +1041,8 @@ class Schedule:
             s.cancel("pix_up")
             s.add("pix_up", up[0], up[1])
         if "cfg" in domains:
-            s.enable = False
-            s.regs_unstable = True
-            s.cancel("list_start", "cfg_ready")
+            s.cancel("cfg_down", "cfg_ready")
+            s.add("cfg_down", lo + CFG_DOWN_DELAY[0], hi + CFG_DOWN_DELAY[1])
             s.add("cfg_ready", lo + length + CFG_REWRITE_DELAY[0], hi + length + CFG_REWRITE_DELAY[1])
         return [s]
 
@@ -1056,6 +1059,17 @@ class Schedule:
     def on_mem_release(self, s, lo, hi, _):
         s.mem_in_reset = False
         self.try_start_read(s, lo, hi)
+        return [s]
+
+    def on_cfg_down(self, s, lo, hi, _):
+        """The list fetch sees cfg_rst_n: no read starts, and the read under way is dropped."""
+        s.enable = False
+        s.regs_unstable = True
+        s.cancel("list_start")
+        for e in s.pending:
+            if e[2] == "list_done":
+                s.cancel("list_done")
+                s.add("list_done", e[0], e[1], "dropped")
         return [s]
 
     def on_cfg_ready(self, s, lo, hi, _):

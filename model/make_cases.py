@@ -258,8 +258,8 @@ def case_reset_min():
     b.exact.add(frame)
     sweeps = [("pix", range(-1, 9)), ("mem", range(-1, 9)),
               ("cfg", range(0, 9, 3)), ("pix+mem+cfg+cam", range(-1, 9, 3))]
-    # A cfg reset during a list read may leave DISP_SIZE at its reset value for
-    # that read, so two clean frames follow each sweep.
+    # A reset in the last frames of a sweep may hold the list back by one edge, so each sweep is followed by
+    # two frames without resets and checked in the second.
     for domains, offsets in sweeps:
         for offset in offsets:
             if offset < 0:

@@ -232,6 +232,53 @@ def test_deferred_expect_is_parsed_and_checked():
     assert "may be uncovered" in model.check_case(plain, result)[0]
 
 
+def alpha_change(frame, alpha):
+    return "\n".join(f"word {frame} {a:010x} {v:08x}" for _, a, v in list_words(four(entry(alpha=alpha)), 0x10000))
+
+
+def cfg_reset(at, length=4, extra=""):
+    """A cfg reset AT cycles after the edge that ends frame 2, with list reads of 400 mem cycles."""
+    text = directives(four(GOOD), alpha_change(2, 17) + f"\nlist_latency 400 400\nreset cfg 2 8 {at} {length}\n{extra}")
+    return run(text)[1]
+
+
+LATE = 1 << model.LATE_LIST_BIT
+FAILED = 1 << model.LIST_READ_BIT
+
+
+def test_cfg_reset_outside_a_list_read():
+    _, result = run(directives(four(GOOD), alpha_change(2, 17) + "\nreset cfg 2 3 40 5"))
+    assert result.expects == {0: -1, 1: 0, 2: 0, 3: 0, 4: 1, 5: 1}
+    assert result.error_mask & LATE and not result.error_value & LATE
+
+
+def test_cfg_reset_drops_the_list_read():
+    # The read after the edge of frame 2 starts 4 to 23 cycles after it and ends 366 to 460 cycles after it. A
+    # reset 154 cycles after the edge, released before the read ends or after it, drops the changed list with
+    # no error, even one that returns SLVERR: the next edge finds no list, frame 4 keeps the old layers and
+    # the read after that edge shows from frame 5.
+    for length, extra in ((4, ""), (200, ""), (4, "slverr 2")):
+        result = cfg_reset(154, length, extra)
+        assert result.expects == {0: -1, 1: 0, 2: 0, 3: 0, 4: 0, 5: 1}
+        assert result.error_mask & (LATE | FAILED) == LATE | FAILED
+        assert result.error_value & (LATE | FAILED) == LATE
+        assert result.error_mask & 0xF and not result.error_value & 0xF
+
+
+def test_cfg_reset_near_the_start_or_end_of_a_list_read():
+    # The list fetch sees the reset up to 4 cycles late. Just after the edge the read may start and be dropped
+    # or start only once the registers are written again; near the end its shadow may have been written. Frame
+    # 4 and LATE_LIST are open there, and exact again just outside.
+    for at in (1, 6, 363, 459):
+        result = cfg_reset(at)
+        assert result.expects == {0: -1, 1: 0, 2: 0, 3: 0, 4: -2, 5: 1}
+        assert not result.error_mask & LATE
+    for at, shown, late in ((-10, 1, 0), (362, 0, LATE), (470, 1, 0)):
+        result = cfg_reset(at)
+        assert result.expects[4] == shown
+        assert result.error_mask & LATE and result.error_value & LATE == late
+
+
 def test_stop_and_restart():
     case, result = run(directives(four(GOOD), "stop 1 3 20\nrestart 3 5 0", frames=7))
     assert result.expects == {0: -1, 1: 0, 2: -1, 3: -1, 4: 0, 5: 0, 6: 0}
