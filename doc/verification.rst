@@ -258,6 +258,17 @@ list_retry       64 x 8, 80, 4                9      15,552   Line reads of 8 an
 reset_mem_status 64 x 8, 80, 4                9      15,552   ``mem_rst_n`` for 40 cycles twice mid-line and once
                                                               in the blank, watched from the assertion:
                                                               PIX_RUNNING 0 in every STATUS read during the reset
+reset_cfg_read   64 x 8, 80, 4                11     19,008   List reads of 400 mem cycles, and ``cfg_rst_n`` 154
+                                                              cycles after edges 2 and 6, inside the read: for 4
+                                                              cycles, and for 200 cycles past the read's last
+                                                              beat. Each read is dropped, the next edge sets
+                                                              LATE_LIST, the frame after it keeps the old layers
+                                                              and the next one shows the list read once the
+                                                              registers are written again. With the shadow write
+                                                              not gated by the drop, the run fails in frame 4,
+                                                              where pipe 3 shows the dropped list's plane alpha,
+                                                              and in frame 8, whose list was checked against the
+                                                              DISP_SIZE reset value
 ================ ============================ ====== ======== ==================================================== ==============================
 
 The frame toggle of the pixel side flips at every edge that it takes and is
@@ -268,7 +279,7 @@ took it as a commit would show the changed list a frame early. The stops,
 reset_pix and reset_min runs therefore place resets and stops after both odd
 and even numbers of edges.
 
-The runs add up to about 629,000 ``pix_clk`` cycles. The stops run is most of
+The runs add up to about 648,000 ``pix_clk`` cycles. The stops run is most of
 it: each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In

@@ -631,10 +631,24 @@ def case_reset_mem_status():
     return b
 
 
+def case_reset_cfg_read():
+    # List reads take 4 us. cfg_rst_n comes 1.7 us after edges 2 and 6, inside the read, for its minimum of 4
+    # cycles and then for 4 us, past the read's last beat. Each read is dropped, the next edge finds no list, and
+    # the frame after it keeps the layers in use. The list changes in the frame of each dropped read and again
+    # in the next, so the frame after that shows the list of the next read.
+    b = reset_case("reset_cfg_read", 1020, "cfg", [(2, 9, 10, 4), (6, 9, 10, 200)], 11,
+                   changes=[(2, 1, 99), (3, 1, 50), (6, 2, 140), (7, 2, 33)])
+    b.add("list_latency", 400, 400)
+    b.exact = set(range(1, 11))
+    b.changed = [(4, 5), (8, 9)]
+    return b
+
+
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
                  case_reset_min, case_registers, case_random, case_stall, case_tall,
                  case_saturation, case_short_frame, case_pause_commit, case_arready_stall, case_tiny_frames,
-                 case_reset_mem_paused, case_reset_pix_edge, case_list_retry, case_reset_mem_status]
+                 case_reset_mem_paused, case_reset_pix_edge, case_list_retry, case_reset_mem_status,
+                 case_reset_cfg_read]
 
 
 def build(builder):

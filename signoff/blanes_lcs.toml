@@ -40,6 +40,7 @@ plusargs = [
   "+test=reset_pix_edge +case=reset_pix_edge +seed=17",
   "+test=list_retry +case=list_retry +seed=18",
   "+test=reset_mem_status +case=reset_mem_status +seed=19",
+  "+test=reset_cfg_read +case=reset_cfg_read +seed=20",
 ]
 
 # The RTL has the scan ports, with scan_out tied low; the chains are stitched
