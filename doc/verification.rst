@@ -463,9 +463,17 @@ Under the mutant, pipe 1's FIFO reports full for a cycle after its 14th beat,
 ``m_axi_rready`` falls after 16 beats and the stall run fails. With the
 return FIFO and line-overrun checks, ``signoff run signoff/blanes_lcs.toml
 --only design,bench,coverage,mutants`` (four jobs) caught 30 of 30 mutants of
-the draw, 32 in the stall run and 3 in the tall run, and 18 of 20 in control
-logic, with 2 of each proved equivalent and 1 set aside. Mutants 98 and 102
-survive. Coverage stays at 99.3% of lines and 97.3% of branches.
+the draw of 80a978b. At c3997ec, with the directed runs of the extra bench,
+the same run (three jobs) caught 29 of 30 of the draw and 18 of 20 in control
+logic, with 12 set aside by rule, and coverage was 98.8% of lines and 96.9% of
+branches by the design's own bench. Mutants 11, 98 and 102 survive.
+
+Mutant 11 inverts the word select of pipe 3's line buffer (``read_odd``). The
+same change made in the RTL of pipe 3 alone fails 17 of the 20 runs of
+``scripts/run_assertions.sh``, since every pixel of pipe 3 then comes from
+the wrong SRAM, but the command's mutated netlist passes every run, and the
+workload run passes again when its command is repeated by hand. We found no
+test that the mutant as drawn would fail, and it stays listed.
 
 Mutant 98 loads the register file's read data in BUS_READ without
 ``s_axil_arvalid``. A master that keeps ARVALID high until its handshake, as
@@ -477,30 +485,21 @@ that rule and under a free ``cfg_clk`` and ``mem_clk``; the same miter
 without the rule fails at step 5 (ARVALID dropped before the handshake),
 and a cover run reaches a register read and a write.
 
-Mutant 102 writes the layer list's shadow in every ``mem_clk`` cycle. It
-shows at the ports only when a take of the ``mem_clk`` side lands a few
-cycles before the next frame edge, which then records a commit for a shadow
-that the next list read has begun to change. A read stall of about one frame
-does that (``m_axi_arready`` held low for 3,076 to 3,082 cycles with seed 1),
-and so do frames under about 4 us with reads inside 2 us (R29, 15 of 2,316
-short-frame runs). In each case the original RTL departs from the interface
-page too: frame edges are lost, FRAME reads short and a frame can mix two
-lists. The interface page now requires a frame of 6 us or more, so the
-testbench has no stated outcome to hold the mutant to, and it survives. A
-formal run of the mutated unit against the original under the take-gap
-contract (R30) did not decide, and a hand-written trace shows that the
-contract as written leaves a hole, so no proof stands for it. The bound
-assertion of ``lcs_layer_state`` that the shadow changes only on a shadow
-write stops the mutated RTL in the random, registers and tall runs when the
-bench is built with the bound checks, as ``scripts/run_assertions.sh`` builds
-it; that was seen on builds of the mutated RTL, and the script itself was not
-run on it.
+Mutant 102 writes the layer list's shadow in every ``mem_clk`` cycle, so the
+shadow follows the list fetch's registers. No list read starts between a take
+and its frame start, and the pixel copy is made before the frame toggle
+leaves the pixel side, so on any frame of the interface's minimum or longer
+the shadow changes only while neither copy can load it. The testbench has no
+outcome to hold the mutant to, and it survives; no proof was run for it. The
+bound assertion of ``lcs_layer_state`` that the shadow changes only on a
+shadow write stops the mutated RTL in all 20 runs of
+``scripts/run_assertions.sh`` (seen at 745fc32).
 
-The take-gap assertion of the same unit states the contract: when a frame
-edge's toggle reaches ``toggle_seen`` in RUN, the edge before has been taken
-at least 16 ``mem_clk`` cycles earlier. The script requires it to stop the
-generated ``short_frame`` case (frames of 1.8 us, reads of 120 to 180
-cycles), which it does at 115,420 ns.
+The take-gap assertion of the same unit states the contract of the minimum
+frame: when a frame edge's toggle reaches ``toggle_seen`` in RUN, the edge
+before has been taken at least 16 ``mem_clk`` cycles earlier. The script
+requires it to stop the generated ``short_frame`` case (frames of 8
+``pix_clk`` cycles), which it does at 7,160 ns.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
