@@ -45,39 +45,39 @@ plusargs = [
 # Planted faults, one for each repaired fault of the commit, the frame count,
 # the resets and the list fetch
 [[fault]]
-patch = "tests/faults/frame_toggle_early.patch"
+patch = "tests/cases/faults/frame_toggle_early.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run pause_commit failed"
 
 [[fault]]
-patch = "tests/faults/take_waits_for_drain.patch"
+patch = "tests/cases/faults/take_waits_for_drain.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run tiny_frames failed"
 
 [[fault]]
-patch = "tests/faults/flush_count_early.patch"
+patch = "tests/cases/faults/flush_count_early.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run reset_mem_paused failed"
 
 [[fault]]
-patch = "tests/faults/commit_bit_pix_reset.patch"
+patch = "tests/cases/faults/commit_bit_pix_reset.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run reset_pix_edge failed"
 
 [[fault]]
-patch = "tests/faults/pending_frame_start_first.patch"
+patch = "tests/cases/faults/pending_frame_start_first.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run list_retry failed"
 
 [[fault]]
-patch = "tests/faults/pix_running_synchronized.patch"
+patch = "tests/cases/faults/pix_running_synchronized.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run reset_mem_status failed"
 
 # The sign-off crossing check leaves cfg_clk to mem_clk paths to timing, so the
 # project's own check on the synthesized netlist catches this one
 [[fault]]
-patch = "tests/faults/enable_unsynchronized.patch"
+patch = "tests/cases/faults/enable_unsynchronized.patch"
 command = "JOBS=3 make check-reset-crossing"
 says = "u_cfg_regs.cfg_enable -> u_desc_fetch.state_q"
 
