@@ -75,6 +75,31 @@ reset release 10 cycles, 20 restarts). ``make check-reset-crossing`` passes
 with 94 listed paths (LIST_BASE and DISP_SIZE qualified by the list fetch's
 synchronizer of ``cfg_rst_n``, and the ERROR clear).
 
-Not checked here: the netlist simulations, coverage and mutants (they run
-in the sign-off run of the release), and whether the directed runs catch
-the faults again when planted one at a time.
+Planted faults
+--------------
+
+Each repair is undone at its cause by a patch in ``tests/cases/faults``, and
+the sign-off configuration lists the seven as [[fault]] entries, so that
+``signoff run`` plants each in a copy of the project and requires the own
+test to fail with the stated text. ``signoff run --only faults`` (three jobs)
+at 11fd282 gave::
+
+    PASS  faults       7 of 7 items passed, 344 s
+
+======================== =========================== ============================
+Patch                    Command                     Fails with
+======================== =========================== ============================
+frame_toggle_early       ``run_assertions.sh``       run pause_commit failed
+take_waits_for_drain     ``run_assertions.sh``       run tiny_frames failed (and
+                                                     arready_stall)
+flush_count_early        ``run_assertions.sh``       run reset_mem_paused failed
+commit_bit_pix_reset     ``run_assertions.sh``       run reset_pix_edge failed
+pending_frame_start_     ``run_assertions.sh``       run list_retry failed
+first
+pix_running_synchronized ``run_assertions.sh``       run reset_mem_status failed
+enable_unsynchronized    ``make                      36 unlisted paths from
+                         check-reset-crossing``      ``cfg_enable``
+======================== =========================== ============================
+
+Not checked here: the netlist simulations (they run in the sign-off run of
+the release).
