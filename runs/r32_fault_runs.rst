@@ -86,20 +86,19 @@ at 11fd282 gave::
 
     PASS  faults       7 of 7 items passed, 344 s
 
-======================== =========================== ============================
-Patch                    Command                     Fails with
-======================== =========================== ============================
-frame_toggle_early       ``run_assertions.sh``       run pause_commit failed
-take_waits_for_drain     ``run_assertions.sh``       run tiny_frames failed (and
-                                                     arready_stall)
-flush_count_early        ``run_assertions.sh``       run reset_mem_paused failed
-commit_bit_pix_reset     ``run_assertions.sh``       run reset_pix_edge failed
-pending_frame_start_     ``run_assertions.sh``       run list_retry failed
-first
-pix_running_synchronized ``run_assertions.sh``       run reset_mem_status failed
-enable_unsynchronized    ``make                      36 unlisted paths from
-                         check-reset-crossing``      ``cfg_enable``
-======================== =========================== ============================
+============================ ============================= ==========================
+Patch                        Command                       Fails with
+============================ ============================= ==========================
+frame_toggle_early           ``run_assertions.sh``         run pause_commit failed
+take_waits_for_drain         ``run_assertions.sh``         run tiny_frames failed
+                                                           (and arready_stall)
+flush_count_early            ``run_assertions.sh``         run reset_mem_paused failed
+commit_bit_pix_reset         ``run_assertions.sh``         run reset_pix_edge failed
+pending_frame_start_first    ``run_assertions.sh``         run list_retry failed
+pix_running_synchronized     ``run_assertions.sh``         run reset_mem_status failed
+enable_unsynchronized        ``make check-reset-crossing`` 36 unlisted paths from
+                                                           ``cfg_enable``
+============================ ============================= ==========================
 
 Not checked here: the netlist simulations (they run in the sign-off run of
 the release).
