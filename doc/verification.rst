@@ -468,12 +468,15 @@ the same run (three jobs) caught 29 of 30 of the draw and 18 of 20 in control
 logic, with 12 set aside by rule, and coverage was 98.8% of lines and 96.9% of
 branches by the design's own bench. Mutants 11, 98 and 102 survive.
 
-Mutant 11 inverts the word select of pipe 3's line buffer (``read_odd``). The
-same change made in the RTL of pipe 3 alone fails 17 of the 20 runs of
-``scripts/run_assertions.sh``, since every pixel of pipe 3 then comes from
-the wrong SRAM, but the command's mutated netlist passes every run, and the
-workload run passes again when its command is repeated by hand. We found no
-test that the mutant as drawn would fail, and it stays listed.
+Mutant 11 is reported as ``read_odd`` of pipe 3's line buffer inverted in
+``read_odd <= read_request_address[0]``. In the command's mutated netlist the
+inversion sits on the flop's hold path (``read_odd`` flips in a cycle without
+a read request instead of holding). The word select takes ``read_odd`` one
+cycle after each request, before a flip can reach it, so the line buffer's
+read data changes only three cycles after a cycle without a request, which
+no pixel uses, and the mutant is equivalent at the ports by that reasoning
+(no proof was run). The inversion of the loaded value, made in the RTL of
+pipe 3 alone, fails 17 of the 20 runs of ``scripts/run_assertions.sh``.
 
 Mutant 98 loads the register file's read data in BUS_READ without
 ``s_axil_arvalid``. A master that keeps ARVALID high until its handshake, as
