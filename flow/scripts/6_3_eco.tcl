@@ -431,9 +431,8 @@ proc buffer_sram_detours {} {
     if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    # The database keeps the brackets of instance names escaped
     set split [string last / $pin]
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+    set inst [report_inst $block [string range $pin 0 [expr {$split - 1}]]]
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     lassign [$driver getAvgXY] found driver_x driver_y
     set points [detour_points $iterm $driver_x $driver_y]

@@ -39,6 +39,29 @@ proc extract_corners {folder prefix} {
   }
 }
 
+# Instance of a reported pin name
+# The database escapes the brackets of every instance name, and the slashes
+# of names that the tree stage made from hierarchical net names, while the
+# reports print both bare. A name that the bracket rule misses is looked up
+# among all names with their escapes removed, a table that is rebuilt when
+# the repair has added instances since.
+proc report_inst {block name} {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  if {![info exists ::report_insts] || ![dict exists $::report_insts $name]} {
+    set ::report_insts [dict create]
+    foreach candidate [$block getInsts] {
+      dict set ::report_insts [string map {\\ {}} [$candidate getName]] $candidate
+    }
+  }
+  if {[dict exists $::report_insts $name]} {
+    return [dict get $::report_insts $name]
+  }
+  return NULL
+}
+
 # Electrical violations by kind of net
 # Every violating pin of report_check_types at one corner is put in one
 # category, in this order: clock-tree pin, SRAM pin, port net, net loaded by
@@ -51,9 +74,8 @@ proc violation_category {block name} {
   if {$bterm ne "NULL"} {
     return [list port [$bterm getNet]]
   }
-  # The database keeps the brackets of instance names escaped
   set split [string last / $name]
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  set inst [report_inst $block [string range $name 0 [expr {$split - 1}]]]
   if {$split < 0 || $inst eq "NULL"} {
     error "violations: no pin $name in the database"
   }
