@@ -61,10 +61,13 @@ if {$violations_before == 0 && $setup_before >= 0.05 && $hold_before >= 0.03} {
 
 # Clock nets over the slew limit
 # repair_design leaves clock nets alone. The driver of such a net gets one or
-# two twins on its own input, the loads are shared out in bands along the
+# two twins on its own inputs, the loads are shared out in bands along the
 # net's longer side, and each driver is placed at the centre of its band. The
 # tree keeps its depth, so the sinks' latency changes little, and hold is
-# repaired afterwards.
+# repaired afterwards. A return FIFO entry's clock gate can be the driver: in
+# R33 two of pipe 2's gates (sdlclkp_4, the strongest) reached their two
+# first-branch buffers at 0.50 and 0.54 ns, and a twin gate takes the same
+# clock, enable and scan enable.
 proc split_clock_net {net worst} {
   set block [ord::get_db_block]
   set driver NULL
@@ -82,7 +85,7 @@ proc split_clock_net {net worst} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {![regexp {__(clkbuf|clkinv|buf|inv)_} [$master getName]]} {
+  if {![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp)_} [$master getName]]} {
     puts "eco: clock net [$net getName] is driven by [$master getName], left as it is"
     return 0
   }
@@ -102,11 +105,6 @@ proc split_clock_net {net worst} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set placed [lsort -integer -index $axis $placed]
   set size [expr {int(ceil([llength $placed] / double($pieces)))}]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input [$iterm getNet]
-    }
-  }
   for {set piece 0} {$piece < $pieces} {incr piece} {
     set band [lrange $placed [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
     set x [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $band {lindex $item 1}]]] / [llength $band])}]
@@ -121,7 +119,7 @@ proc split_clock_net {net worst} {
     $twin_net setSigType CLOCK
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
-        [$twin findITerm [[$iterm getMTerm] getName]] connect $input
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       } elseif {[$iterm isOutputSignal]} {
         [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
       }
