@@ -39,6 +39,7 @@ R27 0171c8a, trial   global route (6_1)     +0.210 ns 0         +0.115 ns 0     
 R28 0171c8a          repair stage (stopped) n/a       n/a       n/a       0          0       6.35 mm2
 R29 0171c8a, probe   bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
 R30 6191707, trial   formal, mutant 102     n/a       n/a       n/a       n/a        n/a     n/a
+R31 ec173f6, trial   repair stage, round 3  +0.184 ns 0         +0.100 ns 0          0       6.35 mm2
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -99,6 +100,12 @@ R29 ran the bench on the RTL and on mutant 102 with frames of 0.95 to 27.6
 us and reads up to 2 us (``runs/r29_short_frame_probe.rst``).
 R30 was a formal run of mutant 102 under the take-gap contract, which did
 not decide (``runs/r30_mutant_102_formal.rst``).
+R31 ran the head's flow to the detailed route and then repair rounds 1 to 3
+by hand, with the wires of nets on pins across a router window edge taken
+off before each round's route (``runs/r31_repair_route_trial.rst``); its
+slack is round 3's on round 2's extracted layout (func), where the round
+found nothing to repair, and its DRC count the router's at the end of
+round 2.
 
 Worst slack of each clock
 -------------------------

@@ -94,15 +94,63 @@ proc legalize_changes {before nets_before label} {
       incr changed
     }
   }
-  puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to reroute ($label)"
+  set crossing [clear_boundary_pins]
+  puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to reroute, $crossing more for pins across a router window edge ($label)"
   global_route -end_incremental -congestion_report_file $::reports/6_3_${::eco_round}_${label}_congestion.rpt
 }
 
+# Pins across a router window edge
+# The detailed route stops with DRT-1231 on a routed, unchanged pin whose
+# shape crosses an edge of its first-iteration windows (seven gcells from the
+# origin) while all its access points lie on one side. Each stalled pin of
+# R20, R24 and R28 that R31 could place was a RESET_B bar of sdfrtp ending
+# 55 nm across such an edge. The net on such a pin loses its wires before the
+# route and is routed from its guides, as in a complete route, which never
+# stopped there.
+proc clear_boundary_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set step [expr {7 * ([lindex $xs 1] - [lindex $xs 0])}]
+  set origin [lindex $xs 0]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set points [lmap access [$iterm getPrefAccessPoints] { $access getPoint }]
+      if {[llength $points] < 2} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set across 0
+      foreach {low high axis offset} [list [$box xMin] [$box xMax] 0 $x [$box yMin] [$box yMax] 1 $y] {
+        for {set edge [expr {$origin + (($low - $origin) / $step + 1) * $step}]} {$edge <= $high} {incr edge $step} {
+          set below [llength [lmap point $points { expr {[lindex $point $axis] + $offset < $edge ? 1 : [continue]} }]]
+          if {$below == 0 || $below == [llength $points]} {
+            set across 1
+          }
+        }
+      }
+      if {$across} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+
 # Detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not changed, because a new neighbour took its access. That net
-# loses its wires too and the route is run again. A missing DRC report counts
-# as a failed route.
+# The router can still stop on a pin without an access point (DRT-1231). That
+# pin's net loses its wires too and the route is run again. A missing DRC
+# report counts as a failed route.
 proc route_attempt {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
