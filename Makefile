@@ -55,9 +55,12 @@ check-reset-crossing: synth
 	  --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  --lib $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# The checks of the placed database and the netlist run side by side
+# The checks of the placed database run side by side, and the netlist check
+# after them: its own synth prerequisite, made beside the placed checks' resize,
+# would run the stamp rules of the flow in two makes at once.
 check-flow: resize
-	$(MAKE) -j 2 --output-sync=target check-early check-floorplan check-reset-crossing
+	$(MAKE) -j 2 --output-sync=target check-early check-floorplan
+	$(MAKE) check-reset-crossing
 
 check-tests: check-model check-function check-assertions check-formal
 
