@@ -55,7 +55,10 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 if {$violations_before == 0 && $setup_before >= 0.05 && $hold_before >= 0.03} {
   puts [format "eco: nothing to repair (setup %+.3f ns, hold %+.3f ns), the input database is passed on" $setup_before $hold_before]
+  # The copy keeps the input's date, older than this round's stamp, so it is
+  # dated now or a later make would run the round again.
   file copy -force $::env(ECO_INPUT) $eco/6_3_routed.odb
+  file mtime $eco/6_3_routed.odb [clock seconds]
   exit
 }
 
