@@ -10,10 +10,12 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-The block is signed off: run R24, ``make signoff`` from a clean clone of
-the release commit of 1.1 with the locked limits beside it, ends SIGNOFF
-PASS. The figures below come from R24 unless a table says otherwise; each
-stands in one table and names its run.
+Release 1.1 is signed off: run R24, ``make signoff`` from a clean clone of
+its release commit with the locked limits beside it, ends SIGNOFF PASS. The
+figures below come from R24, the hand-off views of 1.1, unless a table says
+otherwise; each stands in one table and names its run. The layout of the
+repaired RTL (R33) passes sign-off but misses the ``mem_clk`` clock-tree
+targets (Known limitations), and its views were not handed off.
 
 Views
 -----
@@ -284,10 +286,12 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* Every clock keeps 0.2 ns or more under its skew and insertion targets
-  at every corner and mode in R24; the closest is ``pix_clk`` skew at ss,
-  0.388 ns against 0.6 ns. In release 1.0 (R17) the ``mem_clk`` insertion
-  delay at ss was 3.433 ns against 3.5 ns; in 1.1 it is 3.054 ns.
+* On the layout of the repaired RTL (R33), ``mem_clk`` is over its skew
+  and insertion targets at ss, 0.676 ns against 0.6 ns and 3.588 ns against
+  3.5 ns, at two of pipe 2's return FIFO entry gates, and that layout is not
+  signed off. In release 1.1 (R24) every clock kept 0.2 ns or more under
+  both targets at every corner and mode (``mem_clk`` 0.352 and 3.054 ns at
+  ss).
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench. After a line overrun the next line

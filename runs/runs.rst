@@ -40,6 +40,8 @@ R28 0171c8a          repair stage (stopped) n/a       n/a       n/a       0     
 R29 0171c8a, probe   bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
 R30 6191707, trial   formal, mutant 102     n/a       n/a       n/a       n/a        n/a     n/a
 R31 ec173f6, trial   repair stage, round 3  +0.184 ns 0         +0.100 ns 0          0       6.35 mm2
+R32 ec173f6-347f894  bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
+R33 c3997ec-9f776cd  whole signoff run      +0.123 ns 0         +0.031 ns 0          0       6.35 mm2, 53% used
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -106,6 +108,11 @@ off before each round's route (``runs/r31_repair_route_trial.rst``); its
 slack is round 3's on round 2's extracted layout (func), where the round
 found nothing to repair, and its DRC count the router's at the end of
 round 2.
+R32 ran the directed bench runs of seven RTL faults on the RTL before and
+after their repairs (``runs/r32_fault_runs.rst``).
+R33 is ``make signoff`` from a clean clone of c3997ec with the locked
+limits beside it, whose repair stage was started again on 85ce540, fee603a
+and 9f776cd (``runs/r33_release_run.rst``); it is the release run of 1.2.
 
 Worst slack of each clock
 -------------------------
@@ -155,4 +162,8 @@ R24 func   ss     +0.273  +0.476  +0.481  +0.535  +2.369  +0.692  +2.343  +0.687
 R24 func   ff     +4.088  +0.083  +3.729  +0.119  +7.308  +0.176  +5.506  +0.160  +6.665  +0.251
 R24 shift  ss     +0.394  +0.476  +2.713  +0.535  +14.810 +0.692  +7.809  +0.687  +3.290  +0.734
 R24 shift  ff     +7.312  +0.083  +7.308  +0.119  +18.060 +0.176  +11.358 +0.160  +8.384  +0.251
+R33 func   ss     +0.123  +0.491  +0.388  +0.256  +2.416  +0.438  +1.269  +0.529  +0.221  +0.695
+R33 func   ff     +3.985  +0.099  +3.468  +0.031  +7.220  +0.146  +5.188  +0.176  +6.630  +0.216
+R33 shift  ss     +0.459  +0.491  +2.410  +0.256  +14.797 +0.715  +7.886  +0.752  +1.250  +0.695
+R33 shift  ff     +7.328  +0.099  +7.237  +0.031  +18.063 +0.153  +11.354 +0.184  +7.694  +0.216
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
