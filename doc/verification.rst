@@ -523,7 +523,12 @@ of 584e6c1 ran ``.ci/run`` with an empty HOME and passed in 17 min 42 s,
 with the mutant proofs of formal/ added; a clean clone of a283ff2 passed in
 18 min 09 s, one of c907074 (the flow of release 1.1) in 16 min 07 s, and
 one of e322b1e (the flow's procedures in one place each) in 17 min 30 s,
-beside a 6-thread route session on the same machine.
+beside a 6-thread route session on the same machine. With the directed
+runs, the planted faults and the reset-crossing check, clean clones run at
+the lowest priority beside two six-thread flow runs passed for 710d01f in
+40 min 1 s and for c16642c in 40 min 24 s; 9f776cd failed, because the
+reset-crossing check's synth prerequisite and the placed checks' resize ran
+the flow's stamp rules in two makes at once, which c16642c mends.
 
 Netlist simulations
 -------------------
