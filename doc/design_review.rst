@@ -271,7 +271,10 @@ locked limits beside it).
        both modes (worst +0.083 ns, a synchronizer, not an SRAM input) and
        the clock-tree check passes at every corner and mode with 0.2 ns or
        more of margin (pix_clk 0.388 ns of skew and 3.213 ns of insertion at
-       ss).
+       ss). In R33, the layout of the repaired RTL, hold passes at ff
+       (+0.031 ns, a scan path) and the clock-tree check fails on mem_clk
+       at ss (0.676 ns of skew, 3.588 ns of insertion, at return FIFO entry
+       gates, not at SRAM pins).
      - closed (R17, R24)
    * - S23
      - A port's pins lie on several faces of the macro, so one register

@@ -255,7 +255,12 @@ the signed-off release 1.1, the trees have at ss 0.388 / 3.213 ns for
 and mode (``runs/r24_release_run.rst``). R23's final layout had 0.372 /
 3.294 ns for ``pix_clk`` and 0.370 / 3.084 ns for ``mem_clk``. Release
 1.0's trees (R17) had 0.448 / 3.235 ns for ``pix_clk`` and 0.453 / 3.433
-ns for ``mem_clk``.
+ns for ``mem_clk``. On R33's final layout, of the repaired RTL, ``mem_clk``
+is over both targets at ss, 0.676 / 3.588 ns: its earliest sinks are behind
+pipe 2's return FIFO entry 15, whose gate net the repair stage split, and
+its latest behind entry 13, whose gate reaches its first-branch buffers at
+0.470 ns of slew (``runs/r33_release_run.rst``); ``pix_clk`` has 0.440 /
+3.356 ns.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted
