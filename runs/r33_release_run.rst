@@ -162,9 +162,12 @@ with a failure.
 The ``views`` target of the same ``make`` found round 4's database dated a
 fraction of a second before its input, because the Tcl copy of a round that
 passes its database on keeps the input's date cut to the second, and ran
-rounds 4 and 5 and the finishing stage again; from 6549f22 the stage dates
-the copy now. The views and hand-off timing had not ended when this record was
-written.
+rounds 4 and 5 again (each found nothing to repair); from 6549f22 the stage dates
+the copy now. The views were then built from R33's final database, with
+the stop/restart log (20 stops on the RTL and 20 on the final netlist, each
+first frame after the restart matching). Hand-off timing, whose make ran
+rounds 4 and 5 once more for the same reason, had not ended when this
+record was written.
 
 ``doc/images/routed.png`` shows met3 and met4 of this run's final layout
 and ``doc/images/placed.png`` its placed database, both drawn by
