@@ -166,8 +166,10 @@ rounds 4 and 5 again (each found nothing to repair); from 6549f22 the stage date
 the copy now. The views were then built from R33's final database, with
 the stop/restart log (20 stops on the RTL and 20 on the final netlist, each
 first frame after the restart matching). Hand-off timing, whose make ran
-rounds 4 and 5 once more for the same reason, had not ended when this
-record was written.
+rounds 4 and 5 once more for the same reason, timed the views against
+sign-off in 36 groups and ended HANDOFF TIMING PASS (0 differences over 10
+ps). ``make signoff`` ended at 20:33 with exit status 2, from the clock-tree
+check alone.
 
 ``doc/images/routed.png`` shows met3 and met4 of this run's final layout
 and ``doc/images/placed.png`` its placed database, both drawn by
