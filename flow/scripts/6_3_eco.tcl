@@ -47,13 +47,139 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set violations_before [report_violations "before repair, no case"]
 
+# Clock nets over the slew limit, which are split below
+set worst {}
+foreach violation $::violations {
+  lassign $violation corner check category net value
+  if {$category eq "clock" && $check eq "slew" && (![dict exists $worst $net] || $value > [dict get $worst $net])} {
+    dict set worst $net $value
+  }
+}
+
+# Late balancing buffers
+# The tree stage puts a clock buffer (clkbuf_skew_*) in front of sinks that
+# its placement estimate shows more than 0.3 ns ahead of their domain's
+# latest sink: 1,668 mem_clk clusters in R33. Routed, many of them came out
+# late instead. In R33, at ss without derates, every mem_clk sink after
+# 3.42 ns was behind such a buffer, most in pipe 2's return FIFO entries,
+# whose clock gates reach their first-branch buffers at 0.35 to 0.47 ns of
+# slew; the latest came at 3.588 ns, for a skew of 0.676 ns and an
+# insertion delay of 3.588 ns against the targets of 0.6 and 3.5 ns.
+# Each round measures the sinks as the clock-tree check does (ss, rising
+# arrivals, derates off, insertion from the port or, for pix_clk, from the
+# root gate's output) and aims 0.1 ns inside both targets. A balancing
+# buffer with a sink later than the aim is taken out, its sinks moved onto
+# the net of its input, which they reach about 0.28 ns sooner. It stays
+# when its input arrives before the domain's earliest sink, which would make
+# its sinks the new earliest, and when a net on its way from the port is
+# split in this round, since that moves its arrival too; the next round
+# measures it again. Run on R33's final database with its SPEF, the
+# measurement gives the check's figures (mem_clk 2.912 to 3.588 ns) and
+# picks 119 buffers; with their sinks at their inputs' arrivals, mem_clk
+# would end at 2.912 to 3.40 ns before the new wires are extracted.
+proc late_balancing_buffers {splits} {
+  set block [ord::get_db_block]
+  set aim_skew 0.5
+  set aim_insertion 3.4
+  set derates {}
+  set sdc [open constraints/blanes_lcs_func.sdc]
+  foreach line [split [read $sdc] \n] {
+    if {[string match set_timing_derate* $line]} {
+      lappend derates $line
+    }
+  }
+  close $sdc
+  if {![llength $derates]} {
+    error "eco: the SDC has no derates to put back"
+  }
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  set late {}
+  foreach port {pix_clk mem_clk cfg_clk cam_clk} {
+    set reference 0.0
+    if {$port eq "pix_clk"} {
+      set reference [dict get [rise_arrivals [get_pins u_pix_gate/u_cell/GCLK]] slow max]
+    }
+    set times {}
+    set earliest ""
+    set latest 0.0
+    foreach iterm [tree_sinks [[$block findBTerm $port] getNet]] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set arrivals [rise_arrivals $pin]
+      if {![dict exists $arrivals slow max]} {
+        continue
+      }
+      set time [dict get $arrivals slow max]
+      lappend times [list $iterm $time]
+      set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
+      set latest [expr {max($latest, $time)}]
+    }
+    if {$earliest eq ""} {
+      error "eco: $port has no timed sinks"
+    }
+    set aim [expr {min($earliest + $aim_skew, $reference + $aim_insertion)}]
+    set chosen {}
+    set kept 0
+    foreach item $times {
+      lassign $item iterm time
+      if {$time <= $aim} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {![string match clkbuf_skew_* [$buffer getName]] || [dict exists $chosen [$buffer getName]]} {
+        continue
+      }
+      set input [[$buffer findITerm A] getNet]
+      set before [dict get [rise_arrivals [get_pins -quiet "[$buffer getName]/A"]] slow max]
+      set split_above 0
+      set net $input
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        if {[dict exists $splits $net]} {
+          set split_above 1
+          break
+        }
+        set upstream [$net getFirstOutput]
+        set next NULL
+        foreach pin {A CLK} {
+          set found [[$upstream getInst] findITerm $pin]
+          if {$found ne "NULL"} {
+            set next [$found getNet]
+            break
+          }
+        }
+        set net $next
+      }
+      if {$before < $earliest || $split_above} {
+        incr kept
+        continue
+      }
+      dict set chosen [$buffer getName] $buffer
+    }
+    puts [format "eco: %s sinks %.3f to %.3f ns at ss without derates, aim %.3f ns: %d late balancing buffers to take out, %d kept" \
+      $port $earliest $latest $aim [dict size $chosen] $kept]
+    lappend late {*}[dict values $chosen]
+  }
+  foreach line $derates {
+    eval $line
+  }
+  return $late
+}
+set late_buffers [late_balancing_buffers $worst]
+
 # A round with nothing to repair
-# With no pin over a slew, capacitance or fanout limit in either mode, and
-# setup and hold slack over the margins of the repair below, the round
+# With no pin over a slew, capacitance or fanout limit in either mode, no
+# late balancing buffer, and setup and hold slack over the margins of the repair below, the round
 # passes its input database on as it is, without a route.
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-if {$violations_before == 0 && $setup_before >= 0.05 && $hold_before >= 0.03} {
+if {$violations_before == 0 && [llength $late_buffers] == 0 && $setup_before >= 0.05 && $hold_before >= 0.03} {
   puts [format "eco: nothing to repair (setup %+.3f ns, hold %+.3f ns), the input database is passed on" $setup_before $hold_before]
   # The copy keeps the input's date, older than this round's stamp, so it is
   # dated now or a later make would run the round again.
@@ -139,13 +265,22 @@ proc split_clock_net {net worst} {
   return 1
 }
 
-set worst {}
-foreach violation $::violations {
-  lassign $violation corner check category net value
-  if {$category eq "clock" && $check eq "slew" && (![dict exists $worst $net] || $value > [dict get $worst $net])} {
-    dict set worst $net $value
+# The late balancing buffers come out first; the tree stage takes its delay
+# buffers off the same way.
+foreach buffer $late_buffers {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
+puts "eco: [llength $late_buffers] late balancing buffers taken out"
+
 set split 0
 dict for {net value} $worst {
   incr split [split_clock_net $net $value]
