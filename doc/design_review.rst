@@ -274,8 +274,12 @@ locked limits beside it).
        ss). In R33, the layout of the repaired RTL, hold passes at ff
        (+0.031 ns, a scan path) and the clock-tree check fails on mem_clk
        at ss (0.676 ns of skew, 3.588 ns of insertion, at return FIFO entry
-       gates, not at SRAM pins).
-     - closed (R17, R24)
+       gates, not at SRAM pins). In R34, the same layout with the repair
+       stage's late balancing buffers taken out, hold passes at ff
+       (+0.042 ns, a scan path) and the clock-tree check passes at every
+       corner and mode (mem_clk 0.488 ns of skew and 3.399 ns of insertion
+       at ss).
+     - closed (R17, R24, R34)
    * - S23
      - A port's pins lie on several faces of the macro, so one register
        cluster cannot sit in front of all of them.

@@ -213,6 +213,16 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   the skew between the two flops (in R24 one pair, behind different leaves,
   was 0.236 ns apart and set the worst hold at ff).
 
+The balancing buffers are placed on the placement estimate, and on the
+routed layout some of them make their sinks the latest of the domain. Each
+round of the repair stage (``flow/scripts/6_3_eco.tcl``) therefore measures
+every domain's sinks from the round's extracted parasitics at ss, without
+derates, as the clock-tree check does. A balancing buffer with a sink more
+than 0.5 ns after the domain's earliest sink, or more than 3.4 ns after the
+reference, is taken out and its sinks go onto its input net. This leaves
+0.1 ns inside each target. A buffer stays when its input arrives before
+the earliest sink, or when a net above it is split in the same round.
+
 The ``mem_clk`` port sits on the north edge at x = 1294 um, right above the
 column in the spine where the 64 return FIFO gates are placed (y = 880 to
 1560 um). The builder put two roots about 0.7 and 1 mm south of it: the
@@ -256,11 +266,15 @@ and mode (``runs/r24_release_run.rst``). R23's final layout had 0.372 /
 3.294 ns for ``pix_clk`` and 0.370 / 3.084 ns for ``mem_clk``. Release
 1.0's trees (R17) had 0.448 / 3.235 ns for ``pix_clk`` and 0.453 / 3.433
 ns for ``mem_clk``. On R33's final layout, of the repaired RTL, ``mem_clk``
-is over both targets at ss, 0.676 / 3.588 ns: its earliest sinks are behind
-pipe 2's return FIFO entry 15, whose gate net the repair stage split, and
-its latest behind entry 13, whose gate reaches its first-branch buffers at
-0.470 ns of slew (``runs/r33_release_run.rst``); ``pix_clk`` has 0.440 /
-3.356 ns.
+was over both targets at ss, 0.676 / 3.588 ns, and every sink after 3.42 ns
+was behind a balancing buffer, most of them in pipe 2's return FIFO entries
+(``runs/r33_release_run.rst``). R34 repeated the repair stage on the same
+detailed route with those buffers taken out (155 over five rounds). On its
+final layout, release 1.2, the trees have at ss 0.441 / 3.353 ns for
+``pix_clk``, 0.488 / 3.399 ns for ``mem_clk``, 0.039 / 2.947 ns for
+``cfg_clk`` and 0.062 / 1.698 ns for ``cam_clk``
+(``runs/r34_release_run.rst``). ``mem_clk`` keeps about 0.1 ns under both
+targets there, against 0.2 ns or more in release 1.1.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

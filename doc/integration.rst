@@ -10,12 +10,12 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-Release 1.1 is signed off: run R24, ``make signoff`` from a clean clone of
-its release commit with the locked limits beside it, ends SIGNOFF PASS. The
-figures below come from R24, the hand-off views of 1.1, unless a table says
-otherwise; each stands in one table and names its run. The layout of the
-repaired RTL (R33) passes sign-off but misses the ``mem_clk`` clock-tree
-targets (Known limitations), and its views were not handed off.
+Release 1.2 is signed off: run R34, ``make signoff`` of its release commit
+with the locked limits beside it, ends SIGNOFF PASS, and every own check
+passes. The figures below come from R34, the hand-off views of 1.2, unless
+a table says otherwise; each stands in one table and names its run.
+Release 1.1 (R24) has seven faults that 1.2 mends, so its views should not
+be used.
 
 Views
 -----
@@ -64,21 +64,21 @@ The rising edges of ``cfg_clk`` and ``mem_clk`` must arrive aligned at the
 block's pins, because the register file is read and written by ``mem_clk``
 logic and those paths are timed with both clocks starting at 0. The worst of
 them, from the descriptor fetch's state to the AXI4-Lite read data, has
-2.369 ns of setup slack at ss (R24), which bounds the skew the top may add
+2.417 ns of setup slack at ss (R34), which bounds the skew the top may add
 between the two pins. Every other crossing inside the block is synchronized,
 so the other clocks need no phase relation. In scan shift every clock port
 runs at 20 MHz.
 
-Clock arrival at the port registers, from the final trees of R24 (mean over
+Clock arrival at the port registers, from the final trees of R34 (mean over
 the clock's registers, as sign-off measures it):
 
 ========= ============ ============ ============
 Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ============ ============ ============
-pix_clk   4.392 ns     2.449 ns     1.631 ns
-mem_clk   2.875 ns     1.603 ns     1.064 ns
-cfg_clk   2.727 ns     1.504 ns     1.007 ns
-cam_clk   1.649 ns     0.949 ns     0.635 ns
+pix_clk   4.548 ns     2.537 ns     1.683 ns
+mem_clk   3.185 ns     1.766 ns     1.167 ns
+cfg_clk   2.930 ns     1.615 ns     1.081 ns
+cam_clk   1.662 ns     0.951 ns     0.637 ns
 ========= ============ ============ ============
 
 Ports and budgets
@@ -136,25 +136,25 @@ The clocks are propagated, since the file describes the final layout, and the
 SDC keeps sign-off's 5% OCV derate, with 10% on the SRAM. Timed in OpenSTA with
 ``blanes_lcs.v`` and the SPEF, it gives sign-off's worst slack within 4 ps in
 every mode, corner and port group (run record R11, on R06), within 3 ps
-in R17, and with no difference at the report's 1 ps resolution in R24 (36
-groups).
+in R17, and with no difference at the report's 1 ps resolution in R24 and
+in R34 (36 groups each).
 
-The arrivals it carries, from the final trees of R24 (early and late, with
+The arrivals it carries, from the final trees of R34 (early and late, with
 the derates):
 
 ========= ============== ============== ==============
 Clock     ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ========= ============== ============== ==============
-pix_clk   4.172, 4.612   2.327, 2.572   1.550, 1.713
-mem_clk   2.731, 3.019   1.522, 1.683   1.011, 1.117
-cfg_clk   2.593, 2.866   1.430, 1.581   0.957, 1.057
-cam_clk   1.567, 1.732   0.901, 0.996   0.603, 0.667
+pix_clk   4.321, 4.776   2.410, 2.664   1.599, 1.767
+mem_clk   3.026, 3.344   1.678, 1.854   1.109, 1.226
+cfg_clk   2.780, 3.073   1.534, 1.695   1.026, 1.135
+cam_clk   1.579, 1.745   0.904, 0.999   0.605, 0.668
 ========= ============== ============== ==============
 
 For example, ``blend_pixel`` at ss gets ``set_output_delay -max`` of
-4.5 - 4.612 = -0.112 ns and ``-min`` of 0 - 4.172 = -4.172 ns against
-``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.732 =
-7.132 ns.
+4.5 - 4.776 = -0.276 ns and ``-min`` of 0 - 4.321 = -4.321 ns against
+``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.745 =
+7.145 ns.
 
 The Liberty models
 ~~~~~~~~~~~~~~~~~~
@@ -228,15 +228,15 @@ pause with it, and the ``mem_clk`` side keeps reading into free ring slots
 until the return FIFOs are full (the interface page gives the exact count).
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
-with reads outstanding) gives on R24's netlist and the RTL:
+with reads outstanding) gives on R34's netlist and the RTL:
 
 ============================================= ========= ========= =====================
 Figure                                        Limit     Measured  Run
 ============================================= ========= ========= =====================
-Stop time, worst                              100% of   82.8%     R24 netlist, and RTL
+Stop time, worst                              100% of   82.8%     R34 netlist, and RTL
                                               a frame
-Pix reset release after the restart request   16 cycles 10        R24 netlist, and RTL
-Stops and restarts, first frame matching      20        20 of 20  R24 netlist, and RTL
+Pix reset release after the restart request   16 cycles 10        R34 netlist, and RTL
+Stops and restarts, first frame matching      20        20 of 20  R34 netlist, and RTL
 the reference model
 ============================================= ========= ========= =====================
 
@@ -258,11 +258,11 @@ Power
 =================================== ============================= ====
 Figure                              Value                         Run
 =================================== ============================= ====
-Power, workload run at tt           206.2 mW                      R24
-of which clock trees                48.6 mW                       R24
-of which SRAMs (estimate)           103.4 mW                      R24
-Leakage at tt                       0.14 mW                       R24
-Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R24
+Power, workload run at tt           207.2 mW                      R34
+of which clock trees                49.9 mW                       R34
+of which SRAMs (estimate)           103.4 mW                      R34
+Leakage at tt                       0.14 mW                       R34
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R34
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
@@ -286,12 +286,10 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* On the layout of the repaired RTL (R33), ``mem_clk`` is over its skew
-  and insertion targets at ss, 0.676 ns against 0.6 ns and 3.588 ns against
-  3.5 ns, at two of pipe 2's return FIFO entry gates, and that layout is not
-  signed off. In release 1.1 (R24) every clock kept 0.2 ns or more under
-  both targets at every corner and mode (``mem_clk`` 0.352 and 3.054 ns at
-  ss).
+* In release 1.2 (R34) ``mem_clk`` keeps about 0.1 ns under its skew and
+  insertion targets at ss (0.488 and 3.399 ns against 0.6 and 3.5 ns). In
+  release 1.1 (R24) every clock kept 0.2 ns or more under both targets at
+  every corner and mode (``mem_clk`` 0.352 and 3.054 ns at ss).
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench. After a line overrun the next line

@@ -529,7 +529,9 @@ the lowest priority beside two six-thread flow runs passed for 710d01f in
 40 min 1 s and for c16642c in 40 min 24 s; 9f776cd failed, because the
 reset-crossing check's synth prerequisite and the placed checks' resize ran
 the flow's stamp rules in two makes at once, which c16642c mends. A clean
-clone of 1d1f903 passed in 33 min 28 s beside a six-thread flow run.
+clone of 1d1f903 passed in 33 min 28 s beside a six-thread flow run, and
+one of 8fabb8f, the commit of release 1.2, in 37 min 6 s at the lowest
+priority beside R34's six-thread repair stage.
 
 Netlist simulations
 -------------------

@@ -42,6 +42,7 @@ R30 6191707, trial   formal, mutant 102     n/a       n/a       n/a       n/a   
 R31 ec173f6, trial   repair stage, round 3  +0.184 ns 0         +0.100 ns 0          0       6.35 mm2
 R32 ec173f6-347f894  bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
 R33 c3997ec-9f776cd  whole signoff run      +0.123 ns 0         +0.031 ns 0          0       6.35 mm2, 53% used
+R34 8fabb8f, R33     whole signoff run      +0.124 ns 0         +0.042 ns 0          0       6.35 mm2, 53% used
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -112,7 +113,11 @@ R32 ran the directed bench runs of seven RTL faults on the RTL before and
 after their repairs (``runs/r32_fault_runs.rst``).
 R33 is ``make signoff`` from a clean clone of c3997ec with the locked
 limits beside it, whose repair stage was started again on 85ce540, fee603a
-and 9f776cd (``runs/r33_release_run.rst``); it is the release run of 1.2.
+and 9f776cd (``runs/r33_release_run.rst``); its ``mem_clk`` tree failed the
+clock-tree check. R34 is ``make signoff`` in R33's clone moved to 8fabb8f,
+which ran the repair stage again from its first round on R33's detailed
+route with late balancing buffers taken out, and kept every earlier stage
+(``runs/r34_release_run.rst``); it is the release run of 1.2.
 
 Worst slack of each clock
 -------------------------
@@ -166,4 +171,8 @@ R33 func   ss     +0.123  +0.491  +0.388  +0.256  +2.416  +0.438  +1.269  +0.529
 R33 func   ff     +3.985  +0.099  +3.468  +0.031  +7.220  +0.146  +5.188  +0.176  +6.630  +0.216
 R33 shift  ss     +0.459  +0.491  +2.410  +0.256  +14.797 +0.715  +7.886  +0.752  +1.250  +0.695
 R33 shift  ff     +7.328  +0.099  +7.237  +0.031  +18.063 +0.153  +11.354 +0.184  +7.694  +0.216
+R34 func   ss     +0.124  +0.494  +0.388  +0.335  +2.417  +0.438  +1.283  +0.527  +0.226  +0.695
+R34 func   ff     +3.985  +0.100  +3.472  +0.042  +7.220  +0.146  +5.192  +0.175  +6.630  +0.216
+R34 shift  ss     +0.459  +0.494  +2.422  +0.335  +14.797 +0.715  +7.887  +0.752  +1.252  +0.695
+R34 shift  ff     +7.327  +0.100  +7.242  +0.042  +18.063 +0.153  +11.355 +0.184  +7.693  +0.216
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
