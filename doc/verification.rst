@@ -531,7 +531,8 @@ reset-crossing check's synth prerequisite and the placed checks' resize ran
 the flow's stamp rules in two makes at once, which c16642c mends. A clean
 clone of 1d1f903 passed in 33 min 28 s beside a six-thread flow run, and
 one of 8fabb8f, the commit of release 1.2, in 37 min 6 s at the lowest
-priority beside R34's six-thread repair stage.
+priority beside R34's six-thread repair stage. A clean clone of b11d7f9
+(R34's documents) passed in 31 min 17 s on an otherwise idle machine.
 
 Netlist simulations
 -------------------
