@@ -101,9 +101,11 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_max_delay 13.468 -ignore_clock_latency -from [get_ports cam_rst_n]
 # cfg_rst_n also clears cfg_clk settings that mem_clk logic reads, so the list
 # fetch takes the port through a two-flop synchronizer of its own and drops a
-# list read that the reset overlaps. That path is bounded by one mem_clk
-# period, because the fetch counts on the synchronizer seeing the assertion at
-# most one cycle after the settings do.
+# list read that the reset overlaps: it holds the list address for three
+# cycles after taking LIST_BASE, and sends it only if the synchronizer has not
+# seen the reset by then. That path is bounded by one mem_clk period, because
+# the fetch counts on the synchronizer seeing the assertion at most one cycle
+# after the settings do.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks mem_clk]
 # Asynchronous reset assertion, as above
 set_false_path -hold -from [get_ports {pix_rst_n mem_rst_n cfg_rst_n cam_rst_n}]

@@ -429,7 +429,9 @@ at the first rising edge of ``disp_vblank`` after the pixel domain runs again
 (a few cycles before ``stop_ack`` falls), with the two outcomes of a release
 close to an edge. If ``stop_req`` falls
 before the stop has started, the request is dropped; once started, a stop
-completes and is then undone at once.
+completes and is then undone at once. A ``pix_rst_n`` during a stop leaves it
+as it is: ``stop_ack`` rises only with the root gate shut, and the clock stays
+stopped until the restart.
 
 After ``pix_rst_n`` the stop window stays closed until the next rising edge of
 ``disp_vblank``. Until the first list is committed after a reset of
@@ -465,7 +467,10 @@ cfg_rst_n      4 ``cfg_clk`` cycles     Registers return to their reset values, 
                                         use stay on the display. A list read under
                                         way when the reset asserts, or during it, is
                                         dropped without an error, so the next edge
-                                        finds no list (LATE_LIST). A write not yet
+                                        finds no list (LATE_LIST); one that starts
+                                        as the reset asserts sends no address, so
+                                        every list address is the LIST_BASE that
+                                        software wrote. A write not yet
                                         answered when the reset asserts may be lost,
                                         and one to ERROR may clear some bits only.
 cam_rst_n      4 ``cam_clk`` cycles     The three pass-through stages are cleared.

@@ -73,7 +73,10 @@ file. A W1C write to ERROR is a one-cycle ``cfg_clk`` pulse, which ``mem_clk``
 sees for two cycles. The asynchronous clear of the registers by ``cfg_rst_n``
 is not timed, so ``lcs_desc_fetch`` takes ENABLE and ``cfg_rst_n`` through
 synchronizers, starts no list read while the synchronized ``cfg_rst_n`` is low
-and drops every list read that it overlaps. The ERROR clear pulse is left as
+and drops every list read that it overlaps. The list address waits three
+cycles after LIST_BASE is taken and leaves only if the synchronized
+``cfg_rst_n`` is still high, so no address taken as the reset cleared it
+reaches the port. The ERROR clear pulse is left as
 it is, because a clear cut by the reset leaves each bit either cleared or kept.
 
 Every other crossing is one of four kinds:
@@ -157,14 +160,24 @@ The ``mem_clk`` part of ``lcs_clock_stop`` registers ``stop_req`` and runs:
    outstanding (``axi_idle``) and no list read is busy, go to RESET.
 3. RESET: ``stop_reset`` is raised. The ungated pixel part clears
    ``pix_hold_n``, so the pixel domain is reset, and two cycles later clears
-   the root gate's enable, then reports ``gate_closed``. The ``mem_clk`` side
-   sees the pixel side not running and passes FLUSH into HOLD. When
-   ``gate_closed`` is seen and the state is HOLD, go to STOPPED.
+   the root gate's enable, then reports ``gate_closed`` and its answer
+   ``closed_answer``. The ``mem_clk`` side sees the pixel side not running
+   and passes FLUSH into HOLD. When both are seen and the state is HOLD, go to
+   STOPPED.
 4. STOPPED: ``stop_ack`` is high. When ``stop_req`` is low, go to RESTART.
 5. RESTART: ``stop_reset`` falls. The pixel part opens the gate, then sets
    ``pix_hold_n`` in the next cycle, and the reset copies release two cycles
-   later. When ``gate_closed`` is seen low and the handshake is in RUN,
-   ``stop_ack`` falls and the state is IDLE.
+   later. When ``gate_closed`` is seen low, its answer ``open_answer`` is
+   seen and the handshake is in RUN, ``stop_ack`` falls and the state is
+   IDLE.
+
+The pixel part gives an answer only from the second edge after its port
+reset, once its synchronizer of ``stop_reset`` holds a sample and not its
+reset value: ``closed_answer`` is a gate closed with ``stop_reset`` seen high,
+``open_answer`` a gate open with it seen low, and both reset to 0. A pixel
+reset during a stop therefore cannot stand in for the closing that the stop
+waits for. The gate closes only once ``pix_hold_n`` has been low for two
+cycles, also after a release that the reset value let through.
 
 The stop window closes STOP_CUTOFF + 1 lines after the rising edge of
 ``disp_vblank``. On the full raster STOP_CUTOFF = 18 leaves one line (22.5 us)
@@ -211,7 +224,9 @@ Layer list and commit
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``lcs_desc_fetch`` starts a list read when ENABLE is set, ``shadow_busy`` is
-low, no read is busy, ``stop_hold`` is low and a read is pending. A read is
+low, no read is busy, ``stop_hold`` is low and a read is pending. It takes
+LIST_BASE at the start and sends the address three cycles later, or drops the
+read if the synchronized ``cfg_rst_n`` has fallen by then. A read is
 pending after the ``mem_clk`` reset and after every frame start that
 ``lcs_layer_state`` launches, and a read that starts in the cycle of a frame
 start is that frame's read. So a list that failed is read again in the next

@@ -976,9 +976,11 @@ class Schedule:
         return [s]
 
     def on_stop_reset(self, s, lo, hi, _):
-        """Everything has drained: the pixel domain is reset and its clock stopped."""
+        """Everything has drained: the pixel domain is reset and its clock stopped until the restart, also when a
+        pixel reset in the drain would have released it later."""
         s.stop_phase = "stopped"
         self.pix_down(s, lo + 1, hi + 4)
+        s.cancel("pix_up")
         if s.restart_wanted:
             self.restart(s, lo, hi)
         return [s]
@@ -1031,9 +1033,11 @@ class Schedule:
                 for bit in OVERRUN_BITS + UNDERRUN_BITS:
                     s.maybe_set(bit)
                 s.slow_cut = case.frame_of(lo)
-            pix = (lo + length + PIX_RESET_UP_DELAY[0],
-                   max(hi + length, hi + burst_drain(case, lo)) + PIX_RESET_UP_DELAY[1])
-            up = pix if up is None else (max(up[0], pix[0]), max(up[1], pix[1]))
+            # A pixel reset while the clock is stopped leaves it stopped until the restart.
+            if s.stop_phase != "stopped":
+                pix = (lo + length + PIX_RESET_UP_DELAY[0],
+                       max(hi + length, hi + burst_drain(case, lo)) + PIX_RESET_UP_DELAY[1])
+                up = pix if up is None else (max(up[0], pix[0]), max(up[1], pix[1]))
         if up is not None:
             for e in s.pending:
                 if e[2] == "pix_up":

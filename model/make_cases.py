@@ -644,11 +644,58 @@ def case_reset_cfg_read():
     return b
 
 
+def case_stop_pix_reset():
+    # A stop in blank line 0 while the next frame's line reads and its list read are outstanding (200 mem_clk
+    # cycles each), so the drain lasts about 3.1 us. pix_rst_n for its minimum of 4 cycles comes 98 to 120 cycles
+    # into blank line 1, across the last 230 ns or so of the drain; the sweep runs four times, each stop two frames
+    # after the last, so that the phase of mem_clk to pix_clk moves. Each stop ends in the next frame's blank.
+    b = Builder("stop_pix_reset", 1021)
+    b.raster(64, 8, 96, 4, 1)
+    b.set_list_base(0x00_0010_0000)
+    layers = small_layers()
+    b.write_list(0, layers[:3] + [layer(0, 256, 0, 255, 1, 0, 0, 64, 8, enable=0)])
+    events = []
+    frame = 1
+    for _ in range(4):
+        for cycle in range(98, 121):
+            events.append(((frame, b.lines, 30), (frame, b.lines + 1, cycle), (frame + 1, b.lines + b.vblank - 1, 60)))
+            b.uncovered |= {frame + 1}
+            frame += 3
+    common(b, frame + 1, (200, 200))
+    b.add("list_latency", 200, 200)
+    for request, reset, restart in events:
+        b.add("stop", *request)
+        b.add("reset", "pix", *reset, 4)
+        b.add("restart", *restart)
+    b.uncovered.add(0)
+    b.exact.add(1)
+    b.deferred = set(model.evaluate(model.parse_case(b.text())).deferred)
+    return b
+
+
+def case_reset_cfg_list_start():
+    # cfg_rst_n for its minimum of 4 cfg_clk cycles, 1 to 16 pixel cycles after a frame edge, around the start of
+    # the list read after that edge (about 128 ns). After each reset the registers are written again, and the
+    # next edge reads the list.
+    b = Builder("reset_cfg_list_start", 1022)
+    b.raster(64, 8, 80, 4, 1)
+    b.set_list_base(0x00_0001_0000)
+    b.write_list(0, small_layers())
+    frame = 1
+    for cycle in range(1, 17):
+        b.add("reset", "cfg", frame, b.lines, cycle, 4)
+        frame += 3
+    common(b, frame + 1, (5, 20))
+    b.uncovered = {0}
+    b.exact = set(range(1, frame + 1))
+    return b
+
+
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
                  case_reset_min, case_registers, case_random, case_stall, case_tall,
                  case_saturation, case_short_frame, case_pause_commit, case_arready_stall, case_tiny_frames,
                  case_reset_mem_paused, case_reset_pix_edge, case_list_retry, case_reset_mem_status,
-                 case_reset_cfg_read]
+                 case_reset_cfg_read, case_stop_pix_reset, case_reset_cfg_list_start]
 
 
 def build(builder):

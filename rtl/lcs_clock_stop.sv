@@ -4,6 +4,9 @@
 // machine keeps the two sides in step. The mem side flushes whenever it sees the pixel side not running,
 // and the pixel side starts only once it has seen the mem side hold. The part on the ungated pixel clock
 // combines the port reset, the stop and a mem side flush into pix_hold_n and drives the root gate enable.
+// The pixel side answers stop_reset only once its synchronizer holds a sample taken after the pixel port
+// reset: a closed gate counts for the stop only when it was closed with stop_reset seen high, and an open gate
+// for the restart only when it was opened with stop_reset seen low.
 module lcs_clock_stop (
   // mem_clk side
   input  logic mem_clk,
@@ -52,6 +55,8 @@ module lcs_clock_stop (
   logic stop_req_q;
   logic stop_window_mem;
   logic gate_closed_mem;
+  logic closed_answer_mem;
+  logic open_answer_mem;
   logic drain_quiet;
   logic [3:0] flush_done_q;
   logic flush_done;
@@ -65,6 +70,9 @@ module lcs_clock_stop (
   logic hold_low;
   logic hold_released;
   logic gate_closed;
+  logic [1:0] stop_seen_q;
+  logic closed_answer;
+  logic open_answer;
   logic hold_next;
   logic run_next;
 
@@ -94,6 +102,21 @@ module lcs_clock_stop (
     .rst_n    (mem_rst_n),
     .async_in (gate_closed),
     .sync_out (gate_closed_mem)
+  );
+
+  // The answers reset to 0: after either reset, neither counts until the pixel side has given it again.
+  lcs_sync u_closed_answer_sync (
+    .clk      (mem_clk),
+    .rst_n    (mem_rst_n),
+    .async_in (closed_answer),
+    .sync_out (closed_answer_mem)
+  );
+
+  lcs_sync u_open_answer_sync (
+    .clk      (mem_clk),
+    .rst_n    (mem_rst_n),
+    .async_in (open_answer),
+    .sync_out (open_answer_mem)
   );
 
   lcs_sync #(
@@ -173,7 +196,7 @@ module lcs_clock_stop (
         end
       end
       STOP_RESET: begin
-        if (gate_closed_mem && (sync_state == SYNC_HOLD)) begin
+        if (closed_answer_mem && gate_closed_mem && (sync_state == SYNC_HOLD)) begin
           stop_next = STOP_STOPPED;
         end
       end
@@ -183,7 +206,7 @@ module lcs_clock_stop (
         end
       end
       STOP_RESTART: begin
-        if (!gate_closed_mem && (sync_next == SYNC_RUN)) begin
+        if (open_answer_mem && !gate_closed_mem && (sync_next == SYNC_RUN)) begin
           stop_next = STOP_IDLE;
         end
       end
@@ -222,7 +245,8 @@ module lcs_clock_stop (
 
   // mem_clk side into the pixel side
   // The stop request resets to 1, so a port reset during a stop keeps the gate shut until the real value
-  // has been seen.
+  // has been seen. stop_seen_q marks the cycles from the second edge after the port reset, when the
+  // synchronizer's output is a sample of stop_reset and no longer its reset value.
   lcs_sync #(
     .RESET_VALUE (1'b1)
   ) u_stop_sync (
@@ -249,7 +273,9 @@ module lcs_clock_stop (
   );
 
   // Pixel domain reset, root gate and run flag
-  // The gate closes two cycles after pix_hold_n falls and opens one cycle before it rises. The reset copies
+  // The gate closes two cycles after pix_hold_n falls and opens one cycle before it rises. hold_low says that
+  // pix_hold_n is low and stays low in the next cycle, so a release that the reset value of u_stop_sync let
+  // through is held low again for two cycles before the gate closes. The reset copies
   // release two edges after pix_hold_n, so pix_run rises on the edge that releases them. hold_state is a
   // twin of pix_hold_n for the logic here, so the reset net drives reset pins only.
   assign hold_next = pix_gate_enable && !stop_reset_pix && !(mem_flush_pix && pix_run);
@@ -263,15 +289,21 @@ module lcs_clock_stop (
       hold_released <= 1'b0;
       pix_gate_enable <= 1'b0;
       gate_closed <= 1'b1;
+      stop_seen_q <= 2'b00;
+      closed_answer <= 1'b0;
+      open_answer <= 1'b0;
       pix_run <= 1'b0;
       pix_start <= 1'b0;
     end else begin
       pix_hold_n <= hold_next;
       hold_state <= hold_next;
-      hold_low <= !hold_state;
+      hold_low <= !hold_state && !hold_next;
       hold_released <= hold_state;
       pix_gate_enable <= !(stop_reset_pix && hold_low);
       gate_closed <= !pix_gate_enable;
+      stop_seen_q <= {stop_seen_q[0], 1'b1};
+      closed_answer <= stop_seen_q[1] && stop_reset_pix && !pix_gate_enable;
+      open_answer <= stop_seen_q[1] && !stop_reset_pix && pix_gate_enable;
       pix_run <= run_next;
       pix_start <= run_next && !pix_run;
     end

@@ -2,7 +2,8 @@
 // One burst of two beats per entry is read from LIST_BASE with ID 1 and kept raw until the last beat. The range
 // check then runs in three registered steps against the display size taken at the last beat, and the checked
 // layers are written to the shadow in a single cycle, indexed by Z. A list with any failed beat is dropped, and
-// so is a list whose read overlaps a reset of the cfg_clk domain.
+// so is a list whose read overlaps a reset of the cfg_clk domain; a read that such a reset may have overlapped
+// when it took LIST_BASE is dropped before its address leaves.
 module lcs_desc_fetch
   import lcs_pkg::*;
 #(
@@ -47,6 +48,7 @@ module lcs_desc_fetch
 
   typedef enum logic [2:0] {
     LIST_IDLE,
+    LIST_HOLD,
     LIST_ADDR,
     LIST_DATA,
     LIST_SUM,
@@ -59,6 +61,8 @@ module lcs_desc_fetch
   logic                         pending_q;
   logic                         ar_valid_q;
   logic [ADDR_WIDTH-1:0]        ar_addr_q;
+  logic [1:0]                   hold_count_q;
+  logic                         send;
   logic [BEATS-1:0]             beat_select_q;
   logic                         resp_error_q;
   logic                         read_error_q;
@@ -83,7 +87,9 @@ module lcs_desc_fetch
   // Settings from cfg_clk
   // The settings are timed from cfg_clk, but cfg_rst_n clears them at any time. ENABLE is synchronized so that
   // every flop of the start sees one value, and a read that overlaps the synchronized cfg_rst_n is dropped,
-  // since LIST_BASE or DISP_SIZE may have been taken as they cleared.
+  // since LIST_BASE or DISP_SIZE may have been taken as they cleared. A value taken as it cleared is also
+  // taken as it changes, so it may be metastable: the address waits in LIST_HOLD until the synchronizer has
+  // had its cycles after the take, and only then leaves, or the read is dropped before the port.
   lcs_sync u_enable_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -124,13 +130,24 @@ module lcs_desc_fetch
     end
   end
 
+  // A cfg_rst_n that clears LIST_BASE as the start takes it has reached the synchronizer within one cycle (the
+  // SDC bounds that path), so cfg_running is low by the third edge after the take. The address is sent on the
+  // fourth edge only if cfg_running is still high and the read has not been dropped.
+  assign send = (state_q == LIST_HOLD) && (hold_count_q == 2'd3) && cfg_running && !dropped_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_addr_q <= '0;
+    end else if (start) begin
+      ar_addr_q <= {cfg_list_base, 8'h00};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_valid_q <= 1'b0;
-      ar_addr_q <= '0;
-    end else if (start) begin
+    end else if (send) begin
       ar_valid_q <= 1'b1;
-      ar_addr_q <= {cfg_list_base, 8'h00};
     end else if (desc_ar_ready) begin
       ar_valid_q <= 1'b0;
     end
@@ -146,6 +163,7 @@ module lcs_desc_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= LIST_IDLE;
+      hold_count_q <= '0;
       beat_select_q <= '0;
       resp_error_q <= 1'b0;
       read_error_q <= 1'b0;
@@ -154,8 +172,16 @@ module lcs_desc_fetch
       read_error_q <= 1'b0;
       case (state_q)
         LIST_IDLE: begin
+          hold_count_q <= '0;
           if (start) begin
-            state_q <= LIST_ADDR;
+            state_q <= LIST_HOLD;
+          end
+        end
+
+        LIST_HOLD: begin
+          hold_count_q <= hold_count_q + 2'd1;
+          if (hold_count_q == 2'd3) begin
+            state_q <= send ? LIST_ADDR : LIST_IDLE;
           end
         end
 

@@ -18,8 +18,9 @@ QUALIFIED = [
         "from": ["u_cfg_regs.cfg_list_base*"],
         "to": ["u_desc_fetch.desc_ar_addr*"],
         "qualifier": "u_desc_fetch.u_cfg_running_sync",
-        "reason": "LIST_BASE is taken only at a list start, which the synchronized cfg_rst_n holds off, and a read "
-                  "that the synchronized cfg_rst_n overlaps is dropped",
+        "reason": "LIST_BASE is taken only at a list start, which the synchronized cfg_rst_n holds off; the address "
+                  "waits three cycles after the take and leaves only if the synchronized cfg_rst_n is still high, "
+                  "and a read that it overlaps is dropped",
     },
     {
         "from": ["u_cfg_regs.cfg_display*"],

@@ -27,7 +27,8 @@ name = "shift"
 sdc = ["constraints/blanes_lcs_shift.sdc"]
 
 # Directed runs, one for each repaired fault of the commit, the frame count,
-# the resets and the list read; design.json's bench holds twelve runs at most
+# the resets, the list read and the clock stop; design.json's bench holds twelve
+# runs at most
 [[extra_bench]]
 top = "blanes_lcs_tb"
 files = ["tb/blanes_lcs_tb.sv"]
@@ -41,10 +42,12 @@ plusargs = [
   "+test=list_retry +case=list_retry +seed=18",
   "+test=reset_mem_status +case=reset_mem_status +seed=19",
   "+test=reset_cfg_read +case=reset_cfg_read +seed=20",
+  "+test=stop_pix_reset +case=stop_pix_reset +seed=21",
+  "+test=reset_cfg_list_start +case=reset_cfg_list_start +seed=22",
 ]
 
 # Planted faults, one for each repaired fault of the commit, the frame count,
-# the resets and the list fetch
+# the resets, the list fetch and the clock stop
 [[fault]]
 patch = "tests/cases/faults/frame_toggle_early.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
@@ -74,6 +77,21 @@ says = "assertions: run list_retry failed"
 patch = "tests/cases/faults/pix_running_synchronized.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run reset_mem_status failed"
+
+[[fault]]
+patch = "tests/cases/faults/gate_answer_ignored.patch"
+command = "JOBS=3 scripts/run_assertions.sh"
+says = "assertions: run stop_pix_reset failed"
+
+[[fault]]
+patch = "tests/cases/faults/hold_low_one_cycle.patch"
+command = "JOBS=3 scripts/run_assertions.sh"
+says = "assertions: run stop_pix_reset failed"
+
+[[fault]]
+patch = "tests/cases/faults/list_address_unheld.patch"
+command = "JOBS=3 scripts/run_assertions.sh"
+says = "assertions: run reset_cfg_list_start failed"
 
 # The sign-off crossing check leaves cfg_clk to mem_clk paths to timing, so the
 # project's own check on the synthesized netlist catches this one
@@ -133,7 +151,7 @@ reason = "frame toggle, shadow_ready level, launch toggle and the per-pipe error
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*stop_window*", "*gate_closed*", "*pix_run*", "*stop_reset*", "*mem_flush*", "*mem_hold*"]
+from = ["*stop_window*", "*gate_closed*", "*closed_answer*", "*open_answer*", "*pix_run*", "*stop_reset*", "*mem_flush*", "*mem_hold*"]
 reason = "levels of the clock-stop sequence and the restart handshake"
 
 [[crossing]]

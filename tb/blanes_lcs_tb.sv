@@ -1652,8 +1652,8 @@ module blanes_lcs_tb;
     if (op.kind == OP_READ)
       op.read_address = op.address;
 
-    // Never change an input on a rising edge
-    picoseconds = longint'($realtime * 1000.0 + 0.5);
+    // Never change an input on a rising edge (the cast to an integer rounds to the nearest picosecond)
+    picoseconds = longint'($realtime * 1000.0);
     if ((picoseconds - 10000) % 20000 == 0)
       #0.001;
 
