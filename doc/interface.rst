@@ -195,7 +195,8 @@ the next edge must not come before the fall of SHADOW_READY that a commit
 causes has reached the pixel side. Every frame edge is counted in FRAME. If
 the line reads of a frame are still under way at the next edge, as after a
 read stall or on a frame shorter than its reads, they end at the next window
-boundary and the new frame's lines underrun until its own reads have
+boundary, or after one more window whose first burst was prepared before the
+edge was taken, and the new frame's lines underrun until its own reads have
 started. Each frame shows only its own list. The full raster's frame is 16.7
 ms.
 
@@ -248,9 +249,9 @@ composed in both cases. For example, a ``pix_rst_n`` released 10 cycles before
 the edge that ends frame f may leave frame f+1 composed or uncovered, and
 frame f+2 is composed.
 
-A reset of the pixel domain that comes before the ``mem_clk`` side has taken a
-frame edge may cancel that edge. FRAME then does not count it, and the list
-waits for the next edge.
+A reset of the pixel domain that comes within a few cycles after a frame edge
+may cancel the edge's commit, so the list waits for the next edge. FRAME
+counts the edge unless the reset came before the ``mem_clk`` side took it.
 
 Line overrun
 ~~~~~~~~~~~~

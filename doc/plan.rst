@@ -251,7 +251,8 @@ The ``mem_clk`` side takes every toggle in RUN as it arrives. Taking it
 increments FRAME and, if ``frame_commit`` is set, clears ``shadow_ready`` and
 marks a commit; if not, it sets ERROR.LATE_LIST. Each take asks for a launch
 of the frame's line reads. While a launch waits (``frame_abort``), the
-scheduler ends each pipe's walk at its next window boundary, and the launch
+scheduler ends each pipe's walk at its next window boundary, or after one more
+window whose first burst was prepared before the edge was taken, and the launch
 comes once no walk or request is left and every issued window has been
 consumed (``frame_drained``). Edges taken before the launch share it. The
 launch loads the ``mem_clk`` copy from the shadow if a commit is marked,

@@ -3,8 +3,9 @@
 // beats that never cross a 4 KB page. A pipe may issue when its ring has a free slot or the window is already
 // under way, and of those pipes the one with the fewest pixels requested but not yet consumed wins. Every beat
 // in flight has a ring slot, so its return FIFO always drains. A frame edge taken during a walk ends it at the
-// next window boundary. The wide address sums are precomputed a cycle or two ahead and the deadline compare is
-// registered, so no cycle carries a long carry chain.
+// next window boundary, or after one more window whose first burst was prepared before the edge was taken. The
+// wide address sums are precomputed a cycle or two ahead and the deadline compare is registered, so no cycle
+// carries a long carry chain.
 module lcs_fetch_sched
   import lcs_pkg::*;
 #(

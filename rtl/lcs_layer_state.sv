@@ -146,8 +146,9 @@ module lcs_layer_state
 
   // Launch
   // Edges taken before the launch share one frame of line reads. While a launch waits, the scheduler
-  // ends its walk at the next window boundary, and the launch comes once every window it issued has
-  // been consumed or discarded by the pipes. A flush drops a waiting launch with its commit.
+  // ends its walk at the next window boundary, or after one more window whose first burst was prepared
+  // before the edge was taken, and the launch comes once every window it issued has been consumed or
+  // discarded by the pipes. A flush drops a waiting launch with its commit.
   assign launch = start_pending_q && frame_drained && mem_run && !take && !start_delay_q && !frame_start_q;
 
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
