@@ -53,6 +53,12 @@ export ADDER_MAP_FILE =
 # twice the delay of a scan mux at the slow corner.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
+# a222oi_1 is the kit's only logic cell in one drive strength whose output slew
+# at ss exceeds repair_design's 0.4 ns target on a 3 fF load (0.44 ns), so
+# repair_design, which cannot size it up, strung 34 buf_1 repeaters behind one
+# in the register read mux, 6.8 ns on the STATUS.LIST_BUSY path.
+export DONT_USE_CELLS += sky130_fd_sc_hd__a222oi_1
+
 # ABC maps against the typical view. The slow corner needs about 1.95 times the
 # typical delay, so the 10 ns mem_clk period becomes a 5.1 ns mapping target.
 export ABC_CLOCK_PERIOD_IN_PS = 5100

@@ -17,12 +17,15 @@ foreach corner {slow fast} {
 }
 
 # Kit cells the flow never uses: probes, multi-domain cells, the enable flop
-# (its scan twin is twice as slow as a mux and a flop) and the scan flops with
-# an inverted output, which scan_replace would take for flops that have none
+# (its scan twin is twice as slow as a mux and a flop), a222oi_1 (its output
+# slew at ss is over the repair target on any load, see flow/config.mk) and the
+# scan flops with an inverted output, which scan_replace would take for flops
+# that have none
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__a222oi_1
   sky130_fd_sc_hd__sdfrbp_* sky130_fd_sc_hd__sdfsbp_* sky130_fd_sc_hd__sdfxbp_*
   sky130_fd_sc_hd__sedfxbp_*
 }
