@@ -201,9 +201,10 @@ clusters of 20 within 80 um, and no non-default rule. The stage
 * ``cfg_clk`` gets a chain of clkbuf_8 at its root until its mean arrival is
   within 0.15 ns of ``mem_clk``'s, since the two are timed together;
 * the delay chain that the builder puts between the ``pix_clk`` port and the
-  26 ungated flops of the clock stop and the reset synchronizers, to balance
-  them against the gated tree, loses buffers from its sink end while those
-  flops' mean arrival is above the gated sinks' mean;
+  30 ungated flops (26 in 1.2) of the clock stop and the reset
+  synchronizers, to balance them against the gated tree, loses buffers from
+  its sink end while those flops' mean arrival is above the gated sinks'
+  mean;
 * sinks more than 0.3 ns ahead of the latest sink of their domain, SRAM
   clock pins included, get a buffer of their own per 100 um cluster, in two
   passes; the leaves and branches are checked once more, and a third pass
@@ -274,7 +275,12 @@ final layout, release 1.2, the trees have at ss 0.441 / 3.353 ns for
 ``pix_clk``, 0.488 / 3.399 ns for ``mem_clk``, 0.039 / 2.947 ns for
 ``cfg_clk`` and 0.062 / 1.698 ns for ``cam_clk``
 (``runs/r34_release_run.rst``). ``mem_clk`` keeps about 0.1 ns under both
-targets there, against 0.2 ns or more in release 1.1.
+targets there, against 0.2 ns or more in release 1.1. On the placement of 1.3's
+RTL (R37) the tree stage's estimate at ss put the gated ``pix_clk`` tree at
+3.282 to 3.787 ns from its gate, over the insertion target before any route,
+and the repair stage's first round measured its latest sink 3.674 ns after
+the gate; that run had not ended when this was written
+(``runs/r37_release_run.rst``).
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted
@@ -282,7 +288,7 @@ parasitics and without derates. The sinks are the clock pins of flops and
 SRAMs. A clock gate's CLK pin is not a sink, since it is meant to arrive
 ahead of the registers behind it and is covered by the gating check. The
 ``pix_clk`` figures count from the rising arrival at the output of
-``u_pix_gate``, and the 26 ungated flops of the clock stop and the reset
+``u_pix_gate``, and the 30 ungated flops of the clock stop and the reset
 synchronizer are measured from the same point, because the builder balances
 them against the gated tree.
 

@@ -152,124 +152,140 @@ Every run uses one case. The test raster is 64 pixels by 8 lines with a
 horizontal blank of 80 cycles, except where a case needs a wider line or a
 shorter frame. The stall allowance is the horizontal blank minus 8.
 
-================ ============================ ====== ======== ==================================================== ==============================
-Run              Raster (W x L, HB, VB lines) Frames Cycles   Checks                                               Figure
-================ ============================ ====== ======== ==================================================== ==============================
-workload         1920 x 4, 80, 3              3      42,000   Worst line: two full-width ARGB8888 and two RGB565   ``underrun_cycles``,
-                                                              layers, read latency 20 to 200 mem cycles, random    ``read_mbps``,
-                                                              ready; exact from frame 1                            ``first_pixel_cycles``
-stops            64 x 8, 80, 4 (cutoff 1)     73     126,144  20 stops and restarts: 15 requested mid-line, 2 just ``stop_frame_pct``,
-                                                              before and 2 just after the cutoff, 1 a cycle after  ``pix_reset_release_cycles``,
-                                                              the edge; 5 restarts late in the blank; the first    ``stop_restarts``
-                                                              frame after every restart exact. Seven stops come
-                                                              after an odd number of frame edges. After each stop
-                                                              just before the cutoff the list changes while the
-                                                              clock is stopped, and the first frame after the
-                                                              restart shows the shadow read before the stop, the
-                                                              next one the new list
-reset_pix        64 x 8, 80, 4                18     31,104   ``pix_rst_n`` three times mid-line with reads
-                                                              outstanding (after 2, 3 and 3 frame edges) and twice
-                                                              in the blank (after 3 and 4). A mid-line reset
-                                                              follows a list change in its frame, so the frame
-                                                              after it shows the shadow read before the change and
-                                                              the next frame the new list; after a blank reset the
-                                                              change comes in the next frame
-reset_mem        64 x 8, 80, 4                8      13,824   ``mem_rst_n`` the same way; the list changed in the
-                                                              reset's frame is read again and shows one frame
-                                                              early
-reset_cfg        64 x 8, 80, 4                6      10,368   ``cfg_rst_n`` twice mid-line; list reads resume (a
-                                                              change in frame 3 shows in frame 5)
-reset_cam        64 x 8, 80, 4                4      6,912    ``cam_rst_n`` twice; stream unchanged
-reset_min        32 x 2, 80, 3                66     36,960   Resets of 4 cycles alone and together at random
-                                                              points, then ``pix_rst_n`` and ``mem_rst_n`` at each
-                                                              cycle from 1 before to 8 after a rising
-                                                              ``disp_vblank`` edge, ``cfg_rst_n`` and all four
-                                                              together at every third cycle; recovery checked
-                                                              after each sweep. Then ``pix_rst_n`` from 40 cycles
-                                                              after a frame edge, with line reads outstanding,
-                                                              released 60, 48, 30, 12, 8, 5, 3 and 1 cycles before
-                                                              the next edge; the frame after that edge is exact
-                                                              for 60 and 48 and composed or uncovered for the
-                                                              rest, which fall within the release bound (composed
-                                                              for 30 and 12, uncovered for 8 to 1). Frame 11,
-                                                              after a reset of all four in the last blank line,
-                                                              is composed or without transfers
-registers        64 x 8, 80, 3                8      12,672   Every range rule over four lists, LIST_BASE bits 7:0
-                                                              ignored, layer lines that cross a 4 KB page, a list
-                                                              read with SLVERR followed by a good read
-random           600 x 4, 80, 2               5      20,400   Random layers, odd widths and positions, lines of
-                                                              three windows, two list changes and new pixel data
-                                                              written ahead of use
-stall            320 x 4, 80, 2               4      9,600    The whole stall allowance in every line with exact   ``first_pixel_cycles``
-                                                              content, in one block in even lines and spread in
-                                                              odd lines, and one stall of 100 cycles in the last
-                                                              active line, which the frame edge ends
-                                                              (LINE_OVERRUN of every pipe, at most one leftover
-                                                              in the first blank line, next frame exact). With
-                                                              ``+fifo_fill`` each pipe's return FIFO is filled
-                                                              once with ``pix_clk`` stopped, and
-                                                              ``m_axi_rready`` must fall after exactly 18 beats
-tall             64 x 48, 80, 20              11     107,712  Layer rows and positions past line 32; a stall of
-                                                              100 cycles in line 40, which is cut, line 41 held
-                                                              to the overrun rule and the lines after it exact;
-                                                              a slow frame (2,100 to 2,200 mem
-                                                              cycles) in which pipe 0 underruns, and exact frames
-                                                              after it; RANGE bit 2 set at the end. Frame 8 is
-                                                              slow too (1,000 to 1,100), and a ``pix_rst_n`` of 6
-                                                              cycles is released 20 cycles before its edge, which
-                                                              comes with 4 slow bursts still outstanding, so the
-                                                              mem side is still flushing: frame 9 is composed or
-                                                              uncovered (uncovered in the run), frame 10 exact
-saturation       240 x 32, 16, 4              5      46,080   Four full-width ARGB8888 layers, one window per
-                                                              line, read latency 100 to 200: 83% of the read
-                                                              port's peak, so the bursts of all pipes queue at
-                                                              every line and the deadline order decides which
-                                                              pipe is served first; exact from frame 1
-pause_commit     64 x 8, 96, 4                10     19,200   ``pix_clk`` held low for 0.5 to 4 us from 0 to 5
-                                                              edges after the edge that samples the rise of
-                                                              ``disp_vblank``, with the list read in the frame
-                                                              before waiting and the next one in memory. Every
-                                                              list moves every layer, and every frame shows the
-                                                              list of its own frame
-arready_stall    64 x 8, 96, 4                10     19,200   ``m_axi_arready`` low from line 2 of frame 2 for 1.6
-                                                              frames: LATE_LIST for the edge that found no list,
-                                                              FRAME equal to the number of edges at the end,
-                                                              frames 2 to 4 open and every later frame exact with
-                                                              the list of its own frame
-tiny_frames      16 x 8, 8, 2                 60     14,400   Frames of 2.7 us with reads of 1 to 2 us, more than
-                                                              the ring covers, so every frame is open; FRAME equal
-                                                              to the number of edges at the end
-reset_mem_paused 64 x 8, 80, 4                19     32,832   ``mem_rst_n`` for 4 cycles in active lines 0 to 3
-                                                              after an odd number of frame edges since the last
-                                                              pixel domain reset, four times with ``pix_clk`` held
-                                                              low for 0.2 to 2 us and twice with it at a 30 to 45
-                                                              ns period. Each is watched up to the next edge, and
-                                                              the two frames after it are exact
-reset_pix_edge   64 x 8, 80, 4                28     48,384   ``pix_rst_n`` for 4 cycles from 1 to 13 edges after
-                                                              the edge that samples the rise of ``disp_vblank``,
-                                                              with a list waiting: the frame after it uncovered,
-                                                              the next one composed and LATE_LIST clear at the end
-list_retry       64 x 8, 80, 4                9      15,552   Line reads of 8 and list reads of 12 mem cycles, and
-                                                              CTRL written 10 cycles before the first edge, so
-                                                              that edge is taken during the first list read. The
-                                                              read after edge 3 returns SLVERR on its last beat:
-                                                              no list read before the next edge, LATE_LIST there
-                                                              and frame 5 with the list of frame 2
-reset_mem_status 64 x 8, 80, 4                9      15,552   ``mem_rst_n`` for 40 cycles twice mid-line and once
-                                                              in the blank, watched from the assertion:
-                                                              PIX_RUNNING 0 in every STATUS read during the reset
-reset_cfg_read   64 x 8, 80, 4                11     19,008   List reads of 400 mem cycles, and ``cfg_rst_n`` 154
-                                                              cycles after edges 2 and 6, inside the read: for 4
-                                                              cycles, and for 200 cycles past the read's last
-                                                              beat. Each read is dropped, the next edge sets
-                                                              LATE_LIST, the frame after it keeps the old layers
-                                                              and the next one shows the list read once the
-                                                              registers are written again. With the shadow write
-                                                              not gated by the drop, the run fails in frame 4,
-                                                              where pipe 3 shows the dropped list's plane alpha,
-                                                              and in frame 8, whose list was checked against the
-                                                              DISP_SIZE reset value
-================ ============================ ====== ======== ==================================================== ==============================
+==================== ============================ ====== ======== ==================================================== ==============================
+Run                  Raster (W x L, HB, VB lines) Frames Cycles   Checks                                               Figure
+==================== ============================ ====== ======== ==================================================== ==============================
+workload             1920 x 4, 80, 3              3      42,000   Worst line: two full-width ARGB8888 and two RGB565   ``underrun_cycles``,
+                                                                  layers, read latency 20 to 200 mem cycles, random    ``read_mbps``,
+                                                                  ready; exact from frame 1                            ``first_pixel_cycles``
+stops                64 x 8, 80, 4 (cutoff 1)     73     126,144  20 stops and restarts: 15 requested mid-line, 2 just ``stop_frame_pct``,
+                                                                  before and 2 just after the cutoff, 1 a cycle after  ``pix_reset_release_cycles``,
+                                                                  the edge; 5 restarts late in the blank; the first    ``stop_restarts``
+                                                                  frame after every restart exact. Seven stops come
+                                                                  after an odd number of frame edges. After each stop
+                                                                  just before the cutoff the list changes while the
+                                                                  clock is stopped, and the first frame after the
+                                                                  restart shows the shadow read before the stop, the
+                                                                  next one the new list
+reset_pix            64 x 8, 80, 4                18     31,104   ``pix_rst_n`` three times mid-line with reads
+                                                                  outstanding (after 2, 3 and 3 frame edges) and twice
+                                                                  in the blank (after 3 and 4). A mid-line reset
+                                                                  follows a list change in its frame, so the frame
+                                                                  after it shows the shadow read before the change and
+                                                                  the next frame the new list; after a blank reset the
+                                                                  change comes in the next frame
+reset_mem            64 x 8, 80, 4                8      13,824   ``mem_rst_n`` the same way; the list changed in the
+                                                                  reset's frame is read again and shows one frame
+                                                                  early
+reset_cfg            64 x 8, 80, 4                6      10,368   ``cfg_rst_n`` twice mid-line; list reads resume (a
+                                                                  change in frame 3 shows in frame 5)
+reset_cam            64 x 8, 80, 4                4      6,912    ``cam_rst_n`` twice; stream unchanged
+reset_min            32 x 2, 80, 3                66     36,960   Resets of 4 cycles alone and together at random
+                                                                  points, then ``pix_rst_n`` and ``mem_rst_n`` at each
+                                                                  cycle from 1 before to 8 after a rising
+                                                                  ``disp_vblank`` edge, ``cfg_rst_n`` and all four
+                                                                  together at every third cycle; recovery checked
+                                                                  after each sweep. Then ``pix_rst_n`` from 40 cycles
+                                                                  after a frame edge, with line reads outstanding,
+                                                                  released 60, 48, 30, 12, 8, 5, 3 and 1 cycles before
+                                                                  the next edge; the frame after that edge is exact
+                                                                  for 60 and 48 and composed or uncovered for the
+                                                                  rest, which fall within the release bound (composed
+                                                                  for 30 and 12, uncovered for 8 to 1). Frame 11,
+                                                                  after a reset of all four in the last blank line,
+                                                                  is composed or without transfers
+registers            64 x 8, 80, 3                8      12,672   Every range rule over four lists, LIST_BASE bits 7:0
+                                                                  ignored, layer lines that cross a 4 KB page, a list
+                                                                  read with SLVERR followed by a good read
+random               600 x 4, 80, 2               5      20,400   Random layers, odd widths and positions, lines of
+                                                                  three windows, two list changes and new pixel data
+                                                                  written ahead of use
+stall                320 x 4, 80, 2               4      9,600    The whole stall allowance in every line with exact   ``first_pixel_cycles``
+                                                                  content, in one block in even lines and spread in
+                                                                  odd lines, and one stall of 100 cycles in the last
+                                                                  active line, which the frame edge ends
+                                                                  (LINE_OVERRUN of every pipe, at most one leftover
+                                                                  in the first blank line, next frame exact). With
+                                                                  ``+fifo_fill`` each pipe's return FIFO is filled
+                                                                  once with ``pix_clk`` stopped, and
+                                                                  ``m_axi_rready`` must fall after exactly 18 beats
+tall                 64 x 48, 80, 20              11     107,712  Layer rows and positions past line 32; a stall of
+                                                                  100 cycles in line 40, which is cut, line 41 held
+                                                                  to the overrun rule and the lines after it exact;
+                                                                  a slow frame (2,100 to 2,200 mem
+                                                                  cycles) in which pipe 0 underruns, and exact frames
+                                                                  after it; RANGE bit 2 set at the end. Frame 8 is
+                                                                  slow too (1,000 to 1,100), and a ``pix_rst_n`` of 6
+                                                                  cycles is released 20 cycles before its edge, which
+                                                                  comes with 4 slow bursts still outstanding, so the
+                                                                  mem side is still flushing: frame 9 is composed or
+                                                                  uncovered (uncovered in the run), frame 10 exact
+saturation           240 x 32, 16, 4              5      46,080   Four full-width ARGB8888 layers, one window per
+                                                                  line, read latency 100 to 200: 83% of the read
+                                                                  port's peak, so the bursts of all pipes queue at
+                                                                  every line and the deadline order decides which
+                                                                  pipe is served first; exact from frame 1
+pause_commit         64 x 8, 96, 4                10     19,200   ``pix_clk`` held low for 0.5 to 4 us from 0 to 5
+                                                                  edges after the edge that samples the rise of
+                                                                  ``disp_vblank``, with the list read in the frame
+                                                                  before waiting and the next one in memory. Every
+                                                                  list moves every layer, and every frame shows the
+                                                                  list of its own frame
+arready_stall        64 x 8, 96, 4                10     19,200   ``m_axi_arready`` low from line 2 of frame 2 for 1.6
+                                                                  frames: LATE_LIST for the edge that found no list,
+                                                                  FRAME equal to the number of edges at the end,
+                                                                  frames 2 to 4 open and every later frame exact with
+                                                                  the list of its own frame
+tiny_frames          16 x 8, 8, 2                 60     14,400   Frames of 2.7 us with reads of 1 to 2 us, more than
+                                                                  the ring covers, so every frame is open; FRAME equal
+                                                                  to the number of edges at the end
+reset_mem_paused     64 x 8, 80, 4                19     32,832   ``mem_rst_n`` for 4 cycles in active lines 0 to 3
+                                                                  after an odd number of frame edges since the last
+                                                                  pixel domain reset, four times with ``pix_clk`` held
+                                                                  low for 0.2 to 2 us and twice with it at a 30 to 45
+                                                                  ns period. Each is watched up to the next edge, and
+                                                                  the two frames after it are exact
+reset_pix_edge       64 x 8, 80, 4                28     48,384   ``pix_rst_n`` for 4 cycles from 1 to 13 edges after
+                                                                  the edge that samples the rise of ``disp_vblank``,
+                                                                  with a list waiting: the frame after it uncovered,
+                                                                  the next one composed and LATE_LIST clear at the end
+list_retry           64 x 8, 80, 4                9      15,552   Line reads of 8 and list reads of 12 mem cycles, and
+                                                                  CTRL written 10 cycles before the first edge, so
+                                                                  that edge is taken during the first list read. The
+                                                                  read after edge 3 returns SLVERR on its last beat:
+                                                                  no list read before the next edge, LATE_LIST there
+                                                                  and frame 5 with the list of frame 2
+reset_mem_status     64 x 8, 80, 4                9      15,552   ``mem_rst_n`` for 40 cycles twice mid-line and once
+                                                                  in the blank, watched from the assertion:
+                                                                  PIX_RUNNING 0 in every STATUS read during the reset
+reset_cfg_read       64 x 8, 80, 4                11     19,008   List reads of 400 mem cycles, and ``cfg_rst_n`` 154
+                                                                  cycles after edges 2 and 6, inside the read: for 4
+                                                                  cycles, and for 200 cycles past the read's last
+                                                                  beat. Each read is dropped, the next edge sets
+                                                                  LATE_LIST, the frame after it keeps the old layers
+                                                                  and the next one shows the list read once the
+                                                                  registers are written again. With the shadow write
+                                                                  not gated by the drop, the run fails in frame 4,
+                                                                  where pipe 3 shows the dropped list's plane alpha,
+                                                                  and in frame 8, whose list was checked against the
+                                                                  DISP_SIZE reset value
+stop_pix_reset       64 x 8, 96, 4                278    533,760  A stop in blank line 0 with the next frame's line
+                                                                  and list reads outstanding (200 mem cycles), so the
+                                                                  drain lasts about 3.1 us, and ``pix_rst_n`` for 4
+                                                                  cycles 98 to 120 cycles into blank line 1, across
+                                                                  the drain's end; four sweeps of 23 stops, each
+                                                                  restart in the next frame's blank. The bound
+                                                                  assertions hold the gate shut through STOPPED
+                                                                  (``ack_when_stopped``) and closed only after two
+                                                                  cycles of ``pix_hold_n`` low
+                                                                  (``gate_closes_in_reset``); release 1.2's RTL fails
+                                                                  one or the other on every seed tried
+reset_cfg_list_start 64 x 8, 80, 4                50     86,400   ``cfg_rst_n`` for 4 cycles 1 to 16 pixel cycles
+                                                                  after each of 16 edges, around the start of that
+                                                                  edge's list read, with the registers written again
+                                                                  after each: every list address must be LIST_BASE.
+                                                                  Release 1.2's RTL sends a list read to address 0
+==================== ============================ ====== ======== ==================================================== ==============================
 
 The frame toggle of the pixel side flips at every edge that it takes and is
 cleared by any reset of the pixel domain, so only a reset or stop after an odd
@@ -279,8 +295,8 @@ took it as a commit would show the changed list a frame early. The stops,
 reset_pix and reset_min runs therefore place resets and stops after both odd
 and even numbers of edges.
 
-The runs add up to about 648,000 ``pix_clk`` cycles. The stops run is most of
-it: each restart comes at least two frames after its request, and the first
+The runs add up to about 1,268,000 ``pix_clk`` cycles. The stop_pix_reset and
+stops runs are most of it: in the stops run each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In
 two of every three of its frames the pixel clock is stopped or the pipes send
@@ -532,7 +548,10 @@ the flow's stamp rules in two makes at once, which c16642c mends. A clean
 clone of 1d1f903 passed in 33 min 28 s beside a six-thread flow run, and
 one of 8fabb8f, the commit of release 1.2, in 37 min 6 s at the lowest
 priority beside R34's six-thread repair stage. A clean clone of b11d7f9
-(R34's documents) passed in 31 min 17 s on an otherwise idle machine.
+(R34's documents) passed in 31 min 17 s on an otherwise idle machine. A
+clean clone of 9447544 (the RTL repairs of R35) passed in 33 min 50 s at
+the lowest priority beside the six-thread flow of R36, and one of e37d3b6,
+the commit of release 1.3, in 33 min 7 s beside R37's placement.
 
 Netlist simulations
 -------------------
@@ -888,8 +907,8 @@ of flops and SRAMs that its port reaches through buffers and clock gates.
 Skew is the spread of their rising arrivals, and insertion delay is the
 latest arrival minus the reference, which is the port for every clock but
 ``pix_clk``. For ``pix_clk`` the reference is the arrival at GCLK of
-``u_pix_gate``, and its 26 ungated sinks are measured from it too, since the
-tree builder balances them against the gated tree. The check fails on a skew
+``u_pix_gate``, and its 30 ungated sinks (26 in 1.2) are measured from it
+too, since the tree builder balances them against the gated tree. The check fails on a skew
 over 0.6 ns, an insertion delay over 3.5 ns, a tree pin over any
 ``-clock_path`` slew limit of the SDC (the SDCs set none), or a missing input,
 an unannotated clock net or a domain without sinks. With a clkbuf_1 in place

@@ -7,8 +7,8 @@ after a long read stall or on short frames, a phantom frame after a
 ``mem_clk`` reset with ``pix_clk`` paused or slow, LATE_LIST after a pixel
 reset with a list ready, a failed list read read again in the same frame,
 STATUS.PIX_RUNNING high through a ``mem_clk`` reset, and the ``cfg_rst_n``
-clear of the settings reaching ``mem_clk`` flops without a synchronizer. We
-wrote one directed bench run for each of the first six (two for the second),
+clear of the settings reaching ``mem_clk`` flops without a synchronizer. One
+directed bench run was written for each of the first six (two for the second),
 from the interface page and not from the RTL, and the project's own check
 ``scripts/reset_crossing.py`` (``make check-reset-crossing``) for the
 seventh. The runs are the extra bench of the sign-off configuration, since

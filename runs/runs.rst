@@ -43,6 +43,11 @@ R31 ec173f6, trial   repair stage, round 3  +0.184 ns 0         +0.100 ns 0     
 R32 ec173f6-347f894  bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
 R33 c3997ec-9f776cd  whole signoff run      +0.123 ns 0         +0.031 ns 0          0       6.35 mm2, 53% used
 R34 8fabb8f, R33     whole signoff run      +0.124 ns 0         +0.042 ns 0          0       6.35 mm2, 53% used
+R35 cf73db2          bench on RTL           n/a       n/a       n/a       n/a        n/a     n/a
+R36 9447544          detailed route         -2.564 ns -2.564 ns +0.120 ns 0          n/a     6.35 mm2
+                     (stopped)
+R37 e37d3b6          repair stage, round 1  +0.217 ns 0         +0.103 ns 0          0       6.35 mm2
+                     (under way)
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -118,6 +123,18 @@ clock-tree check. R34 is ``make signoff`` in R33's clone moved to 8fabb8f,
 which ran the repair stage again from its first round on R33's detailed
 route with late balancing buffers taken out, and kept every earlier stage
 (``runs/r34_release_run.rst``); it is the release run of 1.2.
+R35 ran the directed bench runs of the clock-stop and list-address faults on
+release 1.2's RTL, on the repaired RTL and on the planted faults
+(``runs/r35_fault_runs.rst``).
+R36 is ``make signoff`` from a clean clone of 9447544 with the locked limits
+beside it, stopped after the detailed route because one ``cfg_clk`` path
+missed setup from the placement repair on (``runs/r36_first_layout.rst``);
+its slack is the global route's estimate after its repair.
+R37 is ``make signoff`` from a clean clone of e37d3b6 with the locked limits
+beside it, the release run of 1.3 (``runs/r37_release_run.rst``). It was in
+round 1 of its repair stage when these records were written; its slack is
+the global route's estimate after its repair, and its DRC count the
+detailed route's.
 
 Worst slack of each clock
 -------------------------
