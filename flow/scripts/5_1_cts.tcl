@@ -250,6 +250,21 @@ foreach iterm [[[$block findBTerm mem_clk] getNet] getITerms] {
 estimate_parasitics -placement
 puts "cts: $removed mem_clk root buffers removed"
 
+# Gated pix_clk root
+# The tree builder puts a clkbuf_16 right beside the root gate's output as the
+# only load of pix_clk_gated, in front of the tree's own first buffer 16 um
+# away: one stage (0.2 ns at ss on the estimate) that every gated sink pays, against
+# an insertion target of 3.5 ns counted from that output (R37: 3.17 to
+# 3.67 ns routed). It comes off, and the gate drives the first buffer.
+set gated [[[$block findInst u_pix_gate/u_cell] findITerm GCLK] getNet]
+set gated_loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $gated_loads] == 1 && [string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $gated_loads 0] getInst] getMaster] getName]]} {
+  set root [[lindex $gated_loads 0] getInst]
+  puts "cts: gated pix_clk root buffer [$root getName] removed"
+  bypass_buffer $root
+  estimate_parasitics -placement
+}
+
 # Branch and leaf slew
 # A net whose loads see more than the limit at the slow corner is split in
 # two: a copy of its buffer on the same input takes the half of the loads on
@@ -522,6 +537,172 @@ proc early_sinks {pass} {
   estimate_parasitics -placement
 }
 
+# Late leaves
+# The tree builder can hang a leaf buffer on a branch that runs far away and
+# back: in R37 the 20 sinks of one leaf (pipe 1's pixel-out queue) came
+# 5.242 ns after the port at ss, 0.16 ns after the 99th percentile, over
+# three branch nets of three loads each that reach 0.8 mm east and back, at
+# 0.43 to 0.47 ns of slew, while a branch buffer of the same tree stood
+# 130 um from the leaf buffer. The early-sink passes below balance every
+# other sink against that latest one, which moved the whole gated tree later
+# (routed: 3.17 to 3.67 ns after the root gate, against a 3.5 ns target).
+# A leaf buffer of the gated pix_clk tree whose sinks are in the latest 1%
+# moves to a nearby branch net (clock buffers as loads, within 250 um of it)
+# whose loads see the clock 0.1 to 0.5 ns before its own input does (one
+# level earlier at most, which the early-sink passes make up), the latest
+# such net first; the move stays only if the leaf's sinks come
+# earlier and no load of that net goes over the branch slew limit of 0.3 ns.
+# On R37's placement, with the gated root buffer taken off as well, four of
+# six such leaves moved, the latest pix_clk sink ahead of the passes came
+# 0.003 ns after the 99th percentile, and the tree stage estimated the gated
+# tree at 3.076 to 3.458 ns after the root gate (3.282 to 3.787 ns before).
+proc gated_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[gated_tree_nets $output]
+    }
+  }
+  return $nets
+}
+
+proc pin_of {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc slow_arrival {iterm} {
+  set times [rise_arrivals [pin_of $iterm]]
+  return [expr {[dict exists $times slow max] ? [dict get $times slow max] : ""}]
+}
+
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [pin_of $iterm]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc leaf_latest {buffer} {
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set time [slow_arrival $iterm]
+      if {$time ne ""} {
+        set latest [expr {max($latest, $time)}]
+      }
+    }
+  }
+  return $latest
+}
+
+set block [ord::get_db_block]
+set gated_nets [gated_tree_nets [[[$block findInst u_pix_gate/u_cell] findITerm GCLK] getNet]]
+sta::worst_slack_cmd max
+set sinks [port_arrivals pix_clk]
+set times [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+set late_limit [lindex $times [expr {int([llength $times] * 0.99)}]]
+set late_leaves {}
+foreach sink $sinks {
+  lassign $sink iterm pin time
+  if {$time <= $late_limit} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[lsearch -exact $gated_nets $net] < 0} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+    dict set late_leaves [$driver getName] $driver
+  }
+}
+# Branch nets of the gated tree with the location of their driver
+set branches {}
+foreach net $gated_nets {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+  }
+  if {$buffers > 0 && $buffers == $loads} {
+    lassign [[$output getInst] getLocation] x y
+    lappend branches [list $net $x $y]
+  }
+}
+set moved_leaves 0
+dict for {name buffer} $late_leaves {
+  set input_iterm [$buffer findITerm A]
+  set old_net [$input_iterm getNet]
+  set input_time [slow_arrival $input_iterm]
+  set before [leaf_latest $buffer]
+  lassign [$buffer getLocation] bx by
+  set candidates {}
+  foreach branch $branches {
+    lassign $branch net x y
+    if {$net eq $old_net || abs($x - $bx) + abs($y - $by) > 250000} {
+      continue
+    }
+    set time ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set time [slow_arrival $iterm]
+        break
+      }
+    }
+    if {$time ne "" && $time <= $input_time - 0.1 && $time >= $input_time - 0.5} {
+      lappend candidates [list $net $time]
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set net [lindex $candidate 0]
+    $input_iterm disconnect
+    $input_iterm connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set after [leaf_latest $buffer]
+    if {$after < $before && [net_load_slew $net] <= 0.3} {
+      puts [format "cts: late leaf %s moved from %s to %s, its sinks %.3f -> %.3f ns" $name [$old_net getName] [$net getName] $before $after]
+      incr moved_leaves
+      break
+    }
+    $input_iterm disconnect
+    $input_iterm connect $old_net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+puts [format "cts: %d of %d late pix_clk leaves (sinks after %.3f ns) moved to a nearby earlier branch" $moved_leaves [dict size $late_leaves] $late_limit]
+
+# Spread of the sinks' arrivals ahead of the early-sink passes
+proc quantiles {port} {
+  set times [lsort -real [lmap s [port_arrivals $port] {lindex $s 2}]]
+  set n [llength $times]
+  puts [format "cts: %s %d sinks q50 %.3f q90 %.3f q99 %.3f q995 %.3f max %.3f" $port $n [lindex $times [expr {$n/2}]] [lindex $times [expr {int($n*0.9)}]] [lindex $times [expr {int($n*0.99)}]] [lindex $times [expr {int($n*0.995)}]] [lindex $times end]]
+}
+foreach p {pix_clk mem_clk} { quantiles $p }
 early_sinks 1
 early_sinks 2
 

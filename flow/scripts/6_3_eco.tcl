@@ -133,7 +133,10 @@ proc late_balancing_buffers {splits} {
         continue
       }
       set buffer [$driver getInst]
-      if {![string match clkbuf_skew_* [$buffer getName]] || [dict exists $chosen [$buffer getName]]} {
+      # A balancing buffer in front of an SRAM clock pin takes the name of
+      # the SRAM's module ahead of its own (R37: 21 of them, one 3.594 ns
+      # after the root gate's output), so the last part of the name counts.
+      if {![string match clkbuf_skew_* [lindex [split [$buffer getName] /] end]] || [dict exists $chosen [$buffer getName]]} {
         continue
       }
       set input [[$buffer findITerm A] getNet]
