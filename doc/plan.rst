@@ -162,7 +162,8 @@ The ``mem_clk`` part of ``lcs_clock_stop`` registers ``stop_req`` and runs:
    ``pix_hold_n``, so the pixel domain is reset, and two cycles later clears
    the root gate's enable, then reports ``gate_closed`` and its answer
    ``closed_answer``. The ``mem_clk`` side sees the pixel side not running
-   and passes FLUSH into HOLD. When both are seen and the state is HOLD, go to
+   and passes FLUSH into HOLD. When the gate and ``closed_answer`` are seen,
+   or the gate and ``reset_answer`` (below), and the state is HOLD, go to
    STOPPED.
 4. STOPPED: ``stop_ack`` is high. When ``stop_req`` is low, go to RESTART.
 5. RESTART: ``stop_reset`` falls. The pixel part opens the gate, then sets
@@ -175,8 +176,14 @@ The pixel part gives an answer only from the second edge after its port
 reset, once its synchronizer of ``stop_reset`` holds a sample and not its
 reset value: ``closed_answer`` is a gate closed with ``stop_reset`` seen high,
 ``open_answer`` a gate open with it seen low, and both reset to 0. A pixel
-reset during a stop therefore cannot stand in for the closing that the stop
-waits for. The gate closes only once ``pix_hold_n`` has been low for two
+reset released before the pixel side has sampled ``stop_reset`` high
+therefore cannot stand in for the closing that the stop waits for. A pixel
+port reset that is still held counts instead: ``reset_answer`` is 1 from the
+port reset to the first edge after its release, and it counts when seen in a
+``mem_clk`` sample taken two or more cycles after ``stop_reset`` rose. The
+reset was then held after the rise, so the pixel side samples ``stop_reset``
+high after the release and keeps its gate shut, and a held reset does not
+hold up the stop. The gate closes only once ``pix_hold_n`` has been low for two
 cycles, also after a release that the reset value let through.
 
 The stop window closes STOP_CUTOFF + 1 lines after the rising edge of

@@ -673,6 +673,49 @@ def case_stop_pix_reset():
     return b
 
 
+def case_stop_pix_reset_held():
+    # The raster and lists of stop_pix_reset, with line reads answered after 200 mem_clk cycles and list reads
+    # after 300, so that the list read is the last read of a drain and the pixel side, in reset, has been seen
+    # stopped before the reset step begins. A stop 30 cycles into blank line 0 with the next frame's line reads
+    # and its list read outstanding; pix_rst_n is asserted at 12 offsets from 10 cycles after the request to
+    # after the end of the stop, and held for 1.5 frames (2,880 cycles), so every stop ends while the reset is
+    # held. The restart comes in the next blank after the release. Then twice over, a reset from 30 cycles
+    # after the request is released 120 to 143 cycles into blank line 1, across the end of the drain, so that a
+    # reset released just before stop_reset reaches the pixel side is still seen held on the mem_clk side when
+    # the reset step begins.
+    b = Builder("stop_pix_reset_held", 1023)
+    b.raster(64, 8, 96, 4, 1)
+    b.set_list_base(0x00_0010_0000)
+    layers = small_layers()
+    b.write_list(0, layers[:3] + [layer(0, 256, 0, 255, 1, 0, 0, 64, 8, enable=0)])
+    held = b.frame_cycles * 3 // 2
+    offsets = [(0, 86), (0, 40), (0, 150), (1, 0), (1, 60), (1, 98), (1, 104), (1, 110), (1, 116), (1, 122),
+               (1, 130), (2, 0)]
+    events = []
+    frame = 1
+    for line, cycle in offsets:
+        events.append(((frame, b.lines, 30), (frame, b.lines + line, cycle, held),
+                       (frame + 2, b.lines + b.vblank - 1, 60)))
+        b.uncovered |= {frame + 1}
+        frame += 4
+    for _ in range(2):
+        for cycle in range(120, 144):
+            length = b.position(0, b.lines + 1, cycle) - b.position(0, b.lines, 60)
+            events.append(((frame, b.lines, 30), (frame, b.lines, 60, length), (frame + 1, b.lines + b.vblank - 1, 60)))
+            b.uncovered |= {frame + 1}
+            frame += 3
+    common(b, frame + 1, (200, 200))
+    b.add("list_latency", 300, 300)
+    for request, reset, restart in events:
+        b.add("stop", *request)
+        b.add("reset", "pix", *reset)
+        b.add("restart", *restart)
+    b.uncovered.add(0)
+    b.exact.add(1)
+    b.deferred = set(model.evaluate(model.parse_case(b.text())).deferred)
+    return b
+
+
 def case_reset_cfg_list_start():
     # cfg_rst_n for its minimum of 4 cfg_clk cycles, 1 to 16 pixel cycles after a frame edge, around the start of
     # the list read after that edge (about 128 ns). After each reset the registers are written again, and the
@@ -695,7 +738,8 @@ CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case
                  case_reset_min, case_registers, case_random, case_stall, case_tall,
                  case_saturation, case_short_frame, case_pause_commit, case_arready_stall, case_tiny_frames,
                  case_reset_mem_paused, case_reset_pix_edge, case_list_retry, case_reset_mem_status,
-                 case_reset_cfg_read, case_stop_pix_reset, case_reset_cfg_list_start]
+                 case_reset_cfg_read, case_stop_pix_reset, case_reset_cfg_list_start,
+                 case_stop_pix_reset_held]
 
 
 def build(builder):

@@ -6,7 +6,9 @@
 // combines the port reset, the stop and a mem side flush into pix_hold_n and drives the root gate enable.
 // The pixel side answers stop_reset only once its synchronizer holds a sample taken after the pixel port
 // reset: a closed gate counts for the stop only when it was closed with stop_reset seen high, and an open gate
-// for the restart only when it was opened with stop_reset seen low.
+// for the restart only when it was opened with stop_reset seen low. A pixel port reset that holds the pixel
+// side is an answer of its own: seen high once stop_reset has been high for three cycles, it counts as the
+// closing, since the pixel side then samples stop_reset high after its release.
 module lcs_clock_stop (
   // mem_clk side
   input  logic mem_clk,
@@ -57,6 +59,9 @@ module lcs_clock_stop (
   logic gate_closed_mem;
   logic closed_answer_mem;
   logic open_answer_mem;
+  logic reset_answer_mem;
+  logic [1:0] reset_age_q;
+  logic held_answer;
   logic drain_quiet;
   logic [3:0] flush_done_q;
   logic flush_done;
@@ -73,6 +78,7 @@ module lcs_clock_stop (
   logic [1:0] stop_seen_q;
   logic closed_answer;
   logic open_answer;
+  logic reset_answer;
   logic hold_next;
   logic run_next;
 
@@ -117,6 +123,13 @@ module lcs_clock_stop (
     .rst_n    (mem_rst_n),
     .async_in (open_answer),
     .sync_out (open_answer_mem)
+  );
+
+  lcs_sync u_reset_answer_sync (
+    .clk      (mem_clk),
+    .rst_n    (mem_rst_n),
+    .async_in (reset_answer),
+    .sync_out (reset_answer_mem)
   );
 
   lcs_sync #(
@@ -196,7 +209,7 @@ module lcs_clock_stop (
         end
       end
       STOP_RESET: begin
-        if (closed_answer_mem && gate_closed_mem && (sync_state == SYNC_HOLD)) begin
+        if ((closed_answer_mem || held_answer) && gate_closed_mem && (sync_state == SYNC_HOLD)) begin
           stop_next = STOP_STOPPED;
         end
       end
@@ -215,6 +228,22 @@ module lcs_clock_stop (
       end
     endcase
   end
+
+  // A held pixel port reset counts only in a sample taken two or more cycles after stop_reset rose: reset_age_q
+  // is 3 from the third edge after the rise, when the synchronizer's output is its first flop's sample from the
+  // second edge or later. The reset was then still held, so the pixel side's first sample of stop_reset after
+  // the release is a stable 1 and its gate stays shut.
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      reset_age_q <= 2'd0;
+    end else if (!stop_reset) begin
+      reset_age_q <= 2'd0;
+    end else if (reset_age_q != 2'd3) begin
+      reset_age_q <= reset_age_q + 2'd1;
+    end
+  end
+
+  assign held_answer = reset_answer_mem && (reset_age_q == 2'd3);
 
   // The drain must see no burst and no list read in two cycles running, so a read that started in the
   // cycle the stop was taken has raised its busy flag before the drain ends.
@@ -277,7 +306,8 @@ module lcs_clock_stop (
   // pix_hold_n is low and stays low in the next cycle, so a release that the reset value of u_stop_sync let
   // through is held low again for two cycles before the gate closes. The reset copies
   // release two edges after pix_hold_n, so pix_run rises on the edge that releases them. hold_state is a
-  // twin of pix_hold_n for the logic here, so the reset net drives reset pins only.
+  // twin of pix_hold_n for the logic here, so the reset net drives reset pins only. reset_answer is 1 while the
+  // port reset holds the pixel side and falls on the first edge after its release.
   assign hold_next = pix_gate_enable && !stop_reset_pix && !(mem_flush_pix && pix_run);
   assign run_next = hold_next && hold_state && (pix_run || (hold_released && mem_hold_pix));
 
@@ -292,6 +322,7 @@ module lcs_clock_stop (
       stop_seen_q <= 2'b00;
       closed_answer <= 1'b0;
       open_answer <= 1'b0;
+      reset_answer <= 1'b1;
       pix_run <= 1'b0;
       pix_start <= 1'b0;
     end else begin
@@ -304,6 +335,7 @@ module lcs_clock_stop (
       stop_seen_q <= {stop_seen_q[0], 1'b1};
       closed_answer <= stop_seen_q[1] && stop_reset_pix && !pix_gate_enable;
       open_answer <= stop_seen_q[1] && !stop_reset_pix && pix_gate_enable;
+      reset_answer <= 1'b0;
       pix_run <= run_next;
       pix_start <= run_next && !pix_run;
     end

@@ -44,6 +44,7 @@ plusargs = [
   "+test=reset_cfg_read +case=reset_cfg_read +seed=20",
   "+test=stop_pix_reset +case=stop_pix_reset +seed=21",
   "+test=reset_cfg_list_start +case=reset_cfg_list_start +seed=22",
+  "+test=stop_pix_reset_held +case=stop_pix_reset_held +seed=23",
 ]
 
 # Planted faults, one for each repaired fault of the commit, the frame count,
@@ -87,6 +88,16 @@ says = "assertions: run stop_pix_reset failed"
 patch = "tests/cases/faults/hold_low_one_cycle.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run stop_pix_reset failed"
+
+[[fault]]
+patch = "tests/cases/faults/reset_answer_ignored.patch"
+command = "JOBS=3 scripts/run_assertions.sh"
+says = "assertions: run stop_pix_reset_held failed"
+
+[[fault]]
+patch = "tests/cases/faults/reset_answer_unaged.patch"
+command = "JOBS=3 scripts/run_assertions.sh"
+says = "assertions: run stop_pix_reset_held failed"
 
 [[fault]]
 patch = "tests/cases/faults/list_address_unheld.patch"
@@ -151,7 +162,7 @@ reason = "frame toggle, shadow_ready level, launch toggle and the per-pipe error
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*stop_window*", "*gate_closed*", "*closed_answer*", "*open_answer*", "*pix_run*", "*stop_reset*", "*mem_flush*", "*mem_hold*"]
+from = ["*stop_window*", "*gate_closed*", "*closed_answer*", "*open_answer*", "*reset_answer*", "*pix_run*", "*stop_reset*", "*mem_flush*", "*mem_hold*"]
 reason = "levels of the clock-stop sequence and the restart handshake"
 
 [[crossing]]
