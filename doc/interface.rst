@@ -381,8 +381,9 @@ STATUS:
 Bit  Name            Description
 ==== =============== ==========================================================
 0    SHADOW_READY    A checked list waits for the next commit
-1    LIST_BUSY       A list read is in progress, from the list request until
-                     the shadow is written or the read has failed
+1    LIST_BUSY       A list read is in progress, from its start (its address
+                     follows four ``mem_clk`` cycles later) until the shadow is
+                     written, the read has failed or it is dropped
 2    STOPPED         Same as ``stop_ack``
 3    PIX_RUNNING     The pixel domain is out of reset and in step with mem_clk
                      (it stays 1 while pix_clk is paused)

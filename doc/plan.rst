@@ -73,8 +73,8 @@ file. A W1C write to ERROR is a one-cycle ``cfg_clk`` pulse, which ``mem_clk``
 sees for two cycles. The asynchronous clear of the registers by ``cfg_rst_n``
 is not timed, so ``lcs_desc_fetch`` takes ENABLE and ``cfg_rst_n`` through
 synchronizers, starts no list read while the synchronized ``cfg_rst_n`` is low
-and drops every list read that it overlaps. The list address waits three
-cycles after LIST_BASE is taken and leaves only if the synchronized
+and drops every list read that it overlaps. The list address leaves on the
+fourth ``mem_clk`` edge after LIST_BASE is taken, and only if the synchronized
 ``cfg_rst_n`` is still high, so no address taken as the reset cleared it
 reaches the port. The ERROR clear pulse is left as
 it is, because a clear cut by the reset leaves each bit either cleared or kept.
@@ -232,10 +232,10 @@ Layer list and commit
 
 ``lcs_desc_fetch`` starts a list read when ENABLE is set, ``shadow_busy`` is
 low, no read is busy, ``stop_hold`` is low and a read is pending. It takes
-LIST_BASE at the start and sends the address three cycles later, or drops the
-read if the synchronized ``cfg_rst_n`` has fallen by then. A read is
-pending after the ``mem_clk`` reset and after every frame start that
-``lcs_layer_state`` launches, and a read that starts in the cycle of a frame
+LIST_BASE at the start and sends the address on the fourth ``mem_clk`` edge
+after the start, or drops the read if the synchronized ``cfg_rst_n`` has
+fallen by then. A read is pending after the ``mem_clk`` reset and after every
+frame start that ``lcs_layer_state`` launches, and a read that starts in the cycle of a frame
 start is that frame's read. So a list that failed is read again in the next
 frame, which mends a single failed read. When the burst ends with every beat
 OKAY, the shadow is written in one cycle and ``shadow_ready`` rises.
