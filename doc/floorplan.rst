@@ -188,6 +188,9 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   millimetre of wire to the tree's root off the port's driver, and every
   root after the first gets a clkbuf_16 of its own beside it;
 * ``mem_clk``'s two roots come off (see below);
+* the clkbuf_16 that the builder puts beside the output of ``u_pix_gate``,
+  as the only load of the gated net in front of the gated tree's first
+  buffer, comes off, so the gate drives that buffer;
 * each SRAM clock pin is taken off the builder's macro tree, whose one
   buffer drove all sixteen pins across the die in R06, and hung on a copy of
   the leaf buffer of the nearest register in the macro's own wrapper, placed
@@ -205,6 +208,12 @@ clusters of 20 within 80 um, and no non-default rule. The stage
   synchronizers, to balance them against the gated tree, loses buffers from
   its sink end while those flops' mean arrival is above the gated sinks'
   mean;
+* a leaf buffer of the gated ``pix_clk`` tree whose sinks are among the
+  latest 1% moves onto a branch net of the same tree within 250 um whose
+  loads see the clock 0.1 to 0.5 ns before its own input does (the latest
+  such net first), if its sinks come earlier and that net's loads stay
+  within the 0.3 ns branch slew limit, so that one leaf hung on a long
+  branch does not set the aim of the passes below;
 * sinks more than 0.3 ns ahead of the latest sink of their domain, SRAM
   clock pins included, get a buffer of their own per 100 um cluster, in two
   passes; the leaves and branches are checked once more, and a third pass
@@ -218,8 +227,9 @@ The balancing buffers are placed on the placement estimate, and on the
 routed layout some of them make their sinks the latest of the domain. Each
 round of the repair stage (``flow/scripts/6_3_eco.tcl``) therefore measures
 every domain's sinks from the round's extracted parasitics at ss, without
-derates, as the clock-tree check does. A balancing buffer with a sink more
-than 0.5 ns after the domain's earliest sink, or more than 3.4 ns after the
+derates, as the clock-tree check does. A balancing buffer
+(``clkbuf_skew_*``; in front of an SRAM clock pin the name carries the
+SRAM wrapper's hierarchy ahead of it) with a sink more than 0.5 ns after the domain's earliest sink, or more than 3.4 ns after the
 reference, is taken out and its sinks go onto its input net. This leaves
 0.1 ns inside each target. A buffer stays when its input arrives before
 the earliest sink, or when a net above it is split in the same round.
@@ -275,12 +285,12 @@ final layout, release 1.2, the trees have at ss 0.441 / 3.353 ns for
 ``pix_clk``, 0.488 / 3.399 ns for ``mem_clk``, 0.039 / 2.947 ns for
 ``cfg_clk`` and 0.062 / 1.698 ns for ``cam_clk``
 (``runs/r34_release_run.rst``). ``mem_clk`` keeps about 0.1 ns under both
-targets there, against 0.2 ns or more in release 1.1. On the placement of 1.3's
-RTL (R37) the tree stage's estimate at ss put the gated ``pix_clk`` tree at
-3.282 to 3.787 ns from its gate, over the insertion target before any route,
-and the repair stage's first round measured its latest sink 3.674 ns after
-the gate; that run had not ended when this was written
-(``runs/r37_release_run.rst``).
+targets there, against 0.2 ns or more in release 1.1. On the placement of
+1.3's first RTL (R37) the tree stage's estimate at ss put the gated
+``pix_clk`` tree at 3.282 to 3.787 ns from its gate, over the insertion
+target before any route (``runs/r37_release_run.rst``); with the root buffer
+off and the late leaves moved, the same placement gave 3.076 to 3.458 ns
+(``runs/r38_tree_trials.rst``).
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

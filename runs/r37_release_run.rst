@@ -62,11 +62,13 @@ off), which was under way at 08:12::
     eco: incremental route failed (eco: 58 routing violations remain (see .../reports/6_3_round1_route_drc.rpt)); the repaired database goes to the route session
     eco: wires of 61888 nets removed for the complete route
 
-Open
-----
+End
+---
 
-R37 had not ended when this was written: the complete route of round 1
-takes 46 to 58 minutes here, and up to four more rounds, sign-off (about 50
-minutes), the own checks and the views (about 30 minutes) follow, more than
-the time left to this record. Whether the rounds bring the ``pix_clk`` tree
-within its 3.5 ns insertion target at ss is not known.
+R37 did not end: it stopped at 08:16 in the complete route of round 1,
+with the session that ran it, and gives no sign-off figure. Its databases
+served R38 (``runs/r38_tree_trials.rst``), which found why the gated
+``pix_clk`` tree came out wide: one late leaf on a long branch set the aim
+of the tree stage's balancing passes, and the repair stage could not take
+out the 21 balancing buffers in front of SRAM clock pins, one of which held
+a pin 3.594 ns after the gate, 0.094 ns over the 3.5 ns insertion target.
