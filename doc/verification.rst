@@ -285,6 +285,17 @@ reset_cfg_list_start 64 x 8, 80, 4                50     86,400   ``cfg_rst_n`` 
                                                                   edge's list read, with the registers written again
                                                                   after each: every list address must be LIST_BASE.
                                                                   Release 1.2's RTL sends a list read to address 0
+stop_pix_reset_held  64 x 8, 96, 4                194    372,480  Reads as in stop_pix_reset, list reads after 300
+                                                                  mem cycles. Twelve stops with ``pix_rst_n`` held
+                                                                  for 1.5 frames from 10 cycles after the request to
+                                                                  after the stop: each must end within a frame. Then
+                                                                  two sweeps of 24 stops with a reset from 30 cycles
+                                                                  after the request released 120 to 143 cycles into
+                                                                  blank line 1, across the drain's end. The RTL
+                                                                  before the held answer fails 11 or 12 of the twelve
+                                                                  stops (up to 157% of a frame); with a held reset
+                                                                  counted however soon after ``stop_reset`` rose,
+                                                                  ``ack_when_stopped`` fails in the sweeps
 ==================== ============================ ====== ======== ==================================================== ==============================
 
 The frame toggle of the pixel side flips at every edge that it takes and is
@@ -295,7 +306,7 @@ took it as a commit would show the changed list a frame early. The stops,
 reset_pix and reset_min runs therefore place resets and stops after both odd
 and even numbers of edges.
 
-The runs add up to about 1,268,000 ``pix_clk`` cycles. The stop_pix_reset and
+The runs add up to about 1,640,000 ``pix_clk`` cycles. The stop_pix_reset and
 stops runs are most of it: in the stops run each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In
