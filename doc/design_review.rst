@@ -52,7 +52,8 @@ locked limits beside it).
      - A stop starts anywhere in the blank up to STOP_CUTOFF, else in the next
        blank. Worst case: one frame minus the blank plus twice the drain bound.
      - ``stops``: ``stop_frame_pct`` with requests around the cutoff and one
-       cycle after the edge
+       cycle after the edge; ``stop_pix_reset_held``: each stop ends within a
+       frame with ``pix_rst_n`` held for 1.5 frames from its drain on
      - closed
    * - R4
      - A restart with 1 us of blank left commits at once on a false edge, and
