@@ -47,6 +47,10 @@ R35 cf73db2          bench on RTL           n/a       n/a       n/a       n/a   
 R36 9447544          detailed route         -2.564 ns -2.564 ns +0.120 ns 0          n/a     6.35 mm2
                      (stopped)
 R37 e37d3b6          repair stage, round 1  +0.217 ns 0         +0.103 ns 0          0       6.35 mm2
+                     (stopped)
+R38 353a2f0, trial   global route (6_1)     +0.240 ns 0         +0.125 ns 0          not run 6.35 mm2
+R39 353a2f0          sign-off (stopped)     +0.215 ns 0         +0.109 ns 0          0       6.35 mm2
+R40 ac8514c          make signoff           n/a       n/a       n/a       n/a        n/a     6.35 mm2
                      (under way)
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
@@ -131,10 +135,19 @@ beside it, stopped after the detailed route because one ``cfg_clk`` path
 missed setup from the placement repair on (``runs/r36_first_layout.rst``);
 its slack is the global route's estimate after its repair.
 R37 is ``make signoff`` from a clean clone of e37d3b6 with the locked limits
-beside it, the release run of 1.3 (``runs/r37_release_run.rst``). It was in
-round 1 of its repair stage when these records were written; its slack is
-the global route's estimate after its repair, and its DRC count the
-detailed route's.
+beside it (``runs/r37_release_run.rst``). It stopped with its session in
+round 1 of its repair stage; its slack is the global route's estimate after
+its repair, and its DRC count the detailed route's.
+R38 ran the tree stage on R37's placed database with the changes of 353a2f0,
+and the third trial on through the global route, in a scratch build folder
+(``runs/r38_tree_trials.rst``); its slack is that global route's.
+R39 is ``make signoff`` from a clean clone of 353a2f0 with the locked limits
+beside it (``runs/r39_release_run.rst``). It reached the GDS and stopped
+with its session in sign-off after 28 groups had passed; its slack is the
+flow's at the finish stage, and its DRC count the detailed route's.
+R40 is ``make signoff`` from a clean clone of ac8514c with the locked limits
+beside it, the release run of 1.3 (``runs/r40_release_run.rst``); it was
+under way when these records were written.
 
 Worst slack of each clock
 -------------------------
