@@ -644,33 +644,45 @@ def case_reset_cfg_read():
     return b
 
 
-def case_stop_pix_reset():
-    # A stop in blank line 0 while the next frame's line reads and its list read are outstanding (200 mem_clk
-    # cycles each), so the drain lasts about 3.1 us. pix_rst_n for its minimum of 4 cycles comes 98 to 120 cycles
-    # into blank line 1, across the last 230 ns or so of the drain; the sweep runs four times, each stop two frames
-    # after the last, so that the phase of mem_clk to pix_clk moves. Each stop ends in the next frame's blank.
-    b = Builder("stop_pix_reset", 1021)
+def stop_drain_case(name, seed):
+    """The raster and three-layer list of the stop-drain cases: 64 x 8, lines of 160 cycles, 4 blank lines."""
+    b = Builder(name, seed)
     b.raster(64, 8, 96, 4, 1)
     b.set_list_base(0x00_0010_0000)
     layers = small_layers()
     b.write_list(0, layers[:3] + [layer(0, 256, 0, 255, 1, 0, 0, 64, 8, enable=0)])
-    events = []
-    frame = 1
-    for _ in range(4):
-        for cycle in range(98, 121):
-            events.append(((frame, b.lines, 30), (frame, b.lines + 1, cycle), (frame + 1, b.lines + b.vblank - 1, 60)))
-            b.uncovered |= {frame + 1}
-            frame += 3
-    common(b, frame + 1, (200, 200))
-    b.add("list_latency", 200, 200)
+    return b
+
+
+def finish_stop_drain_case(b, frames, list_latency, events):
+    """Line reads after 200 mem_clk cycles; EVENTS are (stop, pix reset with its length, restart) positions."""
+    common(b, frames, (200, 200))
+    b.add("list_latency", list_latency, list_latency)
     for request, reset, restart in events:
         b.add("stop", *request)
-        b.add("reset", "pix", *reset, 4)
+        b.add("reset", "pix", *reset)
         b.add("restart", *restart)
     b.uncovered.add(0)
     b.exact.add(1)
     b.deferred = set(model.evaluate(model.parse_case(b.text())).deferred)
     return b
+
+
+def case_stop_pix_reset():
+    # A stop in blank line 0 while the next frame's line reads and its list read are outstanding (200 mem_clk
+    # cycles each), so the drain lasts about 3.1 us. pix_rst_n for its minimum of 4 cycles comes 98 to 120 cycles
+    # into blank line 1, across the last 230 ns or so of the drain; the sweep runs four times, each stop two frames
+    # after the last, so that the phase of mem_clk to pix_clk moves. Each stop ends in the next frame's blank.
+    b = stop_drain_case("stop_pix_reset", 1021)
+    events = []
+    frame = 1
+    for _ in range(4):
+        for cycle in range(98, 121):
+            events.append(((frame, b.lines, 30), (frame, b.lines + 1, cycle, 4),
+                           (frame + 1, b.lines + b.vblank - 1, 60)))
+            b.uncovered |= {frame + 1}
+            frame += 3
+    return finish_stop_drain_case(b, frame + 1, 200, events)
 
 
 def case_stop_pix_reset_held():
@@ -683,11 +695,7 @@ def case_stop_pix_reset_held():
     # after the request is released 120 to 143 cycles into blank line 1, across the end of the drain, so that a
     # reset released just before stop_reset reaches the pixel side is still seen held on the mem_clk side when
     # the reset step begins.
-    b = Builder("stop_pix_reset_held", 1023)
-    b.raster(64, 8, 96, 4, 1)
-    b.set_list_base(0x00_0010_0000)
-    layers = small_layers()
-    b.write_list(0, layers[:3] + [layer(0, 256, 0, 255, 1, 0, 0, 64, 8, enable=0)])
+    b = stop_drain_case("stop_pix_reset_held", 1023)
     held = b.frame_cycles * 3 // 2
     offsets = [(0, 86), (0, 40), (0, 150), (1, 0), (1, 60), (1, 98), (1, 104), (1, 110), (1, 116), (1, 122),
                (1, 130), (2, 0)]
@@ -704,16 +712,7 @@ def case_stop_pix_reset_held():
             events.append(((frame, b.lines, 30), (frame, b.lines, 60, length), (frame + 1, b.lines + b.vblank - 1, 60)))
             b.uncovered |= {frame + 1}
             frame += 3
-    common(b, frame + 1, (200, 200))
-    b.add("list_latency", 300, 300)
-    for request, reset, restart in events:
-        b.add("stop", *request)
-        b.add("reset", "pix", *reset)
-        b.add("restart", *restart)
-    b.uncovered.add(0)
-    b.exact.add(1)
-    b.deferred = set(model.evaluate(model.parse_case(b.text())).deferred)
-    return b
+    return finish_stop_drain_case(b, frame + 1, 300, events)
 
 
 def case_reset_cfg_list_start():
