@@ -12,7 +12,7 @@ the interface document, and the design in the plan.
 
 Release 1.3 (commit ac8514c) is not signed off, and its layout has no views
 yet: its release run R40 had not ended when this page was written. Its RTL
-mends three clock-stop faults and a list-address fault of 1.2 (the interface
+mends a clock-stop fault and a list-address fault of 1.2 (the interface
 page gives the behaviour of 1.3), so the views of 1.2 do not describe 1.3. The
 figures below come from R34, the hand-off views of release 1.2, whose
 ``signoff run`` ended SIGNOFF PASS with every own check passing, unless a
