@@ -493,7 +493,13 @@ return FIFO and line-overrun checks, ``signoff run signoff/blanes_lcs.toml
 the draw of 80a978b. At c3997ec, with the directed runs of the extra bench,
 the same run (three jobs) caught 29 of 30 of the draw and 18 of 20 in control
 logic, with 12 set aside by rule, and coverage was 98.8% of lines and 96.9% of
-branches by the design's own bench. Mutants 11, 98 and 102 survive.
+branches by the design's own bench. Mutants 11, 98 and 102 survive. At
+ac8514c ``signoff run --only faults,coverage,mutants`` (R40's commit, run
+beside R40) caught 28 of 30 of the draw and 18 of 20 in control logic, with
+coverage 98.8% of lines and 97.0% of branches by the design's own bench; the
+survivors are mutants 11 and 30 (``layer_left`` of pipe 3 never reset, the
+README's weakness) and 98 and 102, and the faults check caught 12 of 12
+planted faults.
 
 Mutant 11 is reported as ``read_odd`` of pipe 3's line buffer inverted in
 ``read_odd <= read_request_address[0]``. In the command's mutated netlist the
