@@ -567,8 +567,10 @@ one of 8fabb8f, the commit of release 1.2, in 37 min 6 s at the lowest
 priority beside R34's six-thread repair stage. A clean clone of b11d7f9
 (R34's documents) passed in 31 min 17 s on an otherwise idle machine. A
 clean clone of 9447544 (the RTL repairs of R35) passed in 33 min 50 s at
-the lowest priority beside the six-thread flow of R36, and one of e37d3b6,
-the commit of release 1.3, in 33 min 7 s beside R37's placement.
+the lowest priority beside the six-thread flow of R36, and one of e37d3b6
+in 33 min 7 s beside R37's placement. A clean clone of ac8514c, the commit
+of release 1.3, passed in 49 min 29 s at the lowest priority beside R40's
+six-thread flow and a three-job sign-off run of the faults and mutants.
 
 Netlist simulations
 -------------------
