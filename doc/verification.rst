@@ -570,7 +570,9 @@ clean clone of 9447544 (the RTL repairs of R35) passed in 33 min 50 s at
 the lowest priority beside the six-thread flow of R36, and one of e37d3b6
 in 33 min 7 s beside R37's placement. A clean clone of ac8514c, the commit
 of release 1.3, passed in 49 min 29 s at the lowest priority beside R40's
-six-thread flow and a three-job sign-off run of the faults and mutants.
+six-thread flow and a three-job sign-off run of the faults and mutants,
+and one of b9abbc1 (1.3's documents and the model's shared stop-case code)
+in 42 min 48 s at the lowest priority beside R40's detailed route.
 
 Netlist simulations
 -------------------
