@@ -50,8 +50,8 @@ R37 e37d3b6          repair stage, round 1  +0.217 ns 0         +0.103 ns 0     
                      (stopped)
 R38 353a2f0, trial   global route (6_1)     +0.240 ns 0         +0.125 ns 0          not run 6.35 mm2
 R39 353a2f0          sign-off (stopped)     +0.215 ns 0         +0.109 ns 0          0       6.35 mm2
-R40 ac8514c          make signoff           n/a       n/a       n/a       n/a        n/a     6.35 mm2
-                     (under way)
+R40 ac8514c          whole signoff run      +0.066 ns 0         +0.086 ns 0          0       6.35 mm2
+                     (electrical FAIL)
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -146,8 +146,10 @@ beside it (``runs/r39_release_run.rst``). It reached the GDS and stopped
 with its session in sign-off after 28 groups had passed; its slack is the
 flow's at the finish stage, and its DRC count the detailed route's.
 R40 is ``make signoff`` from a clean clone of ac8514c with the locked limits
-beside it, the release run of 1.3 (``runs/r40_release_run.rst``); it was
-under way when these records were written.
+beside it, the release run of 1.3 (``runs/r40_release_run.rst``). Sign-off
+fails on electrical: 23 antenna diode pins at 0.59 ns of slew at ss, on a
+net that a repair-stage detour left with diodes alone. Its slack is the
+flow's at the finish stage, and its DRC count the detailed route's.
 
 Worst slack of each clock
 -------------------------
