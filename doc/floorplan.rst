@@ -290,7 +290,11 @@ targets there, against 0.2 ns or more in release 1.1. On the placement of
 ``pix_clk`` tree at 3.282 to 3.787 ns from its gate, over the insertion
 target before any route (``runs/r37_release_run.rst``); with the root buffer
 off and the late leaves moved, the same placement gave 3.076 to 3.458 ns
-(``runs/r38_tree_trials.rst``).
+(``runs/r38_tree_trials.rst``). On the routed layout of 1.3 (R40,
+``runs/r40_release_run.rst``) the repair stage measured at ss, from the
+port, ``pix_clk`` at 4.075 to 4.500 ns and ``mem_clk`` at 3.017 to 3.481 ns,
+0.019 ns under the insertion target; R40 failed sign-off on another check,
+and its clock-tree check is in its record.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted
