@@ -294,7 +294,8 @@ off and the late leaves moved, the same placement gave 3.076 to 3.458 ns
 ``runs/r40_release_run.rst``) the repair stage measured at ss, from the
 port, ``pix_clk`` at 4.075 to 4.500 ns and ``mem_clk`` at 3.017 to 3.481 ns,
 0.019 ns under the insertion target; R40 failed sign-off on another check,
-and its clock-tree check is in its record.
+and ``scripts/clock_tree_check.sh`` had not run on it when this was
+written.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted
