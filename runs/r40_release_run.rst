@@ -68,10 +68,12 @@ Sign-off
             fail slew/shift/ss_100C_1v60: 23 pins over; worst ANTENNA_3858/DIODE 0.5906 ns (at most 0.5), ANTENNA_3855/DIODE 0.5906 ns (at most 0.5)
 
 so R40 ends SIGNOFF FAIL and 1.3 is not signed off. When this record was
-written the run had also passed lock, design, size, structure, equiv,
-bench, crossings, coverage, placement, antenna, grid, parasitics, slack (45
-of 45), corners, power, macros and gatesim, and was still running the later
-groups; ``make signoff`` then runs the own checks and the views.
+written, at 21:15, the run had also passed lock, design, size, structure,
+equiv, bench, crossings, coverage, placement, antenna, grid, parasitics,
+slack (45 of 45), corners, power, macros, gatesim, ir, routing,
+constrained, clocks, exceptions, sdc, rtl, mutants and lvs (10 of 10), and
+was still running DRC, faults, goals and record; ``make signoff`` then runs
+the own checks and the views, which had not run either.
 
 Cause of the slew failure
 -------------------------
