@@ -469,6 +469,53 @@ proc detour_points {iterm x y} {
   return [lmap point $points { from_frame $face {*}$point }]
 }
 
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"}]
+}
+
+# Antenna diodes that go with a moved pin
+# insert_buffer -load_pins moves only the pin. The antenna diodes that the
+# route's repair put beside it stay on the old net, which then ends at the
+# repeater, and in R40 a later repair_design put pipe 3's even SRAM din0[13]
+# diodes (22) behind a buffer of their own, on 430 um of wire with no other
+# load: 0.591 ns of slew at their pins at ss. A diode of the old net nearer
+# the moved pin than to any other pin the net had goes onto the pin's new net.
+proc pin_positions {net skip} {
+  set positions {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $skip && ![is_diode $iterm]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend positions [list $x $y]
+    }
+  }
+  return $positions
+}
+
+proc move_pin_diodes {iterm old_net others} {
+  lassign [$iterm getAvgXY] found px py
+  set new_net [$iterm getNet]
+  set moved 0
+  foreach diode [$old_net getITerms] {
+    if {![is_diode $diode]} {
+      continue
+    }
+    lassign [$diode getAvgXY] found x y
+    set own [expr {hypot($x - $px, $y - $py)}]
+    set nearest [tcl::mathfunc::min Inf {*}[lmap other $others {
+      lassign $other ox oy
+      expr {hypot($x - $ox, $y - $oy)}
+    }]]
+    if {$own < $nearest} {
+      $diode disconnect
+      $diode connect $new_net
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    puts "eco: $moved antenna diodes moved with [[$iterm getInst] getName]/[[$iterm getMTerm] getName] onto [$new_net getName]"
+  }
+}
+
 # Repeaters at the given points, from the pin's end: the first drives the
 # pin, and each next one drives the one before
 proc buffer_detour {iterm points prefix} {
@@ -478,16 +525,61 @@ proc buffer_detour {iterm points prefix} {
     lassign $point x y
     set name_of_load "[[$load getInst] getName]/[[$load getMTerm] getName]"
     set name ${prefix}_${::eco_round}_[incr ::detour_count]_
+    set old_net [$load getNet]
+    set others [pin_positions $old_net $load]
     insert_buffer -load_pins [list $name_of_load] -buffer_cell sky130_fd_sc_hd__buf_8 \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name $name -net_name ${name}net
     puts [format "eco: %s buffered at %.1f %.1f um" $name_of_load [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    move_pin_diodes $load $old_net $others
     incr inserted
     set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
   }
   return $inserted
 }
 set detour_count 0
+
+# Nets with antenna diodes and no other load
+# A diode guards the gates on its net; on a net without one it is only
+# load. Such diodes are taken out, and so is a buffer left driving
+# nothing, with its output net. The antenna check after the route adds
+# diodes where a net needs them.
+proc drop_lone_diodes {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set diodes {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[is_diode $iterm]} {
+        lappend diodes $iterm
+      } elseif {[$iterm getIoType] ne "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $diodes] == 0} {
+      continue
+    }
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    foreach diode $diodes {
+      odb::dbInst_destroy [$diode getInst]
+    }
+    set note "[llength $diodes] antenna diodes"
+    if {$driver ne "NULL" && [string match "sky130_fd_sc_hd__*buf_*" [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      append note " and their buffer [$buffer getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    puts "eco: net $name had only antenna diodes: $note taken out"
+    incr dropped
+  }
+  return $dropped
+}
 
 proc buffer_long_wires {} {
   set block [ord::get_db_block]
@@ -595,6 +687,7 @@ buffer_long_wires
 report_violations "after long-wire buffers"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+drop_lone_diodes
 report_violations "after repair, no case"
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 report_slack
