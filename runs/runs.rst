@@ -51,6 +51,7 @@ R37 e37d3b6          repair stage, round 1  +0.217 ns 0         +0.103 ns 0     
 R38 353a2f0, trial   global route (6_1)     +0.240 ns 0         +0.125 ns 0          not run 6.35 mm2
 R39 353a2f0          sign-off (stopped)     +0.215 ns 0         +0.109 ns 0          0       6.35 mm2
 R40 ac8514c          whole signoff run      +0.066 ns 0         +0.086 ns 0          0       6.35 mm2
+R41 c9a211f, trial   repair stage, round 2  n/a       n/a       n/a       n/a        n/a     6.35 mm2
                      (electrical FAIL)
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
@@ -150,6 +151,10 @@ beside it, the release run of 1.3 (``runs/r40_release_run.rst``). Sign-off
 fails on electrical: 23 antenna diode pins at 0.59 ns of slew at ss, on a
 net that a repair-stage detour left with diodes alone. Its slack is the
 flow's at the finish stage, and its DRC count the detailed route's.
+R41 ran the repair stage's diode procedures of c9a211f on copies of R40's
+databases (``runs/r41_diode_repair_trials.rst``).
+R42 is ``make signoff`` from a clean clone of c9a211f with the locked limits
+beside it, the release run of 1.3 (``runs/r42_release_run.rst``).
 
 Worst slack of each clock
 -------------------------
