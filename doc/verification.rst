@@ -572,7 +572,10 @@ in 33 min 7 s beside R37's placement. A clean clone of ac8514c, the commit
 of release 1.3, passed in 49 min 29 s at the lowest priority beside R40's
 six-thread flow and a three-job sign-off run of the faults and mutants,
 and one of b9abbc1 (1.3's documents and the model's shared stop-case code)
-in 42 min 48 s at the lowest priority beside R40's detailed route.
+in 42 min 48 s at the lowest priority beside R40's detailed route. A clean
+clone of c9a211f (the repair stage's diode procedures) passed in 21 min
+52 s at the lowest priority, held to five to nine of the machine's cores,
+beside R42's six-thread flow.
 
 Netlist simulations
 -------------------
