@@ -171,7 +171,7 @@ sign-off in 36 groups and ended HANDOFF TIMING PASS (0 differences over 10
 ps). ``make signoff`` ended at 20:33 with exit status 2, from the clock-tree
 check alone.
 
-``doc/images/routed.png`` shows met3 and met4 of this run's final layout
-and ``doc/images/placed.png`` its placed database, both drawn by
-``scripts/layout_picture.py``. The layout of R24 is
+``doc/images/placed.png`` shows this run's placed database, drawn by
+``scripts/layout_picture.py``; the picture of its final layout was replaced
+by R34's (``doc/images/r34_routed.png``), of the same placement. The layout of R24 is
 ``doc/images/r24_routed.png``.

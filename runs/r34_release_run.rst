@@ -166,7 +166,7 @@ views against sign-off in 36 groups and ended HANDOFF TIMING PASS (0
 differences over 10 ps, none at 1 ps). No repair round ran again for the
 views. ``make signoff`` ended at 00:58 with exit status 0.
 
-``doc/images/routed.png`` shows met3 and met4 of this run's final layout,
+``doc/images/r34_routed.png`` shows met3 and met4 of this run's final layout,
 drawn by ``scripts/layout_picture.py`` (layers ``met3 met4``, with the
 SRAM's LEF). The placed database is R33's, so ``doc/images/placed.png``
 stays as it is.

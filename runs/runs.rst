@@ -52,6 +52,7 @@ R38 353a2f0, trial   global route (6_1)     +0.240 ns 0         +0.125 ns 0     
 R39 353a2f0          sign-off (stopped)     +0.215 ns 0         +0.109 ns 0          0       6.35 mm2
 R40 ac8514c          whole signoff run      +0.066 ns 0         +0.086 ns 0          0       6.35 mm2
 R41 c9a211f, trial   repair stage, round 2  n/a       n/a       n/a       n/a        n/a     6.35 mm2
+R42 c9a211f          whole signoff run      +0.259 ns 0         +0.086 ns 0          0       6.35 mm2, 53% used
                      (electrical FAIL)
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
@@ -154,7 +155,12 @@ flow's at the finish stage, and its DRC count the detailed route's.
 R41 ran the repair stage's diode procedures of c9a211f on copies of R40's
 databases (``runs/r41_diode_repair_trials.rst``).
 R42 is ``make signoff`` from a clean clone of c9a211f with the locked limits
-beside it, the release run of 1.3 (``runs/r42_release_run.rst``).
+copied into the clone but none beside it (``runs/r42_release_run.rst``):
+SIGNOFF PASS with the ``lock`` group not applicable, every own check, the
+views and hand-off timing passing. Its slack, DRC count and use are
+sign-off's.
+R43 is the same ``make signoff`` with the locked limits beside the clone
+(``runs/r43_release_run.rst``).
 
 Worst slack of each clock
 -------------------------
@@ -212,4 +218,8 @@ R34 func   ss     +0.124  +0.494  +0.388  +0.335  +2.417  +0.438  +1.283  +0.527
 R34 func   ff     +3.985  +0.100  +3.472  +0.042  +7.220  +0.146  +5.192  +0.175  +6.630  +0.216
 R34 shift  ss     +0.459  +0.494  +2.422  +0.335  +14.797 +0.715  +7.887  +0.752  +1.252  +0.695
 R34 shift  ff     +7.327  +0.100  +7.242  +0.042  +18.063 +0.153  +11.355 +0.184  +7.693  +0.216
+R42 func   ss     +0.259  +0.452  +0.389  +0.455  +3.778  +0.529  +1.501  +0.552  +0.388  +0.665
+R42 func   ff     +4.035  +0.119  +3.437  +0.086  +7.745  +0.167  +5.272  +0.139  +6.746  +0.200
+R42 shift  ss     +0.661  +0.591  +2.499  +0.455  +14.638 +0.641  +6.883  +0.621  +1.611  +0.665
+R42 shift  ff     +7.375  +0.119  +7.275  +0.086  +18.001 +0.167  +10.985 +0.139  +7.570  +0.200
 === ====== ====== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
