@@ -10,15 +10,16 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-Release 1.3 (commit c9a211f) is not signed off, and no views of it are
-handed off: its release run R42 had not ended when this page was written.
-Its RTL mends a clock-stop fault and a list-address fault of 1.2 (the
-interface page gives the behaviour of 1.3), so the views of 1.2 do not
-describe 1.3. The figures below come from R34, the hand-off views of release
-1.2, whose ``signoff run`` ended SIGNOFF PASS with every own check passing,
-unless a table says otherwise; each stands in one table and names its run.
-R34 was ``make signoff`` in the clone of R33 moved to 1.2's commit, not a
-clean build.
+Release 1.3 (commit c9a211f) is not yet signed off, and no views of it are
+handed off: R42, a clean ``make signoff`` of c9a211f, passed sign-off and
+every own check but without the locked limits beside it, and R43, the same
+run with them, had not ended when this page was written. Its RTL mends a
+clock-stop fault and a list-address fault of 1.2 (the interface page gives
+the behaviour of 1.3), so the views of 1.2 do not describe 1.3. The figures
+below come from R34, the hand-off views of release 1.2, whose ``signoff
+run`` ended SIGNOFF PASS with every own check passing, unless a table says
+otherwise; each stands in one table and names its run. R34 was ``make
+signoff`` in the clone of R33 moved to 1.2's commit, not a clean build.
 Release 1.1 (R24) has seven faults that 1.2 mends.
 
 Views
