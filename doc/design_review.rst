@@ -279,8 +279,11 @@ locked limits beside it).
        stage's late balancing buffers taken out, hold passes at ff
        (+0.042 ns, a scan path) and the clock-tree check passes at every
        corner and mode (mem_clk 0.488 ns of skew and 3.399 ns of insertion
+       at ss). In R42, of 1.3's commit, hold passes at ff in both modes
+       (+0.086 ns, a scan path) and the clock-tree check passes at every
+       corner and mode (mem_clk 0.464 ns of skew and 3.481 ns of insertion
        at ss).
-     - closed (R17, R24, R34)
+     - closed (R17, R24, R34, R42)
    * - S23
      - A port's pins lie on several faces of the macro, so one register
        cluster cannot sit in front of all of them.

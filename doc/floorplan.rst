@@ -290,12 +290,12 @@ targets there, against 0.2 ns or more in release 1.1. On the placement of
 ``pix_clk`` tree at 3.282 to 3.787 ns from its gate, over the insertion
 target before any route (``runs/r37_release_run.rst``); with the root buffer
 off and the late leaves moved, the same placement gave 3.076 to 3.458 ns
-(``runs/r38_tree_trials.rst``). On the routed layout of 1.3 (R40,
-``runs/r40_release_run.rst``) the repair stage measured at ss, from the
-port, ``pix_clk`` at 4.075 to 4.500 ns and ``mem_clk`` at 3.017 to 3.481 ns,
-0.019 ns under the insertion target; R40 failed sign-off on another check,
-and ``scripts/clock_tree_check.sh`` had not run on it when this was
-written.
+(``runs/r38_tree_trials.rst``). On the final layout of R42, of 1.3's
+commit c9a211f, the trees have at ss 0.425 / 3.125 ns for ``pix_clk``,
+0.464 / 3.481 ns for ``mem_clk``, 0.055 / 2.945 ns for ``cfg_clk`` and
+0.119 / 1.683 ns for ``cam_clk`` (``runs/r42_release_run.rst``); ``mem_clk``
+keeps 0.019 ns under the insertion target, and its latest sinks are not
+behind balancing buffers that the repair stage could take out.
 
 Skew and insertion delay are measured by ``scripts/clock_tree_check.sh`` on
 the final layout, at ss, tt and ff and in both modes, from extracted

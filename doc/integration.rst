@@ -13,14 +13,12 @@ the interface document, and the design in the plan.
 Release 1.3 (commit c9a211f) is not yet signed off, and no views of it are
 handed off: R42, a clean ``make signoff`` of c9a211f, passed sign-off and
 every own check but without the locked limits beside it, and R43, the same
-run with them, had not ended when this page was written. Its RTL mends a
-clock-stop fault and a list-address fault of 1.2 (the interface page gives
-the behaviour of 1.3), so the views of 1.2 do not describe 1.3. The figures
-below come from R34, the hand-off views of release 1.2, whose ``signoff
-run`` ended SIGNOFF PASS with every own check passing, unless a table says
-otherwise; each stands in one table and names its run. R34 was ``make
-signoff`` in the clone of R33 moved to 1.2's commit, not a clean build.
-Release 1.1 (R24) has seven faults that 1.2 mends.
+run with them, had not ended when this page was written. The figures below
+come from R42 unless a table says otherwise; each stands in one table and
+names its run. Its RTL mends a clock-stop fault and a list-address fault of
+release 1.2 (the interface page gives the behaviour of 1.3).
+Release 1.1 (R24) has seven faults that 1.2 mends, and 1.2 (R34) the faults
+that 1.3 mends.
 
 Views
 -----
@@ -69,21 +67,21 @@ The rising edges of ``cfg_clk`` and ``mem_clk`` must arrive aligned at the
 block's pins, because the register file is read and written by ``mem_clk``
 logic and those paths are timed with both clocks starting at 0. The worst of
 them, from the descriptor fetch's state to the AXI4-Lite read data, has
-2.417 ns of setup slack at ss (R34), which bounds the skew the top may add
+3.778 ns of setup slack at ss (R42), which bounds the skew the top may add
 between the two pins. Every other crossing inside the block is synchronized,
 so the other clocks need no phase relation. In scan shift every clock port
 runs at 20 MHz.
 
-Clock arrival at the port registers, from the final trees of R34 (mean over
+Clock arrival at the port registers, from the final trees of R42 (mean over
 the clock's registers, as sign-off measures it):
 
 ========= ============ ============ ============
 Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ============ ============ ============
-pix_clk   4.548 ns     2.537 ns     1.683 ns
-mem_clk   3.185 ns     1.766 ns     1.167 ns
-cfg_clk   2.930 ns     1.615 ns     1.081 ns
-cam_clk   1.662 ns     0.951 ns     0.637 ns
+pix_clk   4.281 ns     2.387 ns     1.590 ns
+mem_clk   3.222 ns     1.787 ns     1.180 ns
+cfg_clk   2.923 ns     1.610 ns     1.077 ns
+cam_clk   1.625 ns     0.933 ns     0.624 ns
 ========= ============ ============ ============
 
 Ports and budgets
@@ -141,25 +139,25 @@ The clocks are propagated, since the file describes the final layout, and the
 SDC keeps sign-off's 5% OCV derate, with 10% on the SRAM. Timed in OpenSTA with
 ``blanes_lcs.v`` and the SPEF, it gives sign-off's worst slack within 4 ps in
 every mode, corner and port group (run record R11, on R06), within 3 ps
-in R17, and with no difference at the report's 1 ps resolution in R24 and
-in R34 (36 groups each).
+in R17, and with no difference at the report's 1 ps resolution in R24,
+R34 and R42 (36 groups each).
 
-The arrivals it carries, from the final trees of R34 (early and late, with
+The arrivals it carries, from the final trees of R42 (early and late, with
 the derates):
 
 ========= ============== ============== ==============
 Clock     ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ========= ============== ============== ==============
-pix_clk   4.321, 4.776   2.410, 2.664   1.599, 1.767
-mem_clk   3.026, 3.344   1.678, 1.854   1.109, 1.226
-cfg_clk   2.780, 3.073   1.534, 1.695   1.026, 1.135
-cam_clk   1.579, 1.745   0.904, 0.999   0.605, 0.668
+pix_clk   4.068, 4.496   2.267, 2.506   1.511, 1.670
+mem_clk   3.061, 3.383   1.697, 1.876   1.121, 1.239
+cfg_clk   2.785, 3.078   1.534, 1.695   1.026, 1.134
+cam_clk   1.542, 1.704   0.886, 0.979   0.590, 0.652
 ========= ============== ============== ==============
 
 For example, ``blend_pixel`` at ss gets ``set_output_delay -max`` of
-4.5 - 4.776 = -0.276 ns and ``-min`` of 0 - 4.321 = -4.321 ns against
-``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.745 =
-7.145 ns.
+4.5 - 4.496 = 0.004 ns and ``-min`` of 0 - 4.068 = -4.068 ns against
+``pix_clk``, and ``cam_in`` gets ``set_input_delay -max`` of 5.4 + 1.704 =
+7.104 ns.
 
 The Liberty models
 ~~~~~~~~~~~~~~~~~~
@@ -233,15 +231,15 @@ pause with it, and the ``mem_clk`` side keeps reading into free ring slots
 until the return FIFOs are full (the interface page gives the exact count).
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
-with reads outstanding) gives on R34's netlist and the RTL:
+with reads outstanding) gives on R42's netlist and the RTL:
 
 ============================================= ========= ========= =====================
 Figure                                        Limit     Measured  Run
 ============================================= ========= ========= =====================
-Stop time, worst                              100% of   82.8%     R34 netlist, and RTL
+Stop time, worst                              100% of   82.8%     R42 netlist, and RTL
                                               a frame
-Pix reset release after the restart request   16 cycles 10        R34 netlist, and RTL
-Stops and restarts, first frame matching      20        20 of 20  R34 netlist, and RTL
+Pix reset release after the restart request   16 cycles 10        R42 netlist, and RTL
+Stops and restarts, first frame matching      20        20 of 20  R42 netlist, and RTL
 the reference model
 ============================================= ========= ========= =====================
 
@@ -263,11 +261,11 @@ Power
 =================================== ============================= ====
 Figure                              Value                         Run
 =================================== ============================= ====
-Power, workload run at tt           207.2 mW                      R34
-of which clock trees                49.9 mW                       R34
-of which SRAMs (estimate)           103.4 mW                      R34
-Leakage at tt                       0.14 mW                       R34
-Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R34
+Power, workload run at tt           208.8 mW                      R42
+of which clock trees                51.5 mW                       R42
+of which SRAMs (estimate)           103.4 mW                      R42
+Leakage at tt                       0.14 mW                       R42
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R42
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
@@ -291,10 +289,11 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* In release 1.2 (R34) ``mem_clk`` keeps about 0.1 ns under its skew and
-  insertion targets at ss (0.488 and 3.399 ns against 0.6 and 3.5 ns). In
-  release 1.1 (R24) every clock kept 0.2 ns or more under both targets at
-  every corner and mode (``mem_clk`` 0.352 and 3.054 ns at ss).
+* In R42, of 1.3's commit, ``mem_clk`` keeps 0.019 ns under its insertion
+  target at ss (3.481 ns against 3.5 ns; skew 0.464 ns against 0.6 ns). In
+  release 1.2 (R34) it kept about 0.1 ns under both (0.488 and 3.399 ns),
+  and in release 1.1 (R24) every clock kept 0.2 ns or more under both
+  targets at every corner and mode (``mem_clk`` 0.352 and 3.054 ns at ss).
 * DRC and LVS treat the SRAMs as black boxes, and density was not checked.
 * A pix reset released within 30 cycles of the vertical blank edge leaves the
   next frame unchecked by the testbench. After a line overrun the next line
