@@ -10,13 +10,14 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, and it has no
 hierarchy for the integrator to see. The ports and registers are specified in
 the interface document, and the design in the plan.
 
-Release 1.3 (commit c9a211f) is not yet signed off, and no views of it are
-handed off: R42, a clean ``make signoff`` of c9a211f, passed sign-off and
-every own check but without the locked limits beside it, and R43, the same
-run with them, had not ended when this page was written. The figures below
-come from R42 unless a table says otherwise; each stands in one table and
-names its run. Its RTL mends a clock-stop fault and a list-address fault of
-release 1.2 (the interface page gives the behaviour of 1.3).
+Release 1.3 (commit c9a211f) is signed off: its release run R43, one ``make
+signoff`` from a clean checkout of c9a211f with the locked limits beside it,
+ended SIGNOFF PASS with every own check and the hand-off timing passing, and
+the views handed off are R43's. The figures below come from R43 unless a
+table says otherwise; each stands in one table and names its run. R42, the
+same run without the lock beside it, built the same layout and views. Its
+RTL mends a clock-stop fault and a list-address fault of release 1.2 (the
+interface page gives the behaviour of 1.3).
 Release 1.1 (R24) has seven faults that 1.2 mends, and 1.2 (R34) the faults
 that 1.3 mends.
 
@@ -67,12 +68,12 @@ The rising edges of ``cfg_clk`` and ``mem_clk`` must arrive aligned at the
 block's pins, because the register file is read and written by ``mem_clk``
 logic and those paths are timed with both clocks starting at 0. The worst of
 them, from the descriptor fetch's state to the AXI4-Lite read data, has
-3.778 ns of setup slack at ss (R42), which bounds the skew the top may add
+3.778 ns of setup slack at ss (R43), which bounds the skew the top may add
 between the two pins. Every other crossing inside the block is synchronized,
 so the other clocks need no phase relation. In scan shift every clock port
 runs at 20 MHz.
 
-Clock arrival at the port registers, from the final trees of R42 (mean over
+Clock arrival at the port registers, from the final trees of R43 (mean over
 the clock's registers, as sign-off measures it):
 
 ========= ============ ============ ============
@@ -140,9 +141,9 @@ SDC keeps sign-off's 5% OCV derate, with 10% on the SRAM. Timed in OpenSTA with
 ``blanes_lcs.v`` and the SPEF, it gives sign-off's worst slack within 4 ps in
 every mode, corner and port group (run record R11, on R06), within 3 ps
 in R17, and with no difference at the report's 1 ps resolution in R24,
-R34 and R42 (36 groups each).
+R34 and R43 (36 groups each).
 
-The arrivals it carries, from the final trees of R42 (early and late, with
+The arrivals it carries, from the final trees of R43 (early and late, with
 the derates):
 
 ========= ============== ============== ==============
@@ -231,15 +232,15 @@ pause with it, and the ``mem_clk`` side keeps reading into free ring slots
 until the return FIFOs are full (the interface page gives the exact count).
 
 The testbench's stop run (20 stops at random points of a 64 by 8 raster, some
-with reads outstanding) gives on R42's netlist and the RTL:
+with reads outstanding) gives on R43's netlist and the RTL:
 
 ============================================= ========= ========= =====================
 Figure                                        Limit     Measured  Run
 ============================================= ========= ========= =====================
-Stop time, worst                              100% of   82.8%     R42 netlist, and RTL
+Stop time, worst                              100% of   82.8%     R43 netlist, and RTL
                                               a frame
-Pix reset release after the restart request   16 cycles 10        R42 netlist, and RTL
-Stops and restarts, first frame matching      20        20 of 20  R42 netlist, and RTL
+Pix reset release after the restart request   16 cycles 10        R43 netlist, and RTL
+Stops and restarts, first frame matching      20        20 of 20  R43 netlist, and RTL
 the reference model
 ============================================= ========= ========= =====================
 
@@ -261,11 +262,11 @@ Power
 =================================== ============================= ====
 Figure                              Value                         Run
 =================================== ============================= ====
-Power, workload run at tt           208.8 mW                      R42
-of which clock trees                51.5 mW                       R42
-of which SRAMs (estimate)           103.4 mW                      R42
-Leakage at tt                       0.14 mW                       R42
-Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R42
+Power, workload run at tt           208.8 mW                      R43
+of which clock trees                51.5 mW                       R43
+of which SRAMs (estimate)           103.4 mW                      R43
+Leakage at tt                       0.14 mW                       R43
+Static IR drop, VDD (estimate)      0.064% (1.16 mV)              R43
 =================================== ============================= ====
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal met5 straps
@@ -289,7 +290,7 @@ Sign-off derates the SRAM by 10% at every corner to cover its missing views.
 Known limitations
 -----------------
 
-* In R42, of 1.3's commit, ``mem_clk`` keeps 0.019 ns under its insertion
+* In R43, of 1.3's commit, ``mem_clk`` keeps 0.019 ns under its insertion
   target at ss (3.481 ns against 3.5 ns; skew 0.464 ns against 0.6 ns). In
   release 1.2 (R34) it kept about 0.1 ns under both (0.488 and 3.399 ns),
   and in release 1.1 (R24) every clock kept 0.2 ns or more under both

@@ -503,7 +503,9 @@ planted faults. In R42, the clean ``make signoff`` of c9a211f, sign-off's mutant
 caught 29 of 30 of the draw and 18 of 20 in control logic, with coverage
 98.8% of lines and 97.0% of branches by the design's own bench; it reports
 mutant 11 and mutants 94 and 96 of the control draw as proved equivalent,
-and mutants 30, 98 and 102 survive.
+and mutants 30, 98 and 102 survive. In R43, the release run of the same commit, the
+same check caught 28 of 30 of the draw: mutant 11 survived there, and 94 and
+96 were again proved equivalent.
 
 Mutant 11 is reported as ``read_odd`` of pipe 3's line buffer inverted in
 ``read_odd <= read_request_address[0]``. In the command's mutated netlist the
@@ -512,8 +514,8 @@ a read request instead of holding). The word select takes ``read_odd`` one
 cycle after each request, before a flip can reach it, so the line buffer's
 read data changes only three cycles after a cycle without a request, which
 no pixel uses, and the mutant is equivalent at the ports by that reasoning
-(the project ran no proof of its own; sign-off's mutants check reports it
-proved equivalent in R42). The inversion of the loaded value, made in the RTL of
+(the project ran no proof of its own; sign-off's mutants check reported it
+proved equivalent in R42 and a survivor in R43, on the same RTL). The inversion of the loaded value, made in the RTL of
 pipe 3 alone, fails 17 of the 20 runs of ``scripts/run_assertions.sh``.
 
 Mutant 98 loads the register file's read data in BUS_READ without

@@ -53,6 +53,7 @@ R39 353a2f0          sign-off (stopped)     +0.215 ns 0         +0.109 ns 0     
 R40 ac8514c          whole signoff run      +0.066 ns 0         +0.086 ns 0          0       6.35 mm2
 R41 c9a211f, trial   repair stage, round 2  n/a       n/a       n/a       n/a        n/a     6.35 mm2
 R42 c9a211f          whole signoff run      +0.259 ns 0         +0.086 ns 0          0       6.35 mm2, 53% used
+R43 c9a211f          whole signoff run      +0.259 ns 0         +0.086 ns 0          0       6.35 mm2, 53% used
                      (electrical FAIL)
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
@@ -159,8 +160,11 @@ copied into the clone but none beside it (``runs/r42_release_run.rst``):
 SIGNOFF PASS with the ``lock`` group not applicable, every own check, the
 views and hand-off timing passing. Its slack, DRC count and use are
 sign-off's.
-R43 is the same ``make signoff`` with the locked limits beside the clone
-(``runs/r43_release_run.rst``).
+R43 is the same ``make signoff`` with the locked limits beside the clone,
+the release run of 1.3 (``runs/r43_release_run.rst``): SIGNOFF PASS with
+``lock`` compared, every own check, the views and hand-off timing passing,
+on a layout whose DEF and netlist are R42's byte for byte. Its slack, DRC
+count and use are sign-off's, and its per-clock slack is R42's.
 
 Worst slack of each clock
 -------------------------
