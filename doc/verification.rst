@@ -582,7 +582,8 @@ and one of b9abbc1 (1.3's documents and the model's shared stop-case code)
 in 42 min 48 s at the lowest priority beside R40's detailed route. A clean
 clone of c9a211f (the repair stage's diode procedures) passed in 21 min
 52 s at the lowest priority, held to five to nine of the machine's cores,
-beside R42's six-thread flow.
+beside R42's six-thread flow. A clean clone of 061e6a4 (1.3's documents
+from R43) passed in 25 min 19 s on an otherwise idle machine.
 
 Netlist simulations
 -------------------
