@@ -6,8 +6,8 @@ commit with the repair stage's diode procedures of R41), with an empty build
 folder and an empty HOME. The locked limits were copied into the clone
 (``git status`` of the clone showed no change after the copy), but no copy
 of the lock stood beside the clone, where ``signoff run`` looks for it, so
-its ``lock`` group reported "there is no ../shared/lock, so nothing was
-compared" (N/A). R43 (``runs/r43_release_run.rst``) is the same run with
+its ``lock`` group reported that it found no lock beside the project and
+compared nothing (N/A). R43 (``runs/r43_release_run.rst``) is the same run with
 the lock beside the clone. R42 started at 23:01 on a machine of the same
 kind as R40's; a first start of the run on the machine before it stopped
 with that machine and gave no figures. No stage was restarted.
