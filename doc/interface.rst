@@ -439,6 +439,12 @@ After ``pix_rst_n`` the stop window stays closed until the next rising edge of
 ``disp_vblank``. Until the first list is committed after a reset of
 ``mem_clk``, a stop starts only in blank line 0.
 
+A reset of ``mem_clk`` ends a stop at any step: ``stop_ack`` is low while
+the reset is asserted, and composition resumes as after a reset of
+``mem_clk`` alone. A ``stop_req`` that is still high after the release is a
+new request, taken in blank line 0 after the next rising edge of
+``disp_vblank``.
+
 Resets
 ------
 
@@ -447,6 +453,7 @@ its own clock. While a domain is in reset, no port of that domain accepts a
 transfer: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
 in a ``cfg_clk`` reset, ``m_axi_arvalid`` and ``m_axi_rready`` are low in a
 ``mem_clk`` reset, and ``blend_valid`` is low in a pixel domain reset.
+``stop_ack`` is low in a ``mem_clk`` reset.
 
 ============== ======================== =============================================
 Reset          Minimum length           Effect of this reset alone

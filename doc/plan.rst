@@ -172,6 +172,12 @@ The ``mem_clk`` part of ``lcs_clock_stop`` registers ``stop_req`` and runs:
    seen and the handshake is in RUN, ``stop_ack`` falls and the state is
    IDLE.
 
+A reset of ``mem_clk`` puts the state in IDLE with ``stop_hold``,
+``stop_reset`` and ``stop_ack`` low, from any step. The pixel part then sees
+``stop_reset`` low and opens the gate, and the pixel domain waits for the
+``mem_clk`` side as after any reset of ``mem_clk``. A ``stop_req`` still high
+after the release starts a new stop from IDLE.
+
 The pixel part gives an answer only from the second edge after its port
 reset, once its synchronizer of ``stop_reset`` holds a sample and not its
 reset value: ``closed_answer`` is a gate closed with ``stop_reset`` seen high,

@@ -296,6 +296,21 @@ stop_pix_reset_held  64 x 8, 96, 4                194    372,480  Reads as in st
                                                                   stops (up to 157% of a frame); with a held reset
                                                                   counted however soon after ``stop_reset`` rose,
                                                                   ``ack_when_stopped`` fails in the sweeps
+stop_reset_mem       64 x 8, 96, 4                50     96,000   Reads as in stop_pix_reset, list reads after 200 mem
+                                                                  cycles. ``mem_rst_n`` in eleven stops: for 40 cycles
+                                                                  in the drain, in blank lines 2 and 3 with the clock
+                                                                  stopped and in the next frame's line 3, with
+                                                                  ``stop_req`` falling 10 cycles into it; for 4 cycles
+                                                                  5, 8 and 12 cycles after the fall of ``stop_req``
+                                                                  (``stop_ack`` still high at 5 and 8); and with the
+                                                                  request held, for 4, 40 and 1,000 cycles with the
+                                                                  clock stopped and 1,000 from the drain, released in
+                                                                  the next frame's active lines, so that the stop is
+                                                                  taken again in the next blank. The frame after each
+                                                                  restart is exact, and ``stop_ack`` must be low in
+                                                                  every reset (Directed checks in the case format).
+                                                                  With its reset value removed the run fails at 141.3
+                                                                  us, in the first reset that finds ``stop_ack`` high
 ==================== ============================ ====== ======== ==================================================== ==============================
 
 The frame toggle of the pixel side flips at every edge that it takes and is
@@ -306,7 +321,7 @@ took it as a commit would show the changed list a frame early. The stops,
 reset_pix and reset_min runs therefore place resets and stops after both odd
 and even numbers of edges.
 
-The runs add up to about 1,640,000 ``pix_clk`` cycles. The stop_pix_reset and
+The runs add up to about 1,740,000 ``pix_clk`` cycles. The stop_pix_reset and
 stops runs are most of it: in the stops run each restart comes at least two frames after its request, and the first
 frame after it must be composed, so a stop and restart take three frames of
 the test raster at least, and four when the restart falls in the blank. In
@@ -537,6 +552,18 @@ outcome to hold the mutant to, and it survives; no proof was run for it. The
 bound assertion of ``lcs_layer_state`` that the shadow changes only on a
 shadow write stops the mutated RTL in all 20 runs of
 ``scripts/run_assertions.sh`` (seen at 745fc32).
+
+With the reset value of ``stop_ack`` removed in ``lcs_clock_stop`` (a lost
+reset, not in sign-off's draw), the register keeps its 1 through a
+``mem_clk`` reset that comes while ``stop_ack`` is high, and the first edge
+after the release loads 0 from IDLE. Verilator starts the register at 0, so
+only a ``mem_clk`` reset during a stop shows the change at a port. The
+stop_reset_mem run resets ``mem_clk`` in stops and checks ``stop_ack`` in
+every ``mem_clk`` reset; with the change written into a copy of the RTL,
+``scripts/run_assertions.sh`` fails that run alone, at 141.3 us (``stop_ack
+high in mem_clk reset``), in its second stop, whose reset finds the clock
+stopped. The planted fault ``stop_ack_unreset`` requires the faults check to
+see that failure.
 
 The take-gap assertion of the same unit states the contract of the minimum
 frame: when a frame edge's toggle reaches ``toggle_seen`` in RUN, the edge

@@ -944,8 +944,12 @@ class Schedule:
 
     def on_stop_rise(self, s, lo, hi, _):
         s.stop_req = True
-        if s.stop_phase != "idle":
+        if s.stop_phase != "idle" or s.mem_in_reset:
             return [s]
+        return self.arm_stop(s, lo, hi)
+
+    def arm_stop(self, s, lo, hi):
+        """A request seen in window (LO, HI) waits for the stop window."""
         successors = []
         for start in stop_starts(self.case, (lo, hi)):
             branch = s.copy()
@@ -1061,9 +1065,22 @@ class Schedule:
         return False
 
     def on_mem_release(self, s, lo, hi, _):
+        """The mem_clk side runs again. A stop request that is still high is taken as a new one. Its stop window
+        opens at the first edge after the pixel side runs, so the case must release the reset in active lines, at
+        least the release bound before the edge."""
         s.mem_in_reset = False
         self.try_start_read(s, lo, hi)
-        return [s]
+        if not (s.stop_req and s.stop_phase == "idle"):
+            return [s]
+        case = self.case
+        # The latest time at which the pixel side runs again, from the latest release
+        up = hi - MEM_RELEASE_DELAY[1] + MEM_RESET_UP_DELAY[1]
+        frame = case.frame_of(lo)
+        if not (case.position(frame, 0, 0) <= lo and up < case.edge(frame)):
+            raise AssertionError(f"a stop request held through a mem_clk reset is modelled only for a release in "
+                                 f"active lines with the pixel side running before the edge "
+                                 f"(release at {lo}..{hi}, running by {up})")
+        return self.arm_stop(s, lo, up)
 
     def on_cfg_down(self, s, lo, hi, _):
         """The list fetch sees cfg_rst_n: no read starts, and the read under way is dropped."""

@@ -733,12 +733,57 @@ def case_reset_cfg_list_start():
     return b
 
 
+def case_stop_reset_mem():
+    # mem_rst_n during clock stops, on the raster and lists of stop_pix_reset: a stop 30 cycles into blank line 0
+    # with the next frame's line and list reads outstanding (200 mem_clk cycles) ends in blank line 2.
+    # First, restarts inside a reset of 40 mem_clk cycles: the reset comes in the drain, in blank lines 2 and 3
+    # with the clock stopped, and in active line 3 of the next frame, and stop_req falls 10 cycles into it.
+    # Then resets of 4 mem_clk cycles 5, 8 and 12 cycles after the fall of stop_req, around the fall of stop_ack.
+    # Then requests held through the reset, released in the next frame's active lines, so that the stop is taken
+    # again in the next blank: resets of 4, 40 and 1,000 mem_clk cycles with the clock stopped, and one of 1,000
+    # from the drain, each restarted in the blank two frames after the request. The model composes every frame
+    # from the first edge after each restart, and the first of them must be exact.
+    b = stop_drain_case("stop_reset_mem", 1024)
+    lines, vblank = b.lines, b.vblank
+    events = []
+    frame = 1
+    def at(cycle):
+        return (b.frame_of(cycle), *divmod(cycle - b.frame_of(cycle) * b.frame_cycles, b.line_cycles))
+
+    for later, line, cycle in [(0, lines, 120), (0, lines + 2, 60), (0, lines + 3, 100), (1, 3, 50)]:
+        reset = b.position(frame + later, line, cycle)
+        events.append(((frame, lines, 30), ("mem", *at(reset), 40), at(reset + 10)))
+        b.exact.add(frame + 3)
+        frame += 4
+    for delay in (5, 8, 12):
+        events.append(((frame, lines, 30), ("mem", frame + 1, lines + vblank - 1, 60 + delay, 4),
+                       (frame + 1, lines + vblank - 1, 60)))
+        b.exact.add(frame + 3)
+        frame += 4
+    # (frames after the request, line, cycle, length) of the resets with the request held
+    for later, line, cycle, length in [(1, 2, 10, 4), (1, 2, 40, 40), (1, 0, 10, 1000), (0, lines, 120, 1000)]:
+        events.append(((frame, lines, 30), ("mem", frame + later, line, cycle, length),
+                       (frame + 2, lines + vblank - 1, 60)))
+        b.exact.add(frame + 4)
+        frame += 5
+    common(b, frame + 1, (200, 200))
+    b.add("list_latency", 200, 200)
+    for request, reset, restart in events:
+        b.add("stop", *request)
+        b.add("reset", *reset)
+        b.add("restart", *restart)
+    b.uncovered.add(0)
+    b.exact.add(1)
+    b.deferred = set(model.evaluate(model.parse_case(b.text())).deferred)
+    return b
+
+
 CASE_BUILDERS = [case_workload, case_stops, case_reset_pix, case_reset_mem, case_reset_cfg, case_reset_cam,
                  case_reset_min, case_registers, case_random, case_stall, case_tall,
                  case_saturation, case_short_frame, case_pause_commit, case_arready_stall, case_tiny_frames,
                  case_reset_mem_paused, case_reset_pix_edge, case_list_retry, case_reset_mem_status,
                  case_reset_cfg_read, case_stop_pix_reset, case_reset_cfg_list_start,
-                 case_stop_pix_reset_held]
+                 case_stop_pix_reset_held, case_stop_reset_mem]
 
 
 def build(builder):

@@ -45,10 +45,12 @@ plusargs = [
   "+test=stop_pix_reset +case=stop_pix_reset +seed=21",
   "+test=reset_cfg_list_start +case=reset_cfg_list_start +seed=22",
   "+test=stop_pix_reset_held +case=stop_pix_reset_held +seed=23",
+  "+test=stop_reset_mem +case=stop_reset_mem +seed=24",
 ]
 
 # Planted faults, one for each repaired fault of the commit, the frame count,
-# the resets, the list fetch and the clock stop
+# the resets, the list fetch and the clock stop, and one for the testbench's
+# check of stop_ack in a mem_clk reset
 [[fault]]
 patch = "tests/cases/faults/frame_toggle_early.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
@@ -103,6 +105,11 @@ says = "assertions: run stop_pix_reset_held failed"
 patch = "tests/cases/faults/list_address_unheld.patch"
 command = "JOBS=3 scripts/run_assertions.sh"
 says = "assertions: run reset_cfg_list_start failed"
+
+[[fault]]
+patch = "tests/cases/faults/stop_ack_unreset.patch"
+command = "JOBS=3 scripts/run_assertions.sh"
+says = "assertions: run stop_reset_mem failed"
 
 # The sign-off crossing check leaves cfg_clk to mem_clk paths to timing, so the
 # project's own check on the synthesized netlist catches this one

@@ -1426,6 +1426,8 @@ module blanes_lcs_tb;
           fail("m_axi_arvalid high in mem_clk reset");
         if (m_axi_rready)
           fail("m_axi_rready high in mem_clk reset");
+        if (stop_ack)
+          fail("stop_ack high in mem_clk reset");
       end
       mem_reset_seen = 1'b1;
       line_bursts.delete();

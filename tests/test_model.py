@@ -289,6 +289,30 @@ def test_stop_after_cutoff_waits_a_frame():
     assert result.expects == {0: -1, 1: 0, 2: 0, 3: -1, 4: -1, 5: 0, 6: 0}
 
 
+def test_mem_reset_during_a_stop():
+    # Stopped from the blank after frame 1; a mem_clk reset in active line 2 of frame 3 ends the stop and the
+    # pixel side runs again with no layers. With stop_req dropped in the reset, the list read after the release
+    # is taken at the edge that ends frame 3, so frame 4 is composed. With the request still high, the stop is
+    # taken again in blank line 0 after frame 3 and the clock stays stopped until the restart in the blank
+    # after frame 5, as if the reset had not come.
+    dropped = run(directives(four(GOOD), "stop 1 8 20\nreset mem 3 2 10 4\nrestart 3 2 12", frames=9))[1]
+    assert dropped.expects == {0: -1, 1: 0, 2: -1, 3: -1, 4: 0, 5: 0, 6: 0, 7: 0, 8: 0}
+    held = run(directives(four(GOOD), "stop 1 8 20\nreset mem 3 2 10 4\nrestart 5 11 40", frames=9))[1]
+    assert held.expects == {0: -1, 1: 0, 2: -1, 3: -1, 4: -1, 5: -1, 6: -1, 7: 0, 8: 0}
+
+
+def test_held_stop_request_released_near_an_edge_is_refused():
+    # The model does not follow a held request whose reset ends in the blank or so close to an edge that the
+    # pixel side may or may not run again before the stop window opens.
+    text = directives(four(GOOD), "stop 1 8 20\nreset mem 3 7 100 4\nrestart 5 11 40", frames=9)
+    try:
+        run(text)
+    except AssertionError as error:
+        assert "held through a mem_clk reset" in str(error)
+    else:
+        raise AssertionError("a held request released near an edge was accepted")
+
+
 def test_overstall():
     case, result = run(directives(four(GOOD), "stall_all\noverstall 2 3 100"))
     assert result.expects == {0: -1, 1: 0, 2: -2, 3: 0, 4: 0, 5: 0}
