@@ -520,7 +520,10 @@ caught 29 of 30 of the draw and 18 of 20 in control logic, with coverage
 mutant 11 and mutants 94 and 96 of the control draw as proved equivalent,
 and mutants 30, 98 and 102 survive. In R43, the release run of the same commit, the
 same check caught 28 of 30 of the draw: mutant 11 survived there, and 94 and
-96 were again proved equivalent.
+96 were again proved equivalent. In R44, the release run of 93d638e (1.3's
+RTL with the directed run stop_reset_mem), it caught 29 of 30 of the draw
+and 18 of 20 in control logic, with mutants 11, 94 and 96 proved equivalent,
+and the faults check caught 13 of 13 planted faults.
 
 Mutant 11 is reported as ``read_odd`` of pipe 3's line buffer inverted in
 ``read_odd <= read_request_address[0]``. In the command's mutated netlist the
@@ -530,7 +533,8 @@ cycle after each request, before a flip can reach it, so the line buffer's
 read data changes only three cycles after a cycle without a request, which
 no pixel uses, and the mutant is equivalent at the ports by that reasoning
 (the project ran no proof of its own; sign-off's mutants check reported it
-proved equivalent in R42 and a survivor in R43, on the same RTL). The inversion of the loaded value, made in the RTL of
+proved equivalent in R42 and R44 and a survivor in R43 and in the CI run of
+93d638e, on the same RTL). The inversion of the loaded value, made in the RTL of
 pipe 3 alone, fails 17 of the 20 runs of ``scripts/run_assertions.sh``.
 
 Mutant 98 loads the register file's read data in BUS_READ without
@@ -610,7 +614,11 @@ in 42 min 48 s at the lowest priority beside R40's detailed route. A clean
 clone of c9a211f (the repair stage's diode procedures) passed in 21 min
 52 s at the lowest priority, held to five to nine of the machine's cores,
 beside R42's six-thread flow. A clean clone of 061e6a4 (1.3's documents
-from R43) passed in 25 min 19 s on an otherwise idle machine.
+from R43) passed in 25 min 19 s on an otherwise idle machine. A clean
+clone of 93d638e (the directed run stop_reset_mem) passed in 25 min 58 s at
+the lowest priority on five of the machine's cores, beside the release run
+R44 on the other ten; its mutants check caught 28 of 30 of the draw
+(survivors 11 and 30) and 18 of 20 in control logic.
 
 Netlist simulations
 -------------------

@@ -51,10 +51,11 @@ R37 e37d3b6          repair stage, round 1  +0.217 ns 0         +0.103 ns 0     
 R38 353a2f0, trial   global route (6_1)     +0.240 ns 0         +0.125 ns 0          not run 6.35 mm2
 R39 353a2f0          sign-off (stopped)     +0.215 ns 0         +0.109 ns 0          0       6.35 mm2
 R40 ac8514c          whole signoff run      +0.066 ns 0         +0.086 ns 0          0       6.35 mm2
+                     (electrical FAIL)
 R41 c9a211f, trial   repair stage, round 2  n/a       n/a       n/a       n/a        n/a     6.35 mm2
 R42 c9a211f          whole signoff run      +0.259 ns 0         +0.086 ns 0          0       6.35 mm2, 53% used
 R43 c9a211f          whole signoff run      +0.259 ns 0         +0.086 ns 0          0       6.35 mm2, 53% used
-                     (electrical FAIL)
+R44 93d638e          whole signoff run      +0.259 ns 0         +0.086 ns 0          0       6.35 mm2, 53% used
 === ================ ====================== ========= ========= ========= ========== ======= ==================
 
 The overflow of R03 is from a trial global route of the placed database, not
@@ -165,6 +166,11 @@ the release run of 1.3 (``runs/r43_release_run.rst``): SIGNOFF PASS with
 ``lock`` compared, every own check, the views and hand-off timing passing,
 on a layout whose DEF and netlist are R42's byte for byte. Its slack, DRC
 count and use are sign-off's, and its per-clock slack is R42's.
+R44 is the same ``make signoff`` of 93d638e, which adds the directed run
+stop_reset_mem and its planted fault to c9a211f's RTL and flow
+(``runs/r44_release_run.rst``): SIGNOFF PASS with ``lock`` compared, every
+own check, the views and hand-off timing passing. Its sign-off record,
+per-clock slack and worst paths are R43's to the digit.
 
 Worst slack of each clock
 -------------------------
