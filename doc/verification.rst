@@ -618,7 +618,9 @@ from R43) passed in 25 min 19 s on an otherwise idle machine. A clean
 clone of 93d638e (the directed run stop_reset_mem) passed in 25 min 58 s at
 the lowest priority on five of the machine's cores, beside the release run
 R44 on the other ten; its mutants check caught 28 of 30 of the draw
-(survivors 11 and 30) and 18 of 20 in control logic.
+(survivors 11 and 30) and 18 of 20 in control logic. A clean clone of
+7f6caa9 (R44's documents) passed in 24 min 15 s on an otherwise idle
+machine, with the same mutant verdicts.
 
 Netlist simulations
 -------------------
