@@ -442,8 +442,8 @@ After ``pix_rst_n`` the stop window stays closed until the next rising edge of
 A reset of ``mem_clk`` ends a stop at any step: ``stop_ack`` is low while
 the reset is asserted, and composition resumes as after a reset of
 ``mem_clk`` alone. A ``stop_req`` that is still high after the release is a
-new request, taken in blank line 0 after the next rising edge of
-``disp_vblank``.
+new request: it starts in blank line 0, the current one if the release comes
+in it.
 
 Resets
 ------
